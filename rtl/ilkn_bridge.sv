@@ -455,7 +455,9 @@ module ilkn_bridge #(
     .seg_prio        (seg_prio)
   );
 
-  csr u_csr (
+  csr #(
+    .STAGE_DEPTH (STAGE_DEPTH)
+  ) u_csr (
     .clk_half        (clk_half_root),
     .half_reset      (half_reset),
     .clk_core        (clk_core_root),
