@@ -1,0 +1,391 @@
+// Ingress buffer of one port
+//
+// Words from port receive are captured into a small staging FIFO and written into eight
+// circular queues, one per priority, in a 256-word memory made of two 256x128 macros. Each
+// word has a 2-bit tag in flops, and per queue we keep head, tail, unread word count and
+// unread end count, from which the eligibility flags for the merge are registered. On a
+// grant the burst engine reads the queue's words one a cycle (after one set-up cycle)
+// until an end tag, eight words or an empty queue, and flags its last read on `ending`.
+// A frame that cannot be completed is closed with an error end word and the rest of it is
+// discarded up to the next sop.
+module ingress_buffer
+  import ilkn_pkg::*;
+#(
+  parameter int STAGE_DEPTH = 2
+) (
+  input  logic            clk,
+  input  logic            reset,
+  input  logic            writer_reset,
+  input  logic [1:0]      core_phase,
+  input  logic            word_valid,
+  input  logic [255:0]    word_data,
+  input  logic            word_sop,
+  input  logic            word_eop,
+  input  logic [4:0]      word_empty,
+  input  logic            word_error,
+  input  logic [2:0]      word_prio,
+  input  logic [7:0]      chan_enable,
+  input  logic [7:0]      chan_lossless,
+  input  logic [7:0][7:0] region_base,
+  input  logic [7:0][8:0] region_size,
+  input  logic [7:0][8:0] high_level,
+  input  logic [7:0][8:0] low_level,
+  output logic [7:0]      queue_eligible,
+  output logic [7:0]      queue_first,
+  input  logic            grant,
+  input  logic [2:0]      grant_prio,
+  input  logic            hold,
+  output logic            ending,
+  output logic            read_valid,
+  output logic [255:0]    read_data,
+  output logic [1:0]      read_tag,
+  output logic            read_sop,
+  output logic [7:0]      pfc_request,
+  output logic            ev_drop
+);
+
+  localparam int ENTRY_BITS = 3 + 1 + 5 + 1 + 1 + WORD_BITS;
+
+  // Write staging
+  logic                  stage_push;
+  logic                  stage_pop;
+  logic                  stage_valid;
+  logic                  stage_full;
+  logic [ENTRY_BITS-1:0] stage_entry;
+  logic [2:0]            stage_prio;
+  logic                  stage_error;
+  logic [4:0]            stage_empty;
+  logic                  stage_eop;
+  logic                  stage_sop;
+  logic [255:0]          stage_data;
+
+  assign stage_push = word_valid && core_phase == 2'd0;
+
+  ingress_staging #(
+    .DEPTH (STAGE_DEPTH),
+    .WIDTH (ENTRY_BITS)
+  ) u_staging (
+    .clk        (clk),
+    .reset      (reset),
+    .push       (stage_push),
+    .push_entry ({word_prio, word_error, word_empty, word_eop, word_sop, word_data}),
+    .pop        (stage_pop),
+    .head_valid (stage_valid),
+    .head_entry (stage_entry),
+    .full       (stage_full)
+  );
+
+  assign {stage_prio, stage_error, stage_empty, stage_eop, stage_sop, stage_data} = stage_entry;
+
+  // Queue state
+  logic [7:0][7:0] head;
+  logic [7:0][7:0] tail;
+  logic [7:0][8:0] count;
+  logic [7:0][8:0] ends;
+  logic [7:0]      at_sop;
+  logic [7:0][7:0] region_last;
+
+  // Open frame of the writer
+  logic       open;
+  logic [2:0] open_prio;
+  logic [7:0] open_address;
+
+  // Burst engine
+  logic       burst;
+  logic       fresh;
+  logic [2:0] burst_prio;
+  logic [7:0] read_address;
+  logic [7:0] ahead_address;
+  logic [2:0] reads_done;
+  logic [7:0] burst_base;
+  logic [7:0] burst_last;
+  logic       yield_cycle;
+  logic       reading;
+
+  assign reading = burst && !fresh && !hold && !yield_cycle;
+
+  // Tag lookups at the read address and the one after it
+  logic [1:0] tag_here;
+  logic       end_ahead;
+  logic       end_here;
+  logic       tag_write;
+  logic [7:0] tag_address;
+  logic [1:0] tag_value;
+
+  ingress_tags u_tags (
+    .clk           (clk),
+    .write_enable  (tag_write),
+    .write_address (tag_address),
+    .write_tag     (tag_value),
+    .read_address  (read_address),
+    .read_tag      (tag_here),
+    .ahead_address (ahead_address),
+    .ahead_end     (end_ahead)
+  );
+
+  assign end_here = tag_here != TAG_BODY;
+
+  // Writer decisions on the staging head
+  logic [8:0] stage_count;
+  logic       stage_room;
+  logic       stage_allowed;
+  logic [8:0] open_count;
+  logic       abort_want;
+  logic       abort_partial;
+  logic       retag;
+  logic       patch;
+  logic       drop_stray;
+  logic       drop_sop;
+  logic       store;
+  logic       store_now;
+  logic       memory_write;
+  logic [2:0] write_prio;
+  logic [7:0] write_address;
+  logic [1:0] store_tag;
+  logic       write_end;
+
+  assign stage_count = count[stage_prio];
+  assign stage_room = stage_count != region_size[stage_prio];
+  assign stage_allowed = stage_room && chan_enable[stage_prio];
+  assign open_count = count[open_prio];
+
+  // Abort on sop in an open frame, overflow or a disabled channel mid-frame, or writer reset
+  assign abort_partial = stage_valid && !stage_sop && open && !stage_allowed;
+  assign abort_want = (stage_valid && stage_sop && open) || abort_partial
+                   || (writer_reset && open && !stage_valid);
+
+  // Retag the last stored word unless this very cycle reads it, else write a one-byte end
+  assign retag = abort_want && open_count != '0
+              && !(open_count == 9'd1 && reading && burst_prio == open_prio);
+  assign patch = abort_want && open_count == '0 && !reading;
+
+  assign drop_stray = stage_valid && !open && !stage_sop;
+  assign drop_sop = stage_valid && !open && stage_sop && !stage_allowed;
+  assign store = stage_valid && !abort_want && !drop_stray && !drop_sop;
+  assign store_now = store && !reading;
+
+  assign stage_pop = store_now || drop_stray || drop_sop || (abort_partial && (retag || patch));
+  assign memory_write = store_now || patch;
+  assign write_prio = abort_want ? open_prio : stage_prio;
+  assign write_address = tail[write_prio];
+  assign write_end = patch || stage_eop;
+
+  always_comb begin
+    if (!stage_eop) begin
+      store_tag = TAG_BODY;
+    end else if (stage_empty != '0) begin
+      store_tag = TAG_END_PARTIAL;
+    end else if (stage_error) begin
+      store_tag = TAG_END_ERROR;
+    end else begin
+      store_tag = TAG_END;
+    end
+  end
+
+  assign tag_write = memory_write || retag;
+  assign tag_address = retag ? open_address : write_address;
+  assign tag_value = retag ? TAG_END_ERROR : (patch ? TAG_END_PARTIAL : store_tag);
+
+  // Memory, two macros side by side
+  logic [255:0] memory_data;
+  logic [7:0]   last_byte;
+  logic         memory_enable;
+  logic [7:0]   memory_address;
+
+  always_comb begin
+    if (patch) begin
+      last_byte = 8'h9f;
+    end else if (stage_eop && stage_empty != '0) begin
+      last_byte = {stage_error, 2'b00, stage_empty};
+    end else begin
+      last_byte = stage_data[255:248];
+    end
+  end
+
+  assign memory_data = {last_byte, stage_data[247:0]};
+  assign memory_enable = reading || memory_write;
+  assign memory_address = memory_write ? write_address : read_address;
+
+  sram_256x128 u_memory_low (
+    .clk        (clk),
+    .enable     (memory_enable),
+    .write      (memory_write),
+    .address    (memory_address),
+    .write_data (memory_data[127:0]),
+    .read_data  (read_data[127:0])
+  );
+
+  sram_256x128 u_memory_high (
+    .clk        (clk),
+    .enable     (memory_enable),
+    .write      (memory_write),
+    .address    (memory_address),
+    .write_data (memory_data[255:128]),
+    .read_data  (read_data[255:128])
+  );
+
+  // Writer frame state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open <= 1'b0;
+    end else if (retag || patch) begin
+      open <= 1'b0;
+    end else if (store_now) begin
+      open <= !stage_eop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_now) begin
+      open_prio <= stage_prio;
+      open_address <= write_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ev_drop <= 1'b0;
+    end else begin
+      ev_drop <= retag || patch || drop_sop;
+    end
+  end
+
+  // Region bounds, registered because they change only on an empty, disabled channel
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < PRIOS; q++) begin
+      region_last[q] <= region_base[q] + region_size[q][7:0] - 8'd1;
+    end
+  end
+
+  // Queue pointers and counts
+  logic [7:0] queue_written;
+  logic [7:0] queue_read;
+  logic [7:0] queue_retagged;
+  logic [7:0] queue_realign;
+
+  // Empty queues outside the open frame follow a changed region base
+  always_comb begin
+    for (int q = 0; q < PRIOS; q++) begin
+      queue_written[q] = memory_write && write_prio == 3'(q);
+      queue_read[q] = reading && burst_prio == 3'(q);
+      queue_retagged[q] = retag && open_prio == 3'(q);
+      queue_realign[q] = count[q] == '0 && !queue_written[q] && !(open && open_prio == 3'(q));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+      ends <= '0;
+      at_sop <= '1;
+    end else begin
+      for (int q = 0; q < PRIOS; q++) begin
+        if (queue_written[q]) begin
+          tail[q] <= (tail[q] == region_last[q]) ? region_base[q] : tail[q] + 8'd1;
+        end else if (queue_realign[q]) begin
+          tail[q] <= region_base[q];
+        end
+
+        if (queue_read[q]) begin
+          head[q] <= ahead_address;
+        end else if (queue_realign[q]) begin
+          head[q] <= region_base[q];
+        end
+
+        count[q] <= count[q] + 9'(queue_written[q]) - 9'(queue_read[q]);
+        ends[q] <= ends[q] + 9'(queue_written[q] && write_end) + 9'(queue_retagged[q])
+                 - 9'(queue_read[q] && end_here);
+
+        if (queue_read[q]) begin
+          at_sop[q] <= end_here;
+        end
+      end
+    end
+  end
+
+  // Eligibility and PFC requests
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_eligible <= '0;
+      queue_first <= '0;
+      pfc_request <= '0;
+    end else begin
+      for (int q = 0; q < PRIOS; q++) begin
+        queue_eligible[q] <= ends[q] != '0 || count[q] >= 9'd8;
+        queue_first[q] <= count[q] != '0;
+        if (!chan_lossless[q]) begin
+          pfc_request[q] <= 1'b0;
+        end else if (count[q] >= high_level[q]) begin
+          pfc_request[q] <= 1'b1;
+        end else if (count[q] < low_level[q]) begin
+          pfc_request[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Burst engine
+  logic [7:0] grant_head;
+  logic [8:0] burst_count;
+  logic       next_end;
+  logic       next_dry;
+  logic       next_eighth;
+  logic       yield_next;
+
+  assign grant_head = head[grant_prio];
+  assign burst_count = count[burst_prio];
+
+  assign next_end = reading ? end_ahead : end_here;
+  assign next_dry = reading ? burst_count == 9'd2
+                            : burst_count == 9'd1 && !(memory_write && write_prio == burst_prio);
+  assign next_eighth = reading ? reads_done == 3'd6 : reads_done == 3'd7;
+
+  // Give the memory to the writer for a cycle whenever the staging stays full
+  assign yield_next = stage_full && !stage_pop;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      burst <= 1'b0;
+      fresh <= 1'b0;
+      ending <= 1'b0;
+      yield_cycle <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      fresh <= grant;
+      yield_cycle <= yield_next;
+      read_valid <= reading;
+      if (grant) begin
+        burst <= 1'b1;
+      end else if (reading && ending) begin
+        burst <= 1'b0;
+      end
+      ending <= burst && !(reading && ending) && !grant && !yield_next
+             && (next_end || next_dry || next_eighth);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      burst_prio <= grant_prio;
+      burst_base <= region_base[grant_prio];
+      burst_last <= region_last[grant_prio];
+      read_address <= grant_head;
+      ahead_address <= (grant_head == region_last[grant_prio]) ? region_base[grant_prio]
+                                                               : grant_head + 8'd1;
+      reads_done <= '0;
+    end else if (reading) begin
+      read_address <= ahead_address;
+      ahead_address <= (ahead_address == burst_last) ? burst_base : ahead_address + 8'd1;
+      reads_done <= reads_done + 3'd1;
+    end
+  end
+
+  // Read return, registered with the read
+  always_ff @(posedge clk) begin
+    read_tag <= tag_here;
+    read_sop <= at_sop[burst_prio];
+  end
+
+endmodule

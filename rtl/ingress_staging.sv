@@ -1,0 +1,56 @@
+// Write staging of the ingress buffer, a small FIFO of captured words
+module ingress_staging #(
+  parameter int DEPTH = 2,
+  parameter int WIDTH = 267
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_entry,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_entry,
+  output logic             full
+);
+
+  localparam int PTR_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam logic [PTR_BITS-1:0] PTR_LAST = PTR_BITS'(DEPTH - 1);
+  localparam logic [COUNT_BITS-1:0] COUNT_FULL = COUNT_BITS'(DEPTH);
+
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
+  logic [PTR_BITS-1:0]         write_ptr;
+  logic [PTR_BITS-1:0]         read_ptr;
+  logic [COUNT_BITS-1:0]       count;
+
+  // Entry storage
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && write_ptr == PTR_BITS'(i)) begin
+        entries[i] <= push_entry;
+      end
+    end
+  end
+
+  // Pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= (write_ptr == PTR_LAST) ? '0 : write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == PTR_LAST) ? '0 : read_ptr + 1'b1;
+      end
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    end
+  end
+
+  assign head_valid = count != '0;
+  assign head_entry = entries[read_ptr];
+  assign full = count == COUNT_FULL;
+
+endmodule

@@ -1,0 +1,162 @@
+// Burst scheduler of the merge
+//
+// We pick one of 32 queues in round-robin order, preferring queues that hold a frame end
+// or eight words, and fall back on queues holding any word only when none such is open.
+// A pick is registered, then turned into a one-cycle grant, so at most one pick is made
+// every second cycle. Granted ports wait in order with hold set, and the oldest one is
+// released when the burst before it reads its last word, which lets the bursts follow
+// each other without a gap. A port stays out of the pick until its eligibility flags
+// reflect its finished burst.
+module merge_scheduler
+  import ilkn_pkg::*;
+(
+  input  logic            clk,
+  input  logic            reset,
+  input  logic [3:0][7:0] queue_eligible,
+  input  logic [3:0][7:0] queue_first,
+  input  logic [31:0]     cal_xoff,
+  input  logic [3:0]      ending,
+  input  logic            stall,
+  output logic [3:0]      grant,
+  output logic [2:0]      grant_prio,
+  output logic [3:0]      hold,
+  output logic [3:0][2:0] port_prio
+);
+
+  // Prefix OR, bit i is the OR of bits 0 to i
+  function automatic logic [31:0] prefix_or(input logic [31:0] bits);
+    logic [31:0] result;
+    result = bits;
+    for (int shift = 1; shift < 32; shift = shift * 2) begin
+      result = result | (result << shift);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [31:0] lowest_one(input logic [31:0] bits);
+    return bits & ~(prefix_or(bits) << 1);
+  endfunction
+
+  logic [3:0]  busy;
+  logic [3:0]  settle;
+  logic        pick_valid;
+  logic [31:0] pick;
+  logic [31:0] round_mask;
+  logic [1:0]  order_count;
+  logic [2:0][1:0] order;
+
+  // Pick
+  logic [31:0] blocked;
+  logic [31:0] eligible_open;
+  logic [31:0] first_open;
+  logic [31:0] request;
+  logic [31:0] request_upper;
+  logic [31:0] choice;
+  logic        can_pick;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_blocked
+    assign blocked[port*8 +: 8] = {8{busy[port]}} | cal_xoff[port*8 +: 8];
+  end
+
+  assign eligible_open = queue_eligible & ~blocked;
+  assign first_open = queue_first & ~blocked;
+  assign request = (eligible_open != '0) ? eligible_open : first_open;
+  assign request_upper = request & round_mask;
+  assign choice = (request_upper != '0) ? lowest_one(request_upper) : lowest_one(request);
+  assign can_pick = !pick_valid && order_count != 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= can_pick && request != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick <= choice;
+  end
+
+  // Grant
+  logic [1:0] pick_port;
+  logic [2:0] pick_prio;
+
+  always_comb begin
+    pick_port = '0;
+    pick_prio = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      pick_port = pick_port | ({2{pick[c]}} & 2'(c / 8));
+      pick_prio = pick_prio | ({3{pick[c]}} & 3'(c % 8));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant <= '0;
+      round_mask <= '0;
+    end else begin
+      grant <= {3'b000, pick_valid} << pick_port;
+      if (pick_valid) begin
+        round_mask <= ~prefix_or(pick);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_prio <= pick_prio;
+    if (pick_valid) begin
+      port_prio[pick_port] <= pick_prio;
+    end
+  end
+
+  // Release order of granted ports
+  logic [3:0]      done;
+  logic            release_head;
+  logic [1:0]      count_kept;
+  logic [2:0][1:0] order_kept;
+  logic [2:0][1:0] order_next;
+  logic [1:0]      count_next;
+
+  assign done = ending & ~hold;
+  assign release_head = done != '0;
+  assign count_kept = order_count - 2'(release_head);
+  assign order_kept = release_head ? {order[2], order[2], order[1]} : order;
+
+  always_comb begin
+    order_next = order_kept;
+    if (pick_valid) begin
+      order_next[count_kept] = pick_port;
+    end
+  end
+
+  assign count_next = count_kept + 2'(pick_valid);
+
+  always_ff @(posedge clk) begin
+    order <= order_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      order_count <= '0;
+      hold <= '1;
+      busy <= '0;
+      settle <= '0;
+    end else begin
+      order_count <= count_next;
+      for (int port = 0; port < PORTS; port++) begin
+        hold[port] <= stall || !(count_next != '0 && order_next[0] == 2'(port));
+      end
+      settle <= done;
+
+      // Eligibility flags of a finished burst are current two cycles after its last read
+      for (int port = 0; port < PORTS; port++) begin
+        if (pick_valid && pick_port == 2'(port)) begin
+          busy[port] <= 1'b1;
+        end else if (settle[port]) begin
+          busy[port] <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
