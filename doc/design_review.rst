@@ -1,0 +1,135 @@
+Design review of ilkn_bridge
+============================
+
+The plan was reviewed twice, before design work (DR) and after its first revision (R2), each time
+against the requirements and the plan alone. A finding stands only with a concrete case worked
+through the plan step by step that shows the fault, in operation, at limits, on errors, on resets
+or against a budget. Each was fixed in the specification or left with a reason. Testbench runs
+are named by their plusargs, model checks by model name, and clock checks by the clock scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Egress memory oversubscribed. A burst arrives at one word a cycle while the port needs a
+       read every 4 cycles, so each read pushes a write into the staging, which never drains.
+       Only 4 x ``STAGE_DEPTH`` words fit, less than one 8-word burst at depth 1, and
+       back-to-back 65-byte frames need 1.2 writes a cycle.
+     - high
+     - Writes win while the prefetch holds a word. The per-port limit on the partner is
+       3 words per 4 cycles plus B = ``STAGE_DEPTH`` over every window, with a longer single run
+       when the read side is full. Excess is dropped and counted.
+     - egress_run, workload at depths 1 to 3
+   * - DR-2
+     - Error lost on full end words. A 64-byte frame with ``rx_error`` ends on a full word with
+       no spare byte and leaves with err 0. A frame cut by a reset leaves marked good, and its
+       remaining words form a headless frame.
+     - high
+     - Fourth tag code for a full errored end word. Aborts retag the last unread word or write
+       a one-byte errored end word, then discard to the next sop. A reading-side reset skips to
+       the next end.
+     - mixed, overflow, reset_port, reset_core, ``merge_pipeline``
+   * - DR-3
+     - Calendar XOFF only for a paused class. A partner sending 60 Gb/s to one channel of an
+       unpaused 50 Gb/s port fills the region and drops frames.
+     - high
+     - XOFF from region fill alone, set at the XOFF level and cleared below XON.
+     - calendar, ``flow_control``
+   * - DR-4
+     - PFC headroom larger than a region. After the watermark the region must still take our
+       outgoing frame, the PFC frame, the partner's frame and the link delay, about 3.2 KB,
+       against 1 KB with eight equal regions.
+     - high
+     - Headroom derived in stored words. A lossless region holds watermark plus headroom,
+       other priorities drop when full.
+     - pfc
+   * - DR-5
+     - PFC never refreshed. A calendar XOFF held longer than the pause time lets the partner
+       resume into a full region.
+     - medium
+     - Refresh timer per class while above the low watermark, shorter than the pause time.
+     - calendar, pfc, ``flow_control``
+   * - DR-6
+     - A core reset alone stopped both divided clocks and both forwarded clocks, because the
+       core reset cleared the dividers.
+     - high
+     - Dividers cleared only while all three reset pins are low. Core reset carried into
+       port_rx and port_tx, which end open frames.
+     - reset_core
+   * - DR-7
+     - A half reset alone rewrote the configuration in use. Region bounds reverted under live
+       pointers and one priority overwrote another.
+     - high
+     - Configuration held in the core domain and written by strobe. Regions change only on a
+       disabled, empty channel.
+     - reset_half, config
+   * - DR-8
+     - The size rule always picks depth 1, where the old egress rules lost data, since the
+       estimate is 60,000 to 64,000 placed cells.
+     - medium
+     - Line rate does not depend on the depth, which only sets the burst allowance. The planned
+       size is corrected with the measured count.
+     - workload at depths 1 to 3, placed counts per depth in the run records
+   * - DR-9
+     - First-word latency. Eligibility at two words put the first word out in cycle 13 or 14,
+       and 17 when the MAC left an idle cycle after it.
+     - medium
+     - A queue with a frame end or 8 words is eligible. When none is, a queue holding one word
+       may be picked. First word out in cycle 9 or 10.
+     - latency, ``merge_pipeline``
+   * - DR-10
+     - A delay matched to the divider on the core branch put about 160 ps before the first
+       tree buffer, leaving almost nothing of the 350 ps insertion limit.
+     - medium
+     - No matched delay. Divided trees built shallower, landing 0 to 40 ps after the core sinks.
+     - clock scripts at SS and FF
+   * - DR-11
+     - Figures. The Interlaken inside budget is 533 ps, not 561. The west edge has 40 pins, not
+       41. "Each pick yields at least two words" was false after a cut-through burst.
+     - low
+     - Corrected. The eligibility rule of DR-9 removes single-word picks under load.
+     - mixed (65-byte line rate)
+   * - R2-1
+     - Egress cut-through stalls in mid-frame. With eight 1 KB regions a 1,518-byte frame starts
+       on its first burst and waits about 290 ns for each later one, so it takes 1.7 us, the MAC
+       runs dry, and a PFC frame waits behind it while the partner sends about 10 KB.
+     - high
+     - Store-and-forward on egress. Each region holds its largest frame plus calendar headroom,
+       and its XOFF level is at least that frame.
+     - mixed (testbench MAC fails on a gap), calendar, pfc
+   * - R2-2
+     - Asynchronous reset assertion reaches a strobe and its data on different sides of a
+       clock edge. The core writes 0 into a live region entry while the plan says traffic goes
+       on. Zero-delay simulation and static timing both pass it.
+     - high
+     - Each ``reset_sync`` output is registered twice in its domain before use. At power-on the
+       port and half resets are released before the core reset.
+     - reset_half (mid-write), reset_port, static timing of the reset fan-out
+   * - R2-3
+     - A run limit per channel does not protect the staging. Sixteen words to one channel, one
+       word to another port, then sixteen to another channel of the first port overflow it at
+       depth 2.
+     - high
+     - Limit per port over all its channels and every window, 3 words per 4 cycles plus B.
+       Runs separated by single words break it and are counted.
+     - egress_run
+   * - R2-4
+     - The lossless example (two priorities of 3 KB) is smaller than the 3.2 KB headroom, and
+       65-byte frames store 96 bytes for 85 byte times on the wire.
+     - high
+     - Headroom counted in stored words (111 words plus about 22 per 100 ns of round trip).
+       Example with one lossless priority of 6 KB.
+     - pfc (worst alignment, 65-byte streams)
+   * - R2-5
+     - AXI writes are accepted and answered OKAY during a core reset alone, then lost because
+       the core registers ignore the strobe.
+     - medium
+     - The core reset is carried into the csr, which holds the AXI ready outputs low until the
+       core domain leaves reset.
+     - reset_core (access during reset and in the first cycle after)

@@ -1,0 +1,607 @@
+Specification of ilkn_bridge
+============================
+
+The bridge joins four 50GbE MACs on its north edge to a channelized Interlaken protocol core on
+its south edge. A frame received from MAC port N is classified by its VLAN priority p onto
+Interlaken channel 8N + p, held in the port's ingress memory and merged onto the Interlaken
+transmit bus in bursts of at most 8 words. In the other direction the split sorts each channel's
+segments into its port's egress memory, and port transmit sends each frame to its MAC once it is
+stored whole. Flow control links the two directions, with PFC frames on the Ethernet side and
+calendar XOFF bits on the Interlaken side. The chip carries two copies of the block.
+
+Everything visible at the pins and registers is defined in "Interface of ilkn_bridge" and is not
+repeated here. This document describes how the block is built, and derives the sizes and margins
+that verification and integration need. A word is 256 bits (32 bytes) and a segment 128 bits.
+
+Clocking
+--------
+
+All clocks of the block come from ``clk_core`` or ``scan_clk``.
+
+========== ============================ ============= ===========================================
+clock      source                       period (ps)   runs
+========== ============================ ============= ===========================================
+clk_core   pin, west edge               941.176       Interlaken side, all 12 macros, buffers,
+                                                      merge, split, configuration registers
+clk_half   divide by 2 in clock_reset   1,882.353     AXI4-Lite slave
+clk_port   divide by 4 in clock_reset   3,764.706     MAC buses, port_rx, port_tx
+scan_clk   pin, west edge               5,000         every flop during scan shift
+========== ============================ ============= ===========================================
+
+**Dividers.** Two flops on the ``clk_core`` root, ``half_q`` and ``port_q``, form a 2-bit
+counter. ``half_q`` toggles every core cycle and ``port_q`` toggles when ``half_q`` is 0, so the
+pair steps through (1,1), (0,1), (1,0), (0,0). The divided clocks are the flop outputs
+themselves, which makes every rising edge of clk_port coincide with a rising edge of clk_half and
+of clk_core. The flops have an asynchronous clear that is active only while all three reset pins
+are low, which happens only at power-on. After the clear the first core edge gives (1,1), a
+rising edge of both divided clocks. A reset of one domain alone never stops a divided clock.
+
+**Phase decode.** Core logic that exchanges data with a divided domain uses
+``core_phase = {~port_q, ~half_q}``, the number of core cycles since the last clk_port edge.
+
+=========== ====================== =============================================
+core_phase  (half_q, port_q)       event at the start of the core cycle
+=========== ====================== =============================================
+0           (1,1)                  clk_port and clk_half rise
+1           (0,1)                  none
+2           (1,0)                  clk_half rises
+3           (0,0)                  none, the next core edge is a clk_port edge
+=========== ====================== =============================================
+
+**Forwarded clocks.** ``clk_port_out`` (north edge, centre) and ``clk_half_out`` (west edge) are
+driven from the divided roots after the scan muxes. The MACs are clocked by ``clk_port_out`` and
+the AXI master by ``clk_half_out``, so each port on a divided clock gets that clock at the
+boundary.
+
+**Scan mode.** ``test_mode`` is static. When it is 1, three ``clock_mux`` instances give
+``scan_clk`` to the core, half and port roots, so the dividers are bypassed and every flop shifts
+on one clock. Clock gates take ``scan_en`` as test enable. The divider flops and the reset
+synchronizers stay out of the 16 scan chains.
+
+Crossings between ratio domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing is synchronous and is timed by static timing as a single-cycle path of clk_core.
+Because a clk_port or clk_half edge is always also a clk_core edge, the tightest relation that
+timing analysis can find between a launch and a capture edge is one core period, so the default
+check is already the worst case and nothing is relaxed. The phase rules below make the logic
+correct under that check. A path would need a multicycle exception only if it could not close in
+one core period, and every crossing is a register with at most a lookup behind it (see "Timing
+budgets at SS"). We therefore use no multicycle path.
+
+=============================== ============ ============ ========================================
+signal                          from         to           rule
+=============================== ============ ============ ========================================
+``word_*`` (port_rx)            clk_port     clk_core     captured when core_phase is 0
+``pfc_valid``, ``ev_*``         clk_port     clk_core     captured when core_phase is 0
+``out_ready``, ``paused``,      clk_port     clk_core     captured when core_phase is 0
+``prefetch_level``
+offer ``out_*`` (egress)        clk_core     clk_port     updated only at the edge ending phase 3
+``pfc_request``                 clk_core     clk_port     level, sampled at every port edge
+register strobe (csr)           clk_half     clk_core     one core cycle, qualified by core_phase
+register read-back (csr)        clk_core     clk_half     steady while the read is pending
+``core_reset_port``,            clk_core     clk_port,    re-registered in the receiving domain
+``core_reset_half``                          clk_half
+``port_reset_core``             clk_port     clk_core     captured when core_phase is 0
+=============================== ============ ============ ========================================
+
+A core value that a clk_port register samples must be steady at the port edge, so a core unit
+that answers a port handshake updates in the cycle with core_phase 3. Its register changes at the
+same edge at which the port register takes the old value, which is a hold check against the
+divided clock's later landing (see "Clock tree").
+
+Units and pipeline
+------------------
+
+The port lists of the units are in the top level. The cell counts are the planning estimates.
+
+================== ====== ========== ======================================================= ======
+unit               copies clock      function                                                cells
+================== ====== ========== ======================================================= ======
+``clock_reset``    1      all        scan muxes, dividers, reset synchronizers and copies    100
+``port_rx``        4      clk_port   input register, pause and PFC filtering, priority,      1,200
+                                     channel enable, PFC parsing, counter events
+``ingress_buffer`` 4      clk_core   write staging, two 256x128 macros, tags, eight queues,  3,700
+                                     watermarks, read port for the merge
+``merge``          1      clk_core   32-queue pick with holdoff mask, 4:1 read select,       3,300
+                                     segment packer, skid buffer, Interlaken TX register
+``split``          1      clk_core   Interlaken RX register, channel decode, broadcast,      1,200
+                                     calendar in and out
+``egress_buffer``  4      clk_core   word assembly, write staging, one 256x256 macro, tags,  4,400
+                                     eight queues, XOFF, offer register to port_tx
+``port_tx``        4      clk_port   two-word prefetch, pause timers, PFC insertion and      1,800
+                                     refresh, MAC TX register
+``csr``            1      clk_half,  AXI4-Lite slave (clk_half), configuration and counters  6,200
+                          clk_core   (clk_core)
+================== ====== ========== ======================================================= ======
+
+SRAMs, clock gates, clock muxes and reset synchronizers are only used through the wrappers
+``sram_256x128``, ``sram_256x256``, ``clock_gate``, ``clock_mux`` and ``reset_sync``.
+
+**Merge.** The pick is a round robin over 32 queues, masked by the calendar holdoff bits from the
+split and by queues whose burst or pointer update is still in flight. It is a two-cycle loop (pick,
+then the registered grant), so there is at most one pick every second cycle. A burst of two words
+or more therefore keeps the bus at one word a cycle. The ingress buffer reads one word a cycle
+from the cycle after its grant and stops after an end tag, after 8 words, or when the queue has
+no further word. Its ``ending`` output lets the merge grant the next burst so that its first read
+follows without a gap. The packer turns words into segments and, when a burst ends in segment 0,
+starts the next burst in segment 1 of the same cycle. The TX register sits at the pins.
+``ilkn_tx_ready`` is sampled at a pin register, and the read pipeline cannot stop at once, so the
+merge keeps a skid buffer and uses ``hold`` to stop the ingress reads early enough. The skid
+depth is about four words, to be confirmed by the merge implementation.
+
+First-word latency
+~~~~~~~~~~~~~~~~~~
+
+The target is 14 core cycles from the core edge that coincides with the port edge at which
+``port_rx`` captured the word, to the edge that loads it into the Interlaken TX register. The plan
+gives 9, or 10 when the pick loop is in its other cycle.
+
+=========== ===============================================================================
+core edge   step
+=========== ===============================================================================
+0           ``port_rx`` input register captures the MAC word (port edge)
+1           write staging captures the classified word (core_phase 0)
+2           SRAM write, queue tail and tag updated
+3           ``queue_first`` registered
+4           pick registered (first cycle of the loop)
+5           grant registered
+6           SRAM read of the head word
+7           4:1 select into the merge read register
+8           packer register
+9           Interlaken TX register, word on the pins (10 on the other pick phase)
+=========== ===============================================================================
+
+The eligibility rule is what makes this possible. A queue is eligible when it holds a stored
+frame end or at least 8 words. When no queue of any port is eligible and unmasked, the merge may
+pick a queue that holds a single word (``queue_first``), so an uncontended first word leaves at
+once, however long the MAC waits before the frame's second word. The burst then ends when the
+queue runs dry, and later words follow in further bursts. Under load some queue is always
+eligible by the first rule, so single-word picks do not occur and every pick covers a whole small
+frame or 8 words, which the pick rate of one per two cycles sustains. The margin of 4 cycles to
+the target is left for the implementation.
+
+Memories
+--------
+
+**Ingress.** Each port has two ``sram_256x128`` macros at one address, the first holding bits
+127 to 0 of a word and the second bits 255 to 128, so the pair is one single-port memory of 256
+words (8 KB). **Egress.** Each port has one ``sram_256x256`` of 256 words. All 12 macros are
+clocked by clk_core and do one access a cycle.
+
+**Tags.** The macros have no spare bits and no write mask, so each word has a 2-bit tag in a
+flop array beside its macro.
+
+=================== ===== =====================================================================
+tag                 code  word
+=================== ===== =====================================================================
+``TAG_BODY``        0     full word inside a frame
+``TAG_END``         1     full last word of a good frame (empty 0)
+``TAG_END_ERROR``   2     full last word of a bad frame
+``TAG_END_PARTIAL`` 3     last word with 1 to 31 empty bytes, byte 31 holds its status
+=================== ===== =====================================================================
+
+A partial end word always has byte 31 unused, so that byte carries the word's status.
+
+========= =====================================================
+bits      byte 31 of a ``TAG_END_PARTIAL`` word
+========= =====================================================
+7         error
+6 to 5    0
+4 to 0    empty (1 to 31)
+========= =====================================================
+
+Frames of one queue are contiguous and start on a word, so the word after an end tag is the next
+frame's first word and needs no tag of its own.
+
+**Regions.** Each memory holds up to eight circular regions, one for each priority, with base
+and size from ``IN_REGION`` and ``EG_REGION``. Each region is a queue with a head and a tail
+pointer. Its fill is the number of stored words not yet read.
+
+**Ingress write staging and the yield rule.** Writes arrive at most once every 4 core cycles (one
+word per port cycle). The merge reads at up to one word a cycle. A staged write waits while the
+merge reads the same memory, and the ingress buffer takes a memory cycle for the write (a bubble
+in the burst, which the merge tolerates) only when the next arrival would otherwise find the
+staging full. With ``STAGE_DEPTH`` entries a write can wait up to 4 x ``STAGE_DEPTH`` cycles, so
+at depth 2 or more an 8-word burst that starts with an empty staging needs no bubble, and at
+depth 1 it may get one. The bus load stays within budget either way. At 50 Gb/s on all four
+ports, 64-byte frames use 56% of the transmit bus cycles and 65-byte frames 69%, and a bubble in
+every fourth cycle of a burst would raise these to 75% and 92%.
+
+**Egress writes.** The word assembly pairs consecutive segments of one channel into words. A
+segment k of a frame is the low half of a word when k is even, and one pending half-word register
+per port is enough because the partner sends whole words except at an eop. Writes win the memory
+while port transmit's prefetch holds a word. When it is empty a read goes ahead and the arriving
+word waits in the staging. If the staging would overflow, the frame is dropped whole and counted.
+
+**Store-and-forward on egress.** A queue is readable only when it holds a stored end. Port
+transmit then sends the frame without a gap at the MAC. With cut-through, a port whose regions
+are smaller than a frame would start a 1,518-byte frame on its first 8-word burst and then wait
+for each later burst of that channel. With eight channels interleaved on the bus that stretches
+the frame to about 1.7 us instead of 0.24 us, starves the MAC in mid-frame, and holds back any PFC
+frame that port transmit must send, far beyond the PFC headroom below. Store-and-forward removes
+all three, at the cost of one region per channel at least as large as its largest frame (see
+"Calendar levels and egress region size").
+
+Full-rate runs on the egress memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We size the egress staging as a rate converter in the sense of Androutsopoulos, Brookes and
+Clarke, "Protocol converter synthesis", IEE Proceedings - Computers and Digital Techniques, 2004,
+Section 4: the buffering is the least storage that keeps producer and consumer at full rate
+without overflow or underflow. Here the producer is the split at up to one word a cycle, the
+consumer is the port at one word per 4 core cycles (a MAC that takes a word in every port cycle),
+and both share one memory access a cycle. The storage is the write staging (``STAGE_DEPTH``
+words) and the read side (offer register and prefetch), which can give the port 2 words without a
+memory read.
+
+Over any window of T core cycles the port needs T/4 reads, so at most 3T/4 writes fit, and the
+words beyond that must sit in the staging or be covered by words already on the read side. The
+read side is refilled only in a port cycle in which the MAC takes no word, because the offer and
+the prefetch each move one word per port edge. The staging, by contrast, empties in any cycle
+without a write pending. The allowance that is available again after every run is therefore the
+staging alone. We state the limit per port over all its channels.
+
+**Per-port limit on the partner.** In every window of T core cycles, at most 3T/4 + B words are
+stored to one port, with B = ``STAGE_DEPTH``. A frame of k bytes stores ceil(k / 32) words.
+
+The 2 read-side words extend one run further when the read side is full at its start, which holds
+after the port was idle or its MAC left two port cycles without a transfer. A 50 Gb/s MAC takes a
+word in at most about three port cycles of four, because its bus carries 68 Gb/s. The table gives
+the longest run at full bus rate that is absorbed, from a cycle-by-cycle model of the rule that
+takes a read in the first free memory cycle of each port cycle, over all four start phases.
+
+============= ===== ================== ================== ================== ==================
+STAGE_DEPTH   B     word-aligned run,  65-byte frames,    word-aligned run,  65-byte frames,
+                    any state          any state          read side full     read side full
+============= ===== ================== ================== ================== ==================
+1             1     4 words            1 frame            12 words           3 frames
+2             2     8 words            1 frame            16 words           3 frames
+3             3     12 words           3 frames           20 words           4 frames
+============= ===== ================== ================== ================== ==================
+
+A run of back-to-back 65-byte frames stores 3 words every 2.5 cycles (1.2 words a cycle), since
+each frame starts on a word. A frame that starts in segment 1 and has an odd number of segments
+completes two words in its last cycle, and the staging must take both. The figures are to be confirmed by the egress buffer implementation.
+
+Two results follow. A BurstMax burst of 8 words at full bus rate meets the limit only from depth
+2 (8 words in 8 cycles needs B of 2 or more). At depth 1 the partner must spread a burst to one
+port over at least 10 cycles, or rely on the read side being full. The sequence of two 16-word
+runs separated by one word to another port breaks the limit at every depth (32 words in 33
+cycles against 24.75 + B), so the abort that it causes is a partner fault and is counted, and a
+test sends it.
+
+Flow control
+------------
+
+**Calendar XOFF from egress fill.** Each egress region sets its channel's XOFF bit when its fill
+reaches ``EG_LEVELS.xoff`` and clears it below ``EG_LEVELS.xon``, whatever the cause (a received
+pause, a slow MAC, or a partner faster than the port). The split sends the 32 bits in two pages on
+alternate cycles.
+
+**PFC from ingress fill.** For a lossless channel the ingress region raises ``pfc_request`` when
+its fill reaches ``IN_LEVELS.high`` and drops it below ``IN_LEVELS.low``. Port transmit sends a
+PFC frame with time ``PAUSE_TIME`` ahead of its next data frame when a class rises, repeats it
+every ``REFRESH_TIME`` quanta while the class stays up, and sends one with time 0 when it falls.
+One PFC frame carries every class that is due. Our quantum is 3 port cycles (11.29 ns), while the
+partner counts 512 bit times (10.24 ns), so a refresh is in time when
+``REFRESH_TIME`` x 11.29 ns + 247 ns (one 1,518-byte frame ahead of it) + the link round trip is
+less than ``PAUSE_TIME`` x 10.24 ns. The reset values (0x7FFF and 0xFFFF, 370 us against 671 us)
+meet this with room.
+
+**Pause reaction.** A PFC frame received without error loads each enabled class's pause timer
+with its time x 3 port cycles. While a timer runs, the egress buffer starts no frame of that
+class. A frame that was already chosen (first word in the offer or the prefetch) is sent whole,
+so at most one frame of a paused class starts after the PFC frame is received. The cycle count
+from the PFC frame's last word to ``paused`` is to be confirmed by the port_tx implementation.
+
+PFC headroom
+~~~~~~~~~~~~
+
+Once the fill of a lossless region reaches its high watermark, everything the link partner sends
+on that priority until it stops must still fit. In line-rate byte times (0.16 ns at 50 Gb/s) the
+interval is the sum of:
+
+* our own reaction, ``pfc_request`` to the PFC frame's first word at the MAC, 3 port cycles
+  (71 byte times),
+* the data frame that port transmit or the MAC is sending, which the PFC frame must wait for,
+  1,518 bytes plus FCS, preamble and gap (1,542),
+* the PFC frame itself, 60 bytes plus FCS, preamble and gap (84),
+* the link round trip, 6.25 bytes per ns.
+
+The partner then completes the frame it has started, which stores up to 48 words for a 1,518-byte
+frame. Memory is counted in words, and the densest traffic is a stream of 65-byte frames, which
+store 3 words (96 bytes) for 85 byte times on the wire. A 1,518-byte frame stores 48 words for
+1,538 byte times. To these we add the words already received but not yet counted in the fill
+(the port_rx register and the staging, ``STAGE_DEPTH`` + 1).
+
+======================= ============== ================ ============= ========== =============
+largest frame           interval       stream before    frame in      not yet    headroom
+                        (byte times)   the last frame   flight        counted    (words)
+======================= ============== ================ ============= ========== =============
+1,518 bytes, no link    1,697          60 (20 frames    48            3          111 (3.5 KB)
+delay                                  of 65 bytes)
+1,518 bytes, 100 ns     2,322          84               48            3          135 (4.2 KB)
+round trip
+9,018 bytes (jumbo)     9,197          327              282           3          612
+======================= ============== ================ ============= ========== =============
+
+Each 100 ns of round trip adds about 22 words. The figures are at depth 2 and change by one word
+per depth step. A lossless region must hold its high watermark plus this headroom, and a region
+of 4 KB (128 words) covers 1,518-byte frames only with no link delay at all. Jumbo frames need
+more than the whole 256-word memory, so no priority carrying them can be lossless, and the egress
+memory cannot store them either (see below).
+
+Calendar levels and egress region size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The calendar round trip R is the number of core cycles from the first cycle a channel's XOFF bit
+is driven at ``ilkn_tx_cal`` to the last segment of that channel that may still arrive at
+``ilkn_rx``. Our own part adds 5 cycles (fill register to the calendar pin, page wait, and the
+receive register and assembly). Under the per-port limit the channel can still store
+ceil(3 (R + 5) / 4) + B words in that time, which is the headroom ``H`` above the XOFF level.
+
+Store-and-forward adds two conditions. The XOFF level of a region must be at least the largest
+frame of its channel in words (F), or a frame that has not ended could raise XOFF, and the
+partner would then never send the rest of it while nothing in the region is readable. The region
+must hold that frame plus the headroom.
+
+* ``EG_LEVELS.xoff`` >= F
+* ``EG_REGION`` size >= ``EG_LEVELS.xoff`` + H
+* ``EG_LEVELS.xon`` >= ceil((R + 5) / 4), so the port does not run dry during the round trip
+  after XON, and below ``EG_LEVELS.xoff`` by 8 words or more to limit calendar traffic
+
+=========== ============ ========================= ============================================
+R (cycles)  H at depth 2 region for 1,518-byte     largest frame carried (one region of 256
+                         frames (F = 48)           words on the port)
+=========== ============ ========================= ============================================
+32          30           78                        226 words (7,232 bytes)
+64          54           102                       202 words (6,464 bytes)
+128         102          150                       154 words (4,928 bytes)
+=========== ============ ========================= ============================================
+
+H changes by one word per depth step. The round trip is to be stated by chip integration. The
+reset configuration (eight regions of 32 words, XOFF at 16) carries frames of at most 16 words
+(512 bytes) without risk. A longer frame on such a channel can raise XOFF before it ends and then
+holds that channel's calendar bit set for good, so software must program the regions before
+traffic with longer frames starts.
+
+Lossless configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The following configuration fits one port with 1,518-byte frames, priority 3 lossless and
+priority 0 lossy, the other six channels disabled. Regions of a port must not overlap even when
+their channels are disabled, so the six disabled channels keep one-word regions at words 250 to
+255 in both memories. It is repeated for every port.
+
+========= ========== ============= =============== ========== ============= ===============
+channel   lossless   IN_REGION     IN_LEVELS       EG_REGION  EG_LEVELS     covers
+                     base, size    high, low       base, size xoff, xon
+========= ========== ============= =============== ========== ============= ===============
+8N + 3    1          0, 192        32, 16          0, 128     64, 32        round trip up to
+                                                                            218 ns, R up to 77
+8N + 0    0          192, 58       (not used)      128, 122   56, 32        R up to 80
+========= ========== ============= =============== ========== ============= ===============
+
+The lossless region has 160 words above its watermark, against 111 + 22 per 100 ns of round trip.
+More lossy priorities can share the space of priority 0, each with its own egress region of F + H
+words. Lossy ingress regions drop by aborting the frame when they fill.
+
+Aborted frames
+--------------
+
+**Ingress.** A frame is aborted on a region overflow, a staging overflow, a reset of the port
+domain (``writer_reset``), or a sop while the frame is open. The last stored word that is still
+unread is retagged ``TAG_END_ERROR``. If that word was already read in cut-through, a one-byte end
+word is written instead (``TAG_END_PARTIAL``, error 1, empty 31). A slot for it always exists,
+because the frame's newest word can only have been read when the queue is empty. One discard bit
+per port then drops input up to the next sop. ``ev_drop`` counts the abort in ``RX_DROPS``.
+
+**Egress.** A frame is dropped on a full region, a staging overflow, a sop on a channel whose
+frame is open, or a segment of another channel while a half word is pending. Nothing of it has
+been read (store-and-forward), so the tail moves back to the frame's first word and the frame
+disappears whole. One discard bit per channel (8 per port) drops that channel's segments up to its
+next sop, which also covers a disabled channel. ``EG_DROPS`` counts each dropped frame.
+
+Resets
+------
+
+Each domain has a reset pin, synchronized by a ``reset_sync`` in its own domain (two flops with
+asynchronous assertion), and ``clock_reset`` registers the synchronizer output twice more in that
+domain before any logic uses it. Every other flop resets synchronously, so that it can be a scan
+flop. The two registers make assertion synchronous as well. Without them an asynchronous
+assertion reaches different flops of a running domain on different sides of a clock edge, and a
+register strobe could load 1 while its data loads 0, writing a wrong value into a live region or
+channel entry. Zero-delay simulation and static timing both miss this. With the registers the
+reset reaches every flop of the domain on the same edge, as a timed path, 2 to 3 cycles after the
+pin falls, and the domain leaves reset 4 of its own cycles after the pin rises.
+
+The core reset is copied into clk_port (``core_reset_port``, to port_rx and port_tx) and into
+clk_half (``core_reset_half``, to the csr), and the port reset into clk_core
+(``port_reset_core``, to both buffers). Each copy is one more register in the receiving domain.
+
+=============== ========================================= =============================================
+reset alone     frames in flight                          other domains
+=============== ========================================= =============================================
+core            Every stored frame is lost, and           Port receive drops the frame in progress and
+                configuration and counters return to      resumes at the first sop after release. Port
+                reset values. A burst on ``ilkn_tx``      transmit ends a frame in progress with one
+                stops without eop, and ``ilkn_rx`` is     word (eop, empty 31, error) and sends nothing
+                ignored. The calendar shows XON.          more until release. The csr holds
+                                                          ``s_axi_awready``, ``s_axi_wready`` and
+                                                          ``s_axi_arready`` low.
+port            The open ingress frame of each port is    Stored frames stay and are sent after
+                aborted. The frame being sent to a MAC    release. Pause timers end. A class whose
+                stops without eop, and the egress buffer  ``pfc_request`` is still up counts as newly
+                drops its remaining words (head moved     raised, so a PFC frame goes out before the
+                past the next end tag).                   first data frame.
+half            None.                                     The AXI slave returns to idle. A write whose
+                                                          handshake completed before the reset
+                                                          reached the domain is applied, and gets no
+                                                          response.
+=============== ========================================= =============================================
+
+**The csr during a core reset.** The configuration registers live in the core domain and ignore
+strobes while it is in reset. If the AXI slave accepted a write then, it would answer OKAY and
+the write would be lost. So ``core_reset_half`` holds the three ready outputs low for the whole
+core reset. It is released at the first clk_half edge after the core domain leaves reset, so
+the first accepted write after a core reset lands on registers that are already running.
+
+**Power-on.** All three pins must be low together for at least 32 core cycles. The dividers are
+cleared then, so the divided clocks stand still, and the flops of the half and port domains are
+only reset after their clocks start (on their third and fourth edges). If all three pins rose
+together, the core domain would run from its fifth core cycle while the port domain is reset only
+at core edges 9 and 13, and the ingress buffers would sample unreset port_rx outputs. We
+therefore release ``rst_port_n`` and ``rst_half_n`` first, which restarts the dividers, and
+``rst_core_n`` at least 20 core cycles later.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long edges north and south, at 48% utilization, fixed at
+RTL freeze. With about 11,300 um2 of cells (estimate) and 22,408 um2 of macros, the core is about
+70,200 um2, or 375 x 187 um.
+
+================== ============== =========== ===================================================
+macro              size (um)      count       placement
+================== ============== =========== ===================================================
+fakeram_256x128    16.72 x 84.0   8           ingress pairs flush with the south edge, two pairs
+                                              at each end (ports 0 and 1 west, 2 and 3 east)
+fakeram7_256x256   33.25 x 84.0   4           flush with the north edge, at the east side of each
+                                              port's quarter of the width
+================== ============== =========== ===================================================
+
+All macro pins lie on M4 along one long side (west in R0). In each ingress pair the first macro is
+mirrored (MY, pins east) and the second is not (R0, pins west), so both face a shared channel of
+at least 15 um, and a pair is 48.4 um wide. Each group of two pairs spans about 100 um, leaving
+the centre 175 um of the south edge to the merge, the split and the Interlaken registers. The
+egress macros are in R0 with pins west, facing their port's port_rx, port_tx and egress logic.
+The read path runs about 170 um from the farthest pair to the 4:1 select, and the long
+north-south hauls are write paths (port_rx to ingress staging, split broadcast to egress), which
+take a register more easily. Where an egress macro stands above an ingress pair (E0, E3 and part
+of E2) the gap between them is 187 - 2 x 84 = 19 um, kept as a routing channel.
+
+=========== ============================================================ ============================
+edge        pins                                                         layers
+=========== ============================================================ ============================
+north       4 x 531 MAC pins, each port across its quarter of the width  M5 and M7, about 0.18 um per
+            (about 94 um), ``clk_port_out`` at the centre                pin
+south       600 Interlaken pins across the centre third (125 um)         M5 and M7, about 0.21 um per
+                                                                         pin
+west        112 AXI pins and 40 clock, reset, test and scan pins, above  M4 and M6
+            the west ingress pairs
+=========== ============================================================ ============================
+
+**M7 reservation.** One third of the M7 tracks is left to the top level for SerDes lanes
+crossing the block north to south. It is reserved as routing blockages in evenly spaced vertical
+stripes over the whole width, one third of each period, with no pin, strap or signal in them.
+Their positions are written to the floorplan report.
+
+**Power grid.** Follow-pins on M1 and M2, straps on M5 and M6, and M7 straps between the
+reserved stripes, which are also the block's supply pins. M5 straps cross the macros and connect
+to their M4 supply pins. Static IR drop is checked with the workload's activity plus 4 mW for
+each 256x128 macro and 6 mW for each 256x256 macro (56 mW of macro power in all), against the
+block's share of the limit (see "Integration of ilkn_bridge").
+
+**Clock tree.** ``clk_core`` enters at the middle of the west edge and runs on an M6 trunk with a
+non-default rule to the clock hub at the die centre, which holds the scan muxes, the dividers and
+the roots of the three domain trees. The macro clock pins join the core tree. The core branch has
+no delay matched to the divider, because that would use most of the insertion budget. Instead the
+divided trees, which have far fewer sinks, are built shallower, so that their sinks land 0 to 40
+ps after the core sinks. The 70 ps between the two insertion limits pays for the divider.
+
+================================================ ========= ===================================
+target (SS and FF)                               limit     plan
+================================================ ========= ===================================
+clk_core insertion                               350 ps    trunk, hub, balanced tree
+clk_half, clk_port insertion, and to the         420 ps    divider plus a shallower tree
+``clk_port_out`` pin
+skew per clock                                   80 ps     tree builder bound
+divided sinks against the core sinks they        80 ps     0 to 40 ps later
+exchange data with
+================================================ ========= ===================================
+
+Timing budgets at SS
+--------------------
+
+The core period is 941 ps, with 28 ps of setup uncertainty and 5% OCV. The SRAM figures rest on a
+typical-only view with a 10% derate and are estimates.
+
+=================== ===========================================================  ========  =======
+path                contributions (ps)                                           total     slack
+=================== ===========================================================  ========  =======
+merge read          SRAM clock to output 240, wire 170 um 90, 4:1 select 45,      538       403
+                    setup 20, uncertainty 28, clock OCV 35, skew 80
+ingress write       port_rx clock to output 50, classification 250, wire 120 um   458       483
+                    70, setup 20, uncertainty 28, divided landing 40
+egress broadcast    split clock to output 50, fan-out over 300 um 180, setup     358       583
+                    20, uncertainty 28, skew 80
+Interlaken output   941 - 380 (budget) - 28 = 533 for clock insertion, clock to   533       n/a
+                    output and wire to the pin
+=================== ===========================================================  ========  =======
+
+With up to 350 ps of insertion and about 18 ps of OCV on it, an Interlaken output keeps about
+165 ps for the register and its wire, so the TX and RX registers are placed at their pins. If the
+Interlaken input budget is counted from the clock at its pin, each of the 301 inputs sees a hold
+requirement about as large as the clock insertion at its register, which delay cells fix. The
+cost (possibly over 1,000 cells) is to be confirmed after the first clock tree. The MAC ports
+(1,880 ps of 3,765 ps against ``clk_port_out`` at the pin) and the AXI port (1,030 ps of 1,882 ps)
+have ample room.
+
+Size
+----
+
+``STAGE_DEPTH`` is the number of write staging entries per port and direction, a top-level
+parameter from 1 to 3, planned at 2. After the first synthesis it is set to the value whose
+placed instance count comes nearest 50,000. The unit estimates give about 55,000 synthesized
+cells at depth 2 and 51,000 at depth 1, and placement adds the clock tree, repeaters and hold
+cells (about one for each of the 2,168 macro input pins), so we expect 60,000 to 64,000 placed.
+If the count is still far from 50,000 the planned size is corrected here with the measured
+figure. The depth must not cost line rate, and it sets the burst allowance B above. Note that
+depth 1 limits the partner to runs of 4 words at full bus rate to one port.
+
+============= ==================== ==================== =================================
+STAGE_DEPTH   synthesized cells    placed instances     workload line rate
+============= ==================== ==================== =================================
+1             not yet measured     not yet measured     not yet measured
+2             not yet measured     not yet measured     not yet measured
+3             not yet measured     not yet measured     not yet measured
+============= ==================== ==================== =================================
+
+Verification
+------------
+
+The testbench is self-checking against a reference model written from this document and from
+"Interface of ilkn_bridge". Its runs are selected by plusargs.
+
+============== ====================================================================================
+run            checks
+============== ====================================================================================
+workload       all four ports at 50 Gb/s with 64-byte frames both ways, line rate over 1,000 frames
+               of each output, activity for power, at each ``STAGE_DEPTH``
+mixed          mixed sizes including 60, 64, 65 and 1,518 bytes, errored frames ending on full and
+               partial words, both ways, 1,518-byte frames interleaved on eight channels of one
+               port, and a gap inside a frame on a MAC transmit bus is an error
+egress_run     full-rate runs to one port at the limit of the table above and one word beyond
+               (counted drop), runs separated by single words, 65-byte frames, MAC always ready
+pfc            lossless configuration above, worst frame alignment (1,518-byte frame leaving as the
+               watermark is crossed, partner frame just started), 65-byte streams, refresh and XON,
+               no loss, and counted drops with an undersized region
+calendar       received calendar XOFF held past the pause time, oversubscribed unpaused channel,
+               ``macN_tx_ready`` held low, XOFF and XON levels with the partner model's round trip
+overflow       region and staging overflow both ways, sop inside a frame, one-byte end word after a
+               cut-through read
+config         register access, strobes, SLVERR, region changes on a disabled empty channel
+reset_core     core reset alone in mid-traffic, forwarded clocks keep running, AXI ready low,
+               access in the first cycle after release
+reset_half     half reset alone in mid-traffic and mid-write, access in the first cycle after
+               release
+reset_port     port reset alone in mid-frame both ways, PFC state after release, access in the
+               first cycle after release
+latency        uncontended first word within 14 cycles, with and without MAC idle cycles
+============== ====================================================================================
+
+Two Murphi models are checked before the RTL of their units. ``flow_control`` covers one port,
+two channels and regions of a few words, with XOFF from region fill, PFC with refresh and XON, and
+aborted frames. ``merge_pipeline`` covers the pick loop, eligibility, queue pointers, tags and the
+ingress staging cycle by cycle.
