@@ -1,0 +1,37 @@
+# Sign-off configuration of the bridge
+include = "signoff/ilkn_bridge.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/ilkn_bridge.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the layout flow"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_half_n", "rst_port_n"]
+modes = ["func"]
+reason = "reset pins, asserted asynchronously and released through a synchronizer in each domain"
