@@ -202,7 +202,17 @@ module merge_packer
   logic [11:0]  out_high;
   logic [255:0] out_data;
 
-  assign out_next = (skid_count != '0) ? skid[skid_read] : beat;
+  beat_t        skid_head;
+
+  always_comb begin
+    case (skid_read)
+      2'd0: skid_head = skid[0];
+      2'd1: skid_head = skid[1];
+      default: skid_head = skid[2];
+    endcase
+  end
+
+  assign out_next = (skid_count != '0) ? skid_head : beat;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -2,11 +2,11 @@
 //
 // We pick one of 32 queues in round-robin order, preferring queues that hold a frame end
 // or eight words, and fall back on queues holding any word only when none such is open.
-// A pick is registered, then turned into a one-cycle grant, so at most one pick is made
-// every second cycle. Granted ports wait in order with hold set, and the oldest one is
-// released when the burst before it reads its last word, which lets the bursts follow
-// each other without a gap. A port stays out of the pick until its eligibility flags
-// reflect its finished burst.
+// The request vector is registered first, and the round-robin choice goes straight into
+// the one-cycle grant, at most every second cycle. Granted ports wait in order with hold
+// set, and the oldest one is released when the burst before it reads its last word, which
+// lets the bursts follow each other without a gap. A port stays out of the pick until its
+// eligibility flags reflect its finished burst.
 module merge_scheduler
   import ilkn_pkg::*;
 (
@@ -33,79 +33,96 @@ module merge_scheduler
     return result;
   endfunction
 
+  // Lowest set bit
   function automatic logic [31:0] lowest_one(input logic [31:0] bits);
     return bits & ~(prefix_or(bits) << 1);
   endfunction
 
   logic [3:0]  busy;
   logic [3:0]  settle;
-  logic        pick_valid;
-  logic [31:0] pick;
+  logic [31:0] request;
   logic [31:0] round_mask;
   logic [1:0]  order_count;
   logic [2:0][1:0] order;
 
-  // Pick
+  // Requests, registered ahead of the round-robin choice
   logic [31:0] blocked;
   logic [31:0] eligible_open;
   logic [31:0] first_open;
-  logic [31:0] request;
-  logic [31:0] request_upper;
-  logic [31:0] choice;
-  logic        can_pick;
 
+  // A port is out from its grant on, before its busy flag is set
   for (genvar port = 0; port < PORTS; port++) begin : g_blocked
-    assign blocked[port*8 +: 8] = {8{busy[port]}} | cal_xoff[port*8 +: 8];
+    assign blocked[port*8 +: 8] = {8{busy[port] || grant[port]}} | cal_xoff[port*8 +: 8];
   end
 
   assign eligible_open = queue_eligible & ~blocked;
   assign first_open = queue_first & ~blocked;
-  assign request = (eligible_open != '0) ? eligible_open : first_open;
-  assign request_upper = request & round_mask;
-  assign choice = (request_upper != '0) ? lowest_one(request_upper) : lowest_one(request);
-  assign can_pick = !pick_valid && order_count != 2'd3;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pick_valid <= 1'b0;
+      request <= '0;
     end else begin
-      pick_valid <= can_pick && request != '0;
+      request <= (eligible_open != '0) ? eligible_open : first_open;
     end
   end
 
-  always_ff @(posedge clk) begin
-    pick <= choice;
-  end
+  // Round-robin choice, at most every second cycle. No pick follows a pick directly, so
+  // the request register has always seen the busy flags of the last grant.
+  logic [31:0] candidates_upper;
+  logic [31:0] choice;
+  logic        can_pick;
+  logic        pick;
+  logic [1:0]  pick_port;
+  logic [2:0]  pick_prio;
 
-  // Grant
-  logic [1:0] pick_port;
-  logic [2:0] pick_prio;
+  assign candidates_upper = request & round_mask;
+  assign choice = (candidates_upper != '0) ? lowest_one(candidates_upper) : lowest_one(request);
+  assign can_pick = grant == '0 && order_count != 2'd3;
+  assign pick = can_pick && request != '0;
 
   always_comb begin
     pick_port = '0;
     pick_prio = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      pick_port = pick_port | ({2{pick[c]}} & 2'(c / 8));
-      pick_prio = pick_prio | ({3{pick[c]}} & 3'(c % 8));
+      pick_port = pick_port | ({2{choice[c]}} & 2'(c / 8));
+      pick_prio = pick_prio | ({3{choice[c]}} & 3'(c % 8));
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       grant <= '0;
-      round_mask <= '0;
     end else begin
-      grant <= {3'b000, pick_valid} << pick_port;
-      if (pick_valid) begin
-        round_mask <= ~prefix_or(pick);
-      end
+      grant <= {3'b000, pick} << pick_port;
     end
   end
 
   always_ff @(posedge clk) begin
     grant_prio <= pick_prio;
-    if (pick_valid) begin
-      port_prio[pick_port] <= pick_prio;
+  end
+
+  // Bookkeeping of the grant being issued
+  logic       granted;
+  logic [1:0] grant_port;
+  logic [4:0] grant_channel;
+
+  assign granted = grant != '0;
+  assign grant_port = {grant[3] || grant[2], grant[3] || grant[1]};
+  assign grant_channel = {grant_port, grant_prio};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      round_mask <= '0;
+    end else if (granted) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        round_mask[c] <= 5'(c) > grant_channel;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (granted) begin
+      port_prio[grant_port] <= grant_prio;
     end
   end
 
@@ -124,12 +141,12 @@ module merge_scheduler
 
   always_comb begin
     order_next = order_kept;
-    if (pick_valid) begin
-      order_next[count_kept] = pick_port;
+    if (granted) begin
+      order_next[count_kept] = grant_port;
     end
   end
 
-  assign count_next = count_kept + 2'(pick_valid);
+  assign count_next = count_kept + 2'(granted);
 
   always_ff @(posedge clk) begin
     order <= order_next;
@@ -150,7 +167,7 @@ module merge_scheduler
 
       // Eligibility flags of a finished burst are current two cycles after its last read
       for (int port = 0; port < PORTS; port++) begin
-        if (pick_valid && pick_port == 2'(port)) begin
+        if (grant[port]) begin
           busy[port] <= 1'b1;
         end else if (settle[port]) begin
           busy[port] <= 1'b0;
