@@ -53,31 +53,174 @@ module egress_buffer
     logic [2:0]   prio;
   } entry_t;
 
-  // Entry register for this port's segments
-  logic [1:0]   entry_valid;
-  logic [255:0] entry_data;
-  logic [1:0]   entry_sop;
-  logic [1:0]   entry_eop;
-  logic [7:0]   entry_mty;
-  logic [1:0]   entry_err;
-  logic [5:0]   entry_prio;
+  // Segment decode, ahead of the entry register. We follow which channels have a frame open and
+  // which holds the pending half, and register per segment whether it completes a word.
+  logic [7:0] decode_open;
+  logic       decode_pend;
+  logic [2:0] decode_pend_prio;
+  logic       decode_pend_sop;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      entry_valid <= '0;
-    end else begin
-      entry_valid[0] <= seg_valid[0] && seg_port[1:0] == 2'(PORT);
-      entry_valid[1] <= seg_valid[1] && seg_port[3:2] == 2'(PORT);
+  logic [7:0] next_decode_open;
+  logic       next_decode_pend;
+  logic [2:0] next_decode_pend_prio;
+  logic       next_decode_pend_sop;
+  logic [1:0] seg_word;
+  logic [1:0] seg_word_sop;
+  logic [1:0] seg_paired;
+  logic [1:0] seg_load;
+  logic [7:0] seg_victims;
+  logic [7:0] seg_opened;
+  logic [1:0] seg_disabled;
+
+  always_comb begin
+    logic [2:0] channel;
+    logic       mine;
+
+    next_decode_open      = decode_open;
+    next_decode_pend      = decode_pend;
+    next_decode_pend_prio = decode_pend_prio;
+    next_decode_pend_sop  = decode_pend_sop;
+    seg_word              = '0;
+    seg_word_sop          = '0;
+    seg_paired            = '0;
+    seg_load              = '0;
+    seg_victims           = '0;
+    seg_opened            = '0;
+    seg_disabled          = '0;
+
+    for (int s = 0; s < 2; s++) begin
+      channel = seg_prio[3*s +: 3];
+      mine    = seg_valid[s] && seg_port[2*s +: 2] == 2'(PORT);
+      if (mine) begin
+        // a half word of another channel, or a sop inside an open frame, ends that frame
+        if (next_decode_pend && next_decode_pend_prio != channel) begin
+          seg_victims[next_decode_pend_prio]      = 1'b1;
+          next_decode_open[next_decode_pend_prio] = 1'b0;
+          next_decode_pend                        = 1'b0;
+        end
+        if (seg_sop[s] && next_decode_open[channel]) begin
+          seg_victims[channel] = 1'b1;
+          next_decode_pend     = 1'b0;
+          if (s == 1 && seg_prio[2:0] == channel) begin
+            seg_word[0] = 1'b0;
+          end
+        end
+        if (seg_sop[s]) begin
+          next_decode_open[channel] = chan_enable[channel];
+          seg_opened[channel]       = chan_enable[channel];
+          seg_disabled[s]           = !chan_enable[channel];
+        end
+
+        if (next_decode_open[channel]) begin
+          if (next_decode_pend) begin
+            seg_word[s]      = 1'b1;
+            seg_word_sop[s]  = next_decode_pend_sop;
+            seg_paired[s]    = 1'b1;
+            next_decode_pend = 1'b0;
+          end else if (seg_eop[s]) begin
+            seg_word[s]     = 1'b1;
+            seg_word_sop[s] = seg_sop[s];
+          end else begin
+            seg_load[s]           = 1'b1;
+            next_decode_pend      = 1'b1;
+            next_decode_pend_prio = channel;
+            next_decode_pend_sop  = seg_sop[s];
+          end
+          if (seg_eop[s]) begin
+            next_decode_open[channel] = 1'b0;
+          end
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    entry_data <= seg_data;
-    entry_sop  <= seg_sop;
-    entry_eop  <= seg_eop;
-    entry_mty  <= seg_mty;
-    entry_err  <= seg_err;
-    entry_prio <= seg_prio;
+    if (reset) begin
+      decode_open <= '0;
+      decode_pend <= 1'b0;
+    end else begin
+      decode_open <= next_decode_open;
+      decode_pend <= next_decode_pend;
+    end
+    decode_pend_prio <= next_decode_pend_prio;
+    decode_pend_sop  <= next_decode_pend_sop;
+  end
+
+  // Entry register
+  logic [1:0]   entry_word;
+  logic [1:0]   entry_sop;
+  logic [1:0]   entry_eop;
+  logic [1:0]   entry_err;
+  logic [7:0]   entry_mty;
+  logic [1:0]   entry_paired;
+  logic [1:0]   entry_load;
+  logic [5:0]   entry_prio;
+  logic [7:0]   entry_victims;
+  logic [7:0]   entry_opened;
+  logic [1:0]   entry_disabled;
+  logic [255:0] entry_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_word     <= '0;
+      entry_load     <= '0;
+      entry_victims  <= '0;
+      entry_opened   <= '0;
+      entry_disabled <= '0;
+    end else begin
+      entry_word     <= seg_word;
+      entry_load     <= seg_load;
+      entry_victims  <= seg_victims;
+      entry_opened   <= seg_opened;
+      entry_disabled <= seg_disabled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_sop    <= seg_word_sop;
+    entry_eop    <= seg_eop;
+    entry_err    <= seg_err;
+    entry_mty    <= seg_mty;
+    entry_paired <= seg_paired;
+    entry_prio   <= seg_prio;
+    entry_data   <= seg_data;
+  end
+
+  // Words of this cycle: the one of segment 0 pairs with the pending half, the one of segment 1
+  // with segment 0 or the pending half. A partial end word keeps {error, empty} in byte 31.
+  logic [127:0] pend_data;
+  logic [1:0][255:0] word_data;
+  logic [1:0][1:0]   word_tag;
+  logic [1:0][2:0]   word_prio;
+
+  always_comb begin
+    logic [4:0] empty;
+
+    word_data[0] = {entry_data[127:0], entry_paired[0] ? pend_data : entry_data[127:0]};
+    word_data[1] = {entry_data[255:128], !entry_paired[1] ? entry_data[255:128]
+                                       : entry_load[0] ? entry_data[127:0] : pend_data};
+    for (int s = 0; s < 2; s++) begin
+      word_prio[s] = entry_prio[3*s +: 3];
+      empty = {!entry_paired[s], entry_mty[4*s +: 4]};
+      if (!entry_eop[s]) begin
+        word_tag[s] = TAG_BODY;
+      end else if (empty != 5'd0) begin
+        word_tag[s] = TAG_END_PARTIAL;
+        word_data[s][255:248] = {entry_err[s], 2'b00, empty};
+      end else if (entry_err[s]) begin
+        word_tag[s] = TAG_END_ERROR;
+      end else begin
+        word_tag[s] = TAG_END;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_load[1]) begin
+      pend_data <= entry_data[255:128];
+    end else if (entry_load[0]) begin
+      pend_data <= entry_data[127:0];
+    end
   end
 
   // Queue state
@@ -87,18 +230,16 @@ module egress_buffer
   logic [7:0][8:0] fill;
   logic [7:0][8:0] length;
   logic [7:0][8:0] frames;
-  logic [7:0]      open;
+  logic [7:0]      dropping;
   logic [7:0][7:0] region_last;
 
   for (genvar q = 0; q < 8; q++) begin : g_last
     assign region_last[q] = 8'(region_base[q] + region_size[q] - 9'd1);
   end
 
-  // Pending half word
-  logic         pend_valid;
-  logic [2:0]   pend_prio;
-  logic         pend_sop;
-  logic [127:0] pend_data;
+  function automatic logic [7:0] advance(logic [7:0] pointer, logic [7:0] last, logic [7:0] base);
+    return pointer == last ? base : pointer + 8'd1;
+  endfunction
 
   // Write staging
   entry_t     stage [STAGE_DEPTH];
@@ -129,7 +270,7 @@ module egress_buffer
   logic [2:0] downstream;
 
   assign phase_read    = core_phase == 2'd3;
-  assign write_waiting = stage_count != 2'd0 || entry_valid != 2'b00;
+  assign write_waiting = stage_count != 2'd0 || entry_word != 2'b00;
   assign downstream    = 3'(prefetch_level) + 3'(out_valid);
 
   always_comb begin
@@ -151,165 +292,138 @@ module egress_buffer
 
   assign read_now = read_request && (!write_waiting || downstream < 3'd2);
 
-  // Word assembly and address allocation, segment 0 first
-  logic [2:0]      capacity;
-  logic [1:0]      word_count;
-  entry_t          word [2];
+  // Acceptance of the words: a dropping channel takes words again from its next sop, and a word
+  // needs room in its region and in the staging
+  logic [2:0] capacity;
+  logic       same;
+  logic [1:0] valid;
+  logic [1:0] accept;
+  logic [1:0] fail;
+  logic       room0;
+  logic       room1;
+
+  assign capacity = 3'(STAGE_DEPTH) - 3'(stage_count) + {2'b00, !read_now};
+  assign same     = entry_word[0] && word_prio[1] == word_prio[0];
+
+  always_comb begin
+    valid[0] = entry_word[0] && (!dropping[word_prio[0]] || entry_sop[0]);
+    room0    = fill[word_prio[0]] < region_size[word_prio[0]];
+    accept[0] = valid[0] && room0 && capacity != 3'd0;
+    fail[0]   = valid[0] && !accept[0];
+
+    if (same) begin
+      valid[1] = entry_word[1] && !fail[0] && (!dropping[word_prio[1]] || entry_sop[0] || entry_sop[1]);
+      room1    = fill[word_prio[0]] + 9'(accept[0]) < region_size[word_prio[0]];
+    end else begin
+      valid[1] = entry_word[1] && (!dropping[word_prio[1]] || entry_sop[1]);
+      room1    = fill[word_prio[1]] < region_size[word_prio[1]];
+    end
+    accept[1] = valid[1] && room1 && capacity > 3'(accept[0]);
+    fail[1]   = entry_word[1] && !accept[1] && (valid[1] || (same && fail[0]));
+  end
+
+  // Addresses of the accepted words
+  logic [1:0][7:0] address;
+  logic [7:0]      base0;
+  logic [7:0]      base1;
+
+  assign base0 = entry_victims[word_prio[0]] ? start[word_prio[0]] : tail[word_prio[0]];
+  assign base1 = entry_victims[word_prio[1]] ? start[word_prio[1]] : tail[word_prio[1]];
+
+  always_comb begin
+    address[0] = base0;
+    if (same && accept[0]) begin
+      address[1] = advance(base0, region_last[word_prio[0]], region_base[word_prio[0]]);
+    end else begin
+      address[1] = base1;
+    end
+  end
+
+  // Queue updates: victims first, then the words in segment order
   logic [7:0][7:0] next_tail;
   logic [7:0][7:0] next_start;
   logic [7:0][8:0] next_fill;
   logic [7:0][8:0] next_length;
-  logic [7:0]      next_open;
-  logic            next_pend_valid;
-  logic [2:0]      next_pend_prio;
-  logic            next_pend_sop;
-  logic            pend_load;
-  logic            pend_select;
-  logic [2:0]      drop_count;
-
-  assign capacity = 3'(STAGE_DEPTH) - 3'(stage_count) + {2'b00, !read_now};
+  logic [7:0]      next_dropping;
+  logic [7:0]      touched;
+  logic [3:0]      drop_count;
 
   always_comb begin
-    logic [2:0]   channel;
-    logic [7:0]   victims;
-    logic         make_word;
-    logic         eop;
-    logic [4:0]   empty;
-    logic [255:0] data;
-    logic [127:0] half;
+    drop_count = 4'(entry_disabled[0]) + 4'(entry_disabled[1]) + 4'(fail[0])
+               + 4'(fail[1] && !(same && fail[0] && !entry_sop[1]));
+    for (int q = 0; q < 8; q++) begin
+      logic       victim;
+      logic [7:0] pointer;
+      logic [7:0] frame_start;
+      logic [8:0] words;
+      logic [8:0] stored;
 
-    next_tail       = tail;
-    next_start      = start;
-    next_fill       = fill;
-    next_length     = length;
-    next_open       = open;
-    next_pend_valid = pend_valid;
-    next_pend_prio  = pend_prio;
-    next_pend_sop   = pend_sop;
-    pend_load       = 1'b0;
-    pend_select     = 1'b0;
-    half            = pend_data;
-    word_count      = 2'd0;
-    drop_count      = 3'd0;
-    word[0]         = '0;
-    word[1]         = '0;
+      // a channel that was dropping starts afresh with its next sop
+      victim      = entry_victims[q] && (!dropping[q] || entry_opened[q]);
+      pointer     = entry_victims[q] ? start[q] : tail[q];
+      frame_start = start[q];
+      words       = victim ? 9'd0 : length[q];
+      stored      = victim ? fill[q] - length[q] : fill[q];
+      drop_count  = drop_count + 4'(victim);
+      next_dropping[q] = dropping[q] && !entry_opened[q];
+      touched[q]       = 1'b0;
 
-    for (int s = 0; s < 2; s++) begin
-      channel   = entry_prio[3*s +: 3];
-      victims   = '0;
-      make_word = 1'b0;
-      eop       = entry_eop[s];
-      empty     = '0;
-      data      = '0;
-
-      if (entry_valid[s]) begin
-        // half word of another channel, or a sop inside an open frame
-        if (next_pend_valid && next_pend_prio != channel) begin
-          victims[next_pend_prio] = 1'b1;
-          next_pend_valid = 1'b0;
-        end
-        if (entry_sop[s] && next_open[channel]) begin
-          victims[channel] = 1'b1;
-          next_pend_valid = 1'b0;
-        end
-        for (int q = 0; q < 8; q++) begin
-          if (victims[q]) begin
-            next_tail[q]   = next_start[q];
-            next_fill[q]   = next_fill[q] - next_length[q];
-            next_length[q] = '0;
-            next_open[q]   = 1'b0;
-            drop_count     = drop_count + 3'd1;
+      for (int s = 0; s < 2; s++) begin
+        if (entry_word[s] && word_prio[s] == 3'(q)) begin
+          touched[q] = 1'b1;
+          if (entry_sop[s]) begin
+            frame_start = pointer;
+            words       = '0;
           end
-        end
-
-        if (entry_sop[s]) begin
-          if (chan_enable[channel]) begin
-            next_open[channel]   = 1'b1;
-            next_start[channel]  = next_tail[channel];
-            next_length[channel] = '0;
-          end else begin
-            drop_count = drop_count + 3'd1;
-          end
-        end
-
-        if (next_open[channel]) begin
-          if (next_pend_valid) begin
-            make_word       = 1'b1;
-            data            = {entry_data[128*s +: 128], half};
-            empty           = eop ? {1'b0, entry_mty[4*s +: 4]} : 5'd0;
-            next_pend_valid = 1'b0;
-          end else if (eop) begin
-            make_word = 1'b1;
-            data      = {entry_data[128*s +: 128], entry_data[128*s +: 128]};
-            empty     = {1'b1, entry_mty[4*s +: 4]};
-          end else begin
-            next_pend_valid = 1'b1;
-            next_pend_prio  = channel;
-            next_pend_sop   = entry_sop[s];
-            pend_load       = 1'b1;
-            pend_select     = 1'(s);
-            half            = entry_data[128*s +: 128];
-          end
-        end
-
-        if (make_word) begin
-          if (next_fill[channel] < region_size[channel] && 3'(word_count) < capacity) begin
-            word[word_count[0]].prio   = channel;
-            word[word_count[0]].address = next_tail[channel];
-            if (!eop) begin
-              word[word_count[0]].tag = TAG_BODY;
-            end else if (empty != 5'd0) begin
-              word[word_count[0]].tag = TAG_END_PARTIAL;
-              data[255:248]        = {entry_err[s], 2'b00, empty};
-            end else if (entry_err[s]) begin
-              word[word_count[0]].tag = TAG_END_ERROR;
-            end else begin
-              word[word_count[0]].tag = TAG_END;
-            end
-            word[word_count[0]].data = data;
-            word_count            = word_count + 2'd1;
-
-            if (next_tail[channel] == region_last[channel]) begin
-              next_tail[channel] = region_base[channel];
-            end else begin
-              next_tail[channel] = next_tail[channel] + 8'd1;
-            end
-            next_fill[channel]   = next_fill[channel] + 9'd1;
-            next_length[channel] = next_length[channel] + 9'd1;
-            if (eop) begin
-              next_open[channel] = 1'b0;
-            end
-          end else begin
-            // region full or staging overflow: drop the whole frame
-            next_tail[channel]   = next_start[channel];
-            next_fill[channel]   = next_fill[channel] - next_length[channel];
-            next_length[channel] = '0;
-            next_open[channel]   = 1'b0;
-            drop_count           = drop_count + 3'd1;
+          if (accept[s]) begin
+            pointer = advance(pointer, region_last[q], region_base[q]);
+            words   = entry_eop[s] ? 9'd0 : words + 9'd1;
+            stored  = stored + 9'd1;
+            next_dropping[q] = 1'b0;
+          end else if (fail[s]) begin
+            pointer = frame_start;
+            stored  = stored - words;
+            words   = '0;
+            next_dropping[q] = 1'b1;
           end
         end
       end
+
+      next_tail[q]   = pointer;
+      next_start[q]  = frame_start;
+      next_length[q] = words;
+      next_fill[q]   = stored;
     end
   end
 
-  // Memory access: the staging head, else the first new word directly
-  logic         write_now;
-  logic         write_direct;
-  entry_t       write_entry;
-  logic         memory_enable;
-  logic [7:0]   memory_address;
+  // Memory access: the staging head, else the first accepted word directly
+  entry_t     new_word [2];
+  entry_t     first_word;
+  logic       write_now;
+  logic       write_direct;
+  entry_t     write_entry;
+  logic [1:0] word_count;
 
-  assign write_direct  = !read_now && stage_count == 2'd0 && word_count != 2'd0;
-  assign write_now     = !read_now && (stage_count != 2'd0 || word_count != 2'd0);
-  assign write_entry   = stage_count != 2'd0 ? stage[0] : word[0];
-  assign memory_enable = read_now || write_now;
-  assign memory_address = read_now ? head[queue_read] : write_entry.address;
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      new_word[s].data    = word_data[s];
+      new_word[s].address = address[s];
+      new_word[s].tag     = word_tag[s];
+      new_word[s].prio    = word_prio[s];
+    end
+    first_word = accept[0] ? new_word[0] : new_word[1];
+    word_count = 2'(accept[0]) + 2'(accept[1]);
+  end
+
+  assign write_direct = !read_now && stage_count == 2'd0 && word_count != 2'd0;
+  assign write_now    = !read_now && (stage_count != 2'd0 || word_count != 2'd0);
+  assign write_entry  = stage_count != 2'd0 ? stage[0] : first_word;
 
   sram_256x256 u_memory (
     .clk        (clk),
-    .enable     (memory_enable),
+    .enable     (read_now || write_now),
     .write      (write_now),
-    .address    (memory_address),
+    .address    (read_now ? head[queue_read] : write_entry.address),
     .write_data (write_entry.data),
     .read_data  (memory_data)
   );
@@ -329,7 +443,7 @@ module egress_buffer
         next_stage[e] = stage[e];
       end
       if (2'(e) >= kept && 2'(e) < kept + pushed) begin
-        next_stage[e] = write_direct || 2'(e) != kept ? word[1] : word[0];
+        next_stage[e] = write_direct || 2'(e) != kept ? new_word[1] : first_word;
       end
     end
   end
@@ -346,43 +460,33 @@ module egress_buffer
     end
   end
 
-  // Word tags
+  // Word tags, written a cycle after the memory; the frame becomes readable with its end tag
   logic [255:0][1:0] tags;
+  logic              tag_write;
+  logic [7:0]        tag_address;
+  logic [1:0]        tag_value;
+  logic [2:0]        tag_prio;
 
-  always_ff @(posedge clk) begin
-    if (write_now) begin
-      tags[write_entry.address] <= write_entry.tag;
-    end
-  end
-
-  // Pending half word
   always_ff @(posedge clk) begin
     if (reset) begin
-      pend_valid <= 1'b0;
+      tag_write <= 1'b0;
     end else begin
-      pend_valid <= next_pend_valid;
+      tag_write <= write_now;
     end
+    tag_address <= write_entry.address;
+    tag_value   <= write_entry.tag;
+    tag_prio    <= write_entry.prio;
   end
 
   always_ff @(posedge clk) begin
-    pend_prio <= next_pend_prio;
-    pend_sop  <= next_pend_sop;
-    if (pend_load) begin
-      pend_data <= pend_select ? entry_data[255:128] : entry_data[127:0];
+    if (tag_write) begin
+      tags[tag_address] <= tag_value;
     end
   end
 
   // Queue pointers and counts; an empty idle queue follows its region base
   logic [1:0] return_tag;
   logic       return_end;
-  logic [7:0] touched;
-
-  always_comb begin
-    for (int q = 0; q < 8; q++) begin
-      touched[q] = (entry_valid[0] && entry_prio[2:0] == 3'(q))
-                || (entry_valid[1] && entry_prio[5:3] == 3'(q));
-    end
-  end
 
   assign return_tag = tags[return_address];
   assign return_end = return_tag != TAG_BODY;
@@ -390,18 +494,19 @@ module egress_buffer
   always_ff @(posedge clk) begin
     for (int q = 0; q < 8; q++) begin
       if (reset) begin
-        fill[q]   <= '0;
-        frames[q] <= '0;
-        open[q]   <= 1'b0;
+        fill[q]     <= '0;
+        length[q]   <= '0;
+        frames[q]   <= '0;
+        dropping[q] <= 1'b0;
       end else begin
-        fill[q]   <= next_fill[q] - 9'(read_now && queue_read == 3'(q));
-        frames[q] <= frames[q]
-                   + 9'(write_now && write_entry.prio == 3'(q) && write_entry.tag != TAG_BODY)
-                   - 9'(return_valid && return_end && return_queue == 3'(q));
-        open[q]   <= next_open[q];
+        fill[q]     <= next_fill[q] - 9'(read_now && queue_read == 3'(q));
+        length[q]   <= next_length[q];
+        frames[q]   <= frames[q]
+                     + 9'(tag_write && tag_prio == 3'(q) && tag_value != TAG_BODY)
+                     - 9'(return_valid && return_end && return_queue == 3'(q));
+        dropping[q] <= next_dropping[q];
       end
-      length[q] <= next_length[q];
-      if (fill[q] == 9'd0 && !open[q] && !touched[q]) begin
+      if (fill[q] == 9'd0 && !touched[q]) begin
         tail[q]  <= region_base[q];
         start[q] <= region_base[q];
         head[q]  <= region_base[q];
@@ -409,7 +514,7 @@ module egress_buffer
         tail[q]  <= next_tail[q];
         start[q] <= next_start[q];
         if (read_now && queue_read == 3'(q)) begin
-          head[q] <= head[q] == region_last[q] ? region_base[q] : head[q] + 8'd1;
+          head[q] <= advance(head[q], region_last[q], region_base[q]);
         end
       end
     end
