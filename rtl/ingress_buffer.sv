@@ -92,17 +92,18 @@ module ingress_buffer
 
   // Burst engine
   logic       burst;
-  logic       fresh;
+  logic       read_ready;
   logic [2:0] burst_prio;
+  logic [7:0] burst_queue;
   logic [7:0] read_address;
   logic [7:0] ahead_address;
   logic [2:0] reads_done;
   logic [7:0] burst_base;
   logic [7:0] burst_last;
-  logic       yield_cycle;
   logic       reading;
 
-  assign reading = burst && !fresh && !hold && !yield_cycle;
+  // A burst reads in every cycle that is not its set-up cycle, a yield or held
+  assign reading = read_ready && !hold;
 
   // Tag lookups at the read address and the one after it
   logic [1:0] tag_here;
@@ -262,14 +263,18 @@ module ingress_buffer
   logic [7:0] queue_read;
   logic [7:0] queue_retagged;
   logic [7:0] queue_realign;
+  logic [7:0] end_added;
+  logic [7:0] end_taken;
 
   // Empty queues outside the open frame follow a changed region base
   always_comb begin
     for (int q = 0; q < PRIOS; q++) begin
       queue_written[q] = memory_write && write_prio == 3'(q);
-      queue_read[q] = reading && burst_prio == 3'(q);
+      queue_read[q] = reading && burst_queue[q];
       queue_retagged[q] = retag && open_prio == 3'(q);
       queue_realign[q] = count[q] == '0 && !queue_written[q] && !(open && open_prio == 3'(q));
+      end_added[q] = (queue_written[q] && write_end) || queue_retagged[q];
+      end_taken[q] = queue_read[q] && end_here;
     end
   end
 
@@ -294,9 +299,18 @@ module ingress_buffer
           head[q] <= region_base[q];
         end
 
-        count[q] <= count[q] + 9'(queue_written[q]) - 9'(queue_read[q]);
-        ends[q] <= ends[q] + 9'(queue_written[q] && write_end) + 9'(queue_retagged[q])
-                 - 9'(queue_read[q] && end_here);
+        // Reads and writes never meet in one cycle, and a retag is never a write
+        if (queue_read[q]) begin
+          count[q] <= count[q] - 9'd1;
+        end else if (queue_written[q]) begin
+          count[q] <= count[q] + 9'd1;
+        end
+
+        if (end_added[q] && !end_taken[q]) begin
+          ends[q] <= ends[q] + 9'd1;
+        end else if (end_taken[q] && !end_added[q]) begin
+          ends[q] <= ends[q] - 9'd1;
+        end
 
         if (queue_read[q]) begin
           at_sop[q] <= end_here;
@@ -345,40 +359,49 @@ module ingress_buffer
   // Give the memory to the writer for a cycle whenever the staging stays full
   assign yield_next = stage_full && !stage_pop;
 
+  logic ready_next;
+
+  assign ready_next = burst && !(reading && ending) && !grant && !yield_next;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       burst <= 1'b0;
-      fresh <= 1'b0;
+      read_ready <= 1'b0;
       ending <= 1'b0;
-      yield_cycle <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      fresh <= grant;
-      yield_cycle <= yield_next;
       read_valid <= reading;
       if (grant) begin
         burst <= 1'b1;
       end else if (reading && ending) begin
         burst <= 1'b0;
       end
-      ending <= burst && !(reading && ending) && !grant && !yield_next
-             && (next_end || next_dry || next_eighth);
+      read_ready <= ready_next;
+      ending <= ready_next && (next_end || next_dry || next_eighth);
     end
   end
+
+  // The address after the read address is formed in the set-up cycle and kept after
+  logic [7:0] after_read;
+  logic [7:0] after_ahead;
+
+  assign after_read = (read_address == burst_last) ? burst_base : read_address + 8'd1;
+  assign after_ahead = (ahead_address == burst_last) ? burst_base : ahead_address + 8'd1;
 
   always_ff @(posedge clk) begin
     if (grant) begin
       burst_prio <= grant_prio;
+      burst_queue <= 8'd1 << grant_prio;
       burst_base <= region_base[grant_prio];
       burst_last <= region_last[grant_prio];
       read_address <= grant_head;
-      ahead_address <= (grant_head == region_last[grant_prio]) ? region_base[grant_prio]
-                                                               : grant_head + 8'd1;
       reads_done <= '0;
     end else if (reading) begin
       read_address <= ahead_address;
-      ahead_address <= (ahead_address == burst_last) ? burst_base : ahead_address + 8'd1;
+      ahead_address <= after_ahead;
       reads_done <= reads_done + 3'd1;
+    end else begin
+      ahead_address <= after_read;
     end
   end
 
