@@ -260,37 +260,72 @@ module egress_buffer
   logic         offer_taken;
   logic [255:0] memory_data;
 
-  // Memory arbitration: a read is deferred while a write waits and port transmit holds at least
-  // two words besides the one it is sending, because the refill takes two port cycles
+  // Memory arbitration. Inside a frame a read waits for the writes while port transmit holds two
+  // words besides the one it sends, since a refill takes two port cycles. A frame starts only in
+  // a cycle without a write waiting (or after 8 port cycles of waiting), and only when every
+  // frame handed over has started at the MAC, so a pause lets at most one more frame out.
   logic       phase_read;
-  logic       read_request;
   logic       read_now;
   logic [2:0] queue_read;
   logic       write_waiting;
   logic [2:0] downstream;
+  logic       unstarted;
+  logic [2:0] start_wait;
 
   assign phase_read    = core_phase == 2'd3;
   assign write_waiting = stage_count != 2'd0 || entry_word != 2'b00;
   assign downstream    = 3'(prefetch_level) + 3'(out_valid);
 
   always_comb begin
-    read_request = 1'b0;
-    queue_read   = read_queue;
+    read_now   = 1'b0;
+    queue_read = read_queue;
     if (phase_read) begin
       if (flushing) begin
-        read_request = 1'b1;
+        read_now = 1'b1;
       end else if (!reader_reset && (!out_valid || out_ready)) begin
         if (in_frame) begin
-          read_request = 1'b1;
-        end else if (pick_valid) begin
-          read_request = 1'b1;
-          queue_read   = pick_queue;
+          read_now = !write_waiting || downstream < 3'd2;
+        end else if (pick_valid && !unstarted) begin
+          read_now   = !write_waiting || start_wait == 3'd7;
+          queue_read = pick_queue;
         end
       end
     end
   end
 
-  assign read_now = read_request && (!write_waiting || downstream < 3'd2);
+  always_ff @(posedge clk) begin
+    if (reset || !pick_valid || in_frame) begin
+      start_wait <= '0;
+    end else if (phase_read && !read_now && start_wait != 3'd7) begin
+      start_wait <= start_wait + 3'd1;
+    end
+  end
+
+  // Frame starts held by port transmit, followed from its prefetch level: the words it took at a
+  // port edge are the level before, plus the word handed over, less the level after
+  logic [1:0] level_seen;
+  logic [1:0] held_sop;
+
+  always_ff @(posedge clk) begin
+    if (reset || reader_reset) begin
+      level_seen <= '0;
+      held_sop   <= '0;
+    end else if (core_phase == 2'd0) begin
+      logic [2:0] flags;
+      logic [1:0] taken;
+
+      flags = {1'b0, held_sop};
+      if (offer_taken) begin
+        flags[level_seen] = out_sop;
+      end
+      taken      = level_seen + 2'(offer_taken) - prefetch_level;
+      flags      = flags >> taken;
+      held_sop   <= flags[1:0];
+      level_seen <= prefetch_level;
+    end
+  end
+
+  assign unstarted = held_sop != 2'b00 || (out_valid && out_sop);
 
   // Acceptance of the words: a dropping channel takes words again from its next sop, and a word
   // needs room in its region and in the staging

@@ -1,7 +1,8 @@
-// MAC transmit side of one port. Words from the egress offer pass through a three-word prefetch
-// into the MAC register; a data frame starts only with two words or its end in the prefetch,
-// which keeps it going without gaps while the egress buffer lets writes go first. PFC frames are
-// built here and sent between data frames, and received PFC pauses classes through the timers.
+// MAC transmit side of one port. Words from the egress offer pass through a two-word prefetch
+// into the MAC register. A data frame starts once its next word is also at hand, and inside a
+// frame the offer goes straight to the MAC register when the prefetch is empty, so a started
+// frame has no gaps. PFC frames are built here and sent between data frames, and received PFC
+// pauses classes through the timers.
 module port_tx #(
   parameter int PORT = 0
 ) (
@@ -44,7 +45,7 @@ module port_tx #(
   output logic                  ev_pfc
 );
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 2;
 
   typedef struct packed {
     logic [255:0] data;
@@ -58,20 +59,10 @@ module port_tx #(
   word_t      prefetch [DEPTH];
   word_t      offer;
   logic       offer_taken;
-  logic       eop_held;
 
   assign offer       = '{data: word_data, sop: word_sop, eop: word_eop, empty: word_empty,
                          error: word_error};
   assign offer_taken = word_valid && word_ready;
-
-  always_comb begin
-    eop_held = 1'b0;
-    for (int e = 0; e < DEPTH; e++) begin
-      if (2'(e) < prefetch_level && prefetch[e].eop) begin
-        eop_held = 1'b1;
-      end
-    end
-  end
 
   // PFC state
   logic [7:0]  request;
@@ -153,7 +144,7 @@ module port_tx #(
       end else if (prefetch_level != 2'd0) begin
         if (!prefetch[0].sop) begin
           load = LOAD_DISCARD;
-        end else if (prefetch_level >= 2'd2 || eop_held) begin
+        end else if (prefetch_level == 2'd2 || prefetch[0].eop || offer_taken) begin
           load = LOAD_HEAD;
         end
       end
