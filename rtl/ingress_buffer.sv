@@ -183,9 +183,19 @@ module ingress_buffer
     end
   end
 
+  // Address and value do not wait for the read decision, only the write enable does
   assign tag_write = memory_write || retag;
-  assign tag_address = retag ? open_address : write_address;
-  assign tag_value = retag ? TAG_END_ERROR : (patch ? TAG_END_PARTIAL : store_tag);
+  assign tag_address = (abort_want && open_count != '0) ? open_address : write_address;
+
+  always_comb begin
+    if (!abort_want) begin
+      tag_value = store_tag;
+    end else if (open_count != '0) begin
+      tag_value = TAG_END_ERROR;
+    end else begin
+      tag_value = TAG_END_PARTIAL;
+    end
+  end
 
   // Memory, two macros side by side
   logic [255:0] memory_data;
