@@ -26,9 +26,19 @@
     {"port": "rst_half_n", "active": "low", "sync": false},
     {"port": "rst_port_n", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "ilkn_bridge_tb",
+    "files": ["sim/ICGx2_ASAP7_75t_L.sv", "sim/fakeram_256x128.sv", "sim/fakeram7_256x256.sv",
+              "tb/ilkn_ref_model.sv", "tb/ilkn_tb_pkg.sv", "tb/ilkn_bridge_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": ["+test=workload", "+test=mixed", "+test=egress_run", "+test=pfc", "+test=calendar", "+test=overflow",
+                 "+test=config", "+test=reset_core", "+test=reset_half", "+test=reset_port", "+test=latency"],
+    "seconds": 10,
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "tb/ilkn_ref_model.sv",
   "macros": ["fakeram_256x128", "fakeram7_256x256"],
   "platform": "asap7",
   "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
