@@ -49,8 +49,15 @@ module ingress_staging #(
     end
   end
 
+  // Head select, written out so that no pointer value reads past the entries
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_entry = head_entry | ({WIDTH{read_ptr == PTR_BITS'(i)}} & entries[i]);
+    end
+  end
+
   assign head_valid = count != '0;
-  assign head_entry = entries[read_ptr];
   assign full = count == COUNT_FULL;
 
 endmodule
