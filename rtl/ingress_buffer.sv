@@ -82,8 +82,10 @@ module ingress_buffer
   logic [7:0][7:0] tail;
   logic [7:0][8:0] count;
   logic [7:0][8:0] ends;
+  logic [7:0]      room;
   logic [7:0]      at_sop;
   logic [7:0][7:0] region_last;
+  logic [7:0]      enabled;
 
   // Open frame of the writer
   logic       open;
@@ -127,8 +129,6 @@ module ingress_buffer
   assign end_here = tag_here != TAG_BODY;
 
   // Writer decisions on the staging head
-  logic [8:0] stage_count;
-  logic       stage_room;
   logic       stage_allowed;
   logic [8:0] open_count;
   logic       abort_want;
@@ -145,9 +145,7 @@ module ingress_buffer
   logic [1:0] store_tag;
   logic       write_end;
 
-  assign stage_count = count[stage_prio];
-  assign stage_room = stage_count != region_size[stage_prio];
-  assign stage_allowed = stage_room && chan_enable[stage_prio];
+  assign stage_allowed = room[stage_prio] && enabled[stage_prio];
   assign open_count = count[open_prio];
 
   // Abort on sop in an open frame, overflow or a disabled channel mid-frame, or writer reset
@@ -261,8 +259,10 @@ module ingress_buffer
     end
   end
 
-  // Region bounds, registered because they change only on an empty, disabled channel
+  // Region bounds and enables, registered near their use; bounds change only on an empty,
+  // disabled channel and an enable may take effect a few cycles late
   always_ff @(posedge clk) begin
+    enabled <= chan_enable;
     for (int q = 0; q < PRIOS; q++) begin
       region_last[q] <= region_base[q] + region_size[q][7:0] - 8'd1;
     end
@@ -294,6 +294,7 @@ module ingress_buffer
       tail <= '0;
       count <= '0;
       ends <= '0;
+      room <= '1;
       at_sop <= '1;
     end else begin
       for (int q = 0; q < PRIOS; q++) begin
@@ -314,6 +315,15 @@ module ingress_buffer
           count[q] <= count[q] - 9'd1;
         end else if (queue_written[q]) begin
           count[q] <= count[q] + 9'd1;
+        end
+
+        // Room for one more word, kept beside the count to shorten the writer's decision
+        if (queue_read[q]) begin
+          room[q] <= 1'b1;
+        end else if (queue_written[q]) begin
+          room[q] <= count[q] + 9'd1 != region_size[q];
+        end else begin
+          room[q] <= count[q] != region_size[q];
         end
 
         if (end_added[q] && !end_taken[q]) begin
