@@ -46,17 +46,35 @@ module csr_counters (
     end
   end
 
-  // Counters
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      count <= '0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        for (int k = 0; k < COUNTERS; k++) begin
-          if (k == 3) begin
-            count[p][k] <= count[p][k] + 32'(event_seen[p][k]) + 32'(drop_core_seen[p]);
+  // Counters. Bit 0 takes the low bit of the event sum and bits 31:1 step by at most one.
+  // Bits 31:17 step on a registered flag that says bits 16:1 are all ones, which splits the
+  // carry chain in two without delaying any count.
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+      logic [1:0] sum;
+      logic       step;
+      logic       middle_full;
+
+      if (k == 3) begin : g_two
+        assign sum = {event_seen[p][k] & drop_core_seen[p], event_seen[p][k] ^ drop_core_seen[p]};
+      end else begin : g_one
+        assign sum = {1'b0, event_seen[p][k]};
+      end
+
+      assign step = sum[1] | (sum[0] & count[p][k][0]);
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          count[p][k] <= 32'd0;
+          middle_full <= 1'b0;
+        end else begin
+          count[p][k][0] <= count[p][k][0] ^ sum[0];
+          count[p][k][16:1] <= count[p][k][16:1] + 16'(step);
+          count[p][k][31:17] <= count[p][k][31:17] + 15'(step & middle_full);
+          if (step) begin
+            middle_full <= count[p][k][16:1] == 16'hFFFE;
           end else begin
-            count[p][k] <= count[p][k] + 32'(event_seen[p][k]);
+            middle_full <= count[p][k][16:1] == 16'hFFFF;
           end
         end
       end
@@ -69,6 +87,14 @@ module csr_counters (
   assign index = address[4:2];
 
   assign read_hit = counter_area;
-  assign read_data = counter_area ? count[port][index] : 32'd0;
+
+  always_comb begin
+    read_data = 32'd0;
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (counter_area & (index == 3'(k))) begin
+        read_data = count[port][k];
+      end
+    end
+  end
 
 endmodule

@@ -48,7 +48,7 @@ module port_rx #(
   logic        take_sop;
   logic        frame_forward;
   logic        frame_pfc;
-  logic        pfc_second;
+  logic        second_word;
 
   // First word classification
   assign ether_type = {mac_data[103:96], mac_data[111:104]};
@@ -87,7 +87,7 @@ module port_rx #(
       word_valid <= 1'b0;
       frame_forward <= 1'b0;
       frame_pfc <= 1'b0;
-      pfc_second <= 1'b0;
+      second_word <= 1'b0;
     end else begin
       if (take_sop) begin
         word_valid <= first_forward;
@@ -107,20 +107,22 @@ module port_rx #(
       end
 
       if (mac_valid) begin
-        pfc_second <= take_sop & pfc_frame & ~mac_eop;
+        second_word <= mac_sop & ~mac_eop;
       end
     end
   end
 
-  // PFC fields: enable in byte 17, class k time in bytes 18+2k and 19+2k
+  // PFC fields: enable in byte 17, class k time in bytes 18+2k and 19+2k. They are loaded
+  // from every frame, which keeps the classification out of the load enable. Only a PFC
+  // frame that ends without another sop raises pfc_valid, and its own fields are held then.
   always_ff @(posedge clk) begin
-    if (take_sop & pfc_frame) begin
+    if (mac_valid & mac_sop) begin
       pfc_enable <= mac_data[143:136];
       for (int k = 0; k < 7; k++) begin
         pfc_time[k] <= {mac_data[(18 + 2 * k) * 8 +: 8], mac_data[(19 + 2 * k) * 8 +: 8]};
       end
     end
-    if (mac_valid & ~mac_sop & pfc_second) begin
+    if (mac_valid & ~mac_sop & second_word) begin
       pfc_time[7] <= {mac_data[7:0], mac_data[15:8]};
     end
   end
