@@ -1,13 +1,12 @@
 // Ingress buffer of one port
 //
-// Words from port receive are captured into a small staging FIFO and written into eight
-// circular queues, one per priority, in a 256-word memory made of two 256x128 macros. Each
-// word has a 2-bit tag in flops, and per queue we keep head, tail, unread word count and
-// unread end count, from which the eligibility flags for the merge are registered. On a
-// grant the burst engine reads the queue's words one a cycle (after one set-up cycle)
-// until an end tag, eight words or an empty queue, and flags its last read on `ending`.
-// A frame that cannot be completed is closed with an error end word and the rest of it is
-// discarded up to the next sop.
+// Words from port receive pass through a small staging FIFO into eight circular queues, one
+// per priority, in a 256-word memory of two 256x128 macros with a 2-bit tag per word in
+// flops. Per queue we keep head, tail and the counts of unread words and ends, from which
+// the eligibility flags for the merge are registered. A grant starts a burst that reads one
+// word a cycle after a set-up cycle and flags its last read on `ending`. A frame that cannot
+// be completed is closed with an error end word and the rest of it is discarded up to the
+// next sop.
 module ingress_buffer
   import ilkn_pkg::*;
 #(
@@ -376,7 +375,8 @@ module ingress_buffer
                             : burst_count == 9'd1 && !(memory_write && write_prio == burst_prio);
   assign next_eighth = reading ? reads_done == 3'd6 : reads_done == 3'd7;
 
-  // Give the memory to the writer for a cycle whenever the staging stays full
+  // A full staging gets the next memory cycle. Words arrive at most every fourth cycle, so
+  // the staging never overflows, even when an abort needs a cycle of its own first.
   assign yield_next = stage_full && !stage_pop;
 
   logic ready_next;

@@ -1,12 +1,11 @@
 // Burst scheduler of the merge
 //
-// We pick one of 32 queues in round-robin order, preferring queues that hold a frame end
-// or eight words, and fall back on queues holding any word only when none such is open.
-// The request vector is registered first, and the round-robin choice goes straight into
-// the one-cycle grant, at most every second cycle. Granted ports wait in order with hold
-// set, and the oldest one is released when the burst before it reads its last word, which
-// lets the bursts follow each other without a gap. A port stays out of the pick until its
-// eligibility flags reflect its finished burst.
+// We pick one of the 32 queues in round-robin order, preferring queues that hold a frame
+// end or eight words over queues that hold any word. The request vector is registered
+// first, and the choice goes straight into the one-cycle grant, at most every second cycle.
+// Granted ports wait in order with hold set, and each is released by the last read of the
+// burst before it, so bursts follow each other without a gap. A port stays out of the pick
+// until its eligibility flags show its finished burst.
 module merge_scheduler
   import ilkn_pkg::*;
 (
@@ -67,7 +66,7 @@ module merge_scheduler
   end
 
   // Round-robin choice, at most every second cycle. No pick follows a pick directly, so
-  // the request register has always seen the busy flags of the last grant.
+  // the request register has always seen the last grant.
   logic [31:0] candidates_upper;
   logic [31:0] choice;
   logic        can_pick;
