@@ -49,28 +49,22 @@ module clock_reset (
 
   // The divider flops update with blocking assignments so that, in simulation, the divided
   // clock edges come before the core registers' nonblocking updates. A half or port register
-  // then samples the old core value at a shared edge, as the hardware does.
+  // then samples the old core value at a shared edge, as the hardware does. The phase is
+  // registered from the same state before it turns, so it always equals {~port_q, ~half_q}
+  // and the other units never read the divider flops.
   /* verilator lint_off BLKSEQ */
   always_ff @(posedge clk_core_root or negedge divider_run_n) begin
     if (!divider_run_n) begin
+      core_phase <= 2'd3;
       half_q = 1'b0;
       port_q = 1'b0;
     end else begin
+      core_phase <= {~(port_q ^ ~half_q), half_q};
       port_q = port_q ^ ~half_q;
       half_q = ~half_q;
     end
   end
   /* verilator lint_on BLKSEQ */
-
-  // Phase count, kept beside the dividers so that data logic never loads the clock nets.
-  // It equals {~port_q, ~half_q} in every cycle.
-  always_ff @(posedge clk_core_root or negedge divider_run_n) begin
-    if (!divider_run_n) begin
-      core_phase <= 2'd3;
-    end else begin
-      core_phase <= core_phase + 2'd1;
-    end
-  end
 
   // Divided roots
   clock_mux u_half_mux (
