@@ -211,6 +211,12 @@ module ilkn_bridge_tb;
   real           period_ns = 0.941176;
   longint        start_edge = 0;
 
+  function automatic bit [255:0] random_word();
+    bit [255:0] word;
+    for (int lane = 0; lane < 8; lane++) word[32 * lane +: 32] = rng.next();
+    return word;
+  endfunction
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 40) $display("ERROR %0t at_edge %0d: %s", $realtime, now_edge, message);
@@ -322,7 +328,7 @@ module ilkn_bridge_tb;
     mac_rx_eop[port] = rng.next() % 2;
     mac_rx_empty[port] = rng.next() % 32;
     mac_rx_error[port] = rng.next() % 2;
-    mac_rx_data[port] = {8{rng.next()}};
+    mac_rx_data[port] = random_word();
     if (rx_paced[port]) begin
       rx_credit[port] += 400;
       if (rx_credit[port] > 400) rx_credit[port] = 400;
@@ -545,7 +551,7 @@ module ilkn_bridge_tb;
     ilkn_rx_mty = 8'(rng.next());
     ilkn_rx_err = 2'(rng.next());
     ilkn_rx_chan = 10'(rng.next());
-    ilkn_rx_data = {8{rng.next()}};
+    ilkn_rx_data = random_word();
     for (int port = 0; port < 4; port++) begin
       // Per-port word limit of the partner: 3 words per 4 cycles plus the burst allowance
       ilkn_tokens[port] += 3;
@@ -1307,8 +1313,8 @@ module ilkn_bridge_tb;
     int total;
     total = 0;
     for (int chan = 0; chan < 32; chan++) begin
-      foreach (model.ingress_queue[chan][index]) if (!model.ingress_queue[chan][index].may_drop) total++;
-      foreach (model.egress_queue[chan][index]) if (!model.egress_queue[chan][index].may_drop) total++;
+      for (int index = 0; index < model.ingress_queue[chan].size(); index++) if (!model.ingress_queue[chan][index].may_drop) total++;
+      for (int index = 0; index < model.egress_queue[chan].size(); index++) if (!model.egress_queue[chan][index].may_drop) total++;
     end
     return total;
   endfunction
@@ -1394,7 +1400,7 @@ module ilkn_bridge_tb;
 
   // First start of a channel's frame on its MAC at or after a given edge, -1 if none
   function automatic longint first_start(int chan, longint after);
-    foreach (chan_start_edges[chan][index]) begin
+    for (int index = 0; index < chan_start_edges[chan].size(); index++) begin
       if (chan_start_edges[chan][index] >= after) return chan_start_edges[chan][index];
     end
     return -1;
@@ -1402,12 +1408,18 @@ module ilkn_bridge_tb;
 
   // Background traffic for the reset runs; egress frames stay within the 16-word XOFF level
   task automatic background(int frames, int smallest, int largest);
+    int length;
+    int prio;
     for (int port = 0; port < 4; port++) begin
       rx_paced[port] = 1;
       ilkn_rate[port] = 100;
       for (int index = 0; index < frames; index++) begin
-        send_mac(port, mac_frame(port, rng.range(smallest, largest), 1, rng.range(0, 7)));
-        send_ilkn(ilkn_frame(8 * port + rng.range(0, 7), rng.range(smallest, largest > 512 ? 512 : largest)));
+        length = rng.range(smallest, largest);
+        prio = rng.range(0, 7);
+        send_mac(port, mac_frame(port, length, 1, prio));
+        prio = rng.range(0, 7);
+        length = rng.range(smallest, largest > 512 ? 512 : largest);
+        send_ilkn(ilkn_frame(8 * port + prio, length));
       end
     end
   endtask
@@ -1491,6 +1503,8 @@ module ilkn_bridge_tb;
     ilkn_item frame;
     int length;
     int chan;
+    int prio;
+    bit vlan;
     sizes = '{60, 64, 65, 66, 96, 97, 127, 128, 129, 200, 255, 256, 257, 500, 777, 1000, 1024, 1500, 1518};
     largest = '{1518, 1024, 128, 128, 128, 128, 128, 128};
 
@@ -1517,7 +1531,10 @@ module ilkn_bridge_tb;
       mtx_ready_mode[port] = READY_RANDOM;
       mtx_ready_percent[port] = 90;
       for (int index = 0; index < 150; index++) begin
-        item = mac_frame(port, index < 16 ? (index % 2 ? 65 : 64) : sizes[rng.range(0, 18)], rng.chance(50), rng.range(0, 7));
+        length = index < 16 ? (index % 2 ? 65 : 64) : sizes[rng.range(0, 18)];
+        vlan = rng.chance(50);
+        prio = rng.range(0, 7);
+        item = mac_frame(port, length, vlan, prio);
         item.error = rng.chance(10);
         item.word_gap = rng.chance(20) ? rng.range(1, 2) : 0;
         send_mac(port, item);
@@ -2018,7 +2035,7 @@ module ilkn_bridge_tb;
       rx_item[port] = null;
       rx_credit[port] = 400;
       send_mac(port, mac_frame(port, 96, 1, rng.range(0, 7)));
-      foreach (held[port][index]) send_mac(port, held[port][index]);
+      for (int index = 0; index < held[port].size(); index++) send_mac(port, held[port][index]);
     end
   endtask
 
