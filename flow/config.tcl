@@ -1,0 +1,123 @@
+# Layout settings of ilkn_bridge, by stage
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Design and folders
+set top_module   ilkn_bridge
+set netlist      [env_or NETLIST build/synth/ilkn_bridge.v]
+set sdc_file     [env_or SDC_FILE constraints/func.sdc]
+set results_dir  [env_or FLOW_DIR build/flow]
+set reports_dir  $results_dir/reports
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef     $platform_dir/lef/asap7_tech_1x_201209.lef
+set site_name    asap7sc7p5t
+set vt_tags      {L SL R}
+set cell_lefs    {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set ingress_macro fakeram_256x128
+set egress_macro  fakeram7_256x256
+set macro_lefs    [list $platform_dir/lef/$ingress_macro.lef $platform_dir/lef/$egress_macro.lef]
+
+# Slow corner views (LVT first, SLVT for repair)
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
+                 OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib
+                 SIMPLE_${vt}_SS_nldm_211120.lib.gz} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+lappend slow_libs $platform_dir/lib/NLDM/$ingress_macro.lib $platform_dir/lib/NLDM/$egress_macro.lib
+set rc_script    $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+# Floorplan: outline
+# The outline holds cell area plus macro area at core_utilization. Until it is
+# frozen, cell_area_um2 "netlist" measures the scan netlist; a number replaces
+# that for a netlist that is not yet the design's.
+set core_utilization   0.48
+set utilization_band   0.015
+set aspect_ratio       2.0
+set cell_area_um2      [env_or CELL_AREA_UM2 netlist]
+set die_size_um        {}
+set outline_grid_um    2.16
+
+# Floorplan: macros
+set macro_halo_um      2.0
+set ingress_channel_um 20.0
+set ingress_channel_min_um 15.0
+set ingress_west_ports {0 1}
+set ingress_east_ports {2 3}
+set edge_tolerance_um  0.1
+
+# Floorplan: taps
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_distance_um    25
+set tap_limit_um       30
+
+# Floorplan: M7 reservation for the top level's lanes
+set reserved_layer     M7
+set reserved_share     [expr {1.0 / 3.0}]
+set reserved_bands     30
+
+# Floorplan: pins
+set pin_length_um      0.3
+set pin_track_step     2
+set pin_strap_clearance_um 0.1
+set north_pin_layers   {M5 M7}
+set south_pin_layers   {M5 M7}
+set west_pin_layers    {M4}
+set west_pin_margin_um 2.0
+set mac_pin_patterns   {mac@_rx_* mac@_tx_*}
+set north_clock_pins   {clk_port_out}
+set ilkn_pin_patterns  {ilkn_tx_* ilkn_rx_*}
+set west_pin_patterns  {s_axi_* clk_core scan_clk rst_* test_mode scan_en scan_in* scan_out* clk_half_out}
+set west_clock_pin     clk_core
+set top_signal_layer   M7
+
+# Power grid
+set power_net          VDD
+set ground_net         VSS
+set supply_pin_layer   M7
+set rail_width_um      0.018
+set rail_pitch_um      0.54
+set m5_strap           {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap           {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap_width_um  0.544
+set m7_strap_spacing_um 0.4
+set macro_m5_strap     {width 0.12 spacing 0.072 pitch 2.16 offset 1.0}
+set m6_m7_cut_pitch    {0.078 0.078}
+
+# Scan
+set scan_chain_count   16
+set scan_balance       0.10
+set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_excluded      {u_clock_reset}
+set scan_enable_port   scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+
+proc scan_excluded_inst {name} {
+  foreach unit $::scan_excluded {
+    if {[regexp [format {(^|[./])%s[./\\]} $unit] $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Placement
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set place_density      0.62
+set place_util_limit   0.62

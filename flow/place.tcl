@@ -1,0 +1,85 @@
+# Placement of ilkn_bridge
+
+source flow/config.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $results_dir/2_pdn.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Constraints at the slow corner
+# The SDC picks ideal clocks and the placement OCV through clock_tree_built.
+set timed [file exists $sdc_file]
+if {$timed} {
+  set ::clock_tree_built 0
+  read_sdc $sdc_file
+}
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global placement, scan chains, then again with the chains
+set placement_options [list -density $place_density]
+if {$timed} {
+  lappend placement_options -timing_driven
+}
+global_placement {*}$placement_options
+source flow/scan_stitch.tcl
+global_placement -incremental {*}$placement_options
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Routing estimate
+global_route -allow_congestion -congestion_report_file $reports_dir/place_congestion.rpt
+
+# Placement report
+set cell_area  0.0
+set macro_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+set die [$block getDieArea]
+set core_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+
+set report [open $reports_dir/place.rpt w]
+puts $report [format "cells              %d" $cell_count]
+puts $report [format "cell area          %.1f um2" $cell_area]
+puts $report [format "macro area         %.1f um2" $macro_area]
+puts $report [format "utilization        %.2f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+if {$timed} {
+  puts $report [format "worst slack        %.1f ps (slow corner, placement parasitics)" [sta::worst_slack -max]]
+  puts $report [format "total neg. slack   %.1f ps" [sta::total_negative_slack -max]]
+} else {
+  puts $report "worst slack        not timed: no constraints at $sdc_file"
+}
+set congested 0
+if {[file exists $reports_dir/place_congestion.rpt]} {
+  set congestion [open $reports_dir/place_congestion.rpt]
+  set congested [regexp -all -line {^violation type} [read $congestion]]
+  close $congestion
+}
+puts $report "congested gcells   $congested (global route estimate)"
+close $report
+
+write_db  $results_dir/3_place.odb
+write_def $results_dir/3_place.def
