@@ -3,8 +3,7 @@
 // The divided clocks come straight from two divider flops on the clk_core root, so every
 // clk_half and clk_port edge coincides with a clk_core edge. The dividers are cleared only
 // while all three reset pins are low, so a reset of one domain never stops a clock. Each
-// domain releases its reset through a synchronizer and two more registers of its own, and
-// the views of one domain's reset in another are registered in the receiving domain.
+// domain releases its reset through a synchronizer and two more registers of its own.
 module clock_reset (
   input  logic       clk_core,
   input  logic       scan_clk,
@@ -133,14 +132,14 @@ module clock_reset (
     end
   end
 
-  // Cross-domain views
-  always_ff @(posedge clk_port_root) begin
-    core_reset_port <= core_reset;
-  end
-
-  always_ff @(posedge clk_half_root) begin
-    core_reset_half <= core_reset;
-  end
+  // Cross-domain views. The core reset is given to the port and half domains from the
+  // first of its two release registers, one core cycle ahead of core_reset. A port or half
+  // register that samples it at its edge then sees whether the core domain is in reset in
+  // the core cycle that starts at that edge, so a MAC sop or an AXI request at the first
+  // edge after the release is taken. A register of the receiving domain would lag by up to
+  // a whole port cycle and lose that sop.
+  assign core_reset_port = core_reset_stage;
+  assign core_reset_half = core_reset_stage;
 
   always_ff @(posedge clk_core_root) begin
     if (core_phase == 2'd0) begin
