@@ -258,8 +258,8 @@ module ingress_buffer
     end
   end
 
-  // Region bounds and enables, registered near their use; bounds change only on an empty,
-  // disabled channel and an enable may take effect a few cycles late
+  // Region bounds and enables are registered near their use. Bounds change only on an
+  // empty, disabled channel, and an enable may take effect a few cycles late.
   always_ff @(posedge clk) begin
     enabled <= chan_enable;
     for (int q = 0; q < PRIOS; q++) begin
