@@ -42,7 +42,15 @@ check_placement
 estimate_parasitics -placement
 
 # Routing estimate
-global_route -allow_congestion -congestion_report_file $reports_dir/place_congestion.rpt
+tee -quiet -file $reports_dir/place_route.log -variable route_log {
+  global_route -allow_congestion -verbose
+}
+
+# Timing at the slow corner, with the SDC's OCV derates
+if {$timed} {
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+}
 
 # Placement report
 set cell_area  0.0
@@ -72,13 +80,14 @@ if {$timed} {
 } else {
   puts $report "worst slack        not timed: no constraints at $sdc_file"
 }
-set congested 0
-if {[file exists $reports_dir/place_congestion.rpt]} {
-  set congestion [open $reports_dir/place_congestion.rpt]
-  set congested [regexp -all -line {^violation type} [read $congestion]]
-  close $congestion
+if {[regexp -line {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%.*/\s*(\d+)\s*$} $route_log -> resource demand usage overflow]} {
+  puts $report "route overflow     $overflow tracks after global routing, $usage % of M1-M7 resources used"
+} else {
+  puts $report "route overflow     not found in the global route log"
 }
-puts $report "congested gcells   $congested (global route estimate)"
+if {[regexp -line {Tightest area.*$} $route_log tightest]} {
+  puts $report "route hot spot     $tightest"
+}
 close $report
 
 write_db  $results_dir/3_place.odb

@@ -286,33 +286,81 @@ if {$stage ne "floorplan"} {
   }
   set supply_layers [lsort -unique $supply_layers]
   verdict supply_pins [expr {$supply_layers eq $supply_pin_layer}] "supply pins on $supply_layers"
+
+  # Signal pins clear of the straps on their layer
+  set straps [dict create]
+  foreach net_name [list $power_net $ground_net] {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} {
+          dict lappend straps [[$wire getTechLayer] getName] \
+            [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+      }
+    }
+  }
+  set spacing [expr {round(0.04 * $dbu)}]
+  set touching {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer_name [[$box getTechLayer] getName]
+        if {![dict exists $straps $layer_name]} {
+          continue
+        }
+        foreach strap [dict get $straps $layer_name] {
+          lassign $strap x1 y1 x2 y2
+          if {[$box xMax] + $spacing > $x1 && [$box xMin] - $spacing < $x2
+              && [$box yMax] + $spacing > $y1 && [$box yMin] - $spacing < $y2} {
+            lappend touching [$bterm getName]
+            break
+          }
+        }
+      }
+    }
+  }
+  verdict pins_clear_of_straps [expr {[llength $touching] == 0}] \
+    "[llength $touching] signal pins within 0.04 um of a supply strap [lrange $touching 0 4]"
 }
 
 # Scan chains
-# Repair may buffer scan nets, so loads are followed through buffers.
-proc is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+# Repair may buffer scan nets, also with pairs of inverters, so loads are
+# followed through buffers and inverters with their polarity.
+proc repeater_kind {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB)} $master]} {
+    return buffer
+  }
+  if {[regexp {^INV} $master]} {
+    return inverter
+  }
+  return none
 }
 
-proc sinks_through_buffers {net} {
+proc sinks_through_repeaters {net {inverted 0}} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend sinks {*}[sinks_through_buffers [$output getNet]]
-        }
+    set kind [repeater_kind $inst]
+    if {$kind eq "none"} {
+      lappend sinks [list $iterm $inverted]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[sinks_through_repeaters [$output getNet] \
+                            [expr {$kind eq "inverter" ? !$inverted : $inverted}]]
       }
-    } else {
-      lappend sinks $iterm
     }
   }
   foreach bterm [$net getBTerms] {
-    lappend sinks $bterm
+    lappend sinks [list $bterm $inverted]
   }
   return $sinks
 }
@@ -325,6 +373,7 @@ if {$stage ne "floorplan"} {
     }
   }
   set lengths {}
+  set parities {}
   set chain_faults {}
   set visited [dict create]
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -335,16 +384,22 @@ if {$stage ne "floorplan"} {
     }
     set net [$bterm getNet]
     set length 0
+    set inversions 0
     set ended 0
     while {!$ended} {
       set next {}
-      foreach sink [sinks_through_buffers $net] {
-        if {[$sink getName] eq "SI" || [string match "*/SI" [$sink getName]]} {
-          lappend next $sink
-        } elseif {[string match "$scan_out_port\\\[$chain\\\]" [$sink getName]]} {
+      set parity 0
+      foreach sink [sinks_through_repeaters $net] {
+        lassign $sink term inverted
+        if {[string match "*/SI" [$term getName]]} {
+          lappend next $term
+          set parity $inverted
+        } elseif {[$term getName] eq "$scan_out_port\[$chain\]"} {
           set ended 1
+          set parity $inverted
         }
       }
+      incr inversions $parity
       if {$ended} {
         break
       }
@@ -359,6 +414,7 @@ if {$stage ne "floorplan"} {
       }
       dict set visited [$flop getName] $chain
       incr length
+      incr inversions
       set net [[$flop findITerm QN] getNet]
       if {$net eq "NULL"} {
         lappend chain_faults "chain $chain ends open at [$flop getName]"
@@ -366,6 +422,7 @@ if {$stage ne "floorplan"} {
       }
     }
     lappend lengths $length
+    lappend parities [expr {$inversions % 2 ? "inverting" : "true"}]
   }
 
   # Scan enable
@@ -373,9 +430,10 @@ if {$stage ne "floorplan"} {
   set enabled [dict create]
   set enable_net [[$block findBTerm $scan_enable_port] getNet]
   if {$enable_net ne "NULL"} {
-    foreach sink [sinks_through_buffers $enable_net] {
-      if {[$sink getName] eq "SE" || [string match "*/SE" [$sink getName]]} {
-        dict set enabled [[$sink getInst] getName] 1
+    foreach sink [sinks_through_repeaters $enable_net] {
+      lassign $sink term inverted
+      if {!$inverted && [string match "*/SE" [$term getName]]} {
+        dict set enabled [[$term getInst] getName] 1
       }
     }
   }
@@ -400,6 +458,7 @@ if {$stage ne "floorplan"} {
       [expr {100 * $spread}] [expr {100 * $scan_balance}] [lrange $chain_faults 0 2]]
   verdict scan_enable [expr {$enable_faults == 0 && [llength $scan_flops] > 0}] \
     "$enable_faults of [llength $scan_flops] scan flops without $scan_enable_port on SE"
+  puts "INFO  scan chain polarity, scan_in to scan_out: $parities"
 }
 
 if {$failures > 0} {
