@@ -39,6 +39,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+global_connect
 estimate_parasitics -placement
 
 # Routing estimate

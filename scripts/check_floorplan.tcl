@@ -324,6 +324,37 @@ if {$stage ne "floorplan"} {
   }
   verdict pins_clear_of_straps [expr {[llength $touching] == 0}] \
     "[llength $touching] signal pins within 0.04 um of a supply strap [lrange $touching 0 4]"
+
+  # Taps within reach of every cell in its row
+  set taps [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      set box [$inst getBBox]
+      dict lappend taps [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  set limit [expr {round($tap_limit_um * $dbu)}]
+  set far {}
+  set checked 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    incr checked
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set nearest $limit
+    if {[dict exists $taps [$box yMin]]} {
+      foreach tap [dict get $taps [$box yMin]] {
+        set nearest [expr {min($nearest, abs($tap - $x))}]
+      }
+    }
+    if {$nearest >= $limit} {
+      lappend far [$inst getName]
+    }
+  }
+  verdict taps [expr {[llength $far] == 0 && $checked > 0}] \
+    "[llength $far] of $checked cells farther than $tap_limit_um um from a tap in their row [lrange $far 0 2]"
 }
 
 # Scan chains
