@@ -54,8 +54,9 @@ Clocks and resets
 A rising edge of ``clk_port_out`` always coincides with a rising edge of ``clk_half_out``, and both
 with a rising edge of ``clk_core``. The dividers are cleared only while all three reset pins are
 low together, so the forwarded clocks keep running through a reset of any one domain. After
-power-on all three reset pins must be low together for at least 8 cycles of ``clk_port_out``
-(32 cycles of ``clk_core``) while ``clk_core`` runs.
+power-on all three reset pins must be low together for at least 32 cycles of ``clk_core`` while
+``clk_core`` runs. The divided clocks stand still during that time, and the pins may then be
+released in any order.
 
 Each reset pin is synchronized in its own domain, and the domain leaves reset 4 cycles of its own
 clock after the pin rises. During that time, and while the pin is low, the domain accepts no
@@ -107,7 +108,8 @@ Receive handling of one frame, decided on its first word:
   Any other frame has the port's default priority (``PORT_CTRL``).
 * The frame goes to Interlaken channel 8N + priority. If that channel is disabled
   (``CHAN_CTRL.enable`` = 0) the frame is dropped and counted in ``RX_DROPS``. Otherwise it is
-  counted in ``RX_FRAMES`` once its first word is written to the ingress buffer.
+  passed to the ingress buffer and counted in ``RX_FRAMES``. A frame that the ingress buffer then
+  drops or aborts is counted in ``RX_DROPS`` as well.
 
 A frame shorter than 16 bytes is treated as untagged and not a control frame. A word with
 ``rx_valid`` but without sop, outside a frame, is discarded. A sop inside a frame ends the open
@@ -345,7 +347,7 @@ Port registers, at 0x100 + 0x40 N for port N:
      - ``RX_FRAMES``
      - RO
      - 0
-     - frames accepted from the MAC
+     - frames passed to the ingress buffer
    * - 0x24
      - ``RX_PAUSE``
      - RO
