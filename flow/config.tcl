@@ -51,6 +51,7 @@ set aspect_ratio       2.0
 set cell_area_um2      [env_or CELL_AREA_UM2 netlist]
 set die_size_um        {}
 set outline_grid_um    2.16
+set core_inset_um      0.27
 
 # Floorplan: macros
 set macro_halo_um      2.0

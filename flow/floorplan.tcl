@@ -57,9 +57,11 @@ if {[llength $die_size_um] == 2} {
 }
 set die_width  [format %.3f $die_width]
 set die_height [format %.3f $die_height]
+# The rows stop one row short of the north and south edges, so that the outer
+# rails and their vias stay inside the die; macros still sit on the edges.
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $core_inset_um $die_width [expr {$die_height - $core_inset_um}]]
 
 # Tracks
 source $tracks_script
@@ -376,7 +378,7 @@ if {[llength $unplaced] > 0} {
 }
 
 # Floorplan report
-set core_area [expr {$die_width * $die_height}]
+set core_area [expr {$die_width * ($die_height - 2 * $core_inset_um)}]
 set report [open $reports_dir/floorplan.rpt w]
 puts $report [format "die            %.3f x %.3f um" $die_width $die_height]
 puts $report [format "cell area      %.1f um2 (measured %.1f um2)" $cell_area $measured_cell_area]

@@ -67,8 +67,8 @@ foreach inst [$block getInsts] {
     incr cell_count
   }
 }
-set die [$block getDieArea]
-set core_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 set report [open $reports_dir/place.rpt w]
 puts $report [format "cells              %d" $cell_count]

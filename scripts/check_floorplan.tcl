@@ -54,7 +54,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
+set core [$block getCoreArea]
+set utilization [expr {($cell_area + $macro_area) / ([to_um [$core dx]] * [to_um [$core dy]])}]
 if {$stage eq "floorplan"} {
   verdict utilization [expr {abs($utilization - $core_utilization) <= $utilization_band}] \
     [format "%.2f %% (cells %.0f um2, macros %.0f um2), band %.1f +- %.1f %%" [expr {100 * $utilization}] \
