@@ -96,7 +96,7 @@ set m5_strap           {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap           {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap_width_um  0.544
 set m7_strap_spacing_um 0.4
-set macro_m5_strap     {width 0.12 spacing 0.072 pitch 2.16 offset 1.0}
+set macro_m5_strap     {width 0.12 spacing 0.072 pitch 5.4 offset 1.0}
 set m6_m7_cut_pitch    {0.078 0.078}
 
 # Scan
