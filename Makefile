@@ -12,9 +12,22 @@ RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('desi
 all: place
 
 -include tools/tools.mk
+-include tools/sim.mk
+-include tools/backend.mk
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
 
 clean:
 	rm -rf $(BUILD)/$(TOP)
+
+# Continuous integration, as .ci/run calls it
+CI_CHECKS := lock,design,bench
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_function
+
+ci-early: place
+	signoff run signoff/$(TOP).toml --early $(BUILD)/flow/3_place.def -j $(THREADS) --out $(BUILD)/signoff/ci_early
+
+ci: ci-function synth place check-floorplan eqcheck ci-early xcheck
