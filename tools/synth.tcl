@@ -53,7 +53,9 @@ proc read_constraints {sdc_file} {
 
 read_constraints $sdc_file
 
-synthesize -stages $out_dir/stages
+# Without -provable the equivalence proof ran past half an hour undecided; with
+# it, under a minute, for 0.2% more cells
+synthesize -provable -stages $out_dir/stages
 
 # The clock roots are stand-in gates until mapping, so the reports need the
 # constraints read again on the netlist
