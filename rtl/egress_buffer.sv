@@ -648,10 +648,11 @@ module egress_buffer
     end
   end
 
-  // Region fill against the calendar levels
+  // Region fill against the calendar levels. A region without a whole frame cannot drain, so its
+  // XOFF is released there, or the partner would never send the rest of an unfinished frame.
   always_ff @(posedge clk) begin
     for (int q = 0; q < 8; q++) begin
-      if (reset) begin
+      if (reset || frames[q] == 9'd0) begin
         cal_xoff[q] <= 1'b0;
       end else if (fill[q] >= xoff_level[q]) begin
         cal_xoff[q] <= 1'b1;
