@@ -32,7 +32,7 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(FLOW_DIR)/floorplan.sum: flow-sums
+$(FLOW_DIR)/floorplan.sum: $(FLOW_NETLIST) flow-sums
 	$(call content_sum,$(FLOORPLAN_INPUTS))
 
 $(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/1_floorplan.odb flow-sums
