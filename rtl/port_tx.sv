@@ -202,43 +202,67 @@ module port_tx #(
     end
   end
 
+  // Frame flags are reset so that the pins are known from reset on
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mac_sop   <= 1'b0;
+      mac_eop   <= 1'b0;
+      mac_error <= 1'b0;
+    end else if (mac_free) begin
+      case (load)
+        LOAD_HEAD: begin
+          mac_sop   <= prefetch[0].sop;
+          mac_eop   <= prefetch[0].eop;
+          mac_error <= prefetch[0].error;
+        end
+        LOAD_OFFER: begin
+          mac_sop   <= offer.sop;
+          mac_eop   <= offer.eop;
+          mac_error <= offer.error;
+        end
+        LOAD_PFC_FIRST: begin
+          mac_sop   <= 1'b1;
+          mac_eop   <= 1'b0;
+          mac_error <= 1'b0;
+        end
+        LOAD_PFC_LAST: begin
+          mac_sop   <= 1'b0;
+          mac_eop   <= 1'b1;
+          mac_error <= 1'b0;
+        end
+        LOAD_ABORT: begin
+          mac_sop   <= 1'b0;
+          mac_eop   <= 1'b1;
+          mac_error <= 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (mac_free) begin
       case (load)
         LOAD_HEAD: begin
           mac_data  <= prefetch[0].data;
-          mac_sop   <= prefetch[0].sop;
-          mac_eop   <= prefetch[0].eop;
           mac_empty <= prefetch[0].empty;
-          mac_error <= prefetch[0].error;
         end
         LOAD_OFFER: begin
           mac_data  <= offer.data;
-          mac_sop   <= offer.sop;
-          mac_eop   <= offer.eop;
           mac_empty <= offer.empty;
-          mac_error <= offer.error;
         end
         LOAD_PFC_FIRST: begin
           mac_data  <= pfc_first;
-          mac_sop   <= 1'b1;
-          mac_eop   <= 1'b0;
           mac_empty <= 5'd0;
-          mac_error <= 1'b0;
         end
         LOAD_PFC_LAST: begin
           mac_data  <= pfc_last;
-          mac_sop   <= 1'b0;
-          mac_eop   <= 1'b1;
           mac_empty <= 5'd4;
-          mac_error <= 1'b0;
         end
         LOAD_ABORT: begin
           // the data bits keep the last word, only its first byte counts
-          mac_sop   <= 1'b0;
-          mac_eop   <= 1'b1;
           mac_empty <= 5'd31;
-          mac_error <= 1'b1;
         end
         default: begin
         end
