@@ -237,7 +237,9 @@ The fill of a region is the number of words stored in it and not yet read out.
 
 **Calendar to the link partner.** For each channel c, the egress fill of its region sets XOFF when
 it reaches ``EG_LEVELS.xoff`` and clears it when it falls below ``EG_LEVELS.xon``, whatever the
-cause. ``ilkn_tx_cal_page`` alternates every ``clk_core`` cycle. With page 0, ``ilkn_tx_cal[k]`` is
+cause. XOFF is also cleared while the region holds no whole frame, because a frame that is not
+complete can never be sent, and holding the partner off would then hold the channel for good. The
+region may then overflow, and the frame is dropped as below. ``ilkn_tx_cal_page`` alternates every ``clk_core`` cycle. With page 0, ``ilkn_tx_cal[k]`` is
 the XOFF bit of channel k; with page 1, of channel 16 + k. 1 means stop.
 
 **Calendar from the link partner.** In a cycle with ``ilkn_rx_cal_valid`` = 1, ``ilkn_rx_cal``
