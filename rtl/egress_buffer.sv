@@ -13,6 +13,7 @@ module egress_buffer
   input  logic                  reset,
   input  logic                  reader_reset,
   input  logic [1:0]            core_phase,
+  input  logic                  scan_en,
 
   // Broadcast from the split
   input  logic [1:0]            seg_valid,
@@ -215,20 +216,26 @@ module egress_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_load[1]) begin
-      pend_data <= entry_data[255:128];
-    end else if (entry_load[0]) begin
-      pend_data <= entry_data[127:0];
-    end
+  logic pend_clk;
+
+  clock_gate u_pend_gate (
+    .clk         (clk),
+    .enable      (entry_load != 2'b00),
+    .test_enable (scan_en),
+    .gated_clk   (pend_clk)
+  );
+
+  always_ff @(posedge pend_clk) begin
+    pend_data <= entry_load[1] ? entry_data[255:128] : entry_data[127:0];
   end
 
-  // Queue state
+  // Queue state. Kept counts the words up to the start of the open frame, which is the fill an
+  // aborted frame leaves behind.
   logic [7:0][7:0] tail;
   logic [7:0][7:0] start;
   logic [7:0][7:0] head;
   logic [7:0][8:0] fill;
-  logic [7:0][8:0] length;
+  logic [7:0][8:0] kept;
   logic [7:0][8:0] frames;
   logic [7:0]      dropping;
   logic [7:0][7:0] region_last;
@@ -241,9 +248,10 @@ module egress_buffer
     return pointer == last ? base : pointer + 8'd1;
   endfunction
 
-  // Write staging
+  // Write staging, a circular buffer of STAGE_DEPTH entries
   entry_t     stage [STAGE_DEPTH];
   logic [1:0] stage_count;
+  logic [1:0] stage_head;
 
   // Reader state
   logic         in_frame;
@@ -257,6 +265,8 @@ module egress_buffer
   logic         return_sop;
   logic [2:0]   return_queue;
   logic [7:0]   return_address;
+  logic [7:0]   read_address;
+  logic [7:0]   read_next;
   logic         offer_taken;
   logic [255:0] memory_data;
 
@@ -357,28 +367,28 @@ module egress_buffer
     fail[1]   = entry_word[1] && !accept[1] && (valid[1] || (same && fail[0]));
   end
 
-  // Addresses of the accepted words
+  // Addresses of the words, and the address after each
   logic [1:0][7:0] address;
-  logic [7:0]      base0;
+  logic [1:0][7:0] address_next;
   logic [7:0]      base1;
 
-  assign base0 = entry_victims[word_prio[0]] ? start[word_prio[0]] : tail[word_prio[0]];
   assign base1 = entry_victims[word_prio[1]] ? start[word_prio[1]] : tail[word_prio[1]];
 
   always_comb begin
-    address[0] = base0;
-    if (same && accept[0]) begin
-      address[1] = advance(base0, region_last[word_prio[0]], region_base[word_prio[0]]);
-    end else begin
-      address[1] = base1;
-    end
+    address[0] = entry_victims[word_prio[0]] ? start[word_prio[0]] : tail[word_prio[0]];
+    address_next[0] = advance(address[0], region_last[word_prio[0]], region_base[word_prio[0]]);
+    address[1] = same && accept[0] ? address_next[0] : base1;
+    address_next[1] = advance(address[1], region_last[word_prio[1]], region_base[word_prio[1]]);
   end
 
-  // Queue updates: victims first, then the words in segment order
+  // Queue updates: victims first, then the words in segment order. Fill and kept are followed
+  // as one of the two old counts plus a small offset, so each needs a single adder.
   logic [7:0][7:0] next_tail;
   logic [7:0][7:0] next_start;
-  logic [7:0][8:0] next_fill;
-  logic [7:0][8:0] next_length;
+  logic [7:0]      fill_from_kept;
+  logic [7:0][1:0] fill_offset;
+  logic [7:0]      kept_from_fill;
+  logic [7:0][1:0] kept_offset;
   logic [7:0]      next_dropping;
   logic [7:0]      touched;
   logic [3:0]      drop_count;
@@ -387,47 +397,42 @@ module egress_buffer
     drop_count = 4'(entry_disabled[0]) + 4'(entry_disabled[1]) + 4'(fail[0])
                + 4'(fail[1] && !(same && fail[0] && !entry_sop[1]));
     for (int q = 0; q < 8; q++) begin
-      logic       victim;
-      logic [7:0] pointer;
-      logic [7:0] frame_start;
-      logic [8:0] words;
-      logic [8:0] stored;
+      logic victim;
 
       // a channel that was dropping starts afresh with its next sop
-      victim      = entry_victims[q] && (!dropping[q] || entry_opened[q]);
-      pointer     = entry_victims[q] ? start[q] : tail[q];
-      frame_start = start[q];
-      words       = victim ? 9'd0 : length[q];
-      stored      = victim ? fill[q] - length[q] : fill[q];
-      drop_count  = drop_count + 4'(victim);
-      next_dropping[q] = dropping[q] && !entry_opened[q];
-      touched[q]       = 1'b0;
+      victim     = entry_victims[q] && (!dropping[q] || entry_opened[q]);
+      drop_count = drop_count + 4'(victim);
+      next_tail[q]      = entry_victims[q] ? start[q] : tail[q];
+      next_start[q]     = start[q];
+      fill_from_kept[q] = victim;
+      fill_offset[q]    = '0;
+      kept_from_fill[q] = 1'b0;
+      kept_offset[q]    = '0;
+      next_dropping[q]  = dropping[q] && !entry_opened[q];
+      touched[q]        = 1'b0;
 
       for (int s = 0; s < 2; s++) begin
         if (entry_word[s] && word_prio[s] == 3'(q)) begin
           touched[q] = 1'b1;
-          if (entry_sop[s]) begin
-            frame_start = pointer;
-            words       = '0;
+          if (entry_sop[s] && !(s == 1 && same && fail[0])) begin
+            next_start[q] = address[s];
           end
           if (accept[s]) begin
-            pointer = advance(pointer, region_last[q], region_base[q]);
-            words   = entry_eop[s] ? 9'd0 : words + 9'd1;
-            stored  = stored + 9'd1;
+            next_tail[q]   = address_next[s];
+            fill_offset[q] = fill_offset[q] + 2'd1;
+            if (entry_eop[s]) begin
+              kept_from_fill[q] = !fill_from_kept[q];
+              kept_offset[q]    = fill_offset[q];
+            end
             next_dropping[q] = 1'b0;
           end else if (fail[s]) begin
-            pointer = frame_start;
-            stored  = stored - words;
-            words   = '0;
-            next_dropping[q] = 1'b1;
+            next_tail[q]      = next_start[q];
+            fill_from_kept[q] = kept_from_fill[q] ? 1'b0 : 1'b1;
+            fill_offset[q]    = kept_offset[q];
+            next_dropping[q]  = 1'b1;
           end
         end
       end
-
-      next_tail[q]   = pointer;
-      next_start[q]  = frame_start;
-      next_length[q] = words;
-      next_fill[q]   = stored;
     end
   end
 
@@ -452,46 +457,72 @@ module egress_buffer
 
   assign write_direct = !read_now && stage_count == 2'd0 && word_count != 2'd0;
   assign write_now    = !read_now && (stage_count != 2'd0 || word_count != 2'd0);
-  assign write_entry  = stage_count != 2'd0 ? stage[0] : first_word;
+  always_comb begin
+    write_entry = first_word;
+    for (int e = 0; e < STAGE_DEPTH; e++) begin
+      if (stage_count != 2'd0 && stage_head == 2'(e)) begin
+        write_entry = stage[e];
+      end
+    end
+  end
 
   sram_256x256 u_memory (
     .clk        (clk),
     .enable     (read_now || write_now),
     .write      (write_now),
-    .address    (read_now ? head[queue_read] : write_entry.address),
+    .address    (read_now ? read_address : write_entry.address),
     .write_data (write_entry.data),
     .read_data  (memory_data)
   );
 
-  // Staging update
-  logic [1:0] kept;
+  // Staging update: the first word pushed goes to the entry after the newest, a second one
+  // after it. Each entry has its own clock gate, so an entry only chooses between two words.
+  function automatic logic [1:0] wrap(logic [2:0] index);
+    return index >= 3'(STAGE_DEPTH) ? 2'(index - 3'(STAGE_DEPTH)) : 2'(index);
+  endfunction
+
+  logic       popped;
   logic [1:0] pushed;
-  entry_t     next_stage [STAGE_DEPTH];
+  logic [1:0] stage_tail;
+  logic [1:0] stage_next;
 
-  always_comb begin
-    kept   = stage_count - 2'(!read_now && stage_count != 2'd0);
-    pushed = word_count - 2'(write_direct);
-    for (int e = 0; e < STAGE_DEPTH; e++) begin
-      if (!read_now && stage_count != 2'd0) begin
-        next_stage[e] = e + 1 < STAGE_DEPTH ? stage[(e + 1) % STAGE_DEPTH] : stage[e];
-      end else begin
-        next_stage[e] = stage[e];
-      end
-      if (2'(e) >= kept && 2'(e) < kept + pushed) begin
-        next_stage[e] = write_direct || 2'(e) != kept ? new_word[1] : first_word;
-      end
+  assign popped     = !read_now && stage_count != 2'd0;
+  assign pushed     = word_count - 2'(write_direct);
+  assign stage_tail = wrap(3'(stage_head) + 3'(stage_count));
+  assign stage_next = wrap(3'(stage_tail) + 3'd1);
+
+  for (genvar e = 0; e < STAGE_DEPTH; e++) begin : g_stage
+    logic   load;
+    logic   first;
+    logic   stage_clk;
+    entry_t value;
+
+    assign first = 2'(e) == stage_tail && !write_direct && accept[0];
+    assign load  = (pushed != 2'd0 && 2'(e) == stage_tail) || (pushed == 2'd2 && 2'(e) == stage_next);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      value <= first ? new_word[0] : new_word[1];
     end
-  end
 
-  always_ff @(posedge clk) begin
-    stage <= next_stage;
+    assign stage[e] = value;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_count <= '0;
+      stage_head  <= '0;
     end else begin
-      stage_count <= kept + pushed;
+      stage_count <= stage_count - 2'(popped) + pushed;
+      if (popped) begin
+        stage_head <= wrap(3'(stage_head) + 3'd1);
+      end
     end
   end
 
@@ -513,10 +544,24 @@ module egress_buffer
     tag_prio    <= write_entry.prio;
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_write) begin
-      tags[tag_address] <= tag_value;
+  // One clock gate per word: the tag flops then need neither a hold path nor a write multiplexer
+  for (genvar w = 0; w < 256; w++) begin : g_tag
+    logic tag_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tag_write && tag_address == 8'(w)),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    logic [1:0] tag;
+
+    always_ff @(posedge tag_clk) begin
+      tag <= tag_value;
     end
+
+    assign tags[w] = tag;
   end
 
   // Queue pointers and counts; an empty idle queue follows its region base
@@ -526,16 +571,22 @@ module egress_buffer
   assign return_tag = tags[return_address];
   assign return_end = return_tag != TAG_BODY;
 
+  assign read_address = head[queue_read];
+  assign read_next    = advance(read_address, region_last[queue_read], region_base[queue_read]);
+
   always_ff @(posedge clk) begin
     for (int q = 0; q < 8; q++) begin
+      logic read;
+
+      read = read_now && queue_read == 3'(q);
       if (reset) begin
         fill[q]     <= '0;
-        length[q]   <= '0;
+        kept[q]     <= '0;
         frames[q]   <= '0;
         dropping[q] <= 1'b0;
       end else begin
-        fill[q]     <= next_fill[q] - 9'(read_now && queue_read == 3'(q));
-        length[q]   <= next_length[q];
+        fill[q]     <= (fill_from_kept[q] ? kept[q] : fill[q]) + 9'(fill_offset[q]) - 9'(read);
+        kept[q]     <= (kept_from_fill[q] ? fill[q] : kept[q]) + 9'(kept_offset[q]) - 9'(read);
         frames[q]   <= frames[q]
                      + 9'(tag_write && tag_prio == 3'(q) && tag_value != TAG_BODY)
                      - 9'(return_valid && return_end && return_queue == 3'(q));
@@ -548,8 +599,8 @@ module egress_buffer
       end else begin
         tail[q]  <= next_tail[q];
         start[q] <= next_start[q];
-        if (read_now && queue_read == 3'(q)) begin
-          head[q] <= advance(head[q], region_last[q], region_base[q]);
+        if (read) begin
+          head[q] <= read_next;
         end
       end
     end
@@ -583,7 +634,7 @@ module egress_buffer
     if (read_now) begin
       read_queue     <= queue_read;
       return_queue   <= queue_read;
-      return_address <= head[queue_read];
+      return_address <= read_address;
       return_sop     <= !in_frame;
       return_flush   <= flushing || reader_reset;
     end
@@ -638,14 +689,21 @@ module egress_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (return_valid && !return_flush) begin
-      out_data  <= memory_data;
-      out_sop   <= return_sop;
-      out_eop   <= return_end;
-      out_empty <= return_tag == TAG_END_PARTIAL ? memory_data[252:248] : 5'd0;
-      out_error <= return_tag == TAG_END_ERROR || (return_tag == TAG_END_PARTIAL && memory_data[255]);
-    end
+  logic offer_clk;
+
+  clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      (return_valid && !return_flush),
+    .test_enable (scan_en),
+    .gated_clk   (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    out_data  <= memory_data;
+    out_sop   <= return_sop;
+    out_eop   <= return_end;
+    out_empty <= return_tag == TAG_END_PARTIAL ? memory_data[252:248] : 5'd0;
+    out_error <= return_tag == TAG_END_ERROR || (return_tag == TAG_END_PARTIAL && memory_data[255]);
   end
 
   // Region fill against the calendar levels. A region without a whole frame cannot drain, so its

@@ -343,6 +343,7 @@ module ilkn_bridge #(
       .reset           (core_reset),
       .reader_reset    (port_reset_core),
       .core_phase      (core_phase),
+      .scan_en         (scan_en),
       .seg_valid       (seg_valid),
       .seg_data        (seg_data),
       .seg_sop         (seg_sop),
