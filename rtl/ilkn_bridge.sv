@@ -376,6 +376,7 @@ module ilkn_bridge #(
       .clk             (clk_port_root),
       .reset           (port_reset),
       .core_reset      (core_reset_port),
+      .scan_en         (scan_en),
       .word_valid      (eg_word_valid[port]),
       .word_data       (eg_word_data[port]),
       .word_sop        (eg_word_sop[port]),

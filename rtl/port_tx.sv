@@ -9,6 +9,7 @@ module port_tx #(
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  core_reset,
+  input  logic                  scan_en,
 
   // Offer from the egress buffer
   input  logic                  word_valid,
@@ -55,10 +56,14 @@ module port_tx #(
     logic         error;
   } word_t;
 
-  // Prefetch
+  // Prefetch, a circular buffer with a clock gate per entry
   word_t      prefetch [DEPTH];
+  logic       prefetch_head;
+  word_t      head_word;
   word_t      offer;
   logic       offer_taken;
+
+  assign head_word   = prefetch[prefetch_head];
 
   assign offer       = '{data: word_data, sop: word_sop, eop: word_eop, empty: word_empty,
                          error: word_error};
@@ -142,9 +147,9 @@ module port_tx #(
       end else if (pfc_due) begin
         load = LOAD_PFC_FIRST;
       end else if (prefetch_level != 2'd0) begin
-        if (!prefetch[0].sop) begin
+        if (!head_word.sop) begin
           load = LOAD_DISCARD;
-        end else if (prefetch_level == 2'd2 || prefetch[0].eop || offer_taken) begin
+        end else if (prefetch_level == 2'd2 || head_word.eop || offer_taken) begin
           load = LOAD_HEAD;
         end
       end
@@ -162,22 +167,36 @@ module port_tx #(
   assign kept       = prefetch_level - 2'(pop);
   assign next_level = core_reset ? 2'd0 : kept + 2'(push);
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (push && 2'(e) == kept) begin
-        prefetch[e] <= offer;
-      end else if (pop) begin
-        prefetch[e] <= e + 1 < DEPTH ? prefetch[(e + 1) % DEPTH] : prefetch[e];
-      end
+  logic prefetch_tail;
+
+  assign prefetch_tail = prefetch_head ^ prefetch_level[0];
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_prefetch
+    logic  entry_clk;
+    word_t entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && prefetch_tail == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= ~offer;
     end
+
+    assign prefetch[e] = ~entry;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       prefetch_level <= '0;
+      prefetch_head  <= 1'b0;
       word_ready     <= 1'b0;
     end else begin
       prefetch_level <= next_level;
+      prefetch_head  <= prefetch_head ^ pop;
       word_ready     <= !core_reset && next_level < 2'(DEPTH);
     end
   end
@@ -194,7 +213,7 @@ module port_tx #(
       mac_pfc    <= load == LOAD_PFC_FIRST || load == LOAD_PFC_LAST;
       pfc_second <= load == LOAD_PFC_FIRST;
       case (load)
-        LOAD_HEAD:  data_frame <= !prefetch[0].eop;
+        LOAD_HEAD:  data_frame <= !head_word.eop;
         LOAD_OFFER: data_frame <= !offer.eop;
         LOAD_ABORT: data_frame <= 1'b0;
         default:    data_frame <= data_frame;
@@ -211,9 +230,9 @@ module port_tx #(
     end else if (mac_free) begin
       case (load)
         LOAD_HEAD: begin
-          mac_sop   <= prefetch[0].sop;
-          mac_eop   <= prefetch[0].eop;
-          mac_error <= prefetch[0].error;
+          mac_sop   <= head_word.sop;
+          mac_eop   <= head_word.eop;
+          mac_error <= head_word.error;
         end
         LOAD_OFFER: begin
           mac_sop   <= offer.sop;
@@ -241,29 +260,36 @@ module port_tx #(
     end
   end
 
+  // The data bits keep the last word on an abort, where only its first byte counts
+  logic data_load;
+  logic data_clk;
+
+  assign data_load = mac_free && load != LOAD_NONE && load != LOAD_DISCARD && load != LOAD_ABORT;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    case (load)
+      LOAD_HEAD:      mac_data <= head_word.data;
+      LOAD_OFFER:     mac_data <= offer.data;
+      LOAD_PFC_FIRST: mac_data <= pfc_first;
+      default:        mac_data <= pfc_last;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (mac_free) begin
       case (load)
-        LOAD_HEAD: begin
-          mac_data  <= prefetch[0].data;
-          mac_empty <= prefetch[0].empty;
-        end
-        LOAD_OFFER: begin
-          mac_data  <= offer.data;
-          mac_empty <= offer.empty;
-        end
-        LOAD_PFC_FIRST: begin
-          mac_data  <= pfc_first;
-          mac_empty <= 5'd0;
-        end
-        LOAD_PFC_LAST: begin
-          mac_data  <= pfc_last;
-          mac_empty <= 5'd4;
-        end
-        LOAD_ABORT: begin
-          // the data bits keep the last word, only its first byte counts
-          mac_empty <= 5'd31;
-        end
+        LOAD_HEAD:      mac_empty <= head_word.empty;
+        LOAD_OFFER:     mac_empty <= offer.empty;
+        LOAD_PFC_FIRST: mac_empty <= 5'd0;
+        LOAD_PFC_LAST:  mac_empty <= 5'd4;
+        LOAD_ABORT:     mac_empty <= 5'd31;
         default: begin
         end
       endcase
@@ -300,28 +326,51 @@ module port_tx #(
     end
   end
 
-  // Pause timers, three port cycles a quantum
+  // Pause timers, three port cycles a quantum. Each quanta count has its own clock gate, so it
+  // only chooses between the received time and one less.
   logic [7:0][15:0] pause_quanta;
   logic [7:0][1:0]  pause_cycle;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
+  for (genvar k = 0; k < 8; k++) begin : g_pause
+    logic        start;
+    logic        tick;
+    logic        quanta_clk;
+    logic [15:0] quanta;
+
+    assign start = pfc_valid && pfc_enable[k];
+    assign tick  = pause_quanta[k] != 16'd0 && pause_cycle[k] == 2'd0;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset || start || tick),
+      .test_enable (scan_en),
+      .gated_clk   (quanta_clk)
+    );
+
+    always_ff @(posedge quanta_clk) begin
       if (reset) begin
-        pause_quanta[k] <= '0;
-        pause_cycle[k]  <= '0;
-        paused[k]       <= 1'b0;
-      end else if (pfc_valid && pfc_enable[k]) begin
-        pause_quanta[k] <= pfc_time[k];
-        pause_cycle[k]  <= 2'd2;
-        paused[k]       <= pfc_time[k] != 16'd0;
+        quanta <= '0;
+      end else if (start) begin
+        quanta <= pfc_time[k];
+      end else begin
+        quanta <= pause_quanta[k] - 16'd1;
+      end
+    end
+
+    assign pause_quanta[k] = quanta;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pause_cycle[k] <= '0;
+        paused[k]      <= 1'b0;
+      end else if (start) begin
+        pause_cycle[k] <= 2'd2;
+        paused[k]      <= pfc_time[k] != 16'd0;
+      end else if (tick) begin
+        pause_cycle[k] <= 2'd2;
+        paused[k]      <= pause_quanta[k] != 16'd1;
       end else if (pause_quanta[k] != 16'd0) begin
-        if (pause_cycle[k] == 2'd0) begin
-          pause_quanta[k] <= pause_quanta[k] - 16'd1;
-          pause_cycle[k]  <= 2'd2;
-          paused[k]       <= pause_quanta[k] != 16'd1;
-        end else begin
-          pause_cycle[k] <= pause_cycle[k] - 2'd1;
-        end
+        pause_cycle[k] <= pause_cycle[k] - 2'd1;
       end
     end
   end
