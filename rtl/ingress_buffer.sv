@@ -1,12 +1,12 @@
 // Ingress buffer of one port
 //
-// Words from port receive pass through a small staging FIFO into eight circular queues, one
-// per priority, in a 256-word memory of two 256x128 macros with a 2-bit tag per word in
-// flops. Per queue we keep head, tail and the counts of unread words and ends, from which
-// the eligibility flags for the merge are registered. A grant starts a burst that reads one
-// word a cycle after a set-up cycle and flags its last read on `ending`. A frame that cannot
-// be completed is closed with an error end word and the rest of it is discarded up to the
-// next sop.
+// Words from port receive are written straight from its output register, or wait in a small
+// spare FIFO, into eight circular queues, one per priority, in a 256-word memory of two
+// 256x128 macros with a 2-bit tag per word in flops. Per queue we keep head, tail, the count
+// of unread words and the tags of the two oldest words, so a burst never waits for a tag
+// lookup. A grant starts a burst that reads one word a cycle after a set-up cycle and flags
+// its last read on `ending`. A frame that cannot be completed is closed with an error end
+// word and the rest of it is discarded up to the next sop.
 module ingress_buffer
   import ilkn_pkg::*;
 #(
@@ -46,10 +46,19 @@ module ingress_buffer
   localparam int ENTRY_BITS = 3 + 1 + 5 + 1 + 1 + WORD_BITS;
 
   // Write staging
-  logic                  stage_push;
+  localparam int MARK_BITS = ENTRY_BITS - WORD_BITS;
+
+  logic [MARK_BITS-1:0]  arrival_mark;
+  logic                  arrival_pending;
+  logic                  arrival_taken;
+  logic                  arrival_left;
+  logic                  spare_push;
+  logic                  spare_pop;
+  logic                  spare_valid;
+  logic                  spare_full;
+  logic [ENTRY_BITS-1:0] spare_entry;
   logic                  stage_pop;
   logic                  stage_valid;
-  logic                  stage_full;
   logic [ENTRY_BITS-1:0] stage_entry;
   logic [2:0]            stage_prio;
   logic                  stage_error;
@@ -58,21 +67,50 @@ module ingress_buffer
   logic                  stage_sop;
   logic [255:0]          stage_data;
 
-  assign stage_push = word_valid && core_phase == 2'd0;
+  // Port receive holds a word for a whole port cycle. Its control bits are registered at
+  // the end of phase 0 and the word is written straight from word_data in phases 1 to 3,
+  // or moves into the spare FIFO at the end of phase 3.
+  always_ff @(posedge clk) begin
+    arrival_mark <= {word_prio, word_error, word_empty, word_eop, word_sop};
+  end
 
-  ingress_staging #(
-    .DEPTH (STAGE_DEPTH),
-    .WIDTH (ENTRY_BITS)
-  ) u_staging (
-    .clk        (clk),
-    .reset      (reset),
-    .push       (stage_push),
-    .push_entry ({word_prio, word_error, word_empty, word_eop, word_sop, word_data}),
-    .pop        (stage_pop),
-    .head_valid (stage_valid),
-    .head_entry (stage_entry),
-    .full       (stage_full)
-  );
+  assign arrival_taken = stage_pop && !spare_valid;
+  assign arrival_left = arrival_pending && !arrival_taken;
+  assign spare_push = arrival_left && core_phase == 2'd3;
+  assign spare_pop = stage_pop && spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_pending <= 1'b0;
+    end else if (core_phase == 2'd0) begin
+      arrival_pending <= word_valid;
+    end else if (arrival_taken || core_phase == 2'd3) begin
+      arrival_pending <= 1'b0;
+    end
+  end
+
+  if (STAGE_DEPTH > 1) begin : g_spare
+    ingress_staging #(
+      .DEPTH (STAGE_DEPTH - 1),
+      .WIDTH (ENTRY_BITS)
+    ) u_staging (
+      .clk        (clk),
+      .reset      (reset),
+      .push       (spare_push),
+      .push_entry ({arrival_mark, word_data}),
+      .pop        (spare_pop),
+      .head_valid (spare_valid),
+      .head_entry (spare_entry),
+      .full       (spare_full)
+    );
+  end else begin : g_no_spare
+    assign spare_valid = 1'b0;
+    assign spare_full = 1'b1;
+    assign spare_entry = '0;
+  end
+
+  assign stage_valid = spare_valid || arrival_pending;
+  assign stage_entry = spare_valid ? spare_entry : {arrival_mark, word_data};
 
   assign {stage_prio, stage_error, stage_empty, stage_eop, stage_sop, stage_data} = stage_entry;
 
@@ -80,8 +118,6 @@ module ingress_buffer
   logic [7:0][7:0] head;
   logic [7:0][7:0] tail;
   logic [7:0][8:0] count;
-  logic [7:0][8:0] ends;
-  logic [7:0]      room;
   logic [7:0]      at_sop;
   logic [7:0][7:0] region_last;
   logic [7:0]      enabled;
@@ -90,14 +126,16 @@ module ingress_buffer
   logic       open;
   logic [2:0] open_prio;
   logic [7:0] open_address;
+  logic [8:0] open_older;
 
   // Burst engine
   logic       burst;
   logic       read_ready;
+  logic       fresh;
   logic [2:0] burst_prio;
   logic [7:0] burst_queue;
   logic [7:0] read_address;
-  logic [7:0] ahead_address;
+  logic [7:0] look_address;
   logic [2:0] reads_done;
   logic [7:0] burst_base;
   logic [7:0] burst_last;
@@ -106,26 +144,38 @@ module ingress_buffer
   // A burst reads in every cycle that is not its set-up cycle, a yield or held
   assign reading = read_ready && !hold;
 
-  // Tag lookups at the read address and the one after it
-  logic [1:0] tag_here;
-  logic       end_ahead;
-  logic       end_here;
+  // Tags of the two oldest words of each queue, and of the burst's queue
+  logic [7:0][1:0] head_tag;
+  logic [7:0][1:0] next_tag;
+  logic [1:0]      tag_here;
+  logic            end_here;
+  logic            end_next;
+
+  always_comb begin
+    tag_here = '0;
+    end_next = 1'b0;
+    for (int q = 0; q < PRIOS; q++) begin
+      tag_here = tag_here | ({2{burst_queue[q]}} & head_tag[q]);
+      end_next = end_next | (burst_queue[q] && next_tag[q] != TAG_BODY);
+    end
+  end
+
+  assign end_here = tag_here != TAG_BODY;
+
+  // One lookup, two words ahead of the read address, refills the next tag after each read
   logic       tag_write;
   logic [7:0] tag_address;
   logic [1:0] tag_value;
+  logic [1:0] look_tag;
 
   ingress_tags u_tags (
-    .clk           (clk),
-    .write_enable  (tag_write),
-    .write_address (tag_address),
-    .write_tag     (tag_value),
-    .read_address  (read_address),
-    .read_tag      (tag_here),
-    .ahead_address (ahead_address),
-    .ahead_end     (end_ahead)
+    .clk            (clk),
+    .write_enable   (tag_write),
+    .write_address  (tag_address),
+    .write_tag      (tag_value),
+    .lookup_address (look_address),
+    .lookup_tag     (look_tag)
   );
-
-  assign end_here = tag_here != TAG_BODY;
 
   // Writer decisions on the staging head
   logic       stage_allowed;
@@ -142,9 +192,8 @@ module ingress_buffer
   logic [2:0] write_prio;
   logic [7:0] write_address;
   logic [1:0] store_tag;
-  logic       write_end;
 
-  assign stage_allowed = room[stage_prio] && enabled[stage_prio];
+  assign stage_allowed = count[stage_prio] != region_size[stage_prio] && enabled[stage_prio];
   assign open_count = count[open_prio];
 
   // Abort on sop in an open frame, overflow or a disabled channel mid-frame, or writer reset
@@ -166,7 +215,6 @@ module ingress_buffer
   assign memory_write = store_now || patch;
   assign write_prio = abort_want ? open_prio : stage_prio;
   assign write_address = tail[write_prio];
-  assign write_end = patch || stage_eop;
 
   always_comb begin
     if (!stage_eop) begin
@@ -182,7 +230,7 @@ module ingress_buffer
 
   // Address and value do not wait for the read decision, only the write enable does
   assign tag_write = memory_write || retag;
-  assign tag_address = (abort_want && open_count != '0) ? open_address : write_address;
+  assign tag_address = tag_on_last ? open_address : write_address;
 
   always_comb begin
     if (!abort_want) begin
@@ -193,6 +241,20 @@ module ingress_buffer
       tag_value = TAG_END_PARTIAL;
     end
   end
+
+  // Position of the written tag in its queue: a retag hits the last stored word, a write
+  // the word after it
+  logic       tag_on_last;
+  logic [8:0] tag_count;
+  logic       tag_slot0;
+  logic       tag_slot1;
+  logic       tag_slot2;
+
+  assign tag_on_last = abort_want && open_count != '0;
+  assign tag_count = count[write_prio];
+  assign tag_slot0 = tag_on_last ? tag_count == 9'd1 : tag_count == 9'd0;
+  assign tag_slot1 = tag_on_last ? tag_count == 9'd2 : tag_count == 9'd1;
+  assign tag_slot2 = tag_on_last ? tag_count == 9'd3 : tag_count == 9'd2;
 
   // Memory, two macros side by side
   logic [255:0] memory_data;
@@ -250,6 +312,16 @@ module ingress_buffer
     end
   end
 
+  // Words of the open frame's queue that are older than the frame. Every other queue ends
+  // in a stored frame end, so it holds one as soon as it holds a word.
+  always_ff @(posedge clk) begin
+    if (store_now && stage_sop) begin
+      open_older <= count[stage_prio];
+    end else if (reading && burst_prio == open_prio && open_older != '0) begin
+      open_older <= open_older - 9'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       ev_drop <= 1'b0;
@@ -258,8 +330,8 @@ module ingress_buffer
     end
   end
 
-  // Region bounds and enables are registered near their use. Bounds change only on an
-  // empty, disabled channel, and an enable may take effect a few cycles late.
+  // Region ends and enables are registered near their use. Bounds change only on an
+  // empty, disabled channel, and an enable may take effect a cycle late.
   always_ff @(posedge clk) begin
     enabled <= chan_enable;
     for (int q = 0; q < PRIOS; q++) begin
@@ -267,23 +339,33 @@ module ingress_buffer
     end
   end
 
+  // Tail after a write, wrapping at the region's end
+  logic [7:0] write_next;
+
+  assign write_next = (write_address == region_last[write_prio]) ? region_base[write_prio]
+                                                                  : write_address + 8'd1;
+
   // Queue pointers and counts
   logic [7:0] queue_written;
   logic [7:0] queue_read;
-  logic [7:0] queue_retagged;
   logic [7:0] queue_realign;
-  logic [7:0] end_added;
-  logic [7:0] end_taken;
+  logic [7:0] queue_tagged;
+
+  // Counts after a read or a write, formed once for the queue concerned so that the late
+  // read decision only selects
+  logic [8:0] count_read;
+  logic [8:0] count_written;
+
+  assign count_read = burst_count - 9'd1;
+  assign count_written = tag_count + 9'd1;
 
   // Empty queues outside the open frame follow a changed region base
   always_comb begin
     for (int q = 0; q < PRIOS; q++) begin
       queue_written[q] = memory_write && write_prio == 3'(q);
       queue_read[q] = reading && burst_queue[q];
-      queue_retagged[q] = retag && open_prio == 3'(q);
       queue_realign[q] = count[q] == '0 && !queue_written[q] && !(open && open_prio == 3'(q));
-      end_added[q] = (queue_written[q] && write_end) || queue_retagged[q];
-      end_taken[q] = queue_read[q] && end_here;
+      queue_tagged[q] = tag_write && write_prio == 3'(q);
     end
   end
 
@@ -292,47 +374,48 @@ module ingress_buffer
       head <= '0;
       tail <= '0;
       count <= '0;
-      ends <= '0;
-      room <= '1;
       at_sop <= '1;
     end else begin
       for (int q = 0; q < PRIOS; q++) begin
         if (queue_written[q]) begin
-          tail[q] <= (tail[q] == region_last[q]) ? region_base[q] : tail[q] + 8'd1;
+          tail[q] <= write_next;
         end else if (queue_realign[q]) begin
           tail[q] <= region_base[q];
         end
 
         if (queue_read[q]) begin
-          head[q] <= ahead_address;
+          head[q] <= after_read;
         end else if (queue_realign[q]) begin
           head[q] <= region_base[q];
         end
 
         // Reads and writes never meet in one cycle, and a retag is never a write
         if (queue_read[q]) begin
-          count[q] <= count[q] - 9'd1;
+          count[q] <= count_read;
         end else if (queue_written[q]) begin
-          count[q] <= count[q] + 9'd1;
-        end
-
-        // Room for one more word, kept beside the count to shorten the writer's decision
-        if (queue_read[q]) begin
-          room[q] <= 1'b1;
-        end else if (queue_written[q]) begin
-          room[q] <= count[q] + 9'd1 != region_size[q];
-        end else begin
-          room[q] <= count[q] != region_size[q];
-        end
-
-        if (end_added[q] && !end_taken[q]) begin
-          ends[q] <= ends[q] + 9'd1;
-        end else if (end_taken[q] && !end_added[q]) begin
-          ends[q] <= ends[q] - 9'd1;
+          count[q] <= count_written;
         end
 
         if (queue_read[q]) begin
           at_sop[q] <= end_here;
+        end
+      end
+    end
+  end
+
+  // A read shifts the two tags by one word and takes the looked-up tag behind them. Only a
+  // retag can meet a read, and never on the word being read.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < PRIOS; q++) begin
+      if (queue_read[q]) begin
+        head_tag[q] <= (queue_tagged[q] && tag_slot1) ? tag_value : next_tag[q];
+        next_tag[q] <= (queue_tagged[q] && tag_slot2) ? tag_value : look_tag;
+      end else begin
+        if (queue_tagged[q] && tag_slot0) begin
+          head_tag[q] <= tag_value;
+        end
+        if (queue_tagged[q] && tag_slot1) begin
+          next_tag[q] <= tag_value;
         end
       end
     end
@@ -346,7 +429,11 @@ module ingress_buffer
       pfc_request <= '0;
     end else begin
       for (int q = 0; q < PRIOS; q++) begin
-        queue_eligible[q] <= ends[q] != '0 || count[q] >= 9'd8;
+        if (open && open_prio == 3'(q)) begin
+          queue_eligible[q] <= open_older != '0 || count[q] >= 9'd8;
+        end else begin
+          queue_eligible[q] <= count[q] != '0;
+        end
         queue_first[q] <= count[q] != '0;
         if (!chan_lossless[q]) begin
           pfc_request[q] <= 1'b0;
@@ -370,14 +457,15 @@ module ingress_buffer
   assign grant_head = head[grant_prio];
   assign burst_count = count[burst_prio];
 
-  assign next_end = reading ? end_ahead : end_here;
+  assign next_end = reading ? end_next : end_here;
   assign next_dry = reading ? burst_count == 9'd2
                             : burst_count == 9'd1 && !(memory_write && write_prio == burst_prio);
   assign next_eighth = reading ? reads_done == 3'd6 : reads_done == 3'd7;
 
-  // A full staging gets the next memory cycle. Words arrive at most every fourth cycle, so
-  // the staging never overflows, even when an abort needs a cycle of its own first.
-  assign yield_next = stage_full && !stage_pop;
+  // The oldest unwritten word gets the last two memory cycles before the arriving word
+  // would find the spare FIFO full (a store may need an abort cycle first)
+  assign yield_next = arrival_left && spare_full && !spare_pop
+                   && (core_phase == 2'd1 || core_phase == 2'd2);
 
   logic ready_next;
 
@@ -389,6 +477,7 @@ module ingress_buffer
       read_ready <= 1'b0;
       ending <= 1'b0;
       read_valid <= 1'b0;
+      fresh <= 1'b0;
     end else begin
       read_valid <= reading;
       if (grant) begin
@@ -398,15 +487,18 @@ module ingress_buffer
       end
       read_ready <= ready_next;
       ending <= ready_next && (next_end || next_dry || next_eighth);
+      fresh <= grant;
     end
   end
 
-  // The address after the read address is formed in the set-up cycle and kept after
+  // The lookup address runs two words ahead of the read address from the set-up cycle on
   logic [7:0] after_read;
-  logic [7:0] after_ahead;
+  logic [7:0] after_after;
+  logic [7:0] after_look;
 
   assign after_read = (read_address == burst_last) ? burst_base : read_address + 8'd1;
-  assign after_ahead = (ahead_address == burst_last) ? burst_base : ahead_address + 8'd1;
+  assign after_after = (after_read == burst_last) ? burst_base : after_read + 8'd1;
+  assign after_look = (look_address == burst_last) ? burst_base : look_address + 8'd1;
 
   always_ff @(posedge clk) begin
     if (grant) begin
@@ -417,11 +509,16 @@ module ingress_buffer
       read_address <= grant_head;
       reads_done <= '0;
     end else if (reading) begin
-      read_address <= ahead_address;
-      ahead_address <= after_ahead;
+      read_address <= after_read;
       reads_done <= reads_done + 3'd1;
-    end else begin
-      ahead_address <= after_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fresh) begin
+      look_address <= after_after;
+    end else if (reading) begin
+      look_address <= after_look;
     end
   end
 

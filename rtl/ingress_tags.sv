@@ -1,19 +1,16 @@
-// Word tags of the ingress memory, one write port and two lookups
+// Word tags of the ingress memory, one write port and one lookup
 module ingress_tags (
   input  logic       clk,
   input  logic       write_enable,
   input  logic [7:0] write_address,
   input  logic [1:0] write_tag,
-  input  logic [7:0] read_address,
-  output logic [1:0] read_tag,
-  input  logic [7:0] ahead_address,
-  output logic       ahead_end
+  input  logic [7:0] lookup_address,
+  output logic [1:0] lookup_tag
 );
 
   logic [255:0][1:0] tags;
-  logic [255:0]      is_end;
 
-  // Tags of unwritten words are never looked up, so the array has no reset
+  // Tags of unwritten words are never used, so the array has no reset
   always_ff @(posedge clk) begin
     for (int i = 0; i < 256; i++) begin
       if (write_enable && write_address == 8'(i)) begin
@@ -22,11 +19,6 @@ module ingress_tags (
     end
   end
 
-  for (genvar i = 0; i < 256; i++) begin : g_end
-    assign is_end[i] = |tags[i];
-  end
-
-  assign read_tag = tags[read_address];
-  assign ahead_end = is_end[ahead_address];
+  assign lookup_tag = tags[lookup_address];
 
 endmodule
