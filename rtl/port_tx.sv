@@ -183,10 +183,10 @@ module port_tx #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= ~offer;
+      entry <= offer;
     end
 
-    assign prefetch[e] = ~entry;
+    assign prefetch[e] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -273,14 +273,20 @@ module port_tx #(
     .gated_clk   (data_clk)
   );
 
+  // The data bits hold the complement of the word: the prefetch flops then drive the
+  // multiplexer and the MAC flops drive the pins without inverters
+  logic [255:0] mac_data_n;
+
   always_ff @(posedge data_clk) begin
     case (load)
-      LOAD_HEAD:      mac_data <= head_word.data;
-      LOAD_OFFER:     mac_data <= offer.data;
-      LOAD_PFC_FIRST: mac_data <= pfc_first;
-      default:        mac_data <= pfc_last;
+      LOAD_HEAD:      mac_data_n <= ~head_word.data;
+      LOAD_OFFER:     mac_data_n <= ~offer.data;
+      LOAD_PFC_FIRST: mac_data_n <= ~pfc_first;
+      default:        mac_data_n <= ~pfc_last;
     endcase
   end
+
+  assign mac_data = ~mac_data_n;
 
   always_ff @(posedge clk) begin
     if (mac_free) begin
