@@ -1,0 +1,63 @@
+# Layout settings of ilkn_bridge from the clock tree on, read after flow/config.tcl
+
+# Corners
+# Clock tree, routing and ECO repair hold at both corners. The SRAM views are
+# typical only and serve both.
+set corners {ss ff}
+set fast_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {AO_${vt}_FF_nldm_211120.lib.gz INVBUF_${vt}_FF_nldm_220122.lib.gz
+                 OA_${vt}_FF_nldm_211120.lib.gz SEQ_${vt}_FF_nldm_220123.lib
+                 SIMPLE_${vt}_FF_nldm_211120.lib.gz} {
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+lappend fast_libs $platform_dir/lib/NLDM/$ingress_macro.lib $platform_dir/lib/NLDM/$egress_macro.lib
+set corner_libs [dict create ss $slow_libs ff $fast_libs]
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Clock tree: hub and trunk
+set clock_hub_unit     u_clock_reset
+set divider_patterns   {u_clock_reset.half_q* u_clock_reset.port_q*}
+set hub_spread_um      3.0
+set trunk_ndr          clock_trunk
+set trunk_ndr_layers   M4:M7
+
+# Clock tree: buffers and bounds
+# M5 clock wires instead of the platform's averaged 51 ohm/um, which
+# overstates the tree's delay by about half.
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew_ps  50
+set clock_max_slew_ps  45
+
+# Clock tree: targets (ps), held by scripts/clock_report.tcl
+set core_insertion_limit_ps    350
+set divided_insertion_limit_ps 420
+set clock_skew_limit_ps        80
+set landing_limit_ps           80
+
+# Timing repair
+set setup_margin_ps    10
+set hold_margin_ps     15
+
+# Routing
+# Global route capacity cut per layer; the lower layers carry the pin access
+# and the M1/M2 rails, so they keep more room for detailed routing.
+set route_layer_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
+set route_threads      8
+set antenna_diode      {}
+
+# Finish
+set filler_cells       {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set gds_layer_map      $platform_dir/KLayout/asap7.lyt
+set cell_gds_files     {}
+foreach tag $vt_tags {
+  lappend cell_gds_files $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+# The SRAM macros have no layout: they stream as empty cells of their own name.
+set empty_gds_cells    [list $ingress_macro $egress_macro]
+
+# Vt mix
+set slvt_limit_pct     32

@@ -1,0 +1,297 @@
+# Clock tree of ilkn_bridge
+
+source flow/config.tcl
+source flow/config_backend.tcl
+
+# Libraries and design at the slow corner
+# With both corners in one session the divided clocks take the slow latency up
+# to their dividers at the fast corner too, and hold repair then pads thousands
+# of crossings that meet hold. The fast corner is judged one corner at a time.
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $results_dir/3_place.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 0
+read_sdc $sdc_file
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc driver_of {pin} {
+  return [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+proc output_net {cell} {
+  return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+# Clock hub cells
+# The clock muxes are the cells that scan_clk reaches. The hub also takes the
+# divider flops, the gates that feed their inputs and the muxes' other inputs.
+set muxes {}
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports scan_clk]] -filter "direction == input"] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {$name ni $muxes} {
+    lappend muxes $name
+  }
+}
+if {[llength $muxes] != 3} {
+  error "expected three clock muxes on scan_clk, found $muxes"
+}
+set dividers [lmap cell [get_cells $divider_patterns] { get_full_name $cell }]
+if {[llength $dividers] != 2} {
+  error "expected two divider flops, found $dividers"
+}
+
+set hub [concat $muxes $dividers]
+foreach name [concat $muxes $dividers] {
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    foreach driver [driver_of $pin] {
+      set cell [get_full_name [get_cells -of_objects $driver]]
+      if {$cell ni $hub && [lsearch -exact $dividers $cell] < 0
+          && ![get_property [get_cells $cell] is_sequential]} {
+        lappend hub $cell
+      }
+    }
+  }
+}
+
+# Core mux and divided muxes
+proc mux_of_port {port} {
+  set driver [driver_of [get_ports $port]]
+  if {[llength $driver] != 1} {
+    error "no single driver on $port"
+  }
+  return [get_full_name [get_cells -of_objects $driver]]
+}
+set half_mux [mux_of_port clk_half_out]
+set port_mux [mux_of_port clk_port_out]
+foreach name $muxes {
+  if {$name ne $half_mux && $name ne $port_mux} {
+    set core_mux $name
+  }
+}
+puts "clock hub: core mux $core_mux, half mux $half_mux, port mux $port_mux"
+
+# Hub at the die centre
+# The cells are put in a small block at the centre and legalized with the rest.
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set slot 0
+foreach name $hub {
+  set inst [$block findInst $name]
+  set column [expr {$slot % 4}]
+  set row    [expr {$slot / 4}]
+  $inst setLocation [expr {$centre_x + $column * [um [expr {$hub_spread_um / 3.0}]]}] \
+                    [expr {$centre_y + $row * $row_height}]
+  $inst setPlacementStatus PLACED
+  incr slot
+}
+
+# Divided clock path
+# The dividers, the inverters behind them and the muxes are the divided clocks'
+# own insertion delay, so they take the fast threshold and a stronger inverter.
+proc swap_vt {name {size {}}} {
+  set inst   [$::block findInst $name]
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL target
+  if {$size ne ""} {
+    regsub {x[0-9]+_} $target "x${size}_" target
+  }
+  $inst swapMaster [[ord::get_db] findMaster $target]
+}
+foreach name [concat $dividers $half_mux $port_mux $core_mux] {
+  swap_vt $name
+}
+proc driving_insts {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend found [$other getInst]
+      }
+    }
+  }
+  return $found
+}
+foreach mux [list $half_mux $port_mux] {
+  foreach iterm [[$block findInst $mux] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach inverter [driving_insts $iterm] {
+      if {![string match INV* [[$inverter getMaster] getName]]} {
+        continue
+      }
+      foreach input [$inverter getITerms] {
+        if {![$input isInputSignal]} {
+          continue
+        }
+        foreach source [driving_insts $input] {
+          if {[lsearch -exact $dividers [$source getName]] >= 0} {
+            swap_vt [$inverter getName] 3
+          }
+        }
+      }
+    }
+  }
+}
+detailed_placement
+
+# Trunk
+# Two buffers carry clk_core from the west pin to the core mux on the trunk
+# rule, one at the pin and one halfway; the tree builder leaves the trunk nets alone.
+set clock_pin_box [[lindex [[$block findBTerm $west_clock_pin] getBPins] 0] getBBox]
+set trunk_y [expr {double([$clock_pin_box yMin] + [$clock_pin_box yMax]) / 2 / $dbu}]
+set trunk_cell [lindex $clock_buffers end]
+regsub {_L$} $trunk_cell _SL trunk_cell
+set trunk_start [insert_buffer -buffer_cell $trunk_cell -net $west_clock_pin \
+  -location [list 3.0 $trunk_y] -buffer_name clock_trunk_west -net_name clock_trunk_west]
+set trunk_middle [insert_buffer -buffer_cell $trunk_cell \
+  -net [get_full_name [output_net $trunk_start]] \
+  -location [list [expr {double($centre_x) / $dbu / 2}] $trunk_y] \
+  -buffer_name clock_trunk_middle -net_name clock_trunk_middle]
+set trunk_cells [list $trunk_start $trunk_middle]
+set trunk_nets  [list [get_nets $west_clock_pin] [output_net $trunk_start] [output_net $trunk_middle]]
+detailed_placement
+set_dont_touch [get_cells $trunk_cells]
+set_dont_touch $trunk_nets
+
+# Forwarded clock pins
+# Each pin gets its own buffer at the hub, so the long wire to the pin does not
+# load the mux that also drives the divided tree.
+foreach port {clk_half_out clk_port_out} {
+  insert_buffer -buffer_cell $trunk_cell -load_pins [get_ports $port] \
+    -location [list [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]] \
+    -buffer_name ${port}_drive -net_name ${port}_pin
+}
+detailed_placement
+
+# Sinks kept off the tree builder
+# The SRAMs would get a macro tree of their own, clocked well before the
+# registers, and the dividers would sit at the leaves of the core tree. Both are
+# connected after the tree is built.
+set core_root_net [$block findNet [get_full_name [output_net [get_cells $core_mux]]]]
+set macro_pins {}
+foreach iterm [$core_root_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins [list [$iterm getInst] [$iterm getMTerm]]
+  }
+}
+set divider_pins {}
+foreach name $dividers {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] eq $core_root_net} {
+      lappend divider_pins [list [$iterm getInst] [$iterm getMTerm]]
+    }
+  }
+}
+foreach pin [concat $macro_pins $divider_pins] {
+  [[lindex $pin 0] getITerm [lindex $pin 1]] disconnect
+}
+puts "clock tree: [llength $macro_pins] SRAM and [llength $divider_pins] divider clock pins held off the tree"
+
+# Clock trees
+# The divided trees do not wait for the core tree; their own depth sets where
+# their sinks land against the core sinks.
+set sl_buffers [lmap cell $clock_buffers { regsub {_L$} $cell _SL }]
+regsub {_L$} $clock_root_buffer _SL root_cell
+clock_tree_synthesis -root_buf $root_cell -buf_list $sl_buffers \
+  -max_skew $clock_max_skew_ps -no_tree_balance
+
+# Dividers at the root of the core tree
+foreach pin $divider_pins {
+  [[lindex $pin 0] getITerm [lindex $pin 1]] connect $core_root_net
+}
+
+# SRAM clock pins on the register tree
+# Each SRAM joins the leaf net of the nearest ungated core register, so that it
+# is clocked with the registers it exchanges data with.
+set leaf_nets {}
+foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock"] {
+  set driver [driver_of $pin]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  lappend leaf_nets [list [$inst getLocation] [[$block findNet [get_full_name [get_nets -of_objects $pin]]] getName]]
+}
+foreach pin $macro_pins {
+  lassign $pin inst mterm
+  set box [[$inst getITerm $mterm] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaf_nets {
+    lassign [lindex $leaf 0] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [lindex $leaf 1]
+      set best_distance $distance
+    }
+  }
+  [$inst getITerm $mterm] connect [$block findNet $best]
+  puts [format "clock tree: %s on %s, %.1f um away" [$inst getName] $best [expr {double($best_distance) / $dbu}]]
+}
+
+# Trunk rule
+create_ndr -name $trunk_ndr -width "$trunk_ndr_layers *2" -spacing "$trunk_ndr_layers *2"
+foreach net $trunk_nets {
+  assign_ndr -ndr $trunk_ndr -net [get_full_name $net]
+}
+assign_ndr -ndr $trunk_ndr -net [$core_root_net getName]
+
+# Constraints behind the tree
+# Port budgets now follow the tree's mean arrival. The SDC finds its clock
+# muxes through test_mode, which its first reading holds constant, so the case
+# values are cleared first.
+foreach port [all_inputs] {
+  catch {unset_case_analysis $port}
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+file delete $reports_dir/cts_tree.rpt
+tee -quiet -append -file $reports_dir/cts_tree.rpt {report_clock_latency}
+tee -quiet -append -file $reports_dir/cts_tree.rpt {report_clock_skew}
+
+# Timing repair
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+# Clock tree report
+file delete $reports_dir/cts.rpt
+tee -append -file $reports_dir/cts.rpt {report_worst_slack -max -digits 1}
+tee -append -file $reports_dir/cts.rpt {report_worst_slack -min -digits 1}
+tee -append -file $reports_dir/cts.rpt {report_tns -max -digits 1}
+tee -quiet -append -file $reports_dir/cts.rpt {report_clock_skew}
+
+write_db  $results_dir/4_cts.odb
+write_def $results_dir/4_cts.def

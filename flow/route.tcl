@@ -1,0 +1,66 @@
+# Routing of ilkn_bridge
+
+source flow/config.tcl
+source flow/config_backend.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $results_dir/4_cts.odb
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+
+# Layers
+# M1 to M7; the M7 bands are obstructions from the floorplan, so the router
+# keeps out of them on its own.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route
+tee -quiet -file $reports_dir/global_route.log -variable route_log {
+  global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
+}
+repair_antennas {*}$antenna_diode
+estimate_parasitics -global_routing
+
+set overflow "not found"
+if {[regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%.*/\s*(\d+)\s*$} $route_log -> overflow]} {
+  puts "global route: overflow $overflow"
+}
+write_db $results_dir/5_1_grt.odb
+
+# Detailed route
+detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1
+set violations 0
+if {[file exists $reports_dir/route_drc.rpt]} {
+  set drc [open $reports_dir/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $drc]]
+  close $drc
+}
+
+write_db  $results_dir/5_route.odb
+write_def $results_dir/5_route.def
+
+# Parasitics and timing
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results_dir/5_route.spef
+read_spef $results_dir/5_route.spef
+
+set report [open $reports_dir/route.rpt w]
+puts $report "global route overflow   $overflow"
+puts $report "router violations       $violations"
+puts $report [format "worst setup slack       %.1f ps" [sta::worst_slack -max]]
+puts $report [format "worst hold slack        %.1f ps" [sta::worst_slack -min]]
+puts $report [format "total negative slack    %.1f ps" [sta::total_negative_slack -max]]
+close $report
