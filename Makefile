@@ -16,7 +16,7 @@ all: place
 -include tools/backend.mk
 -include tb/tb.mk
 -include model/model.mk
--include flow/flow.mk
+-include tools/flow.mk
 
 clean:
 	rm -rf $(BUILD)/$(TOP)
