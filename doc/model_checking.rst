@@ -94,7 +94,8 @@ All runs use 4 threads. Times are wall-clock seconds on the build machine.
      - 22,577,616
      - 245 s
 
-Every ``model-bad`` run removes one rule and must report its error.
+Every ``model-bad`` run removes one rule and must report its error. All of them did, each within
+seconds (state counts up to the error, 4 threads).
 
 .. list-table::
    :header-rows: 1
@@ -104,28 +105,28 @@ Every ``model-bad`` run removes one rule and must report its error.
      - reported
    * - bad_headroom
      - region one word short of high level plus headroom
-     - loss on a lossless ingress channel (1,017 states)
+     - loss on a lossless ingress channel (1,334 states)
    * - bad_refresh
      - no PFC refresh
-     - loss on a lossless ingress channel (1,974 states)
+     - loss on a lossless ingress channel (3,960 states)
    * - bad_pause_margin
      - refresh interval 2 against a pause of 4 cycles
-     - loss on a lossless ingress channel (2,669 states)
+     - loss on a lossless ingress channel (2,780 states)
    * - bad_xon
      - egress XON level 1 word, below the largest frame
      - liveness "egress regions drain" violated (61,578 states)
    * - bad_grant
      - merge may grant another port while a burst runs
-     - two ports return a word in one cycle (2.7 million states)
+     - two ports return a word in one cycle (703,976 states)
    * - bad_pointer_wait
      - queue may be picked before its eligibility is updated
-     - grant of a queue with no word (208,000 states)
+     - grant of a queue with no word (1,186 states)
    * - bad_yield
      - no yield to a staged write
-     - write staging overflow (12.9 million states)
+     - write staging overflow (41,124 states)
    * - bad_end_word
      - one-byte end word goes through the write staging
-     - write staging overflow at depth 1 (326,000 states)
+     - write staging overflow at depth 1 (24,550 states)
 
 Findings and decisions
 ----------------------
@@ -201,7 +202,6 @@ Both models are abstractions and do not replace the bench runs.
   hold, 2-word frames on port 0 (so a burst never ends by ``BURST_MAX`` inside a frame) and no
   liveness check, port 1 has a single queue (so picks collide among three queues, not four),
   and ``STAGE_DEPTH`` 2 is not run. With port 1's two queues the run took longer than five
-  minutes. The variants of ``model-bad`` reached their
-  errors with the larger settings before they were cut. The case of an abort in the cycle that
+  minutes. The case of an abort in the cycle that
   reads the frame's last word (decision 8) is in the model, but the run without the rule did not
   reach a failing state within the limit.
