@@ -15,12 +15,11 @@ for depth in 1 2 3; do
   grep -q "parameter int STAGE_DEPTH = $depth" "$dir/rtl/ilkn_bridge.sv" || { echo "depth $depth: parameter not found"; exit 1; }
   copied=$(for file in $files; do echo "$dir/$file"; done)
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    --x-initial unique --x-assign unique -j 4 --top-module ilkn_bridge_tb --Mdir "$dir/obj" -o bench \
+    --x-initial unique --x-assign unique -j 4 --top-module ilkn_bridge_tb --Mdir "$dir/obj" -o bench -y "$dir/rtl" \
     $copied sim/*.sv $bench > "$dir/build.log" 2>&1 || { tail -20 "$dir/build.log"; exit 1; }
   "$dir/obj/bench" +test=workload +period_ns=0.941176 > "$dir/workload.log" 2>&1 || true
   verdict=$(grep -v '^- ' "$dir/workload.log" | grep -v '^FIGURE' | grep -v '^ *$' | tail -1)
   rate=$(grep '^FIGURE line_rate_pct' "$dir/workload.log" | awk '{print $3}')
-  depth_read=$(grep -o 'STAGE_DEPTH [0-9]' "$dir/workload.log" | head -1 || true)
   printf 'STAGE_DEPTH %s: line_rate_pct %s, %s\n' "$depth" "${rate:-none}" "$verdict"
   [ "$verdict" = "BENCH PASS" ] || status=1
 done

@@ -21,6 +21,9 @@ module ilkn_bridge_tb;
   localparam int XOFF_REACTION = 12;
   localparam int FILL_DELAY = 10;
 
+  // Words read out of an egress region that its MAC has not yet taken (offer register and prefetch)
+  localparam int READ_SIDE_WORDS = 2;
+
   // Clocks, resets and test pins
   logic clk_core = 0;
   logic scan_clk = 0;
@@ -308,6 +311,7 @@ module ilkn_bridge_tb;
   int            rx_expect_words [4];
   longint        rx_offer_edges [4][$];
   longint        rx_last_word_edge = 0;
+  int            rx_unsure [4];
 
   function automatic bit mac_rx_idle();
     for (int port = 0; port < 4; port++) begin
@@ -384,6 +388,7 @@ module ilkn_bridge_tb;
       rx_expect[port] = null;
       if (state != IGNORE) begin
         frame = model.mac_rx_sop(port, item.data, item.data.size(), now_edge);
+        if (frame != null && state == UNSURE) rx_unsure[port]++;
         if (frame != null) begin
           frame.may_drop = item.may_drop || state == UNSURE;
           frame.check_latency = item.check_latency;
@@ -443,6 +448,7 @@ module ilkn_bridge_tb;
   int       partner_allowance = 1;
   int       ilkn_tokens [4];
   longint   eg_offer_edges [4][$];
+  raw_segment raw_queue [$];
 
   bit [31:0] partner_xoff = '0;
   bit [31:0] cal_effective = '0;
@@ -461,7 +467,7 @@ module ilkn_bridge_tb;
   bit  fill_check_on = 0;
 
   function automatic bit ilkn_rx_idle();
-    if (burst_port >= 0) return 0;
+    if (burst_port >= 0 || raw_queue.size() > 0) return 0;
     for (int port = 0; port < 4; port++) begin
       if (ilkn_open[port] != null || ilkn_queue[port].size() > 0) return 0;
     end
@@ -563,6 +569,18 @@ module ilkn_bridge_tb;
       end
     end
     for (int slot = 0; slot < 2; slot++) begin
+      if (burst_port < 0 && raw_queue.size() > 0) begin
+        raw_segment segment;
+        segment = raw_queue.pop_front();
+        ilkn_rx_data[128 * slot +: 128] = segment.data;
+        ilkn_rx_valid[slot] = 1;
+        ilkn_rx_sop[slot] = segment.sop;
+        ilkn_rx_eop[slot] = segment.eop;
+        ilkn_rx_mty[4 * slot +: 4] = 4'(segment.mty);
+        ilkn_rx_err[slot] = segment.error;
+        ilkn_rx_chan[5 * slot +: 5] = 5'(segment.chan);
+        continue;
+      end
       if (burst_port < 0) ilkn_pick_burst();
       if (burst_port < 0) break;
       ilkn_emit(slot);
@@ -739,6 +757,7 @@ module ilkn_bridge_tb;
     if (!checks_on) return;
     if (state == IGNORE) begin
       if (ilkn_tx_valid !== 2'b00) fail($sformatf("ilkn_tx_valid is %b while the core domain is in reset", ilkn_tx_valid));
+      if (ilkn_tx_cal !== 16'h0000) fail($sformatf("ilkn_tx_cal is %h while the core domain is in reset, XON expected", ilkn_tx_cal));
       previous_ready = 1;
       page_known = 0;
       return;
@@ -792,7 +811,7 @@ module ilkn_bridge_tb;
     slot = int'(now_edge % 16);
     for (int chan = 0; chan < 32; chan++) begin
       high = eg_in_words[chan] - eg_out_words[chan];
-      low = eg_in_history[chan][int'((now_edge + 16 - FILL_DELAY) % 16)] - eg_out_words[chan] - 3;
+      low = eg_in_history[chan][int'((now_edge + 16 - FILL_DELAY) % 16)] - eg_out_words[chan] - READ_SIDE_WORDS;
       eg_in_history[chan][slot] = eg_in_words[chan];
       if (!fill_check_on || !model.chan_enable[chan]) begin
         fill_high_run[chan] = 0;
@@ -1319,6 +1338,33 @@ module ilkn_bridge_tb;
     return total;
   endfunction
 
+  // Segments first to first + count - 1 of a frame, as raw segments
+  function automatic void push_segments(ilkn_item item, int first, int count);
+    raw_segment segment;
+    int segments;
+    segments = item.segments();
+    for (int index = first; index < first + count && index < segments; index++) begin
+      segment = new();
+      segment.chan = item.chan;
+      segment.sop = index == 0;
+      segment.eop = index == segments - 1;
+      segment.mty = segment.eop ? 16 * segments - item.data.size() : 0;
+      segment.error = segment.eop && item.error;
+      segment.data = '0;
+      for (int lane = 0; lane < 16 && 16 * index + lane < item.data.size(); lane++) begin
+        segment.data[8 * lane +: 8] = item.data[16 * index + lane];
+      end
+      raw_queue.push_back(segment);
+    end
+  endfunction
+
+  // A whole frame as raw segments, which must arrive
+  function automatic void push_frame(ilkn_item item);
+    expected_frame frame;
+    push_segments(item, 0, item.segments());
+    frame = model.ilkn_rx_frame(item.chan, item.data, item.error);
+  endfunction
+
   // Wait until the drivers are idle and every frame that must arrive has arrived
   task automatic drain(int limit = 20000);
     longint deadline;
@@ -1348,6 +1394,8 @@ module ilkn_bridge_tb;
       for (int index = 0; index < 7; index++) begin
         read_register(port_register(port, 12'h20 + 4 * index), value);
         if (index == 4 && value >= expected[index] && value <= expected[index] + tx_slack) continue;
+        // A frame whose sop met the port reset as it took hold may or may not have been passed on
+        if ((index == 0 || index == 3) && value <= expected[index] && value + rx_unsure[port] >= expected[index]) continue;
         if (value != expected[index]) fail($sformatf("port %0d %s is %0d, expected %0d", port, names[index], value, expected[index]));
       end
     end
@@ -1407,7 +1455,7 @@ module ilkn_bridge_tb;
   endfunction
 
   // Background traffic for the reset runs; egress frames stay within the 16-word XOFF level
-  task automatic background(int frames, int smallest, int largest);
+  task automatic background(int frames, int smallest, int largest, int avoid = -1);
     int length;
     int prio;
     for (int port = 0; port < 4; port++) begin
@@ -1416,6 +1464,7 @@ module ilkn_bridge_tb;
       for (int index = 0; index < frames; index++) begin
         length = rng.range(smallest, largest);
         prio = rng.range(0, 7);
+        if (port == 0 && prio == avoid) prio = (prio + 1) % 8;
         send_mac(port, mac_frame(port, length, 1, prio));
         prio = rng.range(0, 7);
         length = rng.range(smallest, largest > 512 ? 512 : largest);
@@ -1736,6 +1785,24 @@ module ilkn_bridge_tb;
     cycles(600);
     if (chan_starts[21] == starts) fail("class 5 stopped after an errored PFC frame or a pause frame");
     wait_sent();
+
+    // Undersized lossless region on class 5 of port 1: the MAC keeps sending, drops are counted
+    configure(chan_register(13, 0), 0);
+    configure(chan_register(13, 12'h04), 160 | (8 << 8));
+    configure(chan_register(13, 12'h08), 6 | (2 << 16));
+    configure(chan_register(13, 0), 3);
+    partner_xoff[13] = 1;
+    cycles(8);
+    xon_index = pfc_edges[1].size();
+    for (int index = 0; index < 8; index++) begin
+      item = mac_frame(1, 64, 1, 5);
+      item.may_drop = index >= 3;
+      send_mac(1, item);
+    end
+    wait_sent();
+    cycles(200);
+    if (pfc_edges[1].size() == xon_index || !pfc_xoffs[1][xon_index][5]) fail("no XOFF PFC frame for class 5 of port 1");
+    partner_xoff[13] = 0;
     finish_run();
   endtask
 
@@ -1757,6 +1824,14 @@ module ilkn_bridge_tb;
     if (dut_xoff_rises[9] == 0) fail("channel 9 never reached XOFF while MAC 1 held ready low");
     if (!dut_xoff[9]) fail("channel 9 is not in XOFF while MAC 1 holds ready low");
     mtx_ready_mode[1] = READY_ALWAYS;
+
+    // One-word frames, well apart, into channel 3 while MAC 0 holds ready low: XOFF exactly at its level
+    mtx_ready_mode[0] = READY_HELD;
+    ilkn_rate[0] = 22;
+    for (int index = 0; index < 24; index++) send_ilkn(ilkn_frame(3, 32));
+    cycles(1200);
+    if (!dut_xoff[3]) fail("channel 3 is not in XOFF with 24 words stored and MAC 0 holding ready low");
+    mtx_ready_mode[0] = READY_ALWAYS;
 
     // Partner XOFF on channel 5, with calendar updates that are sometimes not valid
     partner_xoff[5] = 1;
@@ -1836,6 +1911,22 @@ module ilkn_bridge_tb;
     item.gap_before = 2;
     send_mac(2, item);
     send_mac(2, mac_frame(2, 64, 1, 2));
+    wait_sent();
+    cycles(200);
+
+    // Partner rule breaks on port 1: segments without sop, a sop on an open frame, a half word left
+    push_segments(ilkn_frame(9, 64), 1, 2);
+    frame = ilkn_frame(10, 128);
+    push_segments(frame, 0, 3);
+    model.counters[1].eg_drops++;
+    push_frame(ilkn_frame(10, 64));
+    frame = ilkn_frame(11, 96);
+    push_segments(frame, 0, 1);
+    model.counters[1].eg_drops++;
+    push_frame(ilkn_frame(12, 64));
+    push_segments(frame, 1, 5);
+    push_frame(ilkn_frame(11, 65));
+    push_frame(ilkn_frame(9, 33));
     wait_sent();
     cycles(200);
 
@@ -2114,8 +2205,18 @@ module ilkn_bridge_tb;
     longint ports_before;
     longint halves_before;
     longint deadline;
-    background(60, 64, 1000);
+    longint first_data;
+    longint first_pfc;
+    int pfc_index;
+
+    // Lossless class 2 of port 0 held off by the partner, its region past the high level
+    configure(chan_register(2, 0), 3);
+    partner_xoff[2] = 1;
+    rx_paced[0] = 1;
+    for (int index = 0; index < 13; index++) send_mac(0, mac_frame(0, 64, 1, 2));
+    background(60, 64, 1000, 2);
     cycles(1500);
+    if (pfc_edges[0].size() == 0) fail("no PFC frame for class 2 before the port reset");
 
     // A long pause on class 4 of port 0, which the reset must end
     times = '{default: 0};
@@ -2130,11 +2231,23 @@ module ilkn_bridge_tb;
 
     ports_before = port_rises;
     halves_before = half_rises;
+    pfc_index = pfc_edges[0].size();
     set_reset("port", 0);
     cycles(60);
     check_clocks("port", ports_before, halves_before, 60);
     set_reset("port", 1);
     sop_at(port_rise + 16);
+    cycles(600);
+
+    // The class still in XOFF counts as newly raised: its PFC frame goes ahead of the data
+    first_data = -1;
+    for (int chan = 0; chan < 8; chan++) begin
+      if (first_start(chan, port_rise) >= 0 && (first_data < 0 || first_start(chan, port_rise) < first_data)) first_data = first_start(chan, port_rise);
+    end
+    first_pfc = pfc_edges[0].size() > pfc_index ? pfc_edges[0][pfc_index] : -1;
+    if (first_pfc < 0 || !pfc_xoffs[0][pfc_index][2]) fail("no XOFF PFC frame for class 2 after the port reset");
+    else if (first_data >= 0 && first_data < first_pfc) fail($sformatf("data frame at edge %0d went ahead of the PFC frame at edge %0d after the port reset", first_data, first_pfc));
+    partner_xoff[2] = 0;
     wait_sent();
     finish_run(8);
   endtask
@@ -2183,6 +2296,7 @@ module ilkn_bridge_tb;
       rx_paced[port] = 0;
       rx_expect[port] = null;
       rx_expect_words[port] = 0;
+      rx_unsure[port] = 0;
       ilkn_open[port] = null;
       ilkn_segment[port] = 0;
       ilkn_sop_edge[port] = 0;

@@ -241,6 +241,7 @@ package ilkn_ref_model_pkg;
       end
       frame = new(port, chan);
       frame.t_sop = at_edge;
+      counters[port].rx_frames++;
       ingress_queue[chan].push_back(frame);
       rx_open[port] = frame;
       return frame;
@@ -302,13 +303,11 @@ package ilkn_ref_model_pkg;
         frame = ingress_queue[chan][0];
         if (frame.complete && !frame.aborted && same_bytes(frame.data, data) && frame.error == error) begin
           void'(ingress_queue[chan].pop_front());
-          counters[frame.port].rx_frames++;
           delivered_ingress++;
           return "";
         end
         if ((frame.aborted || frame.may_drop) && abort_form(frame, data, error)) begin
           void'(ingress_queue[chan].pop_front());
-          counters[frame.port].rx_frames++;
           counters[frame.port].rx_drops++;
           aborted_ingress++;
           return "";
@@ -322,7 +321,6 @@ package ilkn_ref_model_pkg;
         for (int later = 1; later < ingress_queue[chan].size(); later++) begin
           if (ingress_queue[chan][later].complete && same_bytes(ingress_queue[chan][later].data, data) && ingress_queue[chan][later].error == error) begin
             repeat (later + 1) void'(ingress_queue[chan].pop_front());
-            counters[frame.port].rx_frames++;
             delivered_ingress++;
             return $sformatf("channel %0d: %0d frames missing before tag %0h, the first with tag %0h", chan, later, tag_of(data), frame.tag());
           end

@@ -59,6 +59,16 @@ package ilkn_tb_pkg;
     endfunction
   endclass
 
+  // One segment driven as given, for the partner's rule breaking
+  class raw_segment;
+    int           chan;
+    bit           sop;
+    bit           eop;
+    int           mty;
+    bit           error;
+    bit [127:0]   data;
+  endclass
+
   // AXI request and its result
   class axi_request;
     bit        write;
