@@ -1,11 +1,11 @@
 // Read select, segment packer and Interlaken transmit register of the merge
 //
-// The word of the one port with read_valid is registered right after the 4:1 select. The
-// packer splits it into two 16-byte segments, or one for a short end word, and keeps a
-// half word whenever the previous word ended in segment 0, so the next burst starts in
-// segment 1 of the same cycle. The transmit register at the pins loads only while tx_ready
-// is 1, and a three-entry skid buffer takes the words that are still in the read pipeline
-// when it stops; `stall` makes the scheduler hold the ingress reads until it is empty.
+// The word of the one port with read_valid is selected from the memory outputs and split
+// into two 16-byte segments, or one for a short end word, straight into the transmit
+// register at the pins. A half word is held whenever the previous word ended in segment 0,
+// so the next burst starts in segment 1 of the same cycle. The transmit register loads only
+// while tx_ready is 1, a two-word queue takes the words still in the read pipeline when it
+// stops, and `stall` makes the scheduler hold the ingress reads until the queue is empty.
 module merge_packer
   import ilkn_pkg::*;
 (
@@ -42,49 +42,42 @@ module merge_packer
     segment_t   low;
   } beat_t;
 
-  localparam int SKID_DEPTH = 3;
+  typedef struct packed {
+    logic [4:0]   chan;
+    logic         sop;
+    logic [1:0]   tag;
+    logic [255:0] data;
+  } word_t;
 
   // Read select, one-hot by read_valid
-  logic [255:0] select_data;
-  logic [1:0]   select_tag;
-  logic         select_sop;
-  logic [4:0]   select_chan;
+  logic  arrive;
+  word_t select;
 
   always_comb begin
-    select_data = '0;
-    select_tag = '0;
-    select_sop = 1'b0;
-    select_chan = '0;
+    select = '0;
     for (int port = 0; port < PORTS; port++) begin
-      select_data = select_data | ({256{read_valid[port]}} & read_data[port]);
-      select_tag = select_tag | ({2{read_valid[port]}} & read_tag[port]);
-      select_sop = select_sop | (read_valid[port] & read_sop[port]);
-      select_chan = select_chan | ({5{read_valid[port]}} & {2'(port), port_prio[port]});
+      select.data = select.data | ({256{read_valid[port]}} & read_data[port]);
+      select.tag = select.tag | ({2{read_valid[port]}} & read_tag[port]);
+      select.sop = select.sop | (read_valid[port] & read_sop[port]);
+      select.chan = select.chan | ({5{read_valid[port]}} & {2'(port), port_prio[port]});
     end
   end
 
-  logic         word_valid;
-  logic [255:0] word_data;
-  logic [1:0]   word_tag;
-  logic         word_sop;
-  logic [4:0]   word_chan;
+  assign arrive = read_valid != '0;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      word_valid <= 1'b0;
-    end else begin
-      word_valid <= read_valid != '0;
-    end
-  end
+  // Words that the transmit register could not take yet wait in a two-entry queue. The
+  // packer works on the oldest of them, else straight on the selected memory output.
+  word_t [1:0] slot;
+  logic  [1:0] slot_valid;
+  word_t       head;
+  logic        head_valid;
+  logic        take;
+  logic  [1:0] fill_next;
 
-  always_ff @(posedge clk) begin
-    word_data <= select_data;
-    word_tag <= select_tag;
-    word_sop <= select_sop;
-    word_chan <= select_chan;
-  end
+  assign head = slot_valid[0] ? slot[0] : select;
+  assign head_valid = slot_valid[0] || arrive;
 
-  // Segments of the word
+  // Segments of the head word
   logic     partial;
   logic     single;
   logic     bad;
@@ -92,37 +85,36 @@ module merge_packer
   segment_t high;
 
   // A partial end word keeps {error, 2'b00, empty} in its byte 31
-  assign partial = word_tag == TAG_END_PARTIAL;
-  assign single = partial && word_data[252];
-  assign bad = word_data[255];
+  assign partial = head.tag == TAG_END_PARTIAL;
+  assign single = partial && head.data[252];
+  assign bad = head.data[255];
 
-  assign low.chan = word_chan;
+  assign low.chan = head.chan;
   assign low.err = single && bad;
-  assign low.mty = single ? word_data[251:248] : 4'd0;
+  assign low.mty = single ? head.data[251:248] : 4'd0;
   assign low.eop = single;
-  assign low.sop = word_sop;
-  assign low.data = word_data[127:0];
+  assign low.sop = head.sop;
+  assign low.data = head.data[127:0];
 
-  assign high.chan = word_chan;
-  assign high.err = word_tag == TAG_END_ERROR || (partial && bad);
-  assign high.mty = partial ? word_data[251:248] : 4'd0;
-  assign high.eop = word_tag != TAG_BODY;
+  assign high.chan = head.chan;
+  assign high.err = head.tag == TAG_END_ERROR || (partial && bad);
+  assign high.mty = partial ? head.data[251:248] : 4'd0;
+  assign high.eop = head.tag != TAG_BODY;
   assign high.sop = 1'b0;
-  assign high.data = word_data[255:128];
+  assign high.data = head.data[255:128];
 
   // Packer with one held half word
   logic       held_valid;
   segment_t   held;
-  logic [1:0] skid_count;
   logic       flush;
   beat_t      beat;
   logic [1:0] beat_valid;
 
-  // A lone half word goes out only while the skid buffer is empty, which bounds its fill
-  assign flush = !word_valid && held_valid && skid_count == '0;
+  // A lone half word goes out when no word follows it
+  assign flush = !head_valid && held_valid;
 
   always_comb begin
-    if (word_valid) begin
+    if (head_valid) begin
       beat_valid = (held_valid || !single) ? 2'b11 : 2'b00;
     end else begin
       beat_valid = flush ? 2'b01 : 2'b00;
@@ -143,57 +135,65 @@ module merge_packer
     beat.high.mty = beat_valid[1] ? beat.high.mty : 4'd0;
   end
 
+  // The head word is done when the transmit register takes its beat, or at once when it
+  // only fills the held half. The queue entries and the held half load by the queued word
+  // alone, so their enables do not wait for the memory output.
+  logic slot_single;
+  logic slot_take;
+  logic held_load;
+
+  assign take = head_valid && (tx_ready || beat_valid == 2'b00);
+  assign slot_single = slot[0].tag == TAG_END_PARTIAL && slot[0].data[252];
+  assign slot_take = slot_valid[0] && (tx_ready || (!held_valid && slot_single));
+  assign held_load = tx_ready || !held_valid;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       held_valid <= 1'b0;
-    end else if (word_valid) begin
+    end else if (take) begin
       held_valid <= held_valid ? !single : single;
-    end else if (flush) begin
+    end else if (flush && tx_ready) begin
       held_valid <= 1'b0;
     end
   end
 
+  // Without a held half the register may load a half that is not taken yet
   always_ff @(posedge clk) begin
-    if (word_valid) begin
+    if (held_load) begin
       held <= held_valid ? high : low;
     end
   end
 
-  // Skid buffer in front of the transmit register
-  beat_t [SKID_DEPTH-1:0] skid;
-  logic [1:0]             skid_write;
-  logic [1:0]             skid_read;
-  logic                   skid_push;
-  logic                   skid_pop;
-
-  assign skid_push = beat_valid != '0 && (skid_count != '0 || !tx_ready);
-  assign skid_pop = tx_ready && skid_count != '0;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SKID_DEPTH; i++) begin
-      if (skid_push && skid_write == 2'(i)) begin
-        skid[i] <= beat;
-      end
-    end
+  // A word that arrives and is not taken joins the queue behind the others
+  always_comb begin
+    case ({slot_valid, take, arrive})
+      4'b00_0_1, 4'b01_0_0, 4'b01_1_1, 4'b11_1_0: fill_next = 2'b01;
+      4'b01_0_1, 4'b11_1_1, 4'b11_0_0:             fill_next = 2'b11;
+      default:                                     fill_next = 2'b00;
+    endcase
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      skid_write <= '0;
-      skid_read <= '0;
-      skid_count <= '0;
+      slot_valid <= '0;
     end else begin
-      if (skid_push) begin
-        skid_write <= (skid_write == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_write + 2'd1;
-      end
-      if (skid_pop) begin
-        skid_read <= (skid_read == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_read + 2'd1;
-      end
-      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+      slot_valid <= fill_next;
     end
   end
 
-  assign stall = !tx_ready || skid_count != '0;
+  always_ff @(posedge clk) begin
+    if (slot_take || !slot_valid[0]) begin
+      slot[0] <= slot_valid[1] ? slot[1] : select;
+    end
+    if (slot_take || !slot_valid[1]) begin
+      slot[1] <= select;
+    end
+  end
+
+  // Reads stop one cycle after the transmit register stops and stay stopped while a word
+  // waits. Two more words are then in the read pipeline at most (memory output and the
+  // read in flight), and the two entries take them.
+  assign stall = !tx_ready || slot_valid[0];
 
   // Transmit register at the pins, control with reset and data without
   beat_t        out_next;
@@ -202,17 +202,7 @@ module merge_packer
   logic [11:0]  out_high;
   logic [255:0] out_data;
 
-  beat_t        skid_head;
-
-  always_comb begin
-    case (skid_read)
-      2'd0: skid_head = skid[0];
-      2'd1: skid_head = skid[1];
-      default: skid_head = skid[2];
-    endcase
-  end
-
-  assign out_next = (skid_count != '0) ? skid_head : beat;
+  assign out_next = beat;
 
   always_ff @(posedge clk) begin
     if (reset) begin

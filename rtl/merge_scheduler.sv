@@ -22,21 +22,6 @@ module merge_scheduler
   output logic [3:0][2:0] port_prio
 );
 
-  // Prefix OR, bit i is the OR of bits 0 to i
-  function automatic logic [31:0] prefix_or(input logic [31:0] bits);
-    logic [31:0] result;
-    result = bits;
-    for (int shift = 1; shift < 32; shift = shift * 2) begin
-      result = result | (result << shift);
-    end
-    return result;
-  endfunction
-
-  // Lowest set bit
-  function automatic logic [31:0] lowest_one(input logic [31:0] bits);
-    return bits & ~(prefix_or(bits) << 1);
-  endfunction
-
   logic [3:0]  busy;
   logic [3:0]  settle;
   logic [31:0] request;
@@ -68,31 +53,58 @@ module merge_scheduler
   // Round-robin choice, at most every second cycle. No pick follows a pick directly, so
   // the request register has always seen the last grant.
   logic [31:0] candidates_upper;
-  logic [31:0] choice;
+  logic [3:0]  port_upper;
+  logic [3:0]  port_request;
+  logic        use_upper;
+  logic [3:0]  port_pool;
+  logic [3:0]  port_lower;
+  logic [3:0]  port_win;
+  logic [7:0]  win_bits;
   logic        can_pick;
   logic        pick;
-  logic [1:0]  pick_port;
   logic [2:0]  pick_prio;
 
+  // Channels are numbered port first, so the lowest candidate lies in the lowest port that
+  // has one, which keeps the choice two short stages deep
   assign candidates_upper = request & round_mask;
-  assign choice = (candidates_upper != '0) ? lowest_one(candidates_upper) : lowest_one(request);
-  assign can_pick = grant == '0 && order_count != 2'd3;
-  assign pick = can_pick && request != '0;
 
   always_comb begin
-    pick_port = '0;
-    pick_prio = '0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      pick_port = pick_port | ({2{choice[c]}} & 2'(c / 8));
-      pick_prio = pick_prio | ({3{choice[c]}} & 3'(c % 8));
+    for (int port = 0; port < PORTS; port++) begin
+      port_upper[port] = candidates_upper[port*8 +: 8] != '0;
+      port_request[port] = request[port*8 +: 8] != '0;
     end
   end
+
+  assign use_upper = port_upper != '0;
+  assign port_pool = use_upper ? port_upper : port_request;
+  assign port_lower = {|port_pool[2:0], |port_pool[1:0], port_pool[0], 1'b0};
+  assign port_win = port_pool & ~port_lower;
+
+  always_comb begin
+    win_bits = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      win_bits = win_bits | ({8{port_win[port]}}
+                 & (use_upper ? candidates_upper[port*8 +: 8] : request[port*8 +: 8]));
+    end
+  end
+
+  always_comb begin
+    pick_prio = '0;
+    for (int prio = PRIOS - 1; prio >= 0; prio--) begin
+      if (win_bits[prio]) begin
+        pick_prio = 3'(prio);
+      end
+    end
+  end
+
+  assign can_pick = grant == '0 && order_count != 2'd3;
+  assign pick = can_pick && port_request != '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       grant <= '0;
     end else begin
-      grant <= {3'b000, pick} << pick_port;
+      grant <= {4{pick}} & port_win;
     end
   end
 
