@@ -264,7 +264,7 @@ module egress_buffer
   logic         return_flush;
   logic         return_sop;
   logic [2:0]   return_queue;
-  logic [7:0]   return_address;
+  logic [1:0]   return_tag;
   logic [7:0]   read_address;
   logic [7:0]   read_next;
   logic         offer_taken;
@@ -346,22 +346,24 @@ module egress_buffer
   logic [1:0] fail;
   logic       room0;
   logic       room1;
+  logic [7:0] room_one;
+  logic [7:0] room_two;
 
   assign capacity = 3'(STAGE_DEPTH) - 3'(stage_count) + {2'b00, !read_now};
   assign same     = entry_word[0] && word_prio[1] == word_prio[0];
 
   always_comb begin
     valid[0] = entry_word[0] && (!dropping[word_prio[0]] || entry_sop[0]);
-    room0    = fill[word_prio[0]] < region_size[word_prio[0]];
+    room0    = room_one[word_prio[0]];
     accept[0] = valid[0] && room0 && capacity != 3'd0;
     fail[0]   = valid[0] && !accept[0];
 
     if (same) begin
       valid[1] = entry_word[1] && !fail[0] && (!dropping[word_prio[1]] || entry_sop[0] || entry_sop[1]);
-      room1    = fill[word_prio[0]] + 9'(accept[0]) < region_size[word_prio[0]];
+      room1    = accept[0] ? room_two[word_prio[0]] : room0;
     end else begin
       valid[1] = entry_word[1] && (!dropping[word_prio[1]] || entry_sop[1]);
-      room1    = fill[word_prio[1]] < region_size[word_prio[1]];
+      room1    = room_one[word_prio[1]];
     end
     accept[1] = valid[1] && room1 && capacity > 3'(accept[0]);
     fail[1]   = entry_word[1] && !accept[1] && (valid[1] || (same && fail[0]));
@@ -565,27 +567,30 @@ module egress_buffer
   end
 
   // Queue pointers and counts; an empty idle queue follows its region base
-  logic [1:0] return_tag;
   logic       return_end;
 
-  assign return_tag = tags[return_address];
   assign return_end = return_tag != TAG_BODY;
 
   assign read_address = head[queue_read];
   assign read_next    = advance(read_address, region_last[queue_read], region_base[queue_read]);
 
+  // Room for one and for two more words, registered from the next fill so that the acceptance
+  // does not wait for a fill multiplexer and comparator
   always_ff @(posedge clk) begin
     for (int q = 0; q < 8; q++) begin
-      logic read;
+      logic       read;
+      logic [8:0] next_fill;
 
-      read = read_now && queue_read == 3'(q);
+      read      = read_now && queue_read == 3'(q);
+      next_fill = reset ? 9'd0 : (fill_from_kept[q] ? kept[q] : fill[q]) + 9'(fill_offset[q]) - 9'(read);
+      room_one[q] <= next_fill < region_size[q];
+      room_two[q] <= next_fill < region_size[q] - 9'd1;
+      fill[q]     <= next_fill;
       if (reset) begin
-        fill[q]     <= '0;
         kept[q]     <= '0;
         frames[q]   <= '0;
         dropping[q] <= 1'b0;
       end else begin
-        fill[q]     <= (fill_from_kept[q] ? kept[q] : fill[q]) + 9'(fill_offset[q]) - 9'(read);
         kept[q]     <= (kept_from_fill[q] ? fill[q] : kept[q]) + 9'(kept_offset[q]) - 9'(read);
         frames[q]   <= frames[q]
                      + 9'(tag_write && tag_prio == 3'(q) && tag_value != TAG_BODY)
@@ -630,11 +635,13 @@ module egress_buffer
     end
   end
 
+  // The tag is looked up together with the memory read. Every tag of a readable frame was
+  // written at least two cycles before the frame's first read, so it cannot change meanwhile.
   always_ff @(posedge clk) begin
     if (read_now) begin
       read_queue     <= queue_read;
       return_queue   <= queue_read;
-      return_address <= read_address;
+      return_tag     <= tags[read_address];
       return_sop     <= !in_frame;
       return_flush   <= flushing || reader_reset;
     end
