@@ -1,0 +1,133 @@
+# Clock tree, routing, ECO, final views and their checks, included by the top Makefile
+#
+# The router (laypnr) runs the plain OpenROAD scripts in flow/; KLayout streams
+# the GDS and OpenROAD draws the picture and runs the clock report. Each stage is
+# redone only when the content of its inputs changes: its sum file is
+# rewritten only then.
+
+FLOW_DIR      ?= $(BUILD)/flow
+FLOW_SDC      ?= constraints/func.sdc
+FLOW_THREADS  ?= 4
+ROUTE_THREADS ?= 8
+FINISH_FROM   ?= $(FLOW_DIR)/5_route.odb
+ECO_FROM      ?= $(FLOW_DIR)/5_route.odb
+ECO_CORNER    ?= ss
+ECO_SPEF      ?= $(ECO_FROM:.odb=.spef)
+CLOCK_LIMITS  ?=
+SLVT_LIMIT    ?= 32
+
+BACKEND_ROUTER   := laypnr -no_splash -exit
+BACKEND_OPENROAD := openroad -threads $(FLOW_THREADS) -no_splash -exit
+BACKEND_ENV      := FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(FLOW_SDC)
+BACKEND_CONFIG   := flow/config.tcl flow/config_backend.tcl
+PLATFORM         := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS         := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                    $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_256x256.lef
+GDS_CELLS        := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY        := fakeram_256x128 fakeram7_256x256
+space            := $() $()
+
+.PHONY: cts route finish eco check-clocks check-clocks-selftest check-vt check-vt-selftest backend-sums
+
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+finish: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
+eco: $(FLOW_DIR)/5_eco.odb
+	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco.odb
+
+# Content sums
+CTS_INPUTS    := $(BACKEND_CONFIG) flow/cts.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SDC)
+ROUTE_INPUTS  := $(BACKEND_CONFIG) flow/route.tcl $(FLOW_DIR)/4_cts.odb $(FLOW_SDC)
+FINISH_INPUTS := $(BACKEND_CONFIG) flow/finish.tcl flow/stream_gds.py $(FINISH_FROM)
+ECO_INPUTS    := $(BACKEND_CONFIG) flow/eco.tcl $(ECO_FROM) $(ECO_SPEF) $(FLOW_SDC)
+CLOCK_INPUTS  := $(BACKEND_CONFIG) scripts/clock_report.tcl $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef $(FLOW_SDC)
+
+define backend_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/3_place.odb backend-sums
+	$(call backend_sum,$(CTS_INPUTS))
+
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/4_cts.odb backend-sums
+	$(call backend_sum,$(ROUTE_INPUTS),threads $(ROUTE_THREADS))
+
+$(FLOW_DIR)/finish.sum: $(FINISH_FROM) backend-sums
+	$(call backend_sum,$(FINISH_INPUTS),from $(FINISH_FROM))
+
+$(FLOW_DIR)/eco.sum: $(ECO_FROM) backend-sums
+	$(call backend_sum,$(ECO_INPUTS),corner $(ECO_CORNER))
+
+$(FLOW_DIR)/clocks.sum: $(FLOW_DIR)/6_final.gds backend-sums
+	$(call backend_sum,$(CLOCK_INPUTS),limits $(CLOCK_LIMITS))
+
+backend-sums: ;
+
+# Stages
+define run_backend
+	$(BACKEND_ENV) $(3) $(BACKEND_ROUTER) -threads $(2) -log $(FLOW_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sum
+	$(call run_backend,cts,$(FLOW_THREADS))
+	@cat $(FLOW_DIR)/reports/cts.rpt
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sum
+	$(call run_backend,route,$(ROUTE_THREADS))
+	@cat $(FLOW_DIR)/reports/route.rpt
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sum
+	$(call run_backend,eco,$(ROUTE_THREADS),ECO_FROM=$(ECO_FROM) ECO_SPEF=$(ECO_SPEF) ECO_CORNER=$(ECO_CORNER))
+	@cat $(FLOW_DIR)/reports/eco_$(ECO_CORNER).rpt
+
+# Final database, netlist and parasitics, then the GDS by KLayout
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.sum
+	$(call run_backend,finish,$(FLOW_THREADS),FINISH_FROM=$(FINISH_FROM))
+	cp $(FINISH_FROM:.odb=.spef) $(FLOW_DIR)/6_final.spef
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/6_final.def -rd gds_file=$@.part \
+	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs=$(subst $(space),:,$(strip $(GDS_LEFS))) \
+	  -rd cells=$(subst $(space),:,$(strip $(GDS_CELLS))) -rd empty=$(subst $(space),:,$(GDS_EMPTY)) \
+	  > $(FLOW_DIR)/stream_gds.log 2>&1 || { tail -5 $(FLOW_DIR)/stream_gds.log; exit 1; }
+	mv $@.part $@
+	@tail -1 $(FLOW_DIR)/stream_gds.log
+
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$@ \
+	  $(BACKEND_OPENROAD) -log $(FLOW_DIR)/final_picture.log flow/picture.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/final_picture.log; exit 1; }
+
+# Clock targets at SS, then FF, one corner a session
+# The stamp is written only when both corners pass, so a miss is reported again
+# on every call.
+check-clocks: $(FLOW_DIR)/reports/clocks.ok
+
+$(FLOW_DIR)/reports/clocks.ok: $(FLOW_DIR)/clocks.sum
+	@rm -f $@
+	@for corner in ss ff; do \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final.spef \
+	  CLOCK_REPORT=$(FLOW_DIR)/reports/clock_$$corner.rpt CLOCK_LIMITS="$(CLOCK_LIMITS)" \
+	    $(BACKEND_OPENROAD) scripts/clock_report.tcl > $(FLOW_DIR)/clock_$$corner.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) |^clock_report|^Error' $(FLOW_DIR)/clock_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	@touch $@
+
+# The report must fail on a skew target that no tree meets
+check-clocks-selftest: $(FLOW_DIR)/6_final.gds
+	! CLOCK_CORNER=ss CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final.spef \
+	  CLOCK_REPORT=$(FLOW_DIR)/reports/clock_selftest.rpt CLOCK_LIMITS="skew=1" \
+	  $(BACKEND_OPENROAD) scripts/clock_report.tcl > $(FLOW_DIR)/clock_selftest.log 2>&1
+	grep -E '^FAIL +clk_core skew' $(FLOW_DIR)/clock_selftest.log
+
+# Vt mix of the final layout
+check-vt: $(FLOW_DIR)/6_final.gds
+	tclsh scripts/vt_mix.tcl $(FLOW_DIR)/6_final.def $(SLVT_LIMIT) $(FLOW_DIR)/reports/vt_mix.rpt
+
+# The check must fail on a limit that the layout cannot meet
+check-vt-selftest: $(FLOW_DIR)/6_final.gds
+	! tclsh scripts/vt_mix.tcl $(FLOW_DIR)/6_final.def 1 > $(FLOW_DIR)/vt_selftest.log
+	grep -E '^FAIL SLVT share' $(FLOW_DIR)/vt_selftest.log
