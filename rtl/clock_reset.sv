@@ -25,6 +25,7 @@ module clock_reset (
   output logic       port_reset_core
 );
 
+  logic divider_pins_n;
   logic divider_run_n;
   logic half_q;
   logic port_q;
@@ -43,8 +44,15 @@ module clock_reset (
     .clk_out        (clk_core_root)
   );
 
-  // Dividers
-  assign divider_run_n = rst_core_n | rst_half_n | rst_port_n;
+  // Dividers. The clear is released on a clk_core edge, so that both divider flops and
+  // the phase leave it in the same cycle.
+  assign divider_pins_n = rst_core_n | rst_half_n | rst_port_n;
+
+  reset_sync u_divider_sync (
+    .clk         (clk_core_root),
+    .reset_in_n  (divider_pins_n),
+    .reset_out_n (divider_run_n)
+  );
 
   // The divider flops update with blocking assignments so that, in simulation, the divided
   // clock edges come before the core registers' nonblocking updates. A half or port register
