@@ -30,6 +30,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the layout flow"
 
+# Scan shift: every port is timed against scan_clk at half its period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [2.5, 2.5]
+output_ns = [2.5, 2.5]
+
+# The reset pins also clear the dividers and the release registers of the
+# divided domains, which stand still until the first divided edge
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_half_n", "rst_port_n"]
+modes = ["shift"]
+reason = "reset pins are held inactive through scan shift"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_half_n", "rst_port_n"]
