@@ -27,10 +27,25 @@ set trunk_ndr_layers   M4:M7
 # M5 clock wires instead of the platform's averaged 51 ohm/um, which
 # overstates the tree's delay by about half.
 set clock_wire_layer   M5
-set clock_root_buffer  BUFx16f_ASAP7_75t_L
-set clock_buffers      {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The tree cells are SLVT: the divided clocks can only land near the core
+# sinks if every tree is as shallow as it can be.
+set clock_root_buffer  BUFx24_ASAP7_75t_SL
+set clock_buffers      {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set trunk_buffer       BUFx16f_ASAP7_75t_SL
+set sram_clock_buffer  BUFx6f_ASAP7_75t_SL
 set clock_max_skew_ps  50
-set clock_max_slew_ps  45
+set clock_max_slew_ps  70
+set clock_cluster_size 64
+set clock_buffer_distance_um 200
+
+# Clock tree: core root delay
+# Buffers between the divider taps and the core tree move the core sinks
+# towards the divided ones, as far as the core insertion limit allows.
+set core_delay_buffer  BUFx4_ASAP7_75t_SL
+set core_delay_steps   8
+set crossing_delay_buffer BUFx2_ASAP7_75t_SL
+set landing_aim_ps     40
+set insertion_margin_ps 10
 
 # Clock tree: targets (ps), held by scripts/clock_report.tcl
 set core_insertion_limit_ps    350
@@ -46,11 +61,17 @@ set hold_margin_ps     15
 # Global route capacity cut per layer; the lower layers carry the pin access
 # and the M1/M2 rails, so they keep more room for detailed routing.
 set route_layer_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
-set route_threads      8
 set antenna_diode      {}
 
 # Finish
-set filler_cells       {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fill and decap in every flavour, since the filler must match the implant of
+# its neighbours (the taps are RVT).
+set filler_cells {}
+foreach tag $vt_tags {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$tag
+  }
+}
 set gds_layer_map      $platform_dir/KLayout/asap7.lyt
 set cell_gds_files     {}
 foreach tag $vt_tags {

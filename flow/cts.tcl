@@ -159,8 +159,7 @@ detailed_placement
 # rule, one at the pin and one halfway; the tree builder leaves the trunk nets alone.
 set clock_pin_box [[lindex [[$block findBTerm $west_clock_pin] getBPins] 0] getBBox]
 set trunk_y [expr {double([$clock_pin_box yMin] + [$clock_pin_box yMax]) / 2 / $dbu}]
-set trunk_cell [lindex $clock_buffers end]
-regsub {_L$} $trunk_cell _SL trunk_cell
+set trunk_cell $trunk_buffer
 set trunk_start [insert_buffer -buffer_cell $trunk_cell -net $west_clock_pin \
   -location [list 3.0 $trunk_y] -buffer_name clock_trunk_west -net_name clock_trunk_west]
 set trunk_middle [insert_buffer -buffer_cell $trunk_cell \
@@ -183,13 +182,15 @@ foreach port {clk_half_out clk_port_out} {
 }
 detailed_placement
 
+set core_root_net [$block findNet [get_full_name [output_net [get_cells $core_mux]]]]
+set core_tree_net $core_root_net
+
 # Sinks kept off the tree builder
 # The SRAMs would get a macro tree of their own, clocked well before the
 # registers, and the dividers would sit at the leaves of the core tree. Both are
 # connected after the tree is built.
-set core_root_net [$block findNet [get_full_name [output_net [get_cells $core_mux]]]]
 set macro_pins {}
-foreach iterm [$core_root_net getITerms] {
+foreach iterm [$core_tree_net getITerms] {
   if {[[[$iterm getInst] getMaster] isBlock]} {
     lappend macro_pins [list [$iterm getInst] [$iterm getMTerm]]
   }
@@ -197,7 +198,7 @@ foreach iterm [$core_root_net getITerms] {
 set divider_pins {}
 foreach name $dividers {
   foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getNet] eq $core_root_net} {
+    if {[$iterm getNet] eq $core_tree_net} {
       lappend divider_pins [list [$iterm getInst] [$iterm getMTerm]]
     }
   }
@@ -210,10 +211,10 @@ puts "clock tree: [llength $macro_pins] SRAM and [llength $divider_pins] divider
 # Clock trees
 # The divided trees do not wait for the core tree; their own depth sets where
 # their sinks land against the core sinks.
-set sl_buffers [lmap cell $clock_buffers { regsub {_L$} $cell _SL }]
-regsub {_L$} $clock_root_buffer _SL root_cell
-clock_tree_synthesis -root_buf $root_cell -buf_list $sl_buffers \
-  -max_skew $clock_max_skew_ps -no_tree_balance
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew_ps -max_slew $clock_max_slew_ps \
+  -sink_clustering_size $clock_cluster_size -distance_between_buffers $clock_buffer_distance_um \
+  -no_tree_balance
 
 # Dividers at the root of the core tree
 foreach pin $divider_pins {
@@ -221,20 +222,25 @@ foreach pin $divider_pins {
 }
 
 # SRAM clock pins on the register tree
-# Each SRAM joins the leaf net of the nearest ungated core register, so that it
-# is clocked with the registers it exchanges data with.
+# Each SRAM gets a buffer of its own at its clock pin, fed from the net that
+# feeds the leaf buffer nearest to the pin. It then lands among the registers,
+# and its pin and wire load no leaf.
 set leaf_nets {}
+set seen_leaves {}
 foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock"] {
   set driver [driver_of $pin]
   if {[llength $driver] != 1} {
     continue
   }
   set cell [get_cells -of_objects $driver]
-  if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+  set leaf_name [get_full_name $cell]
+  if {$leaf_name in $seen_leaves || ![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
     continue
   }
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  lappend leaf_nets [list [$inst getLocation] [[$block findNet [get_full_name [get_nets -of_objects $pin]]] getName]]
+  lappend seen_leaves $leaf_name
+  set leaf_input [get_pins -of_objects $cell -filter "direction == input"]
+  set inst [$block findInst $leaf_name]
+  lappend leaf_nets [list [$inst getLocation] [[$block findNet [get_full_name [get_nets -of_objects $leaf_input]]] getName]]
 }
 foreach pin $macro_pins {
   lassign $pin inst mterm
@@ -252,8 +258,128 @@ foreach pin $macro_pins {
     }
   }
   [$inst getITerm $mterm] connect [$block findNet $best]
-  puts [format "clock tree: %s on %s, %.1f um away" [$inst getName] $best [expr {double($best_distance) / $dbu}]]
+  set macro_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [$mterm getName]"]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $macro_pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clock_sram -net_name clock_sram
+  puts [format "clock tree: %s from %s, %.1f um away" [$inst getName] $best [expr {double($best_distance) / $dbu}]]
 }
+
+# Core root delay
+# The divided sinks sit behind a divider, an inverter and a mux, about 100 ps
+# at SS that their trees cannot win back. Buffers are added one at a time
+# between the divider taps and the core tree until the core sinks land within
+# the aim of the later divided clock or the next would pass the insertion limit.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+proc clock_arrivals {clock_name step {pins {}}} {
+  set values {}
+  set index 0
+  if {[llength $pins] == 0} {
+    set pins [all_registers -clock $clock_name -rise_clock $clock_name -clock_pins]
+  }
+  foreach pin $pins {
+    if {[incr index] % $step} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -digits 2 $pin}
+    if {[regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+      lappend values [expr {($early + $late) / 2}]
+    }
+  }
+  if {[llength $values] == 0} {
+    error "no arrivals on $clock_name"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+
+set tree_inputs {}
+foreach pin [get_pins -of_objects [output_net [get_cells $core_mux]] -filter "direction == input"] {
+  if {[get_full_name [get_cells -of_objects $pin]] ni $dividers} {
+    lappend tree_inputs $pin
+  }
+}
+set delay_cells {}
+for {set step 0} {$step <= $core_delay_steps} {incr step} {
+  estimate_parasitics -placement
+  lassign [clock_arrivals clk_core 4] core_mean core_latest
+  set divided_mean 0
+  foreach clock_name {clk_half clk_port} {
+    set divided_mean [expr {max($divided_mean, [lindex [clock_arrivals $clock_name 2] 0])}]
+  }
+  puts [format "core root delay: %d buffers, core mean %.1f latest %.1f ps, later divided mean %.1f ps" \
+    [llength $delay_cells] $core_mean $core_latest $divided_mean]
+  if {$step == 0} {
+    set step_delay 15.0
+  } else {
+    set step_delay [expr {max(5.0, $core_mean - $last_mean)}]
+  }
+  set last_mean $core_mean
+  if {$divided_mean - $core_mean <= $landing_aim_ps
+      || $core_latest + $step_delay > $core_insertion_limit_ps - $insertion_margin_ps
+      || $step == $core_delay_steps} {
+    break
+  }
+  set cell [insert_buffer -buffer_cell $core_delay_buffer -load_pins $tree_inputs \
+    -buffer_name clock_core_delay -net_name clock_core_delay]
+  lappend delay_cells $cell
+  set_dont_touch [get_cells $cell]
+}
+detailed_placement
+
+# Crossing registers
+# Core registers that exchange data with divided-clock registers are clocked
+# later, a buffer stage at a time on their leaf nets, while the core sinks
+# stay within the insertion limit. Their divided partners then land closer and
+# the crossings need fewer hold buffers.
+set crossing {}
+foreach clock_name {clk_half clk_port} {
+  foreach {from to} [list $clock_name clk_core clk_core $clock_name] {
+    foreach end [find_timing_paths -path_delay max -from [all_registers -clock $from] \
+                   -to [all_registers -clock $to] -group_path_count 1000000 -endpoint_path_count 1] {
+      set pin [get_property $end [expr {$to eq "clk_core" ? "endpoint" : "startpoint"}]]
+      dict set crossing [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+set crossing_by_net [dict create]
+foreach pin [all_registers -clock clk_core -rise_clock clk_core -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[dict exists $crossing [get_full_name $cell]] && ![[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+    dict lappend crossing_by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set crossing_pins [concat {*}[dict values $crossing_by_net]]
+puts "crossing registers: [llength $crossing_pins] on [dict size $crossing_by_net] leaf nets"
+
+set skew_cells {}
+for {set step 0} {$step <= $core_delay_steps} {incr step} {
+  estimate_parasitics -placement
+  lassign [clock_arrivals clk_core 4] core_mean core_latest
+  lassign [clock_arrivals clk_core 4 $crossing_pins] crossing_mean crossing_latest
+  set divided_mean [lindex [clock_arrivals clk_port 2] 0]
+  puts [format "crossing delay: %d stages, crossing mean %.1f, core latest %.1f ps, clk_port mean %.1f ps" \
+    $step $crossing_mean $core_latest $divided_mean]
+  if {$step == 0} {
+    set step_delay 15.0
+  } else {
+    set step_delay [expr {max(5.0, $crossing_mean - $last_mean)}]
+  }
+  set last_mean $crossing_mean
+  if {$divided_mean - $crossing_mean <= $landing_aim_ps
+      || $core_latest + $step_delay > $core_insertion_limit_ps - $insertion_margin_ps
+      || $step == $core_delay_steps} {
+    break
+  }
+  dict for {net pins} $crossing_by_net {
+    set cell [insert_buffer -buffer_cell $crossing_delay_buffer -load_pins $pins \
+      -buffer_name clock_crossing -net_name clock_crossing]
+    set_dont_touch [get_cells $cell]
+    lappend skew_cells $cell
+  }
+}
+detailed_placement
 
 # Trunk rule
 create_ndr -name $trunk_ndr -width "$trunk_ndr_layers *2" -spacing "$trunk_ndr_layers *2"

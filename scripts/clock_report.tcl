@@ -1,0 +1,237 @@
+# Clock tree figures of a routed ilkn_bridge at one corner, against the targets
+#
+# openroad -exit scripts/clock_report.tcl, with CLOCK_CORNER (ss or ff),
+# CLOCK_DEF, CLOCK_REPORT and optionally CLOCK_SPEF and CLOCK_LIMITS
+# ("name=ps ..." to tighten or loosen a target). Exits 1 on a miss.
+
+source flow/config.tcl
+source flow/config_backend.tcl
+
+set corner $::env(CLOCK_CORNER)
+if {![dict exists $corner_libs $corner]} {
+  error "unknown corner $corner"
+}
+set limits [dict create \
+  core_insertion    $core_insertion_limit_ps \
+  divided_insertion $divided_insertion_limit_ps \
+  skew              $clock_skew_limit_ps \
+  landing           $landing_limit_ps]
+foreach setting [env_or CLOCK_LIMITS ""] {
+  lassign [split $setting =] name value
+  if {![dict exists $limits $name] || ![string is double -strict $value]} {
+    error "bad limit setting $setting"
+  }
+  dict set limits $name $value
+}
+
+# Design, one corner
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [dict get $corner_libs $corner] {
+  read_liberty $lib
+}
+read_def $::env(CLOCK_DEF)
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set spef [env_or CLOCK_SPEF ""]
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "extracted ($spef)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Clock arrival at a pin
+# The rising-edge arrival of the named clock, midway between early and late, so
+# that the derates count once each way.
+proc arrival {pin clock_names} {
+  foreach clock_name $clock_names {
+    set time [clock_arrival $pin $clock_name]
+    if {$time ne ""} {
+      return $time
+    }
+  }
+  return ""
+}
+
+proc clock_arrival {pin clock_name} {
+  set values {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "\\m[string map {. \\.} $clock_name] \\^ \\(clock" [$path tag]]} {
+        lappend values [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $values] == 0} {
+    return ""
+  }
+  set period_edge [[sta::find_clock $clock_name] time rise]
+  set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 - $period_edge}]
+  return [sta::time_sta_ui $middle]
+}
+
+# Sinks of each clock
+# Register clock pins, SRAMs included; clock gates and the dividers drive
+# clocks of their own and are no sinks.
+set sinks [dict create]
+set clock_pin_of [dict create]
+foreach clock_name {clk_core clk_half clk_port} {
+  set times [dict create]
+  foreach pin [all_registers -clock $clock_name -rise_clock $clock_name -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set drives_clock 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set drives_clock 1
+      }
+    }
+    if {$drives_clock} {
+      continue
+    }
+    set time [arrival $pin $clock_name]
+    if {$time ne ""} {
+      dict set times [get_full_name $pin] $time
+      dict set clock_pin_of [get_full_name $cell] [get_full_name $pin]
+    }
+  }
+  if {[dict size $times] == 0} {
+    error "no sinks with an arrival on $clock_name"
+  }
+  dict set sinks $clock_name $times
+}
+
+# Forwarded pins
+# The pin carries its own generated clock, whose source latency is the
+# insertion to the pin.
+set pin_times [dict create]
+foreach {port clock_name} {clk_half_out clk_half clk_port_out clk_port} {
+  set time [arrival [sta::find_pin $port] [list $port $clock_name]]
+  if {$time eq ""} {
+    error "no arrival of $clock_name at $port"
+  }
+  dict set pin_times $port $time
+}
+
+# Landing of divided sinks on the core sinks they exchange data with
+# Each crossing register is paired with the register at the other end of its
+# worst path, in both directions.
+set landings [dict create]
+foreach clock_name {clk_half clk_port} {
+  set worst ""
+  set worst_pair {}
+  set pairs 0
+  foreach {from to} [list clk_core $clock_name $clock_name clk_core] {
+    set ends [find_timing_paths -path_delay max \
+      -from [all_registers -clock $from -clock_pins] -to [all_registers -clock $to -data_pins] \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    foreach end $ends {
+      set start_cell [get_full_name [get_cells -of_objects [get_property $end startpoint]]]
+      if {![dict exists $clock_pin_of $start_cell]} {
+        continue
+      }
+      set start_name [dict get $clock_pin_of $start_cell]
+      set end_name   [get_full_name [get_property $end endpoint_clock_pin]]
+      if {$from eq "clk_core"} {
+        set core_name $start_name
+        set divided_name $end_name
+      } else {
+        set core_name $end_name
+        set divided_name $start_name
+      }
+      if {![dict exists $sinks clk_core $core_name] || ![dict exists $sinks $clock_name $divided_name]} {
+        continue
+      }
+      set offset [expr {[dict get $sinks $clock_name $divided_name] - [dict get $sinks clk_core $core_name]}]
+      incr pairs
+      if {$worst eq "" || abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_pair [list $divided_name $core_name]
+      }
+    }
+  }
+  if {$pairs == 0} {
+    error "no crossing between clk_core and $clock_name"
+  }
+  dict set landings $clock_name [list $worst $pairs {*}$worst_pair]
+}
+
+# Verdicts
+set failures 0
+set lines {}
+proc judge {label value limit {absolute 0}} {
+  upvar failures failures lines lines
+  set measure [expr {$absolute ? abs($value) : $value}]
+  set verdict [expr {$measure <= $limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  lappend lines [format "%-4s %-34s %8.1f ps  limit %6.1f" $verdict $label $value $limit]
+}
+
+set summary {}
+foreach clock_name {clk_core clk_half clk_port} {
+  set values [dict values [dict get $sinks $clock_name]]
+  set early [tcl::mathfunc::min {*}$values]
+  set late  [tcl::mathfunc::max {*}$values]
+  set mean  [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  lappend summary [format "%-9s %6d sinks  earliest %7.1f  mean %7.1f  latest %7.1f ps" \
+    $clock_name [llength $values] $early $mean $late]
+  judge "$clock_name skew" [expr {$late - $early}] [dict get $limits skew]
+  set limit [dict get $limits [expr {$clock_name eq "clk_core" ? "core_insertion" : "divided_insertion"}]]
+  judge "$clock_name insertion" $late $limit
+}
+dict for {port time} $pin_times {
+  judge "$port pin insertion" $time [dict get $limits divided_insertion]
+}
+dict for {clock_name landing} $landings {
+  lassign $landing worst pairs divided_name core_name
+  judge "$clock_name landing on clk_core" $worst [dict get $limits landing] 1
+  lappend summary [format "%-9s worst landing %+.1f ps over %d crossing registers: %s against %s" \
+    $clock_name $worst $pairs $divided_name $core_name]
+}
+
+# Report
+set report [open $::env(CLOCK_REPORT) w]
+puts $report "Clock tree at corner $corner, parasitics $parasitics"
+puts $report "Arrivals are midway between early and late, from the clk_core pin edge."
+puts $report ""
+foreach line $summary {
+  puts $report $line
+}
+puts $report ""
+foreach line $lines {
+  puts $report $line
+}
+puts $report ""
+puts $report "divided-clock latency for integration (ps, corner $corner)"
+foreach clock_name {clk_half clk_port} {
+  set values [dict values [dict get $sinks $clock_name]]
+  puts $report [format "  %-9s registers %7.1f to %7.1f" $clock_name \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+dict for {port time} $pin_times {
+  puts $report [format "  %-12s pin    %7.1f" $port $time]
+}
+close $report
+
+foreach line $lines {
+  puts $line
+}
+if {$failures > 0} {
+  puts "clock_report: $failures targets missed at $corner"
+  exit 1
+}
+puts "clock_report: all targets met at $corner"
