@@ -88,11 +88,11 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sum
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.sum
 	$(call run_backend,finish,$(FLOW_THREADS),FINISH_FROM=$(FINISH_FROM))
 	cp $(FINISH_FROM:.odb=.spef) $(FLOW_DIR)/6_final.spef
-	klayout -zz -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/6_final.def -rd gds_file=$@.part \
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/6_final.def -rd gds_file=$(FLOW_DIR)/6_final.part.gds \
 	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs=$(subst $(space),:,$(strip $(GDS_LEFS))) \
 	  -rd cells=$(subst $(space),:,$(strip $(GDS_CELLS))) -rd empty=$(subst $(space),:,$(GDS_EMPTY)) \
 	  > $(FLOW_DIR)/stream_gds.log 2>&1 || { tail -5 $(FLOW_DIR)/stream_gds.log; exit 1; }
-	mv $@.part $@
+	mv $(FLOW_DIR)/6_final.part.gds $@
 	@tail -1 $(FLOW_DIR)/stream_gds.log
 
 $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.gds
