@@ -86,6 +86,7 @@ proc clock_arrival {pin clock_name} {
 # Sinks of each clock
 # Register clock pins, SRAMs included; clock gates and the dividers drive
 # clocks of their own and are no sinks.
+set dividers [lmap cell [get_cells $divider_patterns] { get_full_name $cell }]
 set sinks [dict create]
 set clock_pin_of [dict create]
 foreach clock_name {clk_core clk_half clk_port} {
@@ -98,7 +99,7 @@ foreach clock_name {clk_core clk_half clk_port} {
         set drives_clock 1
       }
     }
-    if {$drives_clock} {
+    if {$drives_clock || [get_full_name $cell] in $dividers} {
       continue
     }
     set time [arrival $pin $clock_name]

@@ -1,0 +1,113 @@
+# Timing ECO on the routed ilkn_bridge, one corner a round
+
+source flow/config.tcl
+source flow/config_backend.tcl
+
+set corner   [env_or ECO_CORNER ss]
+set eco_from [env_or ECO_FROM $results_dir/5_route.odb]
+set eco_spef [env_or ECO_SPEF $results_dir/5_route.spef]
+set eco_to   [env_or ECO_TO $results_dir/5_eco]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [dict get $corner_libs $corner] {
+  read_liberty $lib
+}
+read_db $eco_from
+
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Parasitics of the routed design, from sign-off's extraction where given
+read_spef $eco_spef
+set setup_before [sta::worst_slack -max]
+set hold_before  [sta::worst_slack -min]
+
+# Cells as they stand
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# Cells that the repair leaves alone are locked through legalization, so only
+# new and resized cells move.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of touched nets
+# Every net on a new, resized or moved cell is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco: [dict size $touched] nets routed again"
+
+# Detailed route of the touched nets
+repair_antennas {*}$antenna_diode
+detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
+set violations 0
+if {[file exists $reports_dir/eco_drc.rpt]} {
+  set drc [open $reports_dir/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $drc]]
+  close $drc
+}
+
+write_db  $eco_to.odb
+write_def $eco_to.def
+
+# Slack after the round
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $eco_to.spef
+read_spef $eco_to.spef
+set report [open $reports_dir/eco_$corner.rpt w]
+puts $report "ECO at corner $corner from $eco_from with $eco_spef"
+puts $report [format "nets routed again       %d" [dict size $touched]]
+puts $report [format "router violations       %d" $violations]
+puts $report [format "worst setup slack       %.1f ps before, %.1f ps after" $setup_before [sta::worst_slack -max]]
+puts $report [format "worst hold slack        %.1f ps before, %.1f ps after" $hold_before [sta::worst_slack -min]]
+close $report
