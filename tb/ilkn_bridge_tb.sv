@@ -569,8 +569,10 @@ module ilkn_bridge_tb;
       end
     end
     for (int slot = 0; slot < 2; slot++) begin
+      // Raw segments go one every other cycle, in segment 0, well inside the per-port word limit
       if (burst_port < 0 && raw_queue.size() > 0) begin
         raw_segment segment;
+        if (slot != 0 || now_edge % 2 != 0) break;
         segment = raw_queue.pop_front();
         ilkn_rx_data[128 * slot +: 128] = segment.data;
         ilkn_rx_valid[slot] = 1;
@@ -1373,6 +1375,7 @@ module ilkn_bridge_tb;
     cycles(400);
     if (pending_required() != 0) begin
       fail($sformatf("%0d frames never arrived", pending_required()));
+      $display("  calendar XOFF from the bridge %h, from the partner %h, partner burst on port %0d", dut_xoff, partner_xoff, burst_port);
       for (int chan = 0; chan < 32; chan++) begin
         if (model.ingress_queue[chan].size() > 0) $display("  ingress channel %0d: %0d frames waiting", chan, model.ingress_queue[chan].size());
         if (model.egress_queue[chan].size() > 0) $display("  egress channel %0d: %0d frames waiting", chan, model.egress_queue[chan].size());
