@@ -14,6 +14,7 @@ module ingress_buffer
 ) (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
   input  logic            writer_reset,
   input  logic [1:0]      core_phase,
   input  logic            word_valid,
@@ -96,6 +97,7 @@ module ingress_buffer
     ) u_staging (
       .clk        (clk),
       .reset      (reset),
+      .scan_en    (scan_en),
       .push       (spare_push),
       .push_entry ({arrival_mark, word_data}),
       .pop        (spare_pop),
@@ -119,6 +121,7 @@ module ingress_buffer
   logic [7:0][7:0] tail;
   logic [7:0][8:0] count;
   logic [7:0]      at_sop;
+  logic [7:0]      room;
   logic [7:0][7:0] region_last;
   logic [7:0]      enabled;
 
@@ -139,6 +142,8 @@ module ingress_buffer
   logic [2:0] reads_done;
   logic [7:0] burst_base;
   logic [7:0] burst_last;
+  logic [8:0] burst_count;
+  logic [7:0] after_read;
   logic       reading;
 
   // A burst reads in every cycle that is not its set-up cycle, a yield or held
@@ -170,6 +175,7 @@ module ingress_buffer
 
   ingress_tags u_tags (
     .clk            (clk),
+    .scan_en        (scan_en),
     .write_enable   (tag_write),
     .write_address  (tag_address),
     .write_tag      (tag_value),
@@ -188,12 +194,18 @@ module ingress_buffer
   logic       drop_sop;
   logic       store;
   logic       store_now;
+  logic       write_wanted;
   logic       memory_write;
   logic [2:0] write_prio;
   logic [7:0] write_address;
   logic [1:0] store_tag;
+  logic       tag_on_last;
+  logic [8:0] tag_count;
+  logic       tag_slot0;
+  logic       tag_slot1;
+  logic       tag_slot2;
 
-  assign stage_allowed = count[stage_prio] != region_size[stage_prio] && enabled[stage_prio];
+  assign stage_allowed = room[stage_prio] && enabled[stage_prio];
   assign open_count = count[open_prio];
 
   // Abort on sop in an open frame, overflow or a disabled channel mid-frame, or writer reset
@@ -201,9 +213,10 @@ module ingress_buffer
   assign abort_want = (stage_valid && stage_sop && open) || abort_partial
                    || (writer_reset && open && !stage_valid);
 
-  // Retag the last stored word unless this very cycle reads it, else write a one-byte end
+  // Retag the last stored word unless a read of it is due this cycle, else write a one-byte
+  // end. The test leaves out hold, which arrives late.
   assign retag = abort_want && open_count != '0
-              && !(open_count == 9'd1 && reading && burst_prio == open_prio);
+              && !(open_count == 9'd1 && read_ready && burst_prio == open_prio);
   assign patch = abort_want && open_count == '0 && !reading;
 
   assign drop_stray = stage_valid && !open && !stage_sop;
@@ -212,7 +225,8 @@ module ingress_buffer
   assign store_now = store && !reading;
 
   assign stage_pop = store_now || drop_stray || drop_sop || (abort_partial && (retag || patch));
-  assign memory_write = store_now || patch;
+  assign write_wanted = store || (abort_want && open_count == '0);
+  assign memory_write = write_wanted && !reading;
   assign write_prio = abort_want ? open_prio : stage_prio;
   assign write_address = tail[write_prio];
 
@@ -244,11 +258,6 @@ module ingress_buffer
 
   // Position of the written tag in its queue: a retag hits the last stored word, a write
   // the word after it
-  logic       tag_on_last;
-  logic [8:0] tag_count;
-  logic       tag_slot0;
-  logic       tag_slot1;
-  logic       tag_slot2;
 
   assign tag_on_last = abort_want && open_count != '0;
   assign tag_count = count[write_prio];
@@ -315,10 +324,12 @@ module ingress_buffer
   // Words of the open frame's queue that are older than the frame. Every other queue ends
   // in a stored frame end, so it holds one as soon as it holds a word.
   always_ff @(posedge clk) begin
-    if (store_now && stage_sop) begin
+    if (reading) begin
+      if (burst_prio == open_prio && open_older != '0) begin
+        open_older <= open_older - 9'd1;
+      end
+    end else if (store && stage_sop) begin
       open_older <= count[stage_prio];
-    end else if (reading && burst_prio == open_prio && open_older != '0) begin
-      open_older <= open_older - 9'd1;
     end
   end
 
@@ -346,9 +357,11 @@ module ingress_buffer
                                                                   : write_address + 8'd1;
 
   // Queue pointers and counts
+  logic [7:0] queue_wanted;
   logic [7:0] queue_written;
   logic [7:0] queue_read;
   logic [7:0] queue_realign;
+  logic [7:0] queue_retagged;
   logic [7:0] queue_tagged;
 
   // Counts after a read or a write, formed once for the queue concerned so that the late
@@ -362,10 +375,12 @@ module ingress_buffer
   // Empty queues outside the open frame follow a changed region base
   always_comb begin
     for (int q = 0; q < PRIOS; q++) begin
-      queue_written[q] = memory_write && write_prio == 3'(q);
+      queue_wanted[q] = write_wanted && write_prio == 3'(q);
+      queue_written[q] = queue_wanted[q] && !reading;
       queue_read[q] = reading && burst_queue[q];
-      queue_realign[q] = count[q] == '0 && !queue_written[q] && !(open && open_prio == 3'(q));
-      queue_tagged[q] = tag_write && write_prio == 3'(q);
+      queue_realign[q] = count[q] == '0 && !queue_wanted[q] && !(open && open_prio == 3'(q));
+      queue_retagged[q] = retag && write_prio == 3'(q);
+      queue_tagged[q] = queue_retagged[q] || (queue_wanted[q] && !reading);
     end
   end
 
@@ -374,6 +389,7 @@ module ingress_buffer
       head <= '0;
       tail <= '0;
       count <= '0;
+      room <= '1;
       at_sop <= '1;
     end else begin
       for (int q = 0; q < PRIOS; q++) begin
@@ -396,6 +412,15 @@ module ingress_buffer
           count[q] <= count_written;
         end
 
+        // Room for one more word, kept beside the count to shorten the writer's decision
+        if (queue_read[q]) begin
+          room[q] <= 1'b1;
+        end else if (queue_written[q]) begin
+          room[q] <= count_written != region_size[q];
+        end else begin
+          room[q] <= count[q] != region_size[q];
+        end
+
         if (queue_read[q]) begin
           at_sop[q] <= end_here;
         end
@@ -408,8 +433,8 @@ module ingress_buffer
   always_ff @(posedge clk) begin
     for (int q = 0; q < PRIOS; q++) begin
       if (queue_read[q]) begin
-        head_tag[q] <= (queue_tagged[q] && tag_slot1) ? tag_value : next_tag[q];
-        next_tag[q] <= (queue_tagged[q] && tag_slot2) ? tag_value : look_tag;
+        head_tag[q] <= (queue_retagged[q] && tag_slot1) ? tag_value : next_tag[q];
+        next_tag[q] <= (queue_retagged[q] && tag_slot2) ? tag_value : look_tag;
       end else begin
         if (queue_tagged[q] && tag_slot0) begin
           head_tag[q] <= tag_value;
@@ -448,7 +473,6 @@ module ingress_buffer
 
   // Burst engine
   logic [7:0] grant_head;
-  logic [8:0] burst_count;
   logic       next_end;
   logic       next_dry;
   logic       next_eighth;
@@ -492,12 +516,26 @@ module ingress_buffer
   end
 
   // The lookup address runs two words ahead of the read address from the set-up cycle on
-  logic [7:0] after_read;
   logic [7:0] after_after;
   logic [7:0] after_look;
 
-  assign after_read = (read_address == burst_last) ? burst_base : read_address + 8'd1;
-  assign after_after = (after_read == burst_last) ? burst_base : after_read + 8'd1;
+  // Two steps at once for the set-up cycle: a region of one word never gets that far
+  logic read_at_last;
+  logic read_before_last;
+
+  assign read_at_last = read_address == burst_last;
+  assign read_before_last = read_address + 8'd1 == burst_last;
+  assign after_read = read_at_last ? burst_base : read_address + 8'd1;
+
+  always_comb begin
+    if (read_at_last) begin
+      after_after = burst_base + 8'd1;
+    end else if (read_before_last) begin
+      after_after = burst_base;
+    end else begin
+      after_after = read_address + 8'd2;
+    end
+  end
   assign after_look = (look_address == burst_last) ? burst_base : look_address + 8'd1;
 
   always_ff @(posedge clk) begin

@@ -1,10 +1,11 @@
-// Write staging of the ingress buffer, a small FIFO of captured words
+// Spare FIFO of the ingress write staging, for words that wait longer than a port cycle
 module ingress_staging #(
-  parameter int DEPTH = 2,
+  parameter int DEPTH = 1,
   parameter int WIDTH = 267
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_entry,
   input  logic             pop,
@@ -23,13 +24,24 @@ module ingress_staging #(
   logic [PTR_BITS-1:0]         read_ptr;
   logic [COUNT_BITS-1:0]       count;
 
-  // Entry storage
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && write_ptr == PTR_BITS'(i)) begin
-        entries[i] <= push_entry;
-      end
+  // One clock gate per entry; the flops hold the complement so that their inverted outputs
+  // drive the head select
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_n;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_ptr == PTR_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_n <= ~push_entry;
     end
+
+    assign entries[i] = ~entry_n;
   end
 
   // Pointers
