@@ -306,6 +306,7 @@ module ilkn_bridge #(
     ) u_ingress_buffer (
       .clk             (clk_core_root),
       .reset           (core_reset),
+      .scan_en         (scan_en),
       .writer_reset    (port_reset_core),
       .core_phase      (core_phase),
       .word_valid      (rx_word_valid[port]),
