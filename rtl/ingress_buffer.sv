@@ -53,7 +53,6 @@ module ingress_buffer
   logic                  arrival_pending;
   logic                  arrival_taken;
   logic                  arrival_left;
-  logic                  spare_push;
   logic                  spare_pop;
   logic                  spare_valid;
   logic                  spare_full;
@@ -77,7 +76,6 @@ module ingress_buffer
 
   assign arrival_taken = stage_pop && !spare_valid;
   assign arrival_left = arrival_pending && !arrival_taken;
-  assign spare_push = arrival_left && core_phase == 2'd3;
   assign spare_pop = stage_pop && spare_valid;
 
   always_ff @(posedge clk) begin
@@ -98,7 +96,7 @@ module ingress_buffer
       .clk        (clk),
       .reset      (reset),
       .scan_en    (scan_en),
-      .push       (spare_push),
+      .push       (arrival_left && core_phase == 2'd3),
       .push_entry ({arrival_mark, word_data}),
       .pop        (spare_pop),
       .head_valid (spare_valid),
