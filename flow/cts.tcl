@@ -174,11 +174,22 @@ set_dont_touch $trunk_nets
 
 # Forwarded clock pins
 # Each pin gets its own buffer at the hub, so the long wire to the pin does not
-# load the mux that also drives the divided tree.
+# load the mux that also drives the divided tree, and repeaters every
+# pin_repeater_um on the way to the pin.
+set hub_x [expr {double($centre_x) / $dbu}]
+set hub_y [expr {double($centre_y) / $dbu}]
 foreach port {clk_half_out clk_port_out} {
-  insert_buffer -buffer_cell $trunk_cell -load_pins [get_ports $port] \
-    -location [list [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]] \
-    -buffer_name ${port}_drive -net_name ${port}_pin
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+  set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+  set length [expr {abs($pin_x - $hub_x) + abs($pin_y - $hub_y)}]
+  set stages [expr {max(1, int(ceil($length / $pin_repeater_um)))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set share [expr {double($stage) / $stages}]
+    insert_buffer -buffer_cell $trunk_cell -load_pins [get_ports $port] \
+      -location [list [expr {$hub_x + $share * ($pin_x - $hub_x)}] [expr {$hub_y + $share * ($pin_y - $hub_y)}]] \
+      -buffer_name ${port}_drive -net_name ${port}_pin
+  }
 }
 detailed_placement
 
@@ -267,9 +278,9 @@ foreach pin $macro_pins {
 
 # Core root delay
 # The divided sinks sit behind a divider, an inverter and a mux, about 100 ps
-# at SS that their trees cannot win back. Buffers are added one at a time
-# between the divider taps and the core tree until the core sinks land within
-# the aim of the later divided clock or the next would pass the insertion limit.
+# at SS that their trees, as wide as the core tree, cannot win back. A buffer
+# between the divider taps and the core tree unloads the core mux, so the
+# dividers switch earlier, and delays the core sinks by about as much.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
@@ -301,7 +312,7 @@ foreach pin [get_pins -of_objects [output_net [get_cells $core_mux]] -filter "di
   }
 }
 set delay_cells {}
-for {set step 0} {$step <= $core_delay_steps} {incr step} {
+for {set step 0} {$step <= $root_delay_steps} {incr step} {
   estimate_parasitics -placement
   lassign [clock_arrivals clk_core 4] core_mean core_latest
   set divided_mean 0
@@ -318,7 +329,7 @@ for {set step 0} {$step <= $core_delay_steps} {incr step} {
   set last_mean $core_mean
   if {$divided_mean - $core_mean <= $landing_aim_ps
       || $core_latest + $step_delay > $core_insertion_limit_ps - $insertion_margin_ps
-      || $step == $core_delay_steps} {
+      || $step == $root_delay_steps} {
     break
   }
   set cell [insert_buffer -buffer_cell $core_delay_buffer -load_pins $tree_inputs \
@@ -354,13 +365,27 @@ set crossing_pins [concat {*}[dict values $crossing_by_net]]
 puts "crossing registers: [llength $crossing_pins] on [dict size $crossing_by_net] leaf nets"
 
 set skew_cells {}
+set stage_cells {}
 for {set step 0} {$step <= $core_delay_steps} {incr step} {
   estimate_parasitics -placement
   lassign [clock_arrivals clk_core 4] core_mean core_latest
   lassign [clock_arrivals clk_core 4 $crossing_pins] crossing_mean crossing_latest
   set divided_mean [lindex [clock_arrivals clk_port 2] 0]
-  puts [format "crossing delay: %d stages, crossing mean %.1f, core latest %.1f ps, clk_port mean %.1f ps" \
-    $step $crossing_mean $core_latest $divided_mean]
+  puts [format "crossing delay: %d stages, crossing mean %.1f latest %.1f, core latest %.1f ps, clk_port mean %.1f ps" \
+    $step $crossing_mean $crossing_latest $core_latest $divided_mean]
+
+  # A stage that went past the limit is taken out again
+  if {$crossing_latest > $core_insertion_limit_ps - $insertion_margin_ps && [llength $stage_cells] > 0} {
+    remove_buffers {*}$stage_cells
+    puts "crossing delay: last stage taken out"
+    break
+  }
+  if {[llength $stage_cells] > 0} {
+    set_dont_touch [get_cells $stage_cells]
+    lappend skew_cells {*}$stage_cells
+    set stage_cells {}
+  }
+
   if {$step == 0} {
     set step_delay 15.0
   } else {
@@ -368,15 +393,13 @@ for {set step 0} {$step <= $core_delay_steps} {incr step} {
   }
   set last_mean $crossing_mean
   if {$divided_mean - $crossing_mean <= $landing_aim_ps
-      || $core_latest + $step_delay > $core_insertion_limit_ps - $insertion_margin_ps
+      || $crossing_latest + $step_delay > $core_insertion_limit_ps - $insertion_margin_ps
       || $step == $core_delay_steps} {
     break
   }
   dict for {net pins} $crossing_by_net {
-    set cell [insert_buffer -buffer_cell $crossing_delay_buffer -load_pins $pins \
+    lappend stage_cells [insert_buffer -buffer_cell $crossing_delay_buffer -load_pins $pins \
       -buffer_name clock_crossing -net_name clock_crossing]
-    set_dont_touch [get_cells $cell]
-    lappend skew_cells $cell
   }
 }
 detailed_placement

@@ -34,10 +34,15 @@ tee -quiet -file $reports_dir/global_route.log -variable route_log {
 repair_antennas {*}$antenna_diode
 estimate_parasitics -global_routing
 
+set route_report [open $reports_dir/global_route.rpt w]
+puts $route_report $route_log
+close $route_report
 set overflow "not found"
 if {[regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%.*/\s*(\d+)\s*$} $route_log -> overflow]} {
   puts "global route: overflow $overflow"
 }
+set hot_spot "not found"
+regexp -line {Tightest area.*$} $route_log hot_spot
 write_db $results_dir/5_1_grt.odb
 
 # Detailed route
@@ -59,6 +64,7 @@ read_spef $results_dir/5_route.spef
 
 set report [open $reports_dir/route.rpt w]
 puts $report "global route overflow   $overflow"
+puts $report "global route hot spot   $hot_spot"
 puts $report "router violations       $violations"
 puts $report [format "worst setup slack       %.1f ps" [sta::worst_slack -max]]
 puts $report [format "worst hold slack        %.1f ps" [sta::worst_slack -min]]
