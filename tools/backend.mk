@@ -28,7 +28,7 @@ GDS_CELLS        := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220
 GDS_EMPTY        := fakeram_256x128 fakeram7_256x256
 space            := $() $()
 
-.PHONY: cts route finish eco check-clocks check-clocks-selftest check-vt check-vt-selftest backend-sums
+.PHONY: cts route finish eco check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout backend-sums
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
@@ -107,13 +107,12 @@ check-clocks: $(FLOW_DIR)/reports/clocks.ok
 
 $(FLOW_DIR)/reports/clocks.ok: $(FLOW_DIR)/clocks.sum
 	@rm -f $@
-	@for corner in ss ff; do \
+	@failed=0; for corner in ss ff; do \
 	  CLOCK_CORNER=$$corner CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final.spef \
 	  CLOCK_REPORT=$(FLOW_DIR)/reports/clock_$$corner.rpt CLOCK_LIMITS="$(CLOCK_LIMITS)" \
-	    $(BACKEND_OPENROAD) scripts/clock_report.tcl > $(FLOW_DIR)/clock_$$corner.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL) |^clock_report|^Error' $(FLOW_DIR)/clock_$$corner.log; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
+	    $(BACKEND_OPENROAD) scripts/clock_report.tcl > $(FLOW_DIR)/clock_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL) |^clock_report|^Error' $(FLOW_DIR)/clock_$$corner.log || failed=1; \
+	done; [ $$failed -eq 0 ]
 	@touch $@
 
 # The report must fail on a skew target that no tree meets
@@ -131,3 +130,9 @@ check-vt: $(FLOW_DIR)/6_final.gds
 check-vt-selftest: $(FLOW_DIR)/6_final.gds
 	! tclsh scripts/vt_mix.tcl $(FLOW_DIR)/6_final.def 1 > $(FLOW_DIR)/vt_selftest.log
 	grep -E '^FAIL SLVT share' $(FLOW_DIR)/vt_selftest.log
+
+# Floorplan rules on the final layout: utilization, M7 reservation, taps, pins
+check-layout: $(FLOW_DIR)/6_final.gds
+	CHECK_STAGE=place CHECK_DEF=$(FLOW_DIR)/6_final.def $(BACKEND_OPENROAD) scripts/check_floorplan.tcl \
+	  > $(FLOW_DIR)/check_final.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|check_floorplan|Error' $(FLOW_DIR)/check_final.log; exit $$status
