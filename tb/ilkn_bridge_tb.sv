@@ -1405,7 +1405,7 @@ module ilkn_bridge_tb;
   endtask
 
   // Delivered rate as a share of the offered rate over frames 50 to 1050 of one direction
-  function automatic real rate_percent(const ref longint offered [$], const ref longint delivered [$]);
+  function automatic real rate_percent(input longint offered [$], input longint delivered [$]);
     int first;
     int last;
     int last_out;
