@@ -17,6 +17,7 @@ all: place
 -include tb/tb.mk
 -include model/model.mk
 -include tools/flow.mk
+-include tb/scan.mk
 
 clean:
 	rm -rf $(BUILD)/$(TOP)
