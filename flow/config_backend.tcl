@@ -64,8 +64,10 @@ set setup_margin_ps    10
 set hold_margin_ps     15
 
 # Routing
-# Global route capacity cut per layer; the lower layers carry the pin access
-# and the M1/M2 rails, so they keep more room for detailed routing.
+# Global route capacity cut per layer. The placement's trial route used under a
+# fifth of M1-M7 but crowded the pin rows (4 % of the die over full, worst
+# beside the egress macros), so the lower layers, which also carry pin access
+# and the rails, keep the most room for detailed routing.
 set route_layer_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
 set antenna_diode      {}
 

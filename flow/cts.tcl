@@ -172,24 +172,19 @@ detailed_placement
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch $trunk_nets
 
-# Forwarded clock pins
-# Each pin gets its own buffer at the hub, so the long wire to the pin does not
-# load the mux that also drives the divided tree, and repeaters every
-# pin_repeater_um on the way to the pin.
-set hub_x [expr {double($centre_x) / $dbu}]
-set hub_y [expr {double($centre_y) / $dbu}]
+# Divided roots and forwarded clock pins
+# A buffer at the hub drives each divided tree, so the weak mux sees one load.
+# The pins are taken off that net while the trees are built, since the tree
+# builder would hang them on a leaf. They are driven from the same net
+# afterwards, with repeaters every pin_repeater_um.
+set forwarded_pins {}
 foreach port {clk_half_out clk_port_out} {
-  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
-  set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
-  set length [expr {abs($pin_x - $hub_x) + abs($pin_y - $hub_y)}]
-  set stages [expr {max(1, int(ceil($length / $pin_repeater_um)))}]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set share [expr {double($stage) / $stages}]
-    insert_buffer -buffer_cell $trunk_cell -load_pins [get_ports $port] \
-      -location [list [expr {$hub_x + $share * ($pin_x - $hub_x)}] [expr {$hub_y + $share * ($pin_y - $hub_y)}]] \
-      -buffer_name ${port}_drive -net_name ${port}_pin
-  }
+  insert_buffer -buffer_cell $trunk_cell -net [get_full_name [get_nets -of_objects [get_ports $port]]] \
+    -location [list [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]] \
+    -buffer_name ${port}_root -net_name ${port}_root
+  set bterm [$block findBTerm $port]
+  lappend forwarded_pins [list $bterm [$bterm getNet]]
+  $bterm disconnect
 }
 detailed_placement
 
@@ -275,6 +270,29 @@ foreach pin $macro_pins {
     -buffer_name clock_sram -net_name clock_sram
   puts [format "clock tree: %s from %s, %.1f um away" [$inst getName] $best [expr {double($best_distance) / $dbu}]]
 }
+
+# Forwarded clock pins on their roots
+set hub_x [expr {double($centre_x) / $dbu}]
+set hub_y [expr {double($centre_y) / $dbu}]
+foreach pin $forwarded_pins {
+  lassign $pin bterm root_net
+  $bterm connect $root_net
+  set port [$bterm getName]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+  set pin_y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+  set length [expr {abs($pin_x - $hub_x) + abs($pin_y - $hub_y)}]
+  set stages [expr {max(1, int(ceil($length / $pin_repeater_um)))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set share [expr {double($stage) / $stages}]
+    set cell [insert_buffer -buffer_cell $trunk_cell -load_pins [get_ports $port] \
+      -location [list [expr {$hub_x + $share * ($pin_x - $hub_x)}] [expr {$hub_y + $share * ($pin_y - $hub_y)}]] \
+      -buffer_name ${port}_drive -net_name ${port}_pin]
+    set_dont_touch [get_cells $cell]
+  }
+  puts "clock tree: $port driven from [$root_net getName] through $stages repeaters"
+}
+detailed_placement
 
 # Core root delay
 # The divided sinks sit behind a divider, an inverter and a mux, about 100 ps
