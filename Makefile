@@ -18,6 +18,7 @@ all: place
 -include model/model.mk
 -include tools/flow.mk
 -include tb/scan.mk
+-include tools/scan.mk
 
 clean:
 	rm -rf $(BUILD)/$(TOP)

@@ -24,11 +24,11 @@ module scan_shift_tb;
     .scan_out   (scan_out)
   );
 
-  int  length [Chains];
-  bit  inverted [Chains];
-  bit  pattern [Chains][MaxBits];
-  bit  observed [Chains][MaxBits];
-  int  cycles;
+  int   length [Chains];
+  bit   inverted [Chains];
+  bit   pattern [Chains][MaxBits];
+  logic observed [Chains][MaxBits];
+  int   cycles;
 
   // Expected chains, a line each: chain, flops, inversion
   task automatic read_chains();
@@ -106,7 +106,7 @@ module scan_shift_tb;
 
   function automatic bit follows(int chain, int source, int delay, bit flip);
     for (int cycle = delay; cycle < cycles; cycle++) begin
-      if (observed[chain][cycle] != (pattern[source][cycle - delay] ^ flip)) begin
+      if (observed[chain][cycle] !== (pattern[source][cycle - delay] ^ flip)) begin
         return 1'b0;
       end
     end
@@ -129,8 +129,8 @@ module scan_shift_tb;
   endfunction
 
   initial begin
-    int failed = 0;
-    string failed_list = "";
+    automatic int failed = 0;
+    automatic string failed_list = "";
     read_chains();
     make_patterns();
     shift();
@@ -139,7 +139,7 @@ module scan_shift_tb;
       automatic int wrong = 0;
       automatic int first_wrong = -1;
       for (int cycle = length[chain]; cycle < cycles; cycle++) begin
-        if (observed[chain][cycle] != (pattern[chain][cycle - length[chain]] ^ inverted[chain])) begin
+        if (observed[chain][cycle] !== (pattern[chain][cycle - length[chain]] ^ inverted[chain])) begin
           wrong++;
           if (first_wrong < 0) begin
             first_wrong = cycle;
