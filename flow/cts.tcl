@@ -174,17 +174,19 @@ set_dont_touch $trunk_nets
 
 # Divided roots and forwarded clock pins
 # A buffer at the hub drives each divided tree, so the weak mux sees one load.
-# The pins are taken off that net while the trees are built, since the tree
-# builder would hang them on a leaf. They are driven from the same net
-# afterwards, with repeaters every pin_repeater_um.
+# The pins are taken off while the trees are built, since the tree builder
+# would hang them on a leaf, and are driven from the mux output at the hub
+# afterwards, with repeaters every pin_repeater_um. The tree root itself may
+# move towards its registers.
 set forwarded_pins {}
 foreach port {clk_half_out clk_port_out} {
-  insert_buffer -buffer_cell $trunk_cell -net [get_full_name [get_nets -of_objects [get_ports $port]]] \
+  set root [insert_buffer -buffer_cell $trunk_cell -net [get_full_name [get_nets -of_objects [get_ports $port]]] \
     -location [list [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]] \
-    -buffer_name ${port}_root -net_name ${port}_root
+    -buffer_name ${port}_root -net_name ${port}_root]
+  set mux_net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells $root] -filter "direction == input"]]]
   set bterm [$block findBTerm $port]
-  lappend forwarded_pins [list $bterm [$bterm getNet]]
   $bterm disconnect
+  lappend forwarded_pins [list $bterm [$block findNet $mux_net]]
 }
 detailed_placement
 
