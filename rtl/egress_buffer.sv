@@ -1,8 +1,10 @@
 // Egress buffer of one port. We take this port's segments from the split's broadcast, pair them
 // into words, and store each channel's frames in its own circular region of one 256x256 memory,
 // with a 2-bit tag per word. A queue is read only once it holds a whole frame, so an aborted
-// frame is dropped whole by moving its tail back. Writes win the memory while port transmit holds
-// enough words, otherwise the read goes first and new words wait in the write staging.
+// frame is dropped whole by moving its tail back, and a frame read out keeps its room until it
+// has started at the MAC, so a port reset can send it again from its start. Writes win the
+// memory while port transmit holds enough words, otherwise the read goes first and new words
+// wait in the write staging.
 module egress_buffer
   import ilkn_pkg::*;
 #(
@@ -137,14 +139,16 @@ module egress_buffer
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      decode_open <= '0;
-      decode_pend <= 1'b0;
+      decode_open      <= '0;
+      decode_pend      <= 1'b0;
+      decode_pend_prio <= '0;
+      decode_pend_sop  <= 1'b0;
     end else begin
-      decode_open <= next_decode_open;
-      decode_pend <= next_decode_pend;
+      decode_open      <= next_decode_open;
+      decode_pend      <= next_decode_pend;
+      decode_pend_prio <= next_decode_pend_prio;
+      decode_pend_sop  <= next_decode_pend_sop;
     end
-    decode_pend_prio <= next_decode_pend_prio;
-    decode_pend_sop  <= next_decode_pend_sop;
   end
 
   // Entry register
@@ -168,23 +172,27 @@ module egress_buffer
       entry_victims  <= '0;
       entry_opened   <= '0;
       entry_disabled <= '0;
+      entry_sop      <= '0;
+      entry_eop      <= '0;
+      entry_paired   <= '0;
+      entry_prio     <= '0;
     end else begin
       entry_word     <= seg_word;
       entry_load     <= seg_load;
       entry_victims  <= seg_victims;
       entry_opened   <= seg_opened;
       entry_disabled <= seg_disabled;
+      entry_sop      <= seg_word_sop;
+      entry_eop      <= seg_eop;
+      entry_paired   <= seg_paired;
+      entry_prio     <= seg_prio;
     end
   end
 
   always_ff @(posedge clk) begin
-    entry_sop    <= seg_word_sop;
-    entry_eop    <= seg_eop;
-    entry_err    <= seg_err;
-    entry_mty    <= seg_mty;
-    entry_paired <= seg_paired;
-    entry_prio   <= seg_prio;
-    entry_data   <= seg_data;
+    entry_err  <= seg_err;
+    entry_mty  <= seg_mty;
+    entry_data <= seg_data;
   end
 
   // Words of this cycle: the one of segment 0 pairs with the pending half, the one of segment 1
@@ -257,13 +265,11 @@ module egress_buffer
   logic         in_frame;
   logic         flushing;
   logic [2:0]   read_queue;
-  logic [2:0]   last_queue;
   logic [2:0]   pick_queue;
   logic         pick_valid;
   logic         return_valid;
   logic         return_flush;
   logic         return_sop;
-  logic [2:0]   return_queue;
   logic [1:0]   return_tag;
   logic [7:0]   read_address;
   logic [7:0]   read_next;
@@ -295,7 +301,7 @@ module egress_buffer
       end else if (!reader_reset && (!out_valid || out_ready)) begin
         if (in_frame) begin
           read_now = !write_waiting || downstream < 3'd2;
-        end else if (pick_valid && !unstarted) begin
+        end else if (pick_valid && !pending) begin
           read_now   = !write_waiting || start_wait == 3'd7;
           queue_read = pick_queue;
         end
@@ -336,6 +342,41 @@ module egress_buffer
   end
 
   assign unstarted = held_sop != 2'b00 || (out_valid && out_sop);
+
+  // Frame handed over but not started at the MAC. Its words keep their room in the region until
+  // it starts, so that a port reset can rewind the head to its first word and send it again. A
+  // start is only seen in phase 1 (after the phase 0 return and prefetch update), so it never
+  // meets a read.
+  logic       pending;
+  logic [1:0] held;
+  logic [7:0] frame_start;
+  logic       started;
+  logic       release_held;
+  logic       rewind;
+  logic [1:0] released;
+
+  assign started      = !unstarted && !return_valid;
+  assign release_held = pending && started;
+  assign rewind       = pending && !started && reader_reset;
+  assign released     = release_held ? held : {1'b0, read_now && in_frame && !pending};
+
+  always_ff @(posedge clk) begin
+    if (reset || release_held || rewind) begin
+      pending <= 1'b0;
+      held    <= '0;
+    end else if (read_now && (pending || !in_frame)) begin
+      pending <= 1'b1;
+      held    <= held + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_start <= '0;
+    end else if (read_now && !in_frame) begin
+      frame_start <= read_address;
+    end
+  end
 
   // Acceptance of the words: a dropping channel takes words again from its next sop, and a word
   // needs room in its region and in the staging
@@ -537,13 +578,16 @@ module egress_buffer
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      tag_write <= 1'b0;
+      tag_write   <= 1'b0;
+      tag_address <= '0;
+      tag_value   <= TAG_BODY;
+      tag_prio    <= '0;
     end else begin
-      tag_write <= write_now;
+      tag_write   <= write_now;
+      tag_address <= write_entry.address;
+      tag_value   <= write_entry.tag;
+      tag_prio    <= write_entry.prio;
     end
-    tag_address <= write_entry.address;
-    tag_value   <= write_entry.tag;
-    tag_prio    <= write_entry.prio;
   end
 
   // One clock gate per word: the tag flops then need neither a hold path nor a write multiplexer
@@ -566,10 +610,13 @@ module egress_buffer
     assign tags[w] = tag;
   end
 
-  // Queue pointers and counts; an empty idle queue follows its region base
-  logic       return_end;
+  // Queue pointers and counts; an empty idle queue follows its region base. A frame counts as
+  // sent once its end is read and it has started at the MAC.
+  logic return_end;
+  logic frame_done;
 
   assign return_end = return_tag != TAG_BODY;
+  assign frame_done = (return_valid && return_end && !pending) || (release_held && !in_frame);
 
   assign read_address = head[queue_read];
   assign read_next    = advance(read_address, region_last[queue_read], region_base[queue_read]);
@@ -579,10 +626,12 @@ module egress_buffer
   always_ff @(posedge clk) begin
     for (int q = 0; q < 8; q++) begin
       logic       read;
+      logic [1:0] free;
       logic [8:0] next_fill;
 
       read      = read_now && queue_read == 3'(q);
-      next_fill = reset ? 9'd0 : (fill_from_kept[q] ? kept[q] : fill[q]) + 9'(fill_offset[q]) - 9'(read);
+      free      = read_queue == 3'(q) ? released : 2'd0;
+      next_fill = reset ? 9'd0 : (fill_from_kept[q] ? kept[q] : fill[q]) + 9'(fill_offset[q]) - 9'(free);
       room_one[q] <= next_fill < region_size[q];
       room_two[q] <= next_fill < region_size[q] - 9'd1;
       fill[q]     <= next_fill;
@@ -591,42 +640,41 @@ module egress_buffer
         frames[q]   <= '0;
         dropping[q] <= 1'b0;
       end else begin
-        kept[q]     <= (kept_from_fill[q] ? fill[q] : kept[q]) + 9'(kept_offset[q]) - 9'(read);
+        kept[q]     <= (kept_from_fill[q] ? fill[q] : kept[q]) + 9'(kept_offset[q]) - 9'(free);
         frames[q]   <= frames[q]
                      + 9'(tag_write && tag_prio == 3'(q) && tag_value != TAG_BODY)
-                     - 9'(return_valid && return_end && return_queue == 3'(q));
+                     - 9'(frame_done && read_queue == 3'(q));
         dropping[q] <= next_dropping[q];
       end
-      if (fill[q] == 9'd0 && !touched[q]) begin
+      if (reset || (fill[q] == 9'd0 && !touched[q])) begin
         tail[q]  <= region_base[q];
         start[q] <= region_base[q];
         head[q]  <= region_base[q];
       end else begin
         tail[q]  <= next_tail[q];
         start[q] <= next_start[q];
-        if (read) begin
+        if (rewind && read_queue == 3'(q)) begin
+          head[q] <= frame_start;
+        end else if (read) begin
           head[q] <= read_next;
         end
       end
     end
   end
 
-  // Frame reader
+  // Frame reader. A port reset drops the rest of a frame that has started at the MAC, and
+  // rewinds one that has not.
   always_ff @(posedge clk) begin
     if (reset) begin
       in_frame     <= 1'b0;
       flushing     <= 1'b0;
       return_valid <= 1'b0;
-      last_queue   <= '0;
     end else begin
       return_valid <= read_now;
       if (read_now) begin
         in_frame <= 1'b1;
-        if (!in_frame) begin
-          last_queue <= queue_read;
-        end
       end
-      if (return_valid && return_end) begin
+      if ((return_valid && return_end) || rewind) begin
         in_frame <= 1'b0;
         flushing <= 1'b0;
       end else if (reader_reset && in_frame) begin
@@ -638,12 +686,16 @@ module egress_buffer
   // The tag is looked up together with the memory read. Every tag of a readable frame was
   // written at least two cycles before the frame's first read, so it cannot change meanwhile.
   always_ff @(posedge clk) begin
-    if (read_now) begin
-      read_queue     <= queue_read;
-      return_queue   <= queue_read;
-      return_tag     <= tags[read_address];
-      return_sop     <= !in_frame;
-      return_flush   <= flushing || reader_reset;
+    if (reset) begin
+      read_queue   <= '0;
+      return_tag   <= TAG_BODY;
+      return_sop   <= 1'b0;
+      return_flush <= 1'b0;
+    end else if (read_now) begin
+      read_queue   <= queue_read;
+      return_tag   <= tags[read_address];
+      return_sop   <= !in_frame;
+      return_flush <= flushing || reader_reset;
     end
   end
 
@@ -657,7 +709,7 @@ module egress_buffer
     for (int q = 0; q < 8; q++) begin
       readable[q] = frames[q] != 9'd0 && !paused[q];
     end
-    rotated = {readable, readable} >> (last_queue + 3'd1);
+    rotated = {readable, readable} >> (read_queue + 3'd1);
     offset  = '0;
     found   = 1'b0;
     for (int k = 7; k >= 0; k--) begin
@@ -671,10 +723,11 @@ module egress_buffer
   always_ff @(posedge clk) begin
     if (reset) begin
       pick_valid <= 1'b0;
+      pick_queue <= '0;
     end else begin
       pick_valid <= found;
+      pick_queue <= read_queue + 3'd1 + offset;
     end
-    pick_queue <= last_queue + 3'd1 + offset;
   end
 
   // Offer register, changed one core cycle after the port edge
