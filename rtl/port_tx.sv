@@ -333,7 +333,8 @@ module port_tx #(
   end
 
   // Pause timers, three port cycles a quantum. Each quanta count has its own clock gate, so it
-  // only chooses between the received time and one less.
+  // only chooses between the received time and one less. The count steps by the tick itself, so
+  // a gate opened by an unknown or glitching enable leaves it unchanged.
   logic [7:0][15:0] pause_quanta;
   logic [7:0][1:0]  pause_cycle;
 
@@ -359,7 +360,7 @@ module port_tx #(
       end else if (start) begin
         quanta <= pfc_time[k];
       end else begin
-        quanta <= pause_quanta[k] - 16'd1;
+        quanta <= pause_quanta[k] - 16'(tick);
       end
     end
 
