@@ -127,3 +127,13 @@ set_max_delay -ignore_clock_latency 941.176 -from $reset_inputs
 # A removal miss at a synchronizer's first stage only delays the release by a
 # cycle, so the reset pins carry no hold check.
 set_false_path -hold -from $reset_inputs
+
+# Scan ports
+# With scan_en at 0 the chains carry no data, but the stitched ports still reach
+# flops, so they get half a core period on each side to stay constrained.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$core_outside -max 470 $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max 470 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
