@@ -24,12 +24,13 @@ clean:
 	rm -rf $(BUILD)/$(TOP)
 
 # Continuous integration, as .ci/run calls it
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
+SIGNOFF_JOBS ?= 12
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function
 
 ci-early: place
-	signoff run signoff/$(TOP).toml --early $(BUILD)/flow/3_place.def -j $(THREADS) --out $(BUILD)/signoff/ci_early
+	signoff run signoff/$(TOP).toml --early $(BUILD)/flow/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_early
 
 ci: ci-function synth place check-floorplan eqcheck ci-early xcheck
