@@ -3,10 +3,13 @@ include = "signoff/ilkn_bridge.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/ilkn_bridge.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$build/synth/ilkn_bridge.v"
+def = "$build/flow/6_final.def"
+gds = "$build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
