@@ -3,9 +3,9 @@
 module reset_x_tb;
 
   logic clk_core = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_half_n = 1'b0;
-  logic rst_port_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_half_n = 1'b1;
+  logic rst_port_n = 1'b1;
   int   failures = 0;
 
   always #0.470588 clk_core = ~clk_core;
@@ -163,8 +163,13 @@ module reset_x_tb;
     expect_known("s_axi_rvalid", s_axi_rvalid);
   endtask
 
-  // All three resets together, then release one domain at a time
+  // All three resets together, then release one domain at a time. The pins
+  // start high so that their fall clears the asynchronous flops.
   initial begin
+    #1;
+    rst_core_n = 1'b0;
+    rst_half_n = 1'b0;
+    rst_port_n = 1'b0;
     repeat (40) @(posedge clk_core);
     rst_core_n = 1'b1;
     repeat (8) @(posedge clk_core);
