@@ -35,6 +35,8 @@ source flow/scan_stitch.tcl
 global_placement -incremental {*}$placement_options
 
 # Repair and legalize
+# The divider flops are clock sources, so repair must not clone or resize them.
+set_dont_touch [get_cells {u_clock_reset.half_q* u_clock_reset.port_q*}]
 estimate_parasitics -placement
 repair_design
 detailed_placement
