@@ -36,9 +36,11 @@ global_placement -incremental {*}$placement_options
 
 # Repair and legalize
 # The divider flops are clock sources, so repair must not clone or resize them.
-set_dont_touch [get_cells {u_clock_reset.half_q* u_clock_reset.port_q*}]
+set divider_flops [get_cells {u_clock_reset.half_q* u_clock_reset.port_q*}]
+set_dont_touch $divider_flops
 estimate_parasitics -placement
 repair_design
+unset_dont_touch $divider_flops
 detailed_placement
 check_placement
 global_connect
