@@ -1,0 +1,69 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS in functional mode with 5% OCV, in ps;
+hold is the worst hold slack at the corner named. Each run has its record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (record)
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - first synthesis (first_synthesis)
+     - 31025c3
+     - synthesis
+     - -305 (ideal clocks)
+     - -1,073,287
+     - not timed
+     - n/a
+     - n/a
+     - 134,027
+     - 18,766
+   * - synthesis at depths 1 to 3 (synthesis)
+     - 928ab34
+     - synthesis
+     - -258 at depth 2
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 97,832 at depth 2
+     - 14,795 at depth 2
+   * - first placement (first_placement)
+     - e66db0e
+     - placement
+     - +40
+     - 0
+     - not timed
+     - 0
+     - n/a
+     - 132,835
+     - 19,929
+   * - first route (first_route)
+     - e66db0e
+     - detailed route, GDS
+     - +33
+     - 0
+     - -3 (SS), -30 (FF)
+     - 5 tracks (global)
+     - 0
+     - 152,600
+     - not recorded
+   * - area cut (first_synthesis)
+     - b5298b6 and later
+     - synthesis
+     - -209 (ideal clocks)
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 92,752
+     - 14,341
