@@ -34,3 +34,18 @@ ci-early: place
 	signoff run signoff/$(TOP).toml --early $(BUILD)/flow/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_early
 
 ci: ci-function synth place check-floorplan eqcheck ci-early xcheck
+
+# Whole flow from a clean checkout, ECO included, then the project's own checks
+# and a full run of the sign-off command. Every check runs; any miss fails.
+SIGNOFF_FULL_JOBS ?= 4
+
+signoff-run:
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_FULL_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP)
+
+signoff: eco
+	@status=0; \
+	for check in check-layout check-clocks check-vt xcheck signoff-run; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-scan-poppy SCAN_STAGE=$(FLOW_DIR)/6_final SCAN_ORDER= || status=1; \
+	exit $$status
