@@ -3,9 +3,10 @@ Design review of ilkn_bridge
 
 The plan was reviewed twice, before design work (DR) and after its first revision (R2), each time
 against the requirements and the plan alone. A finding stands only with a concrete case worked
-through the plan step by step that shows the fault, in operation, at limits, on errors, on resets
-or against a budget. Each was fixed in the specification or left with a reason. Testbench runs
-are named by their plusargs, model checks by model name, and clock checks by the clock scripts.
+through the plan step by step that shows the fault, in operation, at limits, on errors, on resets or
+against a budget. The fix column states how each was handled. The rows numbered I were found while
+implementing and checking the RTL. Testbench runs are named by their plusargs, model checks by model
+name, and clock checks by the clock scripts.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +88,8 @@ are named by their plusargs, model checks by model name, and clock checks by the
      - A delay matched to the divider on the core branch put about 160 ps before the first
        tree buffer, leaving almost nothing of the 350 ps insertion limit.
      - medium
-     - No matched delay. Divided trees built shallower, landing 0 to 40 ps after the core sinks.
+     - No full matched delay. Divided trees built shallower, landing 0 to 40 ps after the core
+       sinks. The clk_port tree could not be, see I-3.
      - clock scripts at SS and FF
    * - DR-11
      - Figures. The Interlaken inside budget is 533 ps, not 561. The west edge has 40 pins, not
@@ -100,36 +102,60 @@ are named by their plusargs, model checks by model name, and clock checks by the
        on its first burst and waits about 290 ns for each later one, so it takes 1.7 us, the MAC
        runs dry, and a PFC frame waits behind it while the partner sends about 10 KB.
      - high
-     - Store-and-forward on egress. Each region holds its largest frame plus calendar headroom,
-       and its XOFF level is at least that frame.
+     - Fixed by store-and-forward on egress. Port transmit starts a frame only once it is stored
+       whole, and each region holds its largest frame plus the calendar headroom.
      - mixed (testbench MAC fails on a gap), calendar, pfc
    * - R2-2
      - Asynchronous reset assertion reaches a strobe and its data on different sides of a
        clock edge. The core writes 0 into a live region entry while the plan says traffic goes
        on. Zero-delay simulation and static timing both pass it.
      - high
-     - Each ``reset_sync`` output is registered twice in its domain before use. At power-on the
-       port and half resets are released before the core reset.
+     - Fixed by registering each ``reset_sync`` output twice in its domain before use.
      - reset_half (mid-write), reset_port, static timing of the reset fan-out
    * - R2-3
      - A run limit per channel does not protect the staging. Sixteen words to one channel, one
        word to another port, then sixteen to another channel of the first port overflow it at
        depth 2.
      - high
-     - Limit per port over all its channels and every window, 3 words per 4 cycles plus B.
-       Runs separated by single words break it and are counted.
-     - egress_run
+     - Fixed in the specification by a limit per port over all its channels and every window,
+       3 words per 4 cycles plus B. Runs separated by single words break it and are counted.
+     - egress_run (runs one word apart)
    * - R2-4
      - The lossless example (two priorities of 3 KB) is smaller than the 3.2 KB headroom, and
        65-byte frames store 96 bytes for 85 byte times on the wire.
      - high
-     - Headroom counted in stored words (111 words plus about 22 per 100 ns of round trip).
-       Example with one lossless priority of 6 KB.
+     - Fixed by counting the headroom in stored words (111 words plus about 22 per 100 ns of
+       round trip) and a new lossless example with one lossless priority in a 192-word ingress
+       region.
      - pfc (worst alignment, 65-byte streams)
    * - R2-5
      - AXI writes are accepted and answered OKAY during a core reset alone, then lost because
        the core registers ignore the strobe.
      - medium
-     - The core reset is carried into the csr, which holds the AXI ready outputs low until the
-       core domain leaves reset.
+     - Fixed by carrying the core reset into the csr, which holds the AXI ready outputs low until
+       the core domain leaves reset.
      - reset_core (access during reset and in the first cycle after)
+   * - I-1
+     - Egress XOFF deadlock. With store-and-forward and XOFF from fill, a frame longer than the
+       XOFF level raises XOFF before its end. The partner stops, nothing in the region is
+       readable, and the channel is held off for good.
+     - high
+     - Fixed by releasing XOFF while the region holds no whole frame. A region too small for the
+       frame then overflows and drops it, counted.
+     - calendar, egress buffer unit testbench
+   * - I-2
+     - A port reset lost a frame already handed to port transmit but not yet started, because
+       the egress buffer had freed its room.
+     - medium
+     - Fixed. Such a frame keeps its room and is read again from its start after the reset. Still
+       lost is a frame whose first word waits with ``macN_tx_ready`` low until the reset takes
+       effect.
+     - reset_port
+   * - I-3
+     - clk_port sinks land 107 ps after the core sinks at SS on the first route, against 80 ps.
+       The divider flop, its inverter and the clock mux cost about 100 ps before the first
+       clk_port buffer, and the clk_port tree spans the die, so it cannot be shallower.
+     - medium
+     - Open. The flow adds a small delay at the core root and one stage on the leaf nets of the
+       core registers that exchange data with the divided domains, and the landing still misses.
+     - clock scripts at SS and FF

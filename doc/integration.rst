@@ -33,22 +33,28 @@ pins. The forwarded clocks run through a reset of any single domain.
 
 The latency report gives, at SS and FF, the delay from the ``clk_core`` pin to each forwarded
 clock pin and to the sinks of each domain. It is produced by the clock scripts on the routed
-design.
+design. The figures below are from the first route, on an older and larger netlist, and will be
+replaced by those of the final run.
 
-================================================= ================== ==================
-figure                                            SS                 FF
-================================================= ================== ==================
-``clk_core`` pin to ``clk_port_out`` pin          not yet measured   not yet measured
-``clk_core`` pin to ``clk_half_out`` pin          not yet measured   not yet measured
-``clk_core`` insertion, min and max               not yet measured   not yet measured
-clk_port and clk_half sink insertion, min and max not yet measured   not yet measured
-================================================= ================== ==================
+========================================== ============ ============ ============
+figure (ps), first route, older netlist    SS           FF           limit
+========================================== ============ ============ ============
+``clk_core`` pin to ``clk_port_out`` pin   286          185          420
+``clk_core`` pin to ``clk_half_out`` pin   385          256          420
+clk_core skew / insertion                  61 / 337     43 / 230     80 / 350
+clk_half skew / insertion                  4 / 364      4 / 241      80 / 420
+clk_port skew / insertion                  24 / 417     23 / 284     80 / 420
+clk_half / clk_port sinks after the core   +57 / +107   +33 / +76    80
+sinks they exchange data with
+========================================== ============ ============ ============
+
+The clk_port landing misses its limit at SS, which is still open (see "Specification of
+ilkn_bridge", "Floorplan").
 
 **Power-on.** Hold all three reset pins low together for at least 32 ``clk_core`` cycles with
-``clk_core`` running. The forwarded clocks stand still during that time. Release ``rst_port_n``
-and ``rst_half_n`` first, then ``rst_core_n`` at least 20 ``clk_core`` cycles later, so that the
-MAC and register domains are reset before the core domain starts. The AXI master must be reset
-together with ``rst_half_n``, since a transaction in progress during that reset gets no response.
+``clk_core`` running. The forwarded clocks stand still during that time. The pins may then be
+released in any order. The AXI master must be reset together with ``rst_half_n``, since a
+transaction in progress during that reset gets no response.
 
 Obligations of the Interlaken side
 ----------------------------------
@@ -77,7 +83,11 @@ Obligations of the MACs
 * A frame cut by a core reset ends with an extra one-byte word with ``tx_error``. The MAC must
   send it as a bad frame.
 * The PFC headroom assumes that a MAC sends our PFC frame right after the frame in progress, with
-  no further data frame queued ahead of it.
+  no further data frame queued ahead of it. Every port cycle in which the MAC holds
+  ``macN_tx_ready`` low while our PFC frame waits adds one word to the headroom, so such stalls
+  must be bounded and the lossless region enlarged to match.
+* A frame whose first word waits at the MAC with ``macN_tx_ready`` held low until a port reset
+  takes effect is lost.
 * The lossless configuration below covers a link round trip (cable and both PHYs) of up to
   218 ns.
 

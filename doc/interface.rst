@@ -239,8 +239,9 @@ The fill of a region is the number of words stored in it and not yet read out.
 it reaches ``EG_LEVELS.xoff`` and clears it when it falls below ``EG_LEVELS.xon``, whatever the
 cause. XOFF is also cleared while the region holds no whole frame, because a frame that is not
 complete can never be sent, and holding the partner off would then hold the channel for good. The
-region may then overflow, and the frame is dropped as below. ``ilkn_tx_cal_page`` alternates every ``clk_core`` cycle. With page 0, ``ilkn_tx_cal[k]`` is
-the XOFF bit of channel k; with page 1, of channel 16 + k. 1 means stop.
+region may then overflow, and the frame is dropped as below. ``ilkn_tx_cal_page`` alternates every
+``clk_core`` cycle. With page 0, ``ilkn_tx_cal[k]`` is the XOFF bit of channel k; with page 1, of
+channel 16 + k. 1 means stop.
 
 **Calendar from the link partner.** In a cycle with ``ilkn_rx_cal_valid`` = 1, ``ilkn_rx_cal``
 gives the XOFF bits of channels 0 to 15 (page 0) or 16 to 31 (page 1). They hold until the next
@@ -264,7 +265,7 @@ Aborted frames
 --------------
 
 A frame that was partly written into the ingress buffer and cannot be completed is aborted: on a
-region or staging overflow, a reset of the clk_port domain, or a sop inside an open frame. It then
+region overflow, a reset of the clk_port domain, or a sop inside an open frame. It then
 leaves on the Interlaken bus with ``err`` = 1 on its eop segment. If the frame's last stored word
 has not yet been sent, that word becomes the eop word (a full word, mty 0 on segment 1). If it has
 already been sent, a one-byte word follows as the eop (segment 0, mty 15, the byte's value is

@@ -1,13 +1,13 @@
 Model checking of flow control and the merge pipeline
 =====================================================
 
-Two Murphi models check the flow-control protocol and the merge pipeline against the rules in
-the interface description, before their RTL is written. They are explicit-state models at the
-smallest size where requests collide, checked with Rumur. ``make model`` builds and runs every
+Two Murphi models check the flow-control protocol and the merge pipeline against the rules in the
+interface description. They were written before the RTL, as explicit-state models at the smallest
+size where requests collide, and are checked with Rumur. ``make model`` builds and runs every
 configuration into ``build/model/`` and fails on any error, time-out or missing tool;
-``make model-bad`` runs variants with one rule removed, each of which must fail with the stated
-message. Neither runs in CI. Each run is limited to five minutes, and ``summary.txt`` in the
-output folder lists the result, time and state count of every run.
+``make model-bad`` runs variants with one rule removed, each of which must fail with the stated message.
+Neither runs in CI. Each run is limited to five minutes, and ``summary.txt`` in the output folder
+lists the result, time and state count of every run.
 
 Flow-control model
 ------------------
@@ -131,8 +131,8 @@ seconds (state counts up to the error, 4 threads).
 Findings and decisions
 ----------------------
 
-These decisions follow from the counterexamples and are meant to be copied into the
-specification.
+These decisions follow from the counterexamples. Those that constrain behaviour are stated in
+"Specification of ilkn_bridge", and the notes below say where the RTL took another way.
 
 1. **PFC headroom.** After the fill reaches ``IN_LEVELS.high`` the region must still take: one
    cycle for the request register and its sampling, the rest of the data frame port transmit is
@@ -151,13 +151,17 @@ specification.
    incomplete frame reach ``EG_LEVELS.xon``, the XOFF never clears and the channel is blocked
    for good. The rule is: ``xon`` at least the largest frame carried on the channel, in words.
    With the reset value of 8 words, frames above 256 bytes need a larger ``xon`` (and a region
-   to match), which the integration notes must state.
+   to match). The RTL instead releases XOFF while the region holds no whole frame, so no XON
+   rule is needed against the deadlock, and a region too small for a frame drops it. The model
+   keeps the XON rule and does not check the release.
 4. **PFC request that falls before its XOFF frame was sent.** Nothing is sent: the pending XOFF
    is withdrawn and no time-0 frame follows. A request that rises again while a time-0 frame is
    pending turns it back into an XOFF.
 5. **Grant hand-over.** Never granting a port whose own burst runs is not enough: the merge must
    not grant any port while another port's burst runs, except that the grant may appear in the
-   cycle of that burst's ``ending``. Otherwise two ports return words in one cycle.
+   cycle of that burst's ``ending``. Otherwise two ports return words in one cycle. The RTL
+   grants early instead and keeps the granted port on ``hold`` until that burst's last read,
+   which keeps the same property.
 6. **Read decided one cycle ahead.** ``ending`` is a register that is 1 in the cycle of the last
    read, so the ingress buffer decides each read (and whether it is the last) one cycle ahead.
    The hold from the merge and the yield must therefore be known one cycle ahead too (hold is a
@@ -165,7 +169,8 @@ specification.
    cycle after ``ending`` and the next first read one cycle later, one idle cycle per hand-over.
    To reach the stated back-to-back hand-over, the ingress buffer must give the merge the value
    that ``ending`` will take (its next state) for the pick, which is a timing path from the read
-   decision into the pick to be checked in synthesis.
+   decision into the pick to be checked in synthesis. The RTL reaches the back-to-back
+   hand-over with the early, held grant of decision 5.
 7. **Pointer update.** A queue stays masked from the pick until the end of the cycle of its
    burst's last read, when its eligibility bits are loaded from the new head; it may be picked
    again from the next cycle.
@@ -178,20 +183,23 @@ specification.
    staging, with a yield in the next cycle; it does not take a staging entry. At depth 1 the
    staging would overflow otherwise.
 10. **Yield rule.** The ingress buffer yields the cycle before a port word is captured when the
-    staging is full, and the cycle after an end word is pending.
+    staging is full, and the cycle after an end word is pending. The RTL gives the oldest waiting
+    word the last two memory cycles before the next arrival would find the staging full, which
+    covers both.
 
 What the models leave out
 -------------------------
 
 Both models are abstractions and do not replace the bench runs.
 
-* Flow control: one port, two channels, frames of at most 2 words, PFC frames of one word, a
-  pause quantum of one port cycle, no prefetch in port transmit, no egress protocol errors from
-  the partner, and the calendar from the partner (covered by an idle merge). The ingress
-  lossless run has one MAC channel; the second channel, aborts and sop inside open frames are
-  checked in ``flow_abort`` with a region of 3 where drops are allowed. Both directions share
-  port transmit only in separate runs, never in one run. ``macN_tx_ready`` is always high in the
-  default runs (decision 1). Rates are one word a cycle for every agent.
+* Flow control: the release of XOFF while an egress region holds no whole frame, one port, two
+  channels, frames of at most 2 words, PFC frames of one word, a pause quantum of one port cycle, no
+  prefetch in port transmit, no egress protocol errors from the partner, and the calendar from the
+  partner (covered by an idle merge). The ingress lossless run has one MAC channel; the second
+  channel, aborts and sop inside open frames are checked in ``flow_abort`` with a region of 3 where
+  drops are allowed. Both directions share port transmit only in separate runs, never in one run.
+  ``macN_tx_ready`` is always high in the default runs (decision 1). Rates are one word a cycle for
+  every agent.
 * Merge pipeline: port 1 has shorter frames, no aborts and no word numbers (its data path is the
   same as port 0's), the clk_port reset abort (it takes the same path as a sop inside a frame),
   the packer and its segment hand-over, the skid buffer and ``ilkn_tx_ready`` (a free hold

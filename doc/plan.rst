@@ -72,7 +72,8 @@ budgets at SS"). We therefore use no multicycle path.
 =============================== ============ ============ ========================================
 signal                          from         to           rule
 =============================== ============ ============ ========================================
-``word_*`` (port_rx)            clk_port     clk_core     captured when core_phase is 0
+``word_*`` (port_rx)            clk_port     clk_core     control captured when core_phase is 0,
+                                                          data written in phases 1 to 3
 ``pfc_valid``, ``ev_*``         clk_port     clk_core     captured when core_phase is 0
 ``out_ready``, ``paused``,      clk_port     clk_core     captured when core_phase is 0
 ``prefetch_level``
@@ -93,7 +94,8 @@ divided clock's later landing (see "Clock tree").
 Units and pipeline
 ------------------
 
-The port lists of the units are in the top level. The cell counts are the planning estimates.
+The port lists of the units are in the top level. The cell counts are the planning estimates,
+which the synthesized block exceeds by about 1.7 times (see "Size").
 
 ================== ====== ========== ======================================================= ======
 unit               copies clock      function                                                cells
@@ -101,7 +103,7 @@ unit               copies clock      function                                   
 ``clock_reset``    1      all        scan muxes, dividers, reset synchronizers and copies    100
 ``port_rx``        4      clk_port   input register, pause and PFC filtering, priority,      1,200
                                      channel enable, PFC parsing, counter events
-``ingress_buffer`` 4      clk_core   write staging, two 256x128 macros, tags, eight queues,  3,700
+``ingress_buffer`` 4      clk_core   spare FIFO, two 256x128 macros, tags, eight queues,     3,700
                                      watermarks, read port for the merge
 ``merge``          1      clk_core   32-queue pick with holdoff mask, 4:1 read select,       3,300
                                      segment packer, skid buffer, Interlaken TX register
@@ -119,37 +121,45 @@ SRAMs, clock gates, clock muxes and reset synchronizers are only used through th
 ``sram_256x128``, ``sram_256x256``, ``clock_gate``, ``clock_mux`` and ``reset_sync``.
 
 **Merge.** The pick is a round robin over 32 queues, masked by the calendar holdoff bits from the
-split and by queues whose burst or pointer update is still in flight. It is a two-cycle loop (pick,
-then the registered grant), so there is at most one pick every second cycle. A burst of two words
-or more therefore keeps the bus at one word a cycle. The ingress buffer reads one word a cycle
-from the cycle after its grant and stops after an end tag, after 8 words, or when the queue has
-no further word. Its ``ending`` output lets the merge grant the next burst so that its first read
-follows without a gap. The packer turns words into segments and, when a burst ends in segment 0,
-starts the next burst in segment 1 of the same cycle. The TX register sits at the pins.
-``ilkn_tx_ready`` is sampled at a pin register, and the read pipeline cannot stop at once, so the
-merge keeps a skid buffer and uses ``hold`` to stop the ingress reads early enough. The skid
-depth is about four words, to be confirmed by the merge implementation.
+split. It is a two-cycle loop (registered requests, then the grant), so there is at most one pick
+every second cycle, and a burst of two words or more keeps the bus at one word a cycle. A port
+stays out of the pick until its eligibility bits show the end of its last burst, so a queue is
+never picked again before the last read of its burst has updated them. The ingress buffer spends
+the cycle after its grant setting up the burst, reads one word a cycle from the second cycle, and
+stops after an end tag, after 8 words, or when the queue has no further word.
+
+Grants are given early and held. A port granted while another port's burst runs waits with
+``hold`` set until that burst's last read (``ending``), and then reads without a gap. Two ports
+therefore never return a word in the same cycle.
+
+The read path runs the memory, the 4:1 select, the packer and the TX register at the pins in one
+cycle, with no read register, which the layout has to confirm (see "Timing budgets at SS"). When
+a burst ends in segment 0 the packer holds the other half word and starts the next burst in
+segment 1 of the same cycle. ``hold`` takes effect one cycle after ``ilkn_tx_ready`` falls, and at
+most two words are then in the read pipeline, so the skid queue holds two words plus the held
+half word. The reads resume only when the skid queue is empty, so a cycle with
+``ilkn_tx_ready`` low leaves a gap of about 2 cycles on the bus.
 
 First-word latency
 ~~~~~~~~~~~~~~~~~~
 
 The target is 14 core cycles from the core edge that coincides with the port edge at which
-``port_rx`` captured the word, to the edge that loads it into the Interlaken TX register. The plan
-gives 9, or 10 when the pick loop is in its other cycle.
+``port_rx`` captured the word, to the edge that loads it into the Interlaken TX register. The
+implementation takes 9 uncontended, and the testbench saw at most 10.
 
 =========== ===============================================================================
 core edge   step
 =========== ===============================================================================
 0           ``port_rx`` input register captures the MAC word (port edge)
-1           write staging captures the classified word (core_phase 0)
-2           SRAM write, queue tail and tag updated
+1           control bits of the word registered (core_phase 0)
+2           SRAM write from the ``port_rx`` output register, queue count updated
 3           ``queue_first`` registered
-4           pick registered (first cycle of the loop)
+4           merge request vector registered
 5           grant registered
-6           SRAM read of the head word
-7           4:1 select into the merge read register
-8           packer register
-9           Interlaken TX register, word on the pins (10 on the other pick phase)
+6           burst set-up in the ingress buffer
+7           read enabled
+8           SRAM read of the head word
+9           4:1 select and packer into the Interlaken TX register, word on the pins
 =========== ===============================================================================
 
 The eligibility rule is what makes this possible. A queue is eligible when it holds a stored
@@ -158,8 +168,7 @@ pick a queue that holds a single word (``queue_first``), so an uncontended first
 once, however long the MAC waits before the frame's second word. The burst then ends when the
 queue runs dry, and later words follow in further bursts. Under load some queue is always
 eligible by the first rule, so single-word picks do not occur and every pick covers a whole small
-frame or 8 words, which the pick rate of one per two cycles sustains. The margin of 4 cycles to
-the target is left for the implementation.
+frame or 8 words, which the pick rate of one per two cycles sustains.
 
 Memories
 --------
@@ -198,15 +207,22 @@ frame's first word and needs no tag of its own.
 and size from ``IN_REGION`` and ``EG_REGION``. Each region is a queue with a head and a tail
 pointer. Its fill is the number of stored words not yet read.
 
-**Ingress write staging and the yield rule.** Writes arrive at most once every 4 core cycles (one
-word per port cycle). The merge reads at up to one word a cycle. A staged write waits while the
-merge reads the same memory, and the ingress buffer takes a memory cycle for the write (a bubble
-in the burst, which the merge tolerates) only when the next arrival would otherwise find the
-staging full. With ``STAGE_DEPTH`` entries a write can wait up to 4 x ``STAGE_DEPTH`` cycles, so
-at depth 2 or more an 8-word burst that starts with an empty staging needs no bubble, and at
-depth 1 it may get one. The bus load stays within budget either way. At 50 Gb/s on all four
+**Ingress writes and the yield rule.** Writes arrive at most once every 4 core cycles (one word per
+port cycle), and the merge reads at up to one word a cycle. Only the control bits of an arriving
+word are staged. The data is written straight from the ``port_rx`` output register, which holds it
+for the whole port cycle, in core phase 1, 2 or 3, whenever the merge is not reading that memory. A
+word still unwritten at the end of phase 3 moves to a clock-gated spare FIFO of ``STAGE_DEPTH`` - 1
+entries. The ingress buffer yields memory cycles to the oldest waiting word (bubbles in the burst,
+which the merge tolerates) only in the last two cycles before the next arrival would find the spare
+FIFO full. Two are needed because a sop inside an open frame first writes the aborted frame's
+one-byte end word, which never takes a staging entry (at depth 1 it would overflow the staging).
+Since writes come at most every fourth core cycle, the staging cannot overflow, and ingress has no
+staging-overflow abort. The bus load stays within budget with these bubbles. At 50 Gb/s on all four
 ports, 64-byte frames use 56% of the transmit bus cycles and 65-byte frames 69%, and a bubble in
 every fourth cycle of a burst would raise these to 75% and 92%.
+
+There is one tag lookup per memory, and each queue keeps the tags of its two oldest words, so a
+burst never waits for a lookup.
 
 **Egress writes.** The word assembly pairs consecutive segments of one channel into words. A
 segment k of a frame is the low half of a word when k is even, and one pending half-word register
@@ -245,49 +261,54 @@ staging alone. We state the limit per port over all its channels.
 **Per-port limit on the partner.** In every window of T core cycles, at most 3T/4 + B words are
 stored to one port, with B = ``STAGE_DEPTH``. A frame of k bytes stores ceil(k / 32) words.
 
-The 2 read-side words extend one run further when the read side is full at its start, which holds
-after the port was idle or its MAC left two port cycles without a transfer. A 50 Gb/s MAC takes a
+The read-side words extend a run when the read side is full at its start. A 50 Gb/s MAC takes a
 word in at most about three port cycles of four, because its bus carries 68 Gb/s. The table gives
-the longest run at full bus rate that is absorbed, from a cycle-by-cycle model of the rule that
-takes a read in the first free memory cycle of each port cycle, over all four start phases.
+the longest run at full bus rate that the implementation absorbs, the worst of the four start
+phases, in three states of the port.
 
-============= ===== ================== ================== ================== ==================
-STAGE_DEPTH   B     word-aligned run,  65-byte frames,    word-aligned run,  65-byte frames,
-                    any state          any state          read side full     read side full
-============= ===== ================== ================== ================== ==================
-1             1     4 words            1 frame            12 words           3 frames
-2             2     8 words            1 frame            16 words           3 frames
-3             3     12 words           3 frames           20 words           4 frames
-============= ===== ================== ================== ================== ==================
+=========== ===== ============ ========= ============ ========= ============ =========
+STAGE_DEPTH B     read side depleted     long frame being sent  port idle
+----------- ----- ---------------------- ---------------------- ----------------------
+(entries)   words word-aligned 65-byte   word-aligned 65-byte   word-aligned 65-byte
+=========== ===== ============ ========= ============ ========= ============ =========
+1           1     4 words      1 frame   8 words      1 frame   36 words     3 frames
+2           2     8 words      1 frame   12 words     3 frames  68 words     5 frames
+3           3     12 words     3 frames  16 words     3 frames  72 words     7 frames
+=========== ===== ============ ========= ============ ========= ============ =========
 
-A run of back-to-back 65-byte frames stores 3 words every 2.5 cycles (1.2 words a cycle), since
-each frame starts on a word. A frame that starts in segment 1 and has an odd number of segments
-completes two words in its last cycle, and the staging must take both. The figures are to be confirmed by the egress buffer implementation.
+Runs into an idle port are limited by the region size and by the start of a frame at the MAC,
+which is forced after 8 port cycles. A run of back-to-back 65-byte frames stores 3 words every 2.5
+cycles (1.2 words a cycle), since each frame starts on a word. A frame that starts in segment 1
+and has an odd number of segments completes two words in its last cycle, and the staging must
+take both.
 
-Two results follow. A BurstMax burst of 8 words at full bus rate meets the limit only from depth
-2 (8 words in 8 cycles needs B of 2 or more). At depth 1 the partner must spread a burst to one
-port over at least 10 cycles, or rely on the read side being full. The sequence of two 16-word
-runs separated by one word to another port breaks the limit at every depth (32 words in 33
-cycles against 24.75 + B), so the abort that it causes is a partner fault and is counted, and a
-test sends it.
+Two results follow. A BurstMax burst of 8 words at full bus rate meets the limit only from depth 2
+(8 words in 8 cycles needs B of 2 or more). At depth 1 the partner must spread a burst to one port
+over at least 10 cycles. The sequence of two 16-word runs separated by one word to another port
+breaks the limit at every depth (32 words in 33 cycles against 24.75 + B), so the abort that it
+causes is a partner fault and is counted, and a test sends it.
 
 Flow control
 ------------
 
 **Calendar XOFF from egress fill.** Each egress region sets its channel's XOFF bit when its fill
 reaches ``EG_LEVELS.xoff`` and clears it below ``EG_LEVELS.xon``, whatever the cause (a received
-pause, a slow MAC, or a partner faster than the port). The split sends the 32 bits in two pages on
-alternate cycles.
+pause, a slow MAC, or a partner faster than the port). XOFF is released while the region holds no
+complete frame (no stored end word still unread). Such a region has nothing to send, and holding
+the partner off would block the channel for good, so the partner goes on and the region may
+overflow and drop the frame instead. The split sends the 32 bits in two pages on alternate
+cycles.
 
 **PFC from ingress fill.** For a lossless channel the ingress region raises ``pfc_request`` when
 its fill reaches ``IN_LEVELS.high`` and drops it below ``IN_LEVELS.low``. Port transmit sends a
 PFC frame with time ``PAUSE_TIME`` ahead of its next data frame when a class rises, repeats it
 every ``REFRESH_TIME`` quanta while the class stays up, and sends one with time 0 when it falls.
 One PFC frame carries every class that is due. Our quantum is 3 port cycles (11.29 ns), while the
-partner counts 512 bit times (10.24 ns), so a refresh is in time when
-``REFRESH_TIME`` x 11.29 ns + 247 ns (one 1,518-byte frame ahead of it) + the link round trip is
-less than ``PAUSE_TIME`` x 10.24 ns. The reset values (0x7FFF and 0xFFFF, 370 us against 671 us)
-meet this with room.
+partner counts 512 bit times (10.24 ns). A refresh that falls due during a data frame waits for its
+end, so it is in time when ``REFRESH_TIME`` x 11.29 ns + 247 ns (one 1,518-byte frame ahead of
+it) + 13 ns (the PFC frame) + the MAC's reaction + the link round trip is less than
+``PAUSE_TIME`` x 10.24 ns. The reset values (0x7FFF and 0xFFFF, 370 us against 671 us) meet this
+with room.
 
 **Pause reaction.** A PFC frame received without error loads each enabled class's pause timer
 with its time x 3 port cycles. While a timer runs, the egress buffer starts no frame of that
@@ -313,7 +334,9 @@ The partner then completes the frame it has started, which stores up to 48 words
 frame. Memory is counted in words, and the densest traffic is a stream of 65-byte frames, which
 store 3 words (96 bytes) for 85 byte times on the wire. A 1,518-byte frame stores 48 words for
 1,538 byte times. To these we add the words already received but not yet counted in the fill
-(the port_rx register and the staging, ``STAGE_DEPTH`` + 1).
+(the port_rx register and the staging, ``STAGE_DEPTH`` + 1). The table assumes that the MAC keeps
+``macN_tx_ready`` high while our PFC frame waits. Every port cycle in which it is low then adds one
+word, so a MAC that stalls must have a bound on it, added to the headroom.
 
 ======================= ============== ================ ============= ========== =============
 largest frame           interval       stream before    frame in      not yet    headroom
@@ -341,13 +364,13 @@ is driven at ``ilkn_tx_cal`` to the last segment of that channel that may still 
 receive register and assembly). Under the per-port limit the channel can still store
 ceil(3 (R + 5) / 4) + B words in that time, which is the headroom ``H`` above the XOFF level.
 
-Store-and-forward adds two conditions. The XOFF level of a region must be at least the largest
-frame of its channel in words (F), or a frame that has not ended could raise XOFF, and the
-partner would then never send the rest of it while nothing in the region is readable. The region
-must hold that frame plus the headroom.
+Store-and-forward needs room for the largest frame of the channel, F words. A frame longer than
+the XOFF level cannot block the channel, because XOFF is released while the region holds no
+complete frame. The partner then completes the frame, and XOFF sets again once it is stored, so
+the fill stays below the larger of the XOFF level and F, plus H. A smaller region may overflow and
+drop the frame.
 
-* ``EG_LEVELS.xoff`` >= F
-* ``EG_REGION`` size >= ``EG_LEVELS.xoff`` + H
+* ``EG_REGION`` size >= max(``EG_LEVELS.xoff``, F) + H, so no frame is dropped
 * ``EG_LEVELS.xon`` >= ceil((R + 5) / 4), so the port does not run dry during the round trip
   after XON, and below ``EG_LEVELS.xoff`` by 8 words or more to limit calendar traffic
 
@@ -361,10 +384,9 @@ R (cycles)  H at depth 2 region for 1,518-byte     largest frame carried (one re
 =========== ============ ========================= ============================================
 
 H changes by one word per depth step. The round trip is to be stated by chip integration. The
-reset configuration (eight regions of 32 words, XOFF at 16) carries frames of at most 16 words
-(512 bytes) without risk. A longer frame on such a channel can raise XOFF before it ends and then
-holds that channel's calendar bit set for good, so software must program the regions before
-traffic with longer frames starts.
+reset configuration (eight regions of 32 words, XOFF at 16) is meant for short frames. A longer
+frame on such a channel can overflow its region and is then dropped and counted, so software
+programs the regions before traffic with longer frames starts.
 
 Lossless configuration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -390,12 +412,13 @@ words. Lossy ingress regions drop by aborting the frame when they fill.
 Aborted frames
 --------------
 
-**Ingress.** A frame is aborted on a region overflow, a staging overflow, a reset of the port
-domain (``writer_reset``), or a sop while the frame is open. The last stored word that is still
-unread is retagged ``TAG_END_ERROR``. If that word was already read in cut-through, a one-byte end
-word is written instead (``TAG_END_PARTIAL``, error 1, empty 31). A slot for it always exists,
-because the frame's newest word can only have been read when the queue is empty. One discard bit
-per port then drops input up to the next sop. ``ev_drop`` counts the abort in ``RX_DROPS``.
+**Ingress.** A frame is aborted on a region overflow, a reset of the port domain (``writer_reset``),
+or a sop while the frame is open. The last stored word that is still unread is retagged
+``TAG_END_ERROR``. If that word was already read in cut-through, a one-byte end word is written
+instead (``TAG_END_PARTIAL``, error 1, empty 31). A slot for it always exists, because the frame's
+newest word can only have been read when the queue is empty, and it is written ahead of the waiting
+word (see "Memories"). One discard bit per port then drops input up to the next sop. ``ev_drop``
+counts the abort in ``RX_DROPS``.
 
 **Egress.** A frame is dropped on a full region, a staging overflow, a sop on a channel whose
 frame is open, or a segment of another channel while a half word is pending. Nothing of it has
@@ -431,15 +454,21 @@ core            Every stored frame is lost, and           Port receive drops the
                                                           ``s_axi_awready``, ``s_axi_wready`` and
                                                           ``s_axi_arready`` low.
 port            The open ingress frame of each port is    Stored frames stay and are sent after
-                aborted. The frame being sent to a MAC    release. Pause timers end. A class whose
-                stops without eop, and the egress buffer  ``pfc_request`` is still up counts as newly
-                drops its remaining words (head moved     raised, so a PFC frame goes out before the
-                past the next end tag).                   first data frame.
+                aborted. The frame that has started on    release. Pause timers end. A class whose
+                the MAC bus stops without eop, and the    ``pfc_request`` is still up counts as newly
+                egress buffer drops its remaining words.  raised, so a PFC frame goes out before the
+                A frame handed to port transmit but not   first data frame.
+                yet started keeps its room and is read
+                again from its start after release.
 half            None.                                     The AXI slave returns to idle. A write whose
                                                           handshake completed before the reset
                                                           reached the domain is applied, and gets no
                                                           response.
 =============== ========================================= =============================================
+
+**A waiting frame at a port reset.** One case is still lost. If the MAC holds ``macN_tx_ready`` low
+from the cycle the frame's first word is loaded into the MAC TX register until the port reset takes
+effect, that frame is dropped.
 
 **The csr during a core reset.** The configuration registers live in the core domain and ignore
 strobes while it is in reset. If the AXI slave accepted a write then, it would answer OKAY and
@@ -448,19 +477,18 @@ core reset. It is released at the first clk_half edge after the core domain leav
 the first accepted write after a core reset lands on registers that are already running.
 
 **Power-on.** All three pins must be low together for at least 32 core cycles. The dividers are
-cleared then, so the divided clocks stand still, and the flops of the half and port domains are
-only reset after their clocks start (on their third and fourth edges). If all three pins rose
-together, the core domain would run from its fifth core cycle while the port domain is reset only
-at core edges 9 and 13, and the ingress buffers would sample unreset port_rx outputs. We
-therefore release ``rst_port_n`` and ``rst_half_n`` first, which restarts the dividers, and
-``rst_core_n`` at least 20 core cycles later.
+cleared then, so the divided clocks stand still. The divider clear is released through a
+``reset_sync`` on clk_core, and it presets the release registers of the half and port domains,
+so those domains stay in reset until their clocks have run and reset their flops. The pins may
+therefore be released in any order.
 
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle with the long edges north and south, at 48% utilization, fixed at
-RTL freeze. With about 11,300 um2 of cells (estimate) and 22,408 um2 of macros, the core is about
-70,200 um2, or 375 x 187 um.
+The outline is a 2:1 rectangle with the long edges north and south, holding the synthesized cell
+area and the 22,408 um2 of macros at 48% utilization, and is fixed at RTL freeze. The area-cut
+netlist at depth 2 (about 14,300 um2 of cells) gives about 391 x 196 um. The figures below were
+laid out for the planned 375 x 187 um.
 
 ================== ============== =========== ===================================================
 macro              size (um)      count       placement
@@ -479,7 +507,7 @@ egress macros are in R0 with pins west, facing their port's port_rx, port_tx and
 The read path runs about 170 um from the farthest pair to the 4:1 select, and the long
 north-south hauls are write paths (port_rx to ingress staging, split broadcast to egress), which
 take a register more easily. Where an egress macro stands above an ingress pair (E0, E3 and part
-of E2) the gap between them is 187 - 2 x 84 = 19 um, kept as a routing channel.
+of E2) the gap between them (the height less 2 x 84 um) is kept as a routing channel.
 
 =========== ============================================================ ============================
 edge        pins                                                         layers
@@ -505,10 +533,9 @@ block's share of the limit (see "Integration of ilkn_bridge").
 
 **Clock tree.** ``clk_core`` enters at the middle of the west edge and runs on an M6 trunk with a
 non-default rule to the clock hub at the die centre, which holds the scan muxes, the dividers and
-the roots of the three domain trees. The macro clock pins join the core tree. The core branch has
-no delay matched to the divider, because that would use most of the insertion budget. Instead the
-divided trees, which have far fewer sinks, are built shallower, so that their sinks land 0 to 40
-ps after the core sinks. The 70 ps between the two insertion limits pays for the divider.
+the roots of the three domain trees. The macro clock pins join the core tree. A full delay matched
+to the divider on the core branch would break the core insertion limit, so the divided trees,
+which have far fewer sinks, were planned shallower, landing 0 to 40 ps after the core sinks.
 
 ================================================ ========= ===================================
 target (SS and FF)                               limit     plan
@@ -521,11 +548,19 @@ divided sinks against the core sinks they        80 ps     0 to 40 ps later
 exchange data with
 ================================================ ========= ===================================
 
+The clk_port tree cannot be shallower. The divider flop, its inverter and the clock mux cost about
+100 ps at SS before its first buffer, and the tree spans the whole die, so it is as deep as the
+core tree. The flow therefore adds a small delay at the core root and one stage on the leaf nets
+of the core registers that exchange data with the divided domains, within the insertion limit.
+This departs from the plan of no matched delay, and the clk_port landing still misses at SS
+(+107 ps on the first route, see "Integration of ilkn_bridge", "Clocks and resets").
+
 Timing budgets at SS
 --------------------
 
 The core period is 941 ps, with 28 ps of setup uncertainty and 5% OCV. The SRAM figures rest on a
-typical-only view with a 10% derate and are estimates.
+typical-only view with a 10% derate and are estimates. The merge read now also runs through the
+packer into the TX register at the pins (see "Units and pipeline"), which its slack must cover.
 
 =================== ===========================================================  ========  =======
 path                contributions (ps)                                           total     slack
@@ -552,21 +587,31 @@ Size
 ----
 
 ``STAGE_DEPTH`` is the number of write staging entries per port and direction, a top-level
-parameter from 1 to 3, planned at 2. After the first synthesis it is set to the value whose
-placed instance count comes nearest 50,000. The unit estimates give about 55,000 synthesized
-cells at depth 2 and 51,000 at depth 1, and placement adds the clock tree, repeaters and hold
-cells (about one for each of the 2,168 macro input pins), so we expect 60,000 to 64,000 placed.
-If the count is still far from 50,000 the planned size is corrected here with the measured
-figure. The depth must not cost line rate, and it sets the burst allowance B above. Note that
-depth 1 limits the partner to runs of 4 words at full bus rate to one port.
+parameter from 1 to 3. It stays at 2. Depth 1 comes nearest to the size of about 50,000 cells in
+the requirements, but gives B = 1, so a single BurstMax burst (8 words) at full bus rate to a port
+whose read side is depleted overflows. Depth 2 is the smallest depth that absorbs one BurstMax
+burst from any state (see "Full-rate runs on the egress memory"). The depth does not cost line
+rate.
 
-============= ==================== ==================== =================================
-STAGE_DEPTH   synthesized cells    placed instances     workload line rate
-============= ==================== ==================== =================================
-1             not yet measured     not yet measured     not yet measured
-2             not yet measured     not yet measured     not yet measured
-3             not yet measured     not yet measured     not yet measured
-============= ==================== ==================== =================================
+============= ======================= =============================== ==================
+STAGE_DEPTH   synthesized cells       placed cells                    workload line rate
+============= ======================= =============================== ==================
+1             91,683                  not measured                    99.96 to 100.00%
+2             97,832, area cut 92,752 about 100,800 after placement   99.96 to 100.00%
+3             102,410                 not measured                    99.96 to 100.00%
+============= ======================= =============================== ==================
+
+The synthesized counts are of commit 928ab34, and the area cut was measured at depth 2 only
+(see the run records "Synthesis at each staging depth" and "First full synthesis and the area
+cut"). The placed count of the area-cut netlist after the clock tree and hold repair is not yet
+measured. The first route, on the older 122,264-cell netlist, grew to 152,600 cells.
+
+The planned size is corrected. The block is about 93,000 synthesized cells, against the 55,000
+planned, and the requirements' figure of about 50,000 is not met. The library has only
+inverted-output flip-flops and none with an enable, so every register bit with an enable costs a
+flop, an inverter and either a mux or a share of a clock gate. The block holds about 24,500
+register bits: 2,636 of configuration, 4,096 of tags, and the staging, prefetch, skid and pin
+registers.
 
 Verification
 ------------
@@ -588,20 +633,19 @@ pfc            lossless configuration above, worst frame alignment (1,518-byte f
                watermark is crossed, partner frame just started), 65-byte streams, refresh and XON,
                no loss, and counted drops with an undersized region
 calendar       received calendar XOFF held past the pause time, oversubscribed unpaused channel,
-               ``macN_tx_ready`` held low, XOFF and XON levels with the partner model's round trip
-overflow       region and staging overflow both ways, sop inside a frame, one-byte end word after a
-               cut-through read
+               ``macN_tx_ready`` held low, XOFF and XON levels with the partner model's round trip,
+               XOFF released while a frame longer than the XOFF level is incomplete
+overflow       region overflow both ways, egress staging overflow, sop inside a frame, one-byte end
+               word after a cut-through read
 config         register access, strobes, SLVERR, region changes on a disabled empty channel
 reset_core     core reset alone in mid-traffic, forwarded clocks keep running, AXI ready low,
                access in the first cycle after release
 reset_half     half reset alone in mid-traffic and mid-write, access in the first cycle after
                release
-reset_port     port reset alone in mid-frame both ways, PFC state after release, access in the
-               first cycle after release
+reset_port     port reset alone in mid-frame both ways, a frame handed to port transmit but not
+               started, PFC state after release, access in the first cycle after release
 latency        uncontended first word within 14 cycles, with and without MAC idle cycles
 ============== ====================================================================================
 
-Two Murphi models are checked before the RTL of their units. ``flow_control`` covers one port,
-two channels and regions of a few words, with XOFF from region fill, PFC with refresh and XON, and
-aborted frames. ``merge_pipeline`` covers the pick loop, eligibility, queue pointers, tags and the
-ingress staging cycle by cycle.
+Two Murphi models, ``flow_control`` and ``merge_pipeline``, check the flow-control protocol and
+the merge pipeline at small sizes (see "Model checking of flow control and the merge pipeline").
