@@ -67,3 +67,13 @@ hold is the worst hold slack at the corner named. Each run has its record beside
      - n/a
      - 92,752
      - 14,341
+   * - run1 (run1_placement)
+     - cef16ce
+     - placement; clock tree failed
+     - +3 (placement), -459 (after tree)
+     - 0 (placement)
+     - -691 (SS, after tree)
+     - 0
+     - n/a
+     - 101,348
+     - 17,110

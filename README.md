@@ -9,7 +9,7 @@ XOFF bits on the Interlaken side carry flow control between the two. The block r
 `clk_core` at 1.0625 GHz and divides it by 2 and 4 for the register interface and the MAC buses.
 It holds 12 SRAM macros (eight 256x128, four 256x256).
 
-![placed and routed layout](doc/layout.png)
+<img src="doc/layout.png" width="600" alt="placed layout: ingress macro pairs on the south edge, egress macros on the north edge">
 
 **Status: not signed off.** The design is routed and the sign-off command has been run on it;
 its open items stand in [signoff/pending](signoff/pending) and [tb/pending](tb/pending) with
