@@ -11,13 +11,35 @@ It holds 12 SRAM macros (eight 256x128, four 256x256).
 
 <img src="doc/layout.png" width="600" alt="placed layout: ingress macro pairs on the south edge, egress macros on the north edge">
 
-**Status: not signed off.** The design is routed and the sign-off command has been run on it;
-its open items stand in [signoff/pending](signoff/pending) and [tb/pending](tb/pending) with
-their figures, and the table below gives the state of each target. The RTL is not frozen yet.
+**Status: not signed off.** The full RTL passes every testbench run, and the current netlist is
+placed on its floorplan with timing met at SS. An older, larger netlist was routed to GDS, and
+its clock and timing figures are given below. The clock tree of the current netlist, routing,
+and a full run of the sign-off command are still open, and so are the items listed with their
+figures in [signoff/pending](signoff/pending) and [tb/pending](tb/pending). The RTL is not frozen.
 
 ## Targets against results
 
-FIGURES_TABLE
+Figures name the run that made them; the records are in [runs/](runs/runs.rst). "first route" is
+the older 122,000-cell netlist (commit e66db0e); run1 is the current area-cut netlist (commit
+cef16ce), which has not yet been routed.
+
+| target | limit | result | run |
+|---|---|---|---|
+| clock | clk_core 941.176 ps at SS, 5% OCV, 3% uncertainty | setup +3 ps at placement | run1 |
+| setup, routed | 0 ps or more, both modes | +33 ps (func, SS) | first route |
+| hold, routed | 0 ps or more at SS and FF | -3 ps SS, -30 ps FF; +15 and +13 after a trial ECO | first route |
+| skew | 80 ps per clock | 61 / 4 / 24 ps (core, half, port, SS) | first route |
+| insertion | clk_core 350 ps, divided 420 ps | 337 / 364 / 417 ps, pins 385 and 286 ps (SS) | first route |
+| divided-clock landing | within 80 ps of the core sinks | clk_half +57 ps, **clk_port +107 ps (miss, SS)** | first route |
+| Vt mix | SLVT 32% of cells or less | 9.0% | first route |
+| utilization | 48% at the frozen outline | 48.03% at floorplan, 49.10% placed | run1 |
+| M7 reservation | a third of the tracks | 33.5% in 30 bands | run1 |
+| scan | 16 chains within 10% | 16 x 1,533 flops | run1 |
+| size | about 50,000 placed cells | **101,348 placed (not met)** | run1 |
+| throughput | 99.9% of line rate, 64-byte frames | 100.00% | bench workload |
+| first-word latency | 14 core cycles | 9 (worst seen 10) | bench latency |
+| mutants | 26 of 30, 14 of 20 | **20 of 30, 13 of 20** | first mutant run |
+| coverage, IR drop, DRC, LVS, sign-off | SIGNOFF PASS in both modes at SS and FF | **not yet run on a routed layout** | |
 
 ## Building and testing
 
