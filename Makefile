@@ -33,7 +33,7 @@ ci-function:
 ci-early: place
 	signoff run signoff/$(TOP).toml --early $(BUILD)/flow/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_early
 
-ci: ci-function synth place check-floorplan eqcheck ci-early xcheck
+ci: ci-function synth place check-floorplan eqcheck eqcheck-place ci-early xcheck
 
 # Whole flow from a clean checkout, ECO included, then the project's own checks
 # and a full run of the sign-off command. Every check runs; any miss fails.
