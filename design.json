@@ -72,7 +72,8 @@
       "+test=reset_core",
       "+test=reset_half",
       "+test=reset_port",
-      "+test=latency"
+      "+test=latency",
+      "+test=test_mode"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps"

@@ -20,6 +20,8 @@ module ilkn_bridge_tb;
   localparam int RESET_GRACE_PORT = 12;
   localparam int XOFF_REACTION = 12;
   localparam int FILL_DELAY = 10;
+  localparam int STORED_DELAY = 40;
+  localparam int PAUSE_LAG = 32;
 
   // Words read out of an egress region that its MAC has not yet taken (offer register and prefetch)
   localparam int READ_SIDE_WORDS = 2;
@@ -213,6 +215,7 @@ module ilkn_bridge_tb;
   bit            trace = 0;
   real           period_ns = 0.941176;
   longint        start_edge = 0;
+  bit            core_clock_on = 1;
 
   function automatic bit [255:0] random_word();
     bit [255:0] word;
@@ -234,7 +237,7 @@ module ilkn_bridge_tb;
     high_ps = period_ps / 2;
     forever begin
       #(high_ps * 1ps);
-      clk_core = 1;
+      clk_core = core_clock_on;
       #((period_ps - high_ps) * 1ps);
       clk_core = 0;
     end
@@ -357,7 +360,7 @@ module ilkn_bridge_tb;
     cut = item.cut_words >= 0 && word == item.cut_words - 1;
     data = '0;
     for (int index = 0; index < 32; index++) begin
-      data[8 * index +: 8] = 32 * word + index < item.data.size() ? item.data[32 * word + index] : 8'(rng.next());
+      data[8 * index +: 8] = 32 * word + index < item.data.size() ? item.data[32 * word + index] : item.data.size() < 16 ? 8'h01 : 8'(rng.next());
     end
     mac_rx_data[port] = data;
     mac_rx_valid[port] = 1;
@@ -581,6 +584,17 @@ module ilkn_bridge_tb;
         ilkn_rx_mty[4 * slot +: 4] = 4'(segment.mty);
         ilkn_rx_err[slot] = segment.error;
         ilkn_rx_chan[5 * slot +: 5] = 5'(segment.chan);
+        if (segment.paired && raw_queue.size() > 0) begin
+          segment = raw_queue.pop_front();
+          ilkn_rx_data[255:128] = segment.data;
+          ilkn_rx_valid[1] = 1;
+          ilkn_rx_sop[1] = segment.sop;
+          ilkn_rx_eop[1] = segment.eop;
+          ilkn_rx_mty[7:4] = 4'(segment.mty);
+          ilkn_rx_err[1] = segment.error;
+          ilkn_rx_chan[9:5] = 5'(segment.chan);
+          break;
+        end
         continue;
       end
       if (burst_port < 0) ilkn_pick_burst();
@@ -672,6 +686,18 @@ module ilkn_bridge_tb;
     return model.ingress_queue[chan].size() == 0;
   endfunction
 
+  // A burst that ends inside a frame before 8 words must have run out of stored words
+  function automatic void check_burst_end(int chan);
+    expected_frame frame;
+    if (ingress_queue_empty(chan)) return;
+    frame = model.ingress_queue[chan][0];
+    if (!frame.started || !frame.complete || frame.aborted || frame.may_drop) return;
+    if (now_edge > frame.t_eop + STORED_DELAY) begin
+      fail($sformatf("ilkn_tx ended a burst of channel %0d after %0d segments inside frame %0h, which was stored whole %0d cycles before",
+                     chan, run_segments, frame.tag(), now_edge - frame.t_eop));
+    end
+  endfunction
+
   function automatic void take_segment(int slot);
     int chan;
     bit sop;
@@ -693,6 +719,7 @@ module ilkn_bridge_tb;
     if (last_chan >= 0 && last_chan != chan && tx_open[last_chan] && tx_segments[last_chan] % 2 == 1) begin
       fail($sformatf("ilkn_tx left channel %0d after an odd number of segments (%0d) for channel %0d", last_chan, tx_segments[last_chan], chan));
     end
+    if (last_chan >= 0 && last_chan != chan && tx_open[last_chan] && run_segments < BURST_SEGMENTS) check_burst_end(last_chan);
     if (last_chan != chan || last_eop) begin
       if (cal_effective[chan] && cal_ready_count[chan] > XOFF_REACTION) begin
         fail($sformatf("ilkn_tx started a burst of channel %0d %0d cycles after its calendar XOFF", chan, cal_ready_count[chan]));
@@ -1052,6 +1079,9 @@ module ilkn_bridge_tb;
   bit         write_address_phase = 0;
   bit         read_address_phase = 0;
   bit [31:0]  shadow [int];
+  bit         axi_hold_response = 0;
+  bit         bvalid_waiting = 0;
+  bit         rvalid_waiting = 0;
 
   function automatic void drive_axi();
     if (half_state(now_edge) != ACCEPT && half_low) begin
@@ -1074,27 +1104,37 @@ module ilkn_bridge_tb;
     s_axi_wdata = s_axi_awvalid ? write_current.data : rng.next();
     s_axi_wstrb = s_axi_awvalid ? write_current.strobe : 4'(rng.next());
     s_axi_awprot = 3'(rng.next());
-    s_axi_bready = 1;
+    s_axi_bready = !axi_hold_response;
     s_axi_arvalid = read_current != null && read_address_phase;
     s_axi_araddr = s_axi_arvalid ? read_current.address : 12'(rng.next());
     s_axi_arprot = 3'(rng.next());
-    s_axi_rready = 1;
+    s_axi_rready = !axi_hold_response;
   endfunction
 
   function automatic void sample_axi();
     bit [31:0] merged;
     if (!checks_on) return;
+    if (half_state(now_edge) != ACCEPT) begin
+      bvalid_waiting = 0;
+      rvalid_waiting = 0;
+    end
     if (half_state(now_edge) == UNSURE) return;
     if (half_state(now_edge) == IGNORE) begin
       if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) fail("AXI response during the register domain reset");
       return;
     end
+
+    // A response stays until the master takes it
+    if (bvalid_waiting && s_axi_bvalid !== 1'b1) fail("s_axi_bvalid fell before s_axi_bready");
+    if (rvalid_waiting && s_axi_rvalid !== 1'b1) fail("s_axi_rvalid fell before s_axi_rready");
+    bvalid_waiting = s_axi_bvalid === 1'b1 && !s_axi_bready;
+    rvalid_waiting = s_axi_rvalid === 1'b1 && !s_axi_rready;
     if (core_state(now_edge) != ACCEPT && !(core_low && now_edge < core_fall + 8)) begin
       if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1) fail("AXI ready while the core domain is in reset");
     end
 
     // Responses first: a response in the cycle of its own request would be early
-    if (s_axi_bvalid === 1'b1) begin
+    if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
       if (write_current != null && !write_address_phase) begin
         write_current.response = s_axi_bresp;
         write_current.answered = 1;
@@ -1112,7 +1152,7 @@ module ilkn_bridge_tb;
         fail("s_axi_bvalid without a write waiting for it");
       end
     end
-    if (s_axi_rvalid === 1'b1) begin
+    if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
       if (read_current != null && !read_address_phase) begin
         read_current.response = s_axi_rresp;
         read_current.read_data = s_axi_rdata;
@@ -1178,6 +1218,16 @@ module ilkn_bridge_tb;
     end
   endfunction
 
+  // Forwarded clocks: clk_half_out rises every second core edge, clk_port_out every fourth and
+  // only together with clk_half_out
+  function automatic void check_dividers();
+    if (!checks_on || test_mode) return;
+    if (half_count > 1) fail($sformatf("clk_half_out did not rise for %0d core cycles", half_count + 1));
+    if (port_count > 3) fail($sformatf("clk_port_out did not rise for %0d core cycles", port_count + 1));
+    if (port_count == 0 && half_count != 0) fail("clk_port_out rose without clk_half_out");
+    if (port_count == 0 && port_rises > 1 && !port_next) fail("clk_port_out rose less than 4 core cycles after its last rise");
+  endfunction
+
   // ------------------------------------------------------------------
   // The cycle loop: drive before each edge, then sample what the edge will take
   // ------------------------------------------------------------------
@@ -1198,6 +1248,7 @@ module ilkn_bridge_tb;
     end
     port_level = clk_port_out;
     half_level = clk_half_out;
+    check_dividers();
     port_next = port_count == 3;
     half_next = half_count == 1;
     reset_bookkeeping();
@@ -1335,19 +1386,23 @@ module ilkn_bridge_tb;
     total = 0;
     for (int chan = 0; chan < 32; chan++) begin
       for (int index = 0; index < model.ingress_queue[chan].size(); index++) if (!model.ingress_queue[chan][index].may_drop) total++;
-      for (int index = 0; index < model.egress_queue[chan].size(); index++) if (!model.egress_queue[chan][index].may_drop) total++;
+      for (int index = 0; index < model.egress_queue[chan].size(); index++) begin
+        if (!model.egress_queue[chan][index].may_drop && !model.egress_queue[chan][index].may_vanish) total++;
+      end
     end
     return total;
   endfunction
 
-  // Segments first to first + count - 1 of a frame, as raw segments
-  function automatic void push_segments(ilkn_item item, int first, int count);
+  // Segments first to first + count - 1 of a frame, as raw segments; the two segments of word
+  // paired_word go in one cycle
+  function automatic void push_segments(ilkn_item item, int first, int count, int paired_word = -1);
     raw_segment segment;
     int segments;
     segments = item.segments();
     for (int index = first; index < first + count && index < segments; index++) begin
       segment = new();
       segment.chan = item.chan;
+      segment.paired = index / 2 == paired_word && index % 2 == 0 && index + 1 < first + count && index + 1 < segments;
       segment.sop = index == 0;
       segment.eop = index == segments - 1;
       segment.mty = segment.eop ? 16 * segments - item.data.size() : 0;
@@ -1439,6 +1494,7 @@ module ilkn_bridge_tb;
     $display("%s: %0d ingress and %0d egress frames delivered, %0d aborted, %0d+%0d dropped, %0d cut by reset, %0d reset endings",
              test_name, model.delivered_ingress, model.delivered_egress, model.aborted_ingress,
              model.dropped_ingress, model.dropped_egress, model.truncated_egress, reset_endings);
+    if (model.vanished_egress > 0) $display("%s: %0d frames waiting on the MAC pins at a port reset were not sent again", test_name, model.vanished_egress);
     if (latency_checked > 0) $display("%s: %0d first-word latencies checked, worst %0d cycles", test_name, latency_checked, latency_worst);
     if (xoff_reaction_worst > 0) $display("%s: worst burst start after calendar XOFF %0d cycles", test_name, xoff_reaction_worst);
     if (errors == 0) begin
@@ -1474,6 +1530,445 @@ module ilkn_bridge_tb;
         send_ilkn(ilkn_frame(8 * port + prio, length));
       end
     end
+  endtask
+
+  // Requests queued together; the master keeps one write and one read in flight
+  function automatic axi_request queue_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
+    axi_request request;
+    request = new(1, address, data, strobe);
+    write_queue.push_back(request);
+    return request;
+  endfunction
+
+  function automatic axi_request queue_read(bit [11:0] address);
+    axi_request request;
+    request = new(0, address, 0, 0);
+    read_queue.push_back(request);
+    return request;
+  endfunction
+
+  task automatic wait_requests(axi_request requests [$]);
+    longint deadline;
+    bit busy;
+    deadline = now_edge + 200 * (requests.size() + 10);
+    do begin
+      cycles(4);
+      busy = 0;
+      foreach (requests[index]) if (!requests[index].done) busy = 1;
+    end while (busy && now_edge < deadline);
+    foreach (requests[index]) begin
+      if (!requests[index].answered) fail($sformatf("AXI %s of %03h got no response", requests[index].write ? "write" : "read", requests[index].address));
+      else if (requests[index].response != 2'b00) fail($sformatf("AXI %s of %03h answered %0d", requests[index].write ? "write" : "read", requests[index].address, requests[index].response));
+    end
+  endtask
+
+  // Implemented bits and reset values of the port and channel registers, by offset / 4
+  function automatic bit [31:0] port_mask(int index);
+    bit [31:0] masks [5];
+    masks = '{32'h7, 32'hFFFF, 32'hFFFF, 32'hFFFF_FFFF, 32'hFFFF};
+    return masks[index];
+  endfunction
+
+  function automatic bit [31:0] port_reset_value(int index);
+    bit [31:0] values [5];
+    values = '{32'h0, 32'hFFFF, 32'h7FFF, 32'h0, 32'h0};
+    return values[index];
+  endfunction
+
+  function automatic bit [31:0] chan_mask(int index);
+    bit [31:0] masks [5];
+    masks = '{32'h3, 32'h1_FFFF, 32'h01FF_01FF, 32'h1_FFFF, 32'h01FF_01FF};
+    return masks[index];
+  endfunction
+
+  function automatic bit [31:0] chan_reset_value(int chan, int index);
+    bit [31:0] values [5];
+    values = '{32'h1, 32 * (chan % 8) | (32 << 8), 24 | (16 << 16), 32 * (chan % 8) | (32 << 8), 16 | (8 << 16)};
+    return values[index];
+  endfunction
+
+  function automatic bit [31:0] walk_pattern(int owner, int index);
+    bit [31:0] value;
+    value = owner * 32'h9E37_79B1 ^ (index + 1) * 32'h85EB_CA77;
+    value ^= value >> 15;
+    return value * 32'h2C1B_3C6D;
+  endfunction
+
+  // Every read-write register of every port and channel: a pattern, its complement, then byte
+  // strobes over the complement, each pass written in full before it is read back, so that a
+  // write reaching the wrong register shows
+  task automatic walk_registers();
+    axi_request requests [$];
+    axi_request reads [$];
+    bit [31:0] expected [$];
+    bit [31:0] value;
+    bit [31:0] lanes;
+    bit [3:0] strobe;
+    bit [11:0] address;
+
+    for (int chan = 0; chan < 32; chan++) requests.push_back(queue_write(chan_register(chan, 0), 0));
+    wait_requests(requests);
+    cycles(10);
+    for (int pass = 0; pass < 3; pass++) begin
+      requests.delete();
+      reads.delete();
+      expected.delete();
+      for (int owner = 0; owner < 36; owner++) begin
+        for (int index = 0; index < 5; index++) begin
+          if (owner < 32 && index == 0) continue;
+          address = owner < 32 ? chan_register(owner, 4 * index) : port_register(owner - 32, 4 * index);
+          value = walk_pattern(owner, index);
+          strobe = 4'hF;
+          if (pass == 2) strobe = (owner + index) % 2 ? 4'b0101 : 4'b1010;
+          requests.push_back(queue_write(address, pass == 1 ? ~value : value, strobe));
+          for (int lane = 0; lane < 4; lane++) lanes[8 * lane +: 8] = {8{strobe[lane]}};
+          value = pass == 0 ? value : pass == 1 ? ~value : (value & lanes) | (~value & ~lanes);
+          expected.push_back(value & (owner < 32 ? chan_mask(index) : port_mask(index)));
+        end
+      end
+      for (int owner = 0; owner < 36; owner++) begin
+        for (int index = 0; index < 5; index++) begin
+          if (owner < 32 && index == 0) continue;
+          address = owner < 32 ? chan_register(owner, 4 * index) : port_register(owner - 32, 4 * index);
+          reads.push_back(queue_read(address));
+        end
+      end
+      wait_requests(requests);
+      wait_requests(reads);
+      foreach (reads[index]) begin
+        if (reads[index].read_data !== expected[index]) begin
+          fail($sformatf("register walk pass %0d: %03h reads %08h, written %08h", pass, reads[index].address, reads[index].read_data, expected[index]));
+        end
+      end
+    end
+
+    // Reset values back, then the channel controls: two values, a write with lane 0 off, enable
+    requests.delete();
+    for (int owner = 0; owner < 36; owner++) begin
+      for (int index = 0; index < 5; index++) begin
+        if (owner < 32 && index == 0) continue;
+        address = owner < 32 ? chan_register(owner, 4 * index) : port_register(owner - 32, 4 * index);
+        requests.push_back(queue_write(address, owner < 32 ? chan_reset_value(owner, index) : port_reset_value(index)));
+      end
+    end
+    wait_requests(requests);
+    for (int pass = 0; pass < 3; pass++) begin
+      requests.delete();
+      reads.delete();
+      for (int chan = 0; chan < 32; chan++) begin
+        value = pass == 2 ? 32'hFFFF_FFFC : (chan + 3 * pass) % 4;
+        requests.push_back(queue_write(chan_register(chan, 0), value, pass == 2 ? 4'b1110 : 4'hF));
+      end
+      for (int chan = 0; chan < 32; chan++) reads.push_back(queue_read(chan_register(chan, 0)));
+      wait_requests(requests);
+      wait_requests(reads);
+      for (int chan = 0; chan < 32; chan++) begin
+        value = (chan + 3 * (pass == 2 ? 1 : pass)) % 4;
+        if (reads[chan].read_data !== value) fail($sformatf("register walk: CHAN_CTRL of channel %0d reads %08h, expected %08h", chan, reads[chan].read_data, value));
+      end
+    end
+    requests.delete();
+    for (int chan = 0; chan < 32; chan++) requests.push_back(queue_write(chan_register(chan, 0), 1));
+    wait_requests(requests);
+    cycles(10);
+  endtask
+
+  // Every calendar bit raised by the egress fill of its own channel and read on its own page
+  task automatic calendar_walk();
+    bit [31:0] patterns [2];
+    bit obeys;
+    patterns = '{32'hA5C3_3C5A, 32'h5A3C_C3A5};
+    obeys = partner_obeys_xoff;
+    partner_obeys_xoff = 0;
+    foreach (patterns[index]) begin
+      for (int port = 0; port < 4; port++) mtx_ready_mode[port] = READY_HELD;
+      for (int round = 0; round < 10; round++) begin
+        for (int chan = 0; chan < 32; chan++) if (patterns[index][chan]) send_ilkn(ilkn_frame(chan, 64));
+      end
+      wait_sent();
+      cycles(100);
+      if (dut_xoff !== patterns[index]) fail($sformatf("calendar XOFF %h with the regions of %h past their XOFF level", dut_xoff, patterns[index]));
+      for (int port = 0; port < 4; port++) mtx_ready_mode[port] = READY_ALWAYS;
+      drain();
+      if (dut_xoff !== '0) fail($sformatf("calendar XOFF %h after the regions drained", dut_xoff));
+    end
+    partner_obeys_xoff = obeys;
+  endtask
+
+  // Every ingress region filled to its last word while the partner's calendar holds it, so that
+  // every word tag is written and then read back through the tag lookup
+  task automatic deep_ingress();
+    int lengths [8];
+    int words [32];
+    int length;
+    mac_item item;
+    bit busy;
+    lengths = '{20, 32, 33, 64, 65, 96, 100, 128};
+    for (int port = 0; port < 4; port++) rx_paced[port] = 1;
+    for (int round = 0; round < 2; round++) begin
+      partner_xoff = '1;
+      cycles(8);
+      for (int chan = 0; chan < 32; chan++) words[chan] = 0;
+      do begin
+        busy = 0;
+        for (int chan = 0; chan < 32; chan++) begin
+          length = lengths[rng.range(0, 7)];
+          if (words[chan] == 32) continue;
+          if (words[chan] + (length + 31) / 32 > 32) length = 20;
+          words[chan] += (length + 31) / 32;
+          item = mac_frame(chan / 8, length, 1, chan % 8);
+          item.error = rng.chance(15);
+          send_mac(chan / 8, item);
+          busy = 1;
+        end
+      end while (busy);
+      wait_sent();
+      cycles(100);
+      partner_xoff = '0;
+      drain();
+    end
+  endtask
+
+  // Every egress region filled exactly while its class is paused: a frame that does not fit is
+  // dropped whole, and the room it leaves behind takes a frame that fills the region to the word.
+  // In round 0 the partner sends everything; in rounds 1 and 2 the last frames go as raw
+  // segments, with the word that does not fit completed in segment 0 or 1 by channel and round.
+  task automatic egress_exact_fill(int round);
+    bit [15:0] times [8];
+    mac_item item;
+    ilkn_item frame;
+    ilkn_item plan [32][$];
+    axi_request requests [$];
+    int fill;
+    int words;
+    int over;
+    int room;
+    int most;
+    longint deadline;
+    bit obeys;
+    bit fill_check;
+
+    times = '{default: 16'hFFFF};
+    for (int port = 0; port < 4; port++) begin
+      item = new();
+      item.data = make_control(1, 8'hFF, times);
+      send_mac(port, item);
+    end
+    deadline = now_edge + 1000;
+    while (now_edge < deadline && (model.pause_quanta[0][7] == 0 || model.pause_quanta[1][7] == 0 ||
+           model.pause_quanta[2][7] == 0 || model.pause_quanta[3][7] == 0)) cycles(1);
+    cycles(40);
+    obeys = partner_obeys_xoff;
+    fill_check = fill_check_on;
+    partner_obeys_xoff = 0;
+    fill_check_on = 0;
+
+    // XOFF levels at the full region and one word above it
+    for (int chan = 0; chan < 32; chan++) requests.push_back(queue_write(chan_register(chan, 12'h10), (32 + chan % 2) | (8 << 16)));
+    wait_requests(requests);
+    cycles(10);
+
+    most = 0;
+    for (int chan = 0; chan < 32; chan++) begin
+      fill = round == 0 ? 26 + chan % 6 : 29 + (chan + round) % 3;
+      words = 0;
+      while (fill - words >= 2) begin
+        plan[chan].push_back(ilkn_frame(chan, words % 4 == 0 ? 48 : 64));
+        words += 2;
+      end
+      if (fill > words) plan[chan].push_back(ilkn_frame(chan, 17 + chan % 16));
+      if (plan[chan].size() > most) most = plan[chan].size();
+      if (round > 0) continue;
+      over = 32 - fill + 1 + chan % 2;
+      frame = ilkn_frame(chan, 32 * over - 5 * (chan % 3));
+      frame.must_drop = 1;
+      plan[chan].push_back(frame);
+      plan[chan].push_back(ilkn_frame(chan, 32 * (32 - fill) - 3 * (chan % 4)));
+      frame = ilkn_frame(chan, 24);
+      frame.must_drop = 1;
+      plan[chan].push_back(frame);
+      if (plan[chan].size() > most) most = plan[chan].size();
+    end
+    for (int index = 0; index < most; index++) begin
+      for (int chan = 0; chan < 32; chan++) if (index < plan[chan].size()) send_ilkn(plan[chan][index]);
+    end
+    wait_sent();
+    for (int chan = 0; chan < 32 && round > 0; chan++) begin
+      room = 32 - (29 + (chan + round) % 3);
+      frame = ilkn_frame(chan, 32 * (room + 1) + 16);
+      push_segments(frame, 0, frame.segments(), (chan + round) % 2 ? room : -1);
+      model.counters[chan / 8].eg_drops++;
+      push_frame(ilkn_frame(chan, 32 * room - 3 * (chan % 4)));
+      frame = ilkn_frame(chan, 24);
+      push_segments(frame, 0, frame.segments());
+      model.counters[chan / 8].eg_drops++;
+    end
+    wait_sent();
+    cycles(100);
+    if (dut_xoff !== 32'h5555_5555) fail($sformatf("calendar XOFF %h with every egress region full, XOFF levels 32 and 33 words", dut_xoff));
+    requests.delete();
+    for (int chan = 0; chan < 32; chan++) requests.push_back(queue_write(chan_register(chan, 12'h10), 16 | (8 << 16)));
+    wait_requests(requests);
+
+    times = '{default: 16'h0000};
+    for (int port = 0; port < 4; port++) begin
+      item = new();
+      item.data = make_control(1, 8'hFF, times);
+      send_mac(port, item);
+    end
+    wait_sent();
+    drain();
+    partner_obeys_xoff = obeys;
+    fill_check_on = fill_check;
+  endtask
+
+  // Received PFC on every class of every port: each class resumes after its own time, three port
+  // cycles a quantum, measured at the MAC from the PFC frame's last word
+  task automatic pause_every_class(bit [7:0] enable);
+    bit [15:0] times [8];
+    mac_item item;
+    int quanta [4][8];
+    longint pause_at [4];
+    longint asked_at;
+    longint sent_at;
+    longint deadline;
+    longint resume;
+    int lag;
+    int lag_low;
+    int lag_high;
+    bit ready;
+
+    // With only some classes named, a pause frame and an errored PFC frame for every class go
+    // first, and must leave the other classes running
+    for (int port = 0; port < 4 && enable != 8'hFF; port++) begin
+      times = '{default: 16'hFFFF};
+      item = new();
+      item.data = make_control(0, 8'h00, times);
+      send_mac(port, item);
+      item = new();
+      item.data = make_control(1, 8'hFF, times);
+      item.error = 1;
+      send_mac(port, item);
+    end
+    for (int port = 0; port < 4; port++) begin
+      ilkn_rate[port] = 0;
+      for (int class_index = 0; class_index < 8; class_index++) begin
+        quanta[port][class_index] = 16 + 5 * ((class_index + 3 * port + enable[1] * 4) % 8);
+        times[class_index] = 16'(quanta[port][class_index]);
+      end
+      item = new();
+      item.data = make_control(1, enable, times);
+      send_mac(port, item);
+    end
+    asked_at = now_edge;
+    deadline = now_edge + 1000;
+    do begin
+      cycles(1);
+      ready = 1;
+      for (int port = 0; port < 4; port++) if (model.pause_edge[port][0] <= asked_at) ready = 0;
+    end while (!ready && now_edge < deadline);
+    for (int port = 0; port < 4; port++) pause_at[port] = model.pause_edge[port][0];
+    cycles(40);
+    sent_at = now_edge;
+    for (int port = 0; port < 4; port++) begin
+      for (int class_index = 0; class_index < 8; class_index++) send_ilkn(ilkn_frame(8 * port + class_index, 64));
+    end
+    cycles(12 * 52 + 300);
+
+    lag_low = 1 << 30;
+    lag_high = -(1 << 30);
+    for (int port = 0; port < 4; port++) begin
+      for (int class_index = 0; class_index < 8; class_index++) begin
+        resume = first_start(8 * port + class_index, sent_at);
+        if (resume < 0 && !enable[class_index]) begin
+          fail($sformatf("class %0d of port %0d, not named in the PFC frame, sent no frame", class_index, port));
+          continue;
+        end
+        if (resume < 0) begin
+          fail($sformatf("class %0d of port %0d did not resume after a PFC pause of %0d quanta", class_index, port, quanta[port][class_index]));
+          continue;
+        end
+        if (!enable[class_index]) begin
+          if (resume > sent_at + 200) fail($sformatf("class %0d of port %0d, not named in the PFC frame, waited %0d cycles", class_index, port, resume - sent_at));
+          continue;
+        end
+        lag = int'(resume - pause_at[port]) - 12 * quanta[port][class_index];
+        if (lag < lag_low) lag_low = lag;
+        if (lag > lag_high) lag_high = lag;
+        if (lag < 0 || lag > PAUSE_LAG) begin
+          fail($sformatf("class %0d of port %0d resumed %0d cycles after the PFC frame, its pause of %0d quanta is %0d cycles",
+                         class_index, port, resume - pause_at[port], quanta[port][class_index], 12 * quanta[port][class_index]));
+        end
+      end
+    end
+    $display("pfc: classes %02h resumed %0d to %0d cycles after their pause time", enable, lag_low, lag_high);
+    if (lag_high - lag_low > 8) fail($sformatf("pause ends spread over %0d cycles, more than two port cycles", lag_high - lag_low));
+  endtask
+
+  // PFC towards every class of every port: each lossless class in XOFF appears in a PFC frame
+  // with PAUSE_TIME, and with time 0 once it leaves XOFF
+  task automatic pfc_every_class();
+    axi_request requests [$];
+    int first [4];
+    bit [7:0] xoff_seen;
+    bit [7:0] xon_seen;
+    int refreshes;
+    int interval;
+    for (int port = 0; port < 4; port++) begin
+      requests.push_back(queue_write(port_register(port, 12'h04), walk_pattern(port, 7) & 32'hFFFF | 32'h1));
+      requests.push_back(queue_write(port_register(port, 12'h0C), walk_pattern(port, 8)));
+      requests.push_back(queue_write(port_register(port, 12'h10), walk_pattern(port, 9) & 32'hFFFF));
+      requests.push_back(queue_write(port_register(port, 12'h08), 8 + port));
+    end
+    for (int chan = 0; chan < 32; chan++) begin
+      requests.push_back(queue_write(chan_register(chan, 12'h08), 2 | (1 << 16)));
+      requests.push_back(queue_write(chan_register(chan, 12'h00), 3));
+    end
+    wait_requests(requests);
+    cycles(10);
+    partner_xoff = '1;
+    cycles(8);
+    for (int port = 0; port < 4; port++) begin
+      first[port] = pfc_edges[port].size();
+      rx_paced[port] = 1;
+      for (int class_index = 0; class_index < 8; class_index++) send_mac(port, mac_frame(port, 64, 1, class_index));
+    end
+    wait_sent();
+    cycles(600);
+    for (int port = 0; port < 4; port++) begin
+      xoff_seen = 0;
+      refreshes = 0;
+      for (int index = first[port]; index < pfc_edges[port].size(); index++) begin
+        // Once every class is advertised, the frames follow at REFRESH_TIME
+        if (xoff_seen == 8'hFF) begin
+          refreshes++;
+          interval = int'(pfc_edges[port][index] - pfc_edges[port][index - 1]);
+          if (trace) $display("pfc: port %0d refresh interval %0d cycles", port, interval);
+          if (interval < 12 * (8 + port) - 4 || interval > 12 * (8 + port) + 16) begin
+            fail($sformatf("port %0d PFC refresh after %0d cycles, REFRESH_TIME is %0d cycles", port, interval, 12 * (8 + port)));
+          end
+        end
+        xoff_seen |= pfc_xoffs[port][index];
+      end
+      if (xoff_seen !== 8'hFF) fail($sformatf("port %0d sent XOFF PFC frames for classes %02h, all 8 classes are past IN_LEVELS.high", port, xoff_seen));
+      if (refreshes < 3) fail($sformatf("port %0d refreshed its PFC frame %0d times in 600 cycles, REFRESH_TIME is %0d cycles", port, refreshes, 12 * (8 + port)));
+      first[port] = pfc_edges[port].size();
+    end
+    partner_xoff = '0;
+    cycles(400);
+    for (int port = 0; port < 4; port++) begin
+      xon_seen = 0;
+      for (int index = first[port]; index < pfc_edges[port].size(); index++) xon_seen |= pfc_enables[port][index] & ~pfc_xoffs[port][index];
+      if (xon_seen !== 8'hFF) fail($sformatf("port %0d sent XON PFC frames for classes %02h, all 8 classes drained", port, xon_seen));
+    end
+    requests.delete();
+    for (int chan = 0; chan < 32; chan++) begin
+      requests.push_back(queue_write(chan_register(chan, 12'h00), 1));
+      requests.push_back(queue_write(chan_register(chan, 12'h08), 24 | (16 << 16)));
+    end
+    for (int port = 0; port < 4; port++) requests.push_back(queue_write(port_register(port, 12'h08), 32'h7FFF));
+    wait_requests(requests);
+    cycles(10);
   endtask
 
   // ------------------------------------------------------------------
@@ -1806,6 +2301,10 @@ module ilkn_bridge_tb;
     cycles(200);
     if (pfc_edges[1].size() == xon_index || !pfc_xoffs[1][xon_index][5]) fail("no XOFF PFC frame for class 5 of port 1");
     partner_xoff[13] = 0;
+    cycles(300);
+    pause_every_class(8'hFF);
+    pause_every_class(8'h55);
+    pfc_every_class();
     finish_run();
   endtask
 
@@ -1813,6 +2312,7 @@ module ilkn_bridge_tb;
   task automatic run_calendar();
     int delivered;
     fill_check_on = 1;
+    calendar_walk();
 
     // 60 Gb/s into one channel of a 50 Gb/s MAC
     mtx_ready_mode[3] = READY_LINE;
@@ -1860,6 +2360,9 @@ module ilkn_bridge_tb;
     ilkn_item frame;
     int lengths [6];
 
+    deep_ingress();
+    for (int round = 0; round < 3; round++) egress_exact_fill(round);
+
     // Ingress region of channel 10 cut to 6 words and held off
     configure(chan_register(10, 0), 0);
     configure(chan_register(10, 4), 64 | (6 << 8));
@@ -1897,39 +2400,48 @@ module ilkn_bridge_tb;
       send_ilkn(ilkn_frame(16 + rng.range(0, 7), lengths[index]));
     end
 
-    // A sop inside a frame whose words already left, another right after the first word, a stray word
-    item = mac_frame(2, 256, 1, 1);
-    item.cut_words = 3;
-    item.word_gap = 6;
-    send_mac(2, item);
-    item = mac_frame(2, 128, 1, 1);
-    item.gap_before = 4;
-    send_mac(2, item);
-    item = mac_frame(2, 256, 1, 2);
-    item.cut_words = 1;
-    send_mac(2, item);
-    send_mac(2, mac_frame(2, 64, 1, 2));
-    item = mac_frame(2, 64, 1, 2);
-    item.stray = 1;
-    item.gap_before = 2;
-    send_mac(2, item);
-    send_mac(2, mac_frame(2, 64, 1, 2));
+    // On every port, a sop inside a frame whose words already left, another right after the
+    // first word, a stray word
+    for (int port = 0; port < 4; port++) begin
+      int first;
+      int second;
+      first = port == 2 ? 1 : 4;
+      second = port == 2 ? 2 : 5;
+      item = mac_frame(port, 256, 1, first);
+      item.cut_words = 3;
+      item.word_gap = 6;
+      send_mac(port, item);
+      item = mac_frame(port, 128, 1, first);
+      item.gap_before = 4;
+      send_mac(port, item);
+      item = mac_frame(port, 256, 1, second);
+      item.cut_words = 1;
+      send_mac(port, item);
+      send_mac(port, mac_frame(port, 64, 1, second));
+      item = mac_frame(port, 64, 1, second);
+      item.stray = 1;
+      item.gap_before = 2;
+      send_mac(port, item);
+      send_mac(port, mac_frame(port, 64, 1, second));
+    end
     wait_sent();
     cycles(200);
 
-    // Partner rule breaks on port 1: segments without sop, a sop on an open frame, a half word left
-    push_segments(ilkn_frame(9, 64), 1, 2);
-    frame = ilkn_frame(10, 128);
-    push_segments(frame, 0, 3);
-    model.counters[1].eg_drops++;
-    push_frame(ilkn_frame(10, 64));
-    frame = ilkn_frame(11, 96);
-    push_segments(frame, 0, 1);
-    model.counters[1].eg_drops++;
-    push_frame(ilkn_frame(12, 64));
-    push_segments(frame, 1, 5);
-    push_frame(ilkn_frame(11, 65));
-    push_frame(ilkn_frame(9, 33));
+    // Partner rule breaks on every port: segments without sop, a sop on an open frame, a half word left
+    for (int port = 0; port < 4; port++) begin
+      push_segments(ilkn_frame(8 * port + 1, 64), 1, 2);
+      frame = ilkn_frame(8 * port + 2, 128);
+      push_segments(frame, 0, 3);
+      model.counters[port].eg_drops++;
+      push_frame(ilkn_frame(8 * port + 2, 64));
+      frame = ilkn_frame(8 * port + 3, 96);
+      push_segments(frame, 0, 1);
+      model.counters[port].eg_drops++;
+      push_frame(ilkn_frame(8 * port + 4, 64));
+      push_segments(frame, 1, 5);
+      push_frame(ilkn_frame(8 * port + 3, 65));
+      push_frame(ilkn_frame(8 * port + 1, 33));
+    end
     wait_sent();
     cycles(200);
 
@@ -1960,6 +2472,7 @@ module ilkn_bridge_tb;
 
   // (g) Register reset values, responses, strobes, ordering, channel disable, region change
   task automatic run_config();
+    mac_item item;
     bit [31:0] value;
     bit [11:0] unmapped [15];
     axi_request write_request;
@@ -1986,6 +2499,7 @@ module ilkn_bridge_tb;
       expect_register(chan_register(chan, 12'h0C), 32 * (chan % 8) | (32 << 8));
       expect_register(chan_register(chan, 12'h10), 16 | (8 << 16));
     end
+    walk_registers();
 
     // Addresses outside the map
     unmapped = '{12'h008, 12'h00C, 12'h0FC, 12'h114, 12'h118, 12'h13C, 12'h1FC, 12'h200, 12'h3FC, 12'h414, 12'h418, 12'h41C, 12'h7F4, 12'h800, 12'hFFC};
@@ -2084,6 +2598,31 @@ module ilkn_bridge_tb;
     end
     wait_sent();
     cycles(300);
+    for (int prio = 1; prio < 8; prio += 2) begin
+      for (int port = 0; port < 4; port++) configure(port_register(port, 0), (prio + 2 * port) % 8);
+      for (int port = 0; port < 4; port++) begin
+        rx_paced[port] = 1;
+        send_mac(port, mac_frame(port, 70, 0, 0));
+        send_mac(port, mac_frame(port, 40, 0, 0));
+
+        // Under 16 bytes a TPID or a control EtherType does not count; the bytes after the
+        // frame would make a PFC opcode
+        send_mac(port, mac_frame(port, 16, 1, 7 - port));
+        item = mac_frame(port, 15, 0, 0);
+        item.data[12] = 8'h81;
+        item.data[13] = 8'h00;
+        item.data[14] = 8'hE0;
+        send_mac(port, item);
+        item = mac_frame(port, 15, 0, 0);
+        item.data[12] = 8'h88;
+        item.data[13] = 8'h08;
+        item.data[14] = 8'h01;
+        send_mac(port, item);
+      end
+      wait_sent();
+    end
+    for (int port = 0; port < 4; port++) configure(port_register(port, 0), 0);
+    cycles(300);
 
     // Channel 14 grows into the space of channel 15 while both are disabled and empty
     configure(chan_register(14, 0), 0);
@@ -2178,6 +2717,9 @@ module ilkn_bridge_tb;
     longint ports_before;
     longint halves_before;
     axi_request cut;
+    axi_request held_write;
+    axi_request held_read;
+    longint deadline;
     bit [11:0] address;
     configure(port_register(2, 12'h04), 32'h0777);
     configure(chan_register(9, 12'h08), 30 | (20 << 16));
@@ -2197,9 +2739,43 @@ module ilkn_bridge_tb;
     wait_edge(half_rise + 8 - 1);
     expect_register(port_register(2, 12'h04), 32'h0777);
     expect_register(chan_register(9, 12'h08), 30 | (20 << 16));
+
+    // A write and a read in progress, their responses held back by the master: the reset takes
+    // the slave back to idle, neither is answered, and the next transaction is served
+    axi_hold_response = 1;
+    held_write = new(1, port_register(2, 12'h04), 32'h0777, 4'hF);
+    held_read = new(0, chan_register(9, 12'h08), 0, 0);
+    write_queue.push_back(held_write);
+    read_queue.push_back(held_read);
+    deadline = now_edge + 200;
+    while (s_axi_bvalid !== 1'b1 && now_edge < deadline) cycles(1);
+    if (s_axi_bvalid !== 1'b1) fail("no write response to hold");
+    cycles(12);
+    set_reset("half", 0);
+    cycles(40);
+    set_reset("half", 1);
+    axi_hold_response = 0;
+    wait_edge(half_rise + 8 - 1);
+    if (held_write.answered || held_read.answered) fail("a transaction cut by the register domain reset was answered");
+    expect_register(chan_register(9, 12'h08), 30 | (20 << 16));
+    write_register(port_register(3, 12'h0C), 32'h0F0F_1234);
+    expect_register(port_register(3, 12'h0C), 32'h0F0F_1234);
     wait_sent();
     finish_run();
   endtask
+
+  // The frame whose first word is on macN_tx_data, found by its channel and tag
+  function automatic void waiting_frame_may_vanish(int port);
+    int chan;
+    int tag;
+    chan = mac_tx_data[port][63:56];
+    tag = mac_tx_data[port][95:64];
+    tag = {tag[7:0], tag[15:8], tag[23:16], tag[31:24]};
+    if (mac_tx_data[port][55:48] != EGRESS_MARK || chan / 8 != port) return;
+    foreach (model.egress_queue[chan][index]) begin
+      if (model.egress_queue[chan][index].tag() == tag) model.egress_queue[chan][index].may_vanish = 1;
+    end
+  endfunction
 
   // (h) Port reset alone in mid-traffic
   task automatic run_reset_port();
@@ -2252,6 +2828,51 @@ module ilkn_bridge_tb;
     else if (first_data >= 0 && first_data < first_pfc) fail($sformatf("data frame at edge %0d went ahead of the PFC frame at edge %0d after the port reset", first_data, first_pfc));
     partner_xoff[2] = 0;
     wait_sent();
+    cycles(600);
+
+    // Every MAC holds ready low with two frames stored on every channel, so the offer register
+    // and the prefetch hold words of frames not yet started: after the reset all are sent whole.
+    // Whether the frame whose first word waits on the pins counts as being sent is left open,
+    // so that one may be sent whole or not at all.
+    for (int port = 0; port < 4; port++) mtx_ready_mode[port] = READY_HELD;
+    for (int index = 0; index < 2; index++) begin
+      for (int chan = 0; chan < 32; chan++) send_ilkn(ilkn_frame(chan, 64 + 40 * index + chan));
+    end
+    wait_sent();
+    cycles(200);
+    for (int port = 0; port < 4; port++) begin
+      if (mac_tx_valid[port] === 1'b1 && mac_tx_sop[port] === 1'b1 && !mtx_open[port]) waiting_frame_may_vanish(port);
+    end
+    set_reset("port", 0);
+    cycles(40);
+    set_reset("port", 1);
+    wait_edge(port_rise + 16);
+    for (int port = 0; port < 4; port++) mtx_ready_mode[port] = READY_ALWAYS;
+    wait_sent();
+    cycles(300);
+
+    // Eight more resets, each with a three-word frame of another class waiting on the pins, so
+    // that the frame read after it, whose first word is in the offer register, is of each class
+    // in turn
+    for (int first = 0; first < 8; first++) begin
+      for (int port = 0; port < 4; port++) begin
+        mtx_ready_mode[port] = READY_HELD;
+        send_ilkn(ilkn_frame(8 * port + first, 80));
+        for (int index = 1; index < 8; index++) send_ilkn(ilkn_frame(8 * port + (first + index) % 8, 64 + 8 * index));
+      end
+      wait_sent();
+      cycles(150);
+      for (int port = 0; port < 4; port++) begin
+        if (mac_tx_valid[port] === 1'b1 && mac_tx_sop[port] === 1'b1 && !mtx_open[port]) waiting_frame_may_vanish(port);
+      end
+      set_reset("port", 0);
+      cycles(24);
+      set_reset("port", 1);
+      wait_edge(port_rise + 16);
+      for (int port = 0; port < 4; port++) mtx_ready_mode[port] = READY_ALWAYS;
+      cycles(300);
+    end
+    wait_sent();
     finish_run(8);
   endtask
 
@@ -2274,6 +2895,36 @@ module ilkn_bridge_tb;
     end
     if (latency_checked < 40) fail($sformatf("only %0d latencies checked", latency_checked));
     finish_run();
+  endtask
+
+  // (j) Test mode: scan_clk clocks every domain while clk_core stands still, and the forwarded
+  // clocks follow it
+  task automatic run_test_mode();
+    logic page;
+    cycles(200);
+    checks_on = 0;
+    @(negedge clk_core);
+    core_clock_on = 0;
+    #5ns;
+    test_mode = 1;
+    #5ns;
+    page = ilkn_tx_cal_page;
+    for (int index = 0; index < 24; index++) begin
+      scan_clk = 1;
+      #1ns;
+      if (clk_port_out !== 1'b1 || clk_half_out !== 1'b1) fail($sformatf("forwarded clocks %b %b with scan_clk high in test mode", clk_half_out, clk_port_out));
+      if (ilkn_tx_cal_page !== !page) fail($sformatf("ilkn_tx_cal_page did not alternate at scan_clk edge %0d in test mode", index));
+      page = ilkn_tx_cal_page;
+      #1.5ns;
+      scan_clk = 0;
+      #1ns;
+      if (clk_port_out !== 1'b0 || clk_half_out !== 1'b0) fail($sformatf("forwarded clocks %b %b with scan_clk low in test mode", clk_half_out, clk_port_out));
+      #1.5ns;
+    end
+    $display("test_mode: 24 scan_clk cycles with clk_core stopped");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL test_mode: %0d errors", errors);
+    $finish;
   endtask
 
   initial begin
@@ -2341,7 +2992,17 @@ module ilkn_bridge_tb;
     rst_core_n = 0;
     rst_half_n = 0;
     rst_port_n = 0;
-    repeat (40) @(posedge clk_core);
+    repeat (8) @(posedge clk_core);
+    begin
+      logic half_held;
+      logic port_held;
+      half_held = clk_half_out;
+      port_held = clk_port_out;
+      repeat (32) begin
+        @(negedge clk_core);
+        if (clk_half_out !== half_held || clk_port_out !== port_held) fail("forwarded clocks ran while all three resets were low");
+      end
+    end
     @(negedge clk_core);
     #200ps;
     rst_half_n = 1;
@@ -2378,6 +3039,7 @@ module ilkn_bridge_tb;
       "reset_half": run_reset_half();
       "reset_port": run_reset_port();
       "latency": run_latency();
+      "test_mode": run_test_mode();
       default: begin
         $display("BENCH FAIL unknown run %s", test_name);
         $finish;

@@ -32,6 +32,7 @@ package ilkn_ref_model_pkg;
     int           abort_words;
     bit           abort_exact;
     bit           may_drop;
+    bit           may_vanish;
     bit           may_truncate;
     bit           check_latency;
     longint       t_sop;
@@ -48,6 +49,7 @@ package ilkn_ref_model_pkg;
       abort_exact = 0;
       error = 0;
       may_drop = 0;
+      may_vanish = 0;
       may_truncate = 0;
       check_latency = 0;
       t_sop = 0;
@@ -122,6 +124,7 @@ package ilkn_ref_model_pkg;
     int dropped_ingress;
     int dropped_egress;
     int truncated_egress;
+    int vanished_egress;
 
     function new();
       for (int port = 0; port < PORTS; port++) begin
@@ -134,6 +137,7 @@ package ilkn_ref_model_pkg;
       dropped_ingress = 0;
       dropped_egress = 0;
       truncated_egress = 0;
+      vanished_egress = 0;
     endfunction
 
     function void reset_config();
@@ -362,6 +366,11 @@ package ilkn_ref_model_pkg;
           dropped_egress++;
           continue;
         end
+        if (frame.may_vanish) begin
+          void'(egress_queue[chan].pop_front());
+          vanished_egress++;
+          continue;
+        end
         for (int later = 1; later < egress_queue[chan].size() && !truncated; later++) begin
           if (same_bytes(egress_queue[chan][later].data, data) && egress_queue[chan][later].error == error) begin
             repeat (later + 1) void'(egress_queue[chan].pop_front());
@@ -430,10 +439,14 @@ package ilkn_ref_model_pkg;
           counters[frame.port].rx_drops++;
           dropped_ingress++;
         end
-        while (egress_queue[chan].size() > 0 && egress_queue[chan][0].may_drop) begin
+        while (egress_queue[chan].size() > 0 && (egress_queue[chan][0].may_drop || egress_queue[chan][0].may_vanish)) begin
           frame = egress_queue[chan].pop_front();
-          counters[frame.port].eg_drops++;
-          dropped_egress++;
+          if (frame.may_vanish) begin
+            vanished_egress++;
+          end else begin
+            counters[frame.port].eg_drops++;
+            dropped_egress++;
+          end
         end
       end
     endfunction

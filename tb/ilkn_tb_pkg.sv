@@ -59,9 +59,11 @@ package ilkn_tb_pkg;
     endfunction
   endclass
 
-  // One segment driven as given, for the partner's rule breaking
+  // One segment driven as given, for the partner's rule breaking; a paired segment goes in
+  // segment 0 with the next one in segment 1 of the same cycle
   class raw_segment;
     int           chan;
+    bit           paired;
     bit           sop;
     bit           eop;
     int           mty;
