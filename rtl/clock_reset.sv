@@ -56,9 +56,9 @@ module clock_reset (
 
   // The divider flops update with blocking assignments so that, in simulation, the divided
   // clock edges come before the core registers' nonblocking updates. A half or port register
-  // then samples the old core value at a shared edge, as the hardware does. The phase is
-  // registered from the same state before it turns, so it always equals {~port_q, ~half_q}
-  // and the other units never read the divider flops.
+  // then samples the old core value at a shared edge, as the hardware does. The phase is a
+  // counter of its own that leaves the clear with the dividers, so it always equals
+  // {~port_q, ~half_q}, and the divider flops drive nothing but their muxes and themselves.
   /* verilator lint_off BLKSEQ */
   always_ff @(posedge clk_core_root or negedge divider_run_n) begin
     if (!divider_run_n) begin
@@ -66,7 +66,7 @@ module clock_reset (
       half_q = 1'b0;
       port_q = 1'b0;
     end else begin
-      core_phase <= {~(port_q ^ ~half_q), half_q};
+      core_phase <= core_phase + 2'd1;
       port_q = port_q ^ ~half_q;
       half_q = ~half_q;
     end
