@@ -40,7 +40,9 @@ proc output_net {cell} {
 
 # Clock hub cells
 # The clock muxes are the cells that scan_clk reaches. The hub also takes the
-# divider flops, the gates that feed their inputs and the muxes' other inputs.
+# divider flops, the synchronizer that releases their clear, and every gate on
+# the dividers' own nets and on the muxes' inputs, so that no wire of the
+# divided clock path leaves the hub.
 set muxes {}
 foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports scan_clk]] -filter "direction == input"] {
   set name [get_full_name [get_cells -of_objects $pin]]
@@ -55,36 +57,111 @@ set dividers [lmap cell [get_cells $divider_patterns] { get_full_name $cell }]
 if {[llength $dividers] != 2} {
   error "expected two divider flops, found $dividers"
 }
+set half_divider [get_full_name [get_cells [lindex $divider_patterns 0]]]
+set divider_syncs {}
+foreach cell [all_registers -cells] {
+  if {[string match $divider_sync_pattern [get_full_name $cell]]} {
+    lappend divider_syncs [get_full_name $cell]
+  }
+}
+if {[llength $divider_syncs] != 2} {
+  error "expected two divider synchronizer flops, found $divider_syncs"
+}
 
-set hub [concat $muxes $dividers]
+proc net_drivers {net} {
+  set found {}
+  if {$net ne "NULL"} {
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend found [$other getInst]
+      }
+    }
+  }
+  return $found
+}
+
+proc driving_insts {iterm} {
+  return [net_drivers [$iterm getNet]]
+}
+
+proc is_register {inst} {
+  return [get_property [get_cells [$inst getName]] is_sequential]
+}
+
+set hub [concat $muxes $dividers $divider_syncs]
+set hub_nets {}
 foreach name [concat $muxes $dividers] {
-  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-    foreach driver [driver_of $pin] {
-      set cell [get_full_name [get_cells -of_objects $driver]]
-      if {$cell ni $hub && [lsearch -exact $dividers $cell] < 0
-          && ![get_property [get_cells $cell] is_sequential]} {
-        lappend hub $cell
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      foreach driver [driving_insts $iterm] {
+        if {![is_register $driver] && [$driver getName] ni $hub} {
+          lappend hub [$driver getName]
+        }
       }
     }
   }
 }
+foreach name $dividers {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend hub_nets [$iterm getNet]
+    }
+  }
+}
+foreach name $hub {
+  set inst [$block findInst $name]
+  if {[string match INV* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend hub_nets [$iterm getNet]
+      }
+    }
+  }
+}
+foreach net $hub_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![is_register $inst] && [$inst getName] ni $hub} {
+      lappend hub [$inst getName]
+    }
+  }
+}
 
-# Core mux and divided muxes
-proc mux_of_port {port} {
-  set driver [driver_of [get_ports $port]]
-  if {[llength $driver] != 1} {
-    error "no single driver on $port"
-  }
-  return [get_full_name [get_cells -of_objects $driver]]
-}
-set half_mux [mux_of_port clk_half_out]
-set port_mux [mux_of_port clk_port_out]
+# Core mux and divided muxes, by what they select
+set mux_of [dict create]
 foreach name $muxes {
-  if {$name ne $half_mux && $name ne $port_mux} {
-    set core_mux $name
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[[$iterm getNet] getName] eq $west_clock_pin} {
+      dict set mux_of core $name
+    }
+    foreach inverter [driving_insts $iterm] {
+      foreach input [$inverter getITerms] {
+        if {![$input isInputSignal]} {
+          continue
+        }
+        foreach source [driving_insts $input] {
+          if {[$source getName] eq $half_divider} {
+            dict set mux_of half $name
+          } elseif {[$source getName] in $dividers} {
+            dict set mux_of port $name
+          }
+        }
+      }
+    }
   }
 }
-puts "clock hub: core mux $core_mux, half mux $half_mux, port mux $port_mux"
+foreach kind {core half port} {
+  if {![dict exists $mux_of $kind]} {
+    error "no $kind clock mux among $muxes"
+  }
+}
+set core_mux [dict get $mux_of core]
+set half_mux [dict get $mux_of half]
+set port_mux [dict get $mux_of port]
+puts "clock hub: core mux $core_mux, half mux $half_mux, port mux $port_mux, [llength $hub] cells"
 
 # Hub at the die centre
 # The cells are put in a small block at the centre and legalized with the rest.
@@ -117,18 +194,6 @@ proc swap_vt {name {size {}}} {
 }
 foreach name [concat $dividers $half_mux $port_mux $core_mux] {
   swap_vt $name
-}
-proc driving_insts {iterm} {
-  set found {}
-  set net [$iterm getNet]
-  if {$net ne "NULL"} {
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        lappend found [$other getInst]
-      }
-    }
-  }
-  return $found
 }
 foreach mux [list $half_mux $port_mux] {
   foreach iterm [[$block findInst $mux] getITerms] {
@@ -172,31 +237,57 @@ detailed_placement
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch $trunk_nets
 
-# Divided roots and forwarded clock pins
-# A buffer at the hub drives each divided tree, so the weak mux sees one load.
-# The pins are taken off while the trees are built, since the tree builder
-# would hang them on a leaf, and are driven from the mux output at the hub
-# afterwards, with repeaters every pin_repeater_um. The tree root itself may
-# move towards its registers.
-set forwarded_pins {}
-foreach port {clk_half_out clk_port_out} {
-  set root [insert_buffer -buffer_cell $trunk_cell -net [get_full_name [get_nets -of_objects [get_ports $port]]] \
-    -location [list [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]] \
-    -buffer_name ${port}_root -net_name ${port}_root]
-  set mux_net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells $root] -filter "direction == input"]]]
-  set bterm [$block findBTerm $port]
-  $bterm disconnect
-  lappend forwarded_pins [list $bterm [$block findNet $mux_net]]
+# Forwarded clock pins
+# A buffer that synthesis put between a divided mux and its pin is taken out, so
+# that the tree builder starts at the mux. The pins are taken off while the
+# trees are built, since the tree builder would hang them on a leaf, and are
+# driven from the mux output at the hub afterwards, with repeaters every
+# pin_repeater_um.
+proc bypass_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  $source disconnect
+  odb::dbNet_destroy $input_net
+  $source connect $output_net
 }
-detailed_placement
+
+set forwarded_pins {}
+foreach {port mux} [list clk_half_out $half_mux clk_port_out $port_mux] {
+  set bterm [$block findBTerm $port]
+  while {1} {
+    set driver [lindex [net_drivers [$bterm getNet]] 0]
+    if {[$driver getName] eq $mux} {
+      break
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      error "$port is driven by [$driver getName], not by a buffer behind $mux"
+    }
+    puts "clock tree: buffer [$driver getName] taken out between $mux and $port"
+    bypass_buffer $driver
+  }
+  set mux_net [$bterm getNet]
+  $bterm disconnect
+  lappend forwarded_pins [list $bterm $mux_net]
+}
 
 set core_root_net [$block findNet [get_full_name [output_net [get_cells $core_mux]]]]
 set core_tree_net $core_root_net
 
 # Sinks kept off the tree builder
 # The SRAMs would get a macro tree of their own, clocked well before the
-# registers, and the dividers would sit at the leaves of the core tree. Both are
-# connected after the tree is built.
+# registers, and the dividers and their reset synchronizer would sit at the
+# leaves of the core tree. All are connected after the tree is built.
 set macro_pins {}
 foreach iterm [$core_tree_net getITerms] {
   if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -204,7 +295,7 @@ foreach iterm [$core_tree_net getITerms] {
   }
 }
 set divider_pins {}
-foreach name $dividers {
+foreach name [concat $dividers $divider_syncs] {
   foreach iterm [[$block findInst $name] getITerms] {
     if {[$iterm getNet] eq $core_tree_net} {
       lappend divider_pins [list [$iterm getInst] [$iterm getMTerm]]
@@ -214,7 +305,7 @@ foreach name $dividers {
 foreach pin [concat $macro_pins $divider_pins] {
   [[lindex $pin 0] getITerm [lindex $pin 1]] disconnect
 }
-puts "clock tree: [llength $macro_pins] SRAM and [llength $divider_pins] divider clock pins held off the tree"
+puts "clock tree: [llength $macro_pins] SRAM and [llength $divider_pins] divider and synchronizer clock pins held off the tree"
 
 # Clock trees
 # The divided trees do not wait for the core tree; their own depth sets where
@@ -224,7 +315,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -distance_between_buffers $clock_buffer_distance_um \
   -no_tree_balance
 
-# Dividers at the root of the core tree
+# Dividers and their synchronizer at the root of the core tree
 foreach pin $divider_pins {
   [[lindex $pin 0] getITerm [lindex $pin 1]] connect $core_root_net
 }
@@ -232,7 +323,24 @@ foreach pin $divider_pins {
 # SRAM clock pins on the register tree
 # Each SRAM gets a buffer of its own at its clock pin, fed from the net that
 # feeds the leaf buffer nearest to the pin. It then lands among the registers,
-# and its pin and wire load no leaf.
+# and its pin and wire load no leaf. An SRAM is clocked every cycle, so only
+# leaves that reach the core root through buffers alone qualify, never one
+# behind a clock gate.
+proc ungated {net} {
+  while {$net ne $::core_root_net} {
+    set driver [lindex [net_drivers $net] 0]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 1
+}
+
 set leaf_nets {}
 set seen_leaves {}
 foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock"] {
@@ -248,7 +356,10 @@ foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered
   lappend seen_leaves $leaf_name
   set leaf_input [get_pins -of_objects $cell -filter "direction == input"]
   set inst [$block findInst $leaf_name]
-  lappend leaf_nets [list [$inst getLocation] [[$block findNet [get_full_name [get_nets -of_objects $leaf_input]]] getName]]
+  set leaf_net [$block findNet [get_full_name [get_nets -of_objects $leaf_input]]]
+  if {[ungated $leaf_net]} {
+    lappend leaf_nets [list [$inst getLocation] [$leaf_net getName]]
+  }
 }
 foreach pin $macro_pins {
   lassign $pin inst mterm
@@ -327,7 +438,7 @@ proc clock_arrivals {clock_name step {pins {}}} {
 
 set tree_inputs {}
 foreach pin [get_pins -of_objects [output_net [get_cells $core_mux]] -filter "direction == input"] {
-  if {[get_full_name [get_cells -of_objects $pin]] ni $dividers} {
+  if {[get_full_name [get_cells -of_objects $pin]] ni [concat $dividers $divider_syncs]} {
     lappend tree_inputs $pin
   }
 }
@@ -361,7 +472,8 @@ detailed_placement
 
 # Crossing registers
 # Core registers that exchange data with divided-clock registers are clocked
-# later, a buffer stage at a time on their leaf nets, while the core sinks
+# later, a buffer stage at a time on their leaf nets (never on the root net of
+# the dividers and their synchronizer), while the core sinks
 # stay within the insertion limit. Their divided partners then land closer and
 # the crossings need fewer hold buffers.
 set crossing {}
@@ -377,8 +489,10 @@ foreach clock_name {clk_half clk_port} {
 set crossing_by_net [dict create]
 foreach pin [all_registers -clock clk_core -rise_clock clk_core -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[dict exists $crossing [get_full_name $cell]] && ![[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
-    dict lappend crossing_by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  if {[dict exists $crossing [get_full_name $cell]] && ![[[$block findInst [get_full_name $cell]] getMaster] isBlock]
+      && $net_name ne [$core_root_net getName]} {
+    dict lappend crossing_by_net $net_name $pin
   }
 }
 set crossing_pins [concat {*}[dict values $crossing_by_net]]
