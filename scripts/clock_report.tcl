@@ -85,8 +85,14 @@ proc clock_arrival {pin clock_name} {
 
 # Sinks of each clock
 # Register clock pins, SRAMs included; clock gates and the dividers drive
-# clocks of their own and are no sinks.
+# clocks of their own and are no sinks. The synchronizer that releases the
+# divider clear sits on the same root net as the dividers and is left out too.
 set dividers [lmap cell [get_cells $divider_patterns] { get_full_name $cell }]
+foreach cell [all_registers -cells] {
+  if {[string match $divider_sync_pattern [get_full_name $cell]]} {
+    lappend dividers [get_full_name $cell]
+  }
+}
 set sinks [dict create]
 set clock_pin_of [dict create]
 foreach clock_name {clk_core clk_half clk_port} {
@@ -169,6 +175,43 @@ foreach clock_name {clk_half clk_port} {
   dict set landings $clock_name [list $worst $pairs {*}$worst_pair]
 }
 
+# Clock gates ahead of the SRAMs
+# An SRAM must see every clk_core edge, so the way from its clock pin back to
+# the clock mux may hold buffers and inverters only.
+set sram_clock_pin clk
+set gated_srams {}
+set sram_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set cell [get_cells [$inst getName]]
+  set pin [get_pins -of_objects $cell -filter "name == $sram_clock_pin"]
+  if {[llength $pin] != 1} {
+    error "no clock pin $sram_clock_pin on [$inst getName]"
+  }
+  incr sram_count
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {[string match ICG* $master]} {
+      lappend gated_srams [get_full_name $cell]
+      break
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      break
+    }
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+  }
+}
+if {$sram_count == 0} {
+  error "no SRAMs found"
+}
+
 # Verdicts
 set failures 0
 set lines {}
@@ -196,6 +239,13 @@ foreach clock_name {clk_core clk_half clk_port} {
 }
 dict for {port time} $pin_times {
   judge "$port pin insertion" $time [dict get $limits divided_insertion]
+}
+if {[llength $gated_srams] > 0} {
+  incr failures
+  lappend lines [format "FAIL %d of %d SRAMs clocked behind a clock gate: %s" \
+    [llength $gated_srams] $sram_count [join $gated_srams]]
+} else {
+  lappend lines [format "PASS %d SRAMs clocked from ungated nets" $sram_count]
 }
 dict for {clock_name landing} $landings {
   lassign $landing worst pairs divided_name core_name
