@@ -35,6 +35,9 @@ set clock_buffers      {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set trunk_buffer       BUFx16f_ASAP7_75t_SL
 set sram_clock_buffer  BUFx6f_ASAP7_75t_SL
 set pin_repeater_um    60
+# The first repeater of a forwarded pin shares the mux output with the tree
+# root, so it is a small one to keep the mux fast.
+set pin_first_repeater BUFx4f_ASAP7_75t_SL
 set clock_max_skew_ps  50
 set clock_max_slew_ps  70
 set clock_cluster_size 64
@@ -50,9 +53,9 @@ set root_delay_steps   1
 set core_delay_steps   8
 set crossing_delay_buffer BUFx12f_ASAP7_75t_SL
 set landing_aim_ps     40
-# The placement estimate reads the core sinks about 15 ps later than the
-# routed extraction, so the limit is checked with that much to spare.
-set insertion_margin_ps -10
+# The placement estimate reads the core sinks 15 to 28 ps later than the
+# routed extraction, so the limit is checked with 25 ps to spare.
+set insertion_margin_ps -25
 
 # Clock tree: targets (ps), held by scripts/clock_report.tcl
 set core_insertion_limit_ps    350

@@ -398,7 +398,8 @@ foreach pin $forwarded_pins {
   set stages [expr {max(1, int(ceil($length / $pin_repeater_um)))}]
   for {set stage 0} {$stage < $stages} {incr stage} {
     set share [expr {double($stage) / $stages}]
-    set cell [insert_buffer -buffer_cell $trunk_cell -load_pins [get_ports $port] \
+    set repeater [expr {$stage == 0 ? $pin_first_repeater : $trunk_cell}]
+    set cell [insert_buffer -buffer_cell $repeater -load_pins [get_ports $port] \
       -location [list [expr {$hub_x + $share * ($pin_x - $hub_x)}] [expr {$hub_y + $share * ($pin_y - $hub_y)}]] \
       -buffer_name ${port}_drive -net_name ${port}_pin]
     set_dont_touch [get_cells $cell]
@@ -473,9 +474,9 @@ detailed_placement
 # Crossing registers
 # Core registers that exchange data with divided-clock registers are clocked
 # later, a buffer stage at a time on their leaf nets (never on the root net of
-# the dividers and their synchronizer), while the core sinks
-# stay within the insertion limit. Their divided partners then land closer and
-# the crossings need fewer hold buffers.
+# the dividers and their synchronizer), while the core sinks stay within the
+# insertion limit. Their divided partners then land closer and the crossings
+# need fewer hold buffers.
 set crossing {}
 foreach clock_name {clk_half clk_port} {
   foreach {from to} [list $clock_name clk_core clk_core $clock_name] {
