@@ -1121,6 +1121,7 @@ module ilkn_bridge_tb;
     if (half_state(now_edge) == UNSURE) return;
     if (half_state(now_edge) == IGNORE) begin
       if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) fail("AXI response during the register domain reset");
+      if (s_axi_awready === 1'b1 || s_axi_arready === 1'b1) fail("AXI request taken before the register domain left reset");
       return;
     end
 
@@ -2399,6 +2400,25 @@ module ilkn_bridge_tb;
       send_ilkn(frame);
       send_ilkn(ilkn_frame(16 + rng.range(0, 7), lengths[index]));
     end
+    wait_sent();
+    cycles(200);
+
+    // Errored frames ending on a full word whose byte 31 has bit 4 set, and frames ending in a
+    // single segment, while ilkn_tx_ready is low half the time; two ports only, so that the
+    // ingress regions do not overflow
+    ilkn_ready_percent = 50;
+    for (int index = 0; index < 24; index++) begin
+      for (int port = 0; port < 4; port += 2) begin
+        item = mac_frame(port, 32 * (2 + index % 3), 1, rng.range(0, 7));
+        item.error = 1;
+        item.data[item.data.size() - 1] |= 8'h10;
+        send_mac(port, item);
+        send_mac(port, mac_frame(port, 32 * (1 + index % 3) + 1 + index % 16, 1, rng.range(0, 7)));
+      end
+    end
+    wait_sent();
+    cycles(200);
+    ilkn_ready_percent = 100;
 
     // On every port, a sop inside a frame whose words already left, another right after the
     // first word, a stray word
@@ -2441,6 +2461,22 @@ module ilkn_bridge_tb;
       push_segments(frame, 1, 5);
       push_frame(ilkn_frame(8 * port + 3, 65));
       push_frame(ilkn_frame(8 * port + 1, 33));
+
+      // A half word left on each channel by a segment of the next channel
+      for (int prio = 0; prio < 8; prio++) begin
+        frame = ilkn_frame(8 * port + prio, 96);
+        push_segments(frame, 0, 1);
+        model.counters[port].eg_drops++;
+        push_frame(ilkn_frame(8 * port + (prio + 1) % 8, 64));
+        push_segments(frame, 1, 5);
+      end
+
+      // A sop in segment 1 on the frame that segment 0 continues
+      frame = ilkn_frame(8 * port + 5, 96);
+      push_segments(frame, 0, 2);
+      raw_queue[$].paired = 1;
+      model.counters[port].eg_drops++;
+      push_frame(ilkn_frame(8 * port + 5, 64));
     end
     wait_sent();
     cycles(200);
@@ -2719,6 +2755,7 @@ module ilkn_bridge_tb;
     axi_request cut;
     axi_request held_write;
     axi_request held_read;
+    axi_request early_read;
     longint deadline;
     bit [11:0] address;
     configure(port_register(2, 12'h04), 32'h0777);
@@ -2743,10 +2780,8 @@ module ilkn_bridge_tb;
     // A write and a read in progress, their responses held back by the master: the reset takes
     // the slave back to idle, neither is answered, and the next transaction is served
     axi_hold_response = 1;
-    held_write = new(1, port_register(2, 12'h04), 32'h0777, 4'hF);
-    held_read = new(0, chan_register(9, 12'h08), 0, 0);
-    write_queue.push_back(held_write);
-    read_queue.push_back(held_read);
+    held_write = queue_write(port_register(2, 12'h04), 32'h0777);
+    held_read = queue_read(chan_register(9, 12'h08));
     deadline = now_edge + 200;
     while (s_axi_bvalid !== 1'b1 && now_edge < deadline) cycles(1);
     if (s_axi_bvalid !== 1'b1) fail("no write response to hold");
@@ -2755,9 +2790,14 @@ module ilkn_bridge_tb;
     cycles(40);
     set_reset("half", 1);
     axi_hold_response = 0;
+
+    // A read waiting from the release on is taken only once the domain has left reset
+    early_read = queue_read(chan_register(9, 12'h08));
     wait_edge(half_rise + 8 - 1);
     if (held_write.answered || held_read.answered) fail("a transaction cut by the register domain reset was answered");
-    expect_register(chan_register(9, 12'h08), 30 | (20 << 16));
+    deadline = now_edge + 200;
+    while (!early_read.done && now_edge < deadline) cycles(1);
+    if (!early_read.answered || early_read.response != 2'b00 || early_read.read_data != (30 | (20 << 16))) fail("the read waiting at the register domain release was not answered with its register");
     write_register(port_register(3, 12'h0C), 32'h0F0F_1234);
     expect_register(port_register(3, 12'h0C), 32'h0F0F_1234);
     wait_sent();
