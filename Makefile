@@ -19,6 +19,7 @@ all: place
 -include tools/flow.mk
 -include tb/scan.mk
 -include tools/scan.mk
+-include tools/views.mk
 
 clean:
 	rm -rf $(BUILD)/$(TOP)
