@@ -439,7 +439,9 @@ slave accepts no transaction until then. The forwarded clocks keep running.
 **Port reset alone** (``rst_port_n``). Every port's receive and transmit logic is reset, and the
 PFC pause state of every class ends. A frame being received is aborted (see "Aborted frames"). A
 frame being sent to a MAC stops without eop; the MAC must take the next sop as the end of it. The
-remaining words of that frame are discarded from the egress buffer. All other stored frames stay,
+remaining words of that frame are discarded from the egress buffer. A frame counts as being sent
+from the cycle in which its first word is presented on ``macN_tx`` with valid, even while the
+MAC holds ready low, so a port reset in that window drops it whole. All other stored frames stay,
 and are sent after the reset. During the reset ``macN_tx_valid`` is 0 and the receive buses are
 ignored.
 
