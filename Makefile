@@ -25,7 +25,7 @@ clean:
 	rm -rf $(BUILD)/$(TOP)
 
 # Continuous integration, as .ci/run calls it
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 12
 
 ci-function:

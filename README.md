@@ -38,8 +38,9 @@ cef16ce), which has not yet been routed.
 | size | about 50,000 placed cells | **101,348 placed (not met)** | run1 |
 | throughput | 99.9% of line rate, 64-byte frames | 100.00% | bench workload |
 | first-word latency | 14 core cycles | 9 (worst seen 10) | bench latency |
-| mutants | 26 of 30, 14 of 20 | **20 of 30, 13 of 20** | first mutant run |
-| coverage, IR drop, DRC, LVS, sign-off | SIGNOFF PASS in both modes at SS and FF | **not yet run on a routed layout** | |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (29 and 17 with seed 2) | mutant runs at commit 4b0d84a |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | coverage run at commit 4b0d84a |
+| IR drop, DRC, LVS, sign-off | SIGNOFF PASS in both modes at SS and FF | **not yet run on a routed layout** | |
 
 ## Building and testing
 
@@ -47,7 +48,8 @@ The test command, which CI runs on a clean checkout, is
 
     bash .ci/run
 
-It runs `make ci`: the sign-off command's function checks (lock, design, bench, mutants),
+It runs `make ci`: the sign-off command's function checks (lock, design, bench, coverage,
+mutants),
 synthesis, the flow through placement with its floorplan check, equivalence of the placed
 netlist with the RTL, the early sign-off run of the placed layout and the four-state reset
 check. It takes about 30 minutes on 15 cores.
