@@ -49,10 +49,9 @@ The test command, which CI runs on a clean checkout, is
     bash .ci/run
 
 It runs `make ci`: the sign-off command's function checks (lock, design, bench, coverage,
-mutants),
-synthesis, the flow through placement with its floorplan check, equivalence of the placed
-netlist with the RTL, the early sign-off run of the placed layout and the four-state reset
-check. It takes about 30 minutes on 15 cores.
+mutants), synthesis, the flow through placement with its floorplan check, equivalence of the
+placed netlist with the RTL, the early sign-off run of the placed layout and the four-state
+reset check. It takes about 30 minutes on 15 cores.
 
 | target | what it does |
 |---|---|
