@@ -33,6 +33,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the layout flow"
 
+# Scan ports in functional mode carry no data, and get half a core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
 # Scan shift: every port is timed against scan_clk at half its period
 [[timing.port]]
 name = "*"
