@@ -77,3 +77,13 @@ hold is the worst hold slack at the corner named. Each run has its record beside
      - n/a
      - 101,348
      - 17,110
+   * - cts2 (cts2_route)
+     - cef16ce netlist, tree stage 658f067
+     - detailed route, ECO at SS, GDS
+     - +31.6
+     - 0
+     - +20.4 (SS), -20.8 (FF)
+     - 2 tracks (global)
+     - 0
+     - 123,993
+     - not recorded
