@@ -12,35 +12,34 @@ It holds 12 SRAM macros (eight 256x128, four 256x256).
 <img src="doc/layout.png" width="600" alt="placed layout: ingress macro pairs on the south edge, egress macros on the north edge">
 
 **Status: not signed off.** The full RTL passes every testbench run, and the current netlist is
-placed on its floorplan with timing met at SS. An older, larger netlist was routed to GDS, and
-its clock and timing figures are given below. The clock tree of the current netlist, routing,
-and a full run of the sign-off command are still open, and so are the items listed with their
-figures in [signoff/pending](signoff/pending) and [tb/pending](tb/pending). The RTL is not frozen.
+placed, routed and streamed to GDS with setup met at SS. Hold at FF, the clk_port insertion and
+landing at SS, and the size target are missed, and the full run of the sign-off command is open.
+Misses stand with their figures in [signoff/pending](signoff/pending). The RTL is not frozen.
 
 ## Targets against results
 
-Figures name the run that made them; the records are in [runs/](runs/runs.rst). "first route" is
-the older 122,000-cell netlist (commit e66db0e); run1 is the current area-cut netlist (commit
-cef16ce), which has not yet been routed.
+Figures name the run that made them; the records are in [runs/](runs/runs.rst). run1 and cts2
+are the current area-cut netlist (commit cef16ce): run1 placed it, and cts2 took that placement
+through the clock tree, routing, one ECO round at SS and the GDS.
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock | clk_core 941.176 ps at SS, 5% OCV, 3% uncertainty | setup +3 ps at placement | run1 |
-| setup, routed | 0 ps or more, both modes | +33 ps (func, SS) | first route |
-| hold, routed | 0 ps or more at SS and FF | -3 ps SS, -30 ps FF; +15 and +13 after a trial ECO | first route |
-| skew | 80 ps per clock | 61 / 4 / 24 ps (core, half, port, SS) | first route |
-| insertion | clk_core 350 ps, divided 420 ps | 337 / 364 / 417 ps, pins 385 and 286 ps (SS) | first route |
-| divided-clock landing | within 80 ps of the core sinks | clk_half +57 ps, **clk_port +107 ps (miss, SS)** | first route |
-| Vt mix | SLVT 32% of cells or less | 9.0% | first route |
-| utilization | 48% at the frozen outline | 48.03% at floorplan, 49.10% placed | run1 |
+| clock | clk_core 941.176 ps at SS, 5% OCV, 3% uncertainty | met: setup +3 ps at placement | run1 |
+| setup, routed | 0 ps or more, both modes | +31.6 ps (func, SS) | cts2 |
+| hold, routed | 0 ps or more at SS and FF | +20.4 ps SS, **-20.8 ps FF** | cts2 |
+| skew | 80 ps per clock | 52.7 / 7.8 / 21.3 ps (core, half, port, SS) | cts2 |
+| insertion | clk_core 350 ps, divided and clk_port_out 420 ps | 342.4 / 353.7 / **436.5** ps, pins 375.8 and 305.2 ps (SS) | cts2 |
+| divided-clock landing | within 80 ps of the core sinks | clk_half +32.3 ps, **clk_port +120.7 ps** (SS) | cts2 |
+| Vt mix | SLVT 32% of cells or less | 9.0% | cts2 |
+| utilization | 48% at the outline | 48.05% at floorplan, 49.10% placed | run1 |
 | M7 reservation | a third of the tracks | 33.5% in 30 bands | run1 |
-| scan | 16 chains within 10% | 16 x 1,533 flops | run1 |
-| size | about 50,000 placed cells | **101,348 placed (not met)** | run1 |
+| scan | 16 chains within 10% | 16 chains, 1,421 to 1,572 flops, within one clock domain but for one | scan stitch at commit 338e812 |
+| size | about 50,000 placed cells | **101,348 placed, 123,993 routed (not met)** | run1, cts2 |
 | throughput | 99.9% of line rate, 64-byte frames | 100.00% | bench workload |
 | first-word latency | 14 core cycles | 9 (worst seen 10) | bench latency |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (29 and 17 with seed 2) | mutant runs at commit 4b0d84a |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | coverage run at commit 4b0d84a |
-| IR drop, DRC, LVS, sign-off | SIGNOFF PASS in both modes at SS and FF | **not yet run on a routed layout** | |
+| IR drop, DRC, LVS, sign-off | SIGNOFF PASS in both modes at SS and FF | **first full run in progress** | |
 
 ## Building and testing
 
