@@ -28,13 +28,17 @@ GDS_CELLS        := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220
 GDS_EMPTY        := fakeram_256x128 fakeram7_256x256
 space            := $() $()
 
-.PHONY: cts route finish eco check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout backend-sums
+.PHONY: cts route finish eco eco2 check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout backend-sums
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 eco: $(FLOW_DIR)/5_eco.odb
 	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco.odb
+
+# A second ECO round at the fast corner, from the first round's result
+eco2: $(FLOW_DIR)/5_eco2.odb
+	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco2.odb
 
 # Content sums
 CTS_INPUTS    := $(BACKEND_CONFIG) flow/cts.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SDC)
@@ -61,6 +65,9 @@ $(FLOW_DIR)/finish.sum: $(FINISH_FROM) backend-sums
 $(FLOW_DIR)/eco.sum: $(ECO_FROM) backend-sums
 	$(call backend_sum,$(ECO_INPUTS),corner $(ECO_CORNER))
 
+$(FLOW_DIR)/eco2.sum: $(FLOW_DIR)/5_eco.odb backend-sums
+	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef $(FLOW_SDC),corner ff)
+
 $(FLOW_DIR)/clocks.sum: $(FLOW_DIR)/6_final.gds backend-sums
 	$(call backend_sum,$(CLOCK_INPUTS),limits $(CLOCK_LIMITS))
 
@@ -83,6 +90,10 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sum
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sum
 	$(call run_backend,eco,$(ROUTE_THREADS),ECO_FROM=$(ECO_FROM) ECO_SPEF=$(ECO_SPEF) ECO_CORNER=$(ECO_CORNER))
 	@cat $(FLOW_DIR)/reports/eco_$(ECO_CORNER).rpt
+
+$(FLOW_DIR)/5_eco2.odb: $(FLOW_DIR)/eco2.sum
+	$(call run_backend,eco,$(ROUTE_THREADS),ECO_FROM=$(FLOW_DIR)/5_eco.odb ECO_SPEF=$(FLOW_DIR)/5_eco.spef ECO_CORNER=ff ECO_TO=$(FLOW_DIR)/5_eco2)
+	@cat $(FLOW_DIR)/reports/eco_ff.rpt
 
 # Final database, netlist and parasitics, then the GDS by KLayout
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.sum
