@@ -60,3 +60,14 @@ scheme = "reset"
 from = ["rst_core_n", "rst_half_n", "rst_port_n"]
 modes = ["func"]
 reason = "reset pins, asserted asynchronously and released through a synchronizer in each domain"
+
+# AXI bits that the interface leaves unused
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the protection bits are ignored and every register is a word, as the interface states"
