@@ -33,19 +33,19 @@ pins. The forwarded clocks run through a reset of any single domain.
 
 The latency report gives, at SS and FF, the delay from the ``clk_core`` pin to each forwarded
 clock pin and to the sinks of each domain. It is produced by the clock scripts on the routed
-design. The figures below are from the first route, on an older and larger netlist, and will be
-replaced by those of the final run.
+design. The figures below are from the run cts2 (runs/cts2_route.rst), the current netlist after
+one ECO round at SS, and will be replaced by those of the signed-off layout.
 
 ========================================== ============ ============ ============
-figure (ps), first route, older netlist    SS           FF           limit
+figure (ps), run cts2                      SS           FF           limit
 ========================================== ============ ============ ============
-``clk_core`` pin to ``clk_port_out`` pin   286          185          420
-``clk_core`` pin to ``clk_half_out`` pin   385          256          420
-clk_core skew / insertion                  61 / 337     43 / 230     80 / 350
-clk_half skew / insertion                  4 / 364      4 / 241      80 / 420
-clk_port skew / insertion                  24 / 417     23 / 284     80 / 420
-clk_half / clk_port sinks after the core   +57 / +107   +33 / +76    80
-sinks they exchange data with
+``clk_core`` pin to ``clk_port_out`` pin   305.2        not taken    420
+``clk_core`` pin to ``clk_half_out`` pin   375.8        not taken    420
+clk_core skew / insertion                  52.7 / 342.4 42.2 / 238.3 80 / 350
+clk_half skew / insertion                  7.8 / 353.7  not taken    80 / 420
+clk_port skew / insertion                  21.3 / 436.5 15.3 / 283.7 80 / 420
+clk_half / clk_port sinks after the core   +32.3 /      +18.6 /      80
+sinks they exchange data with              +120.7       +71.5
 ========================================== ============ ============ ============
 
 The clk_port landing misses its limit at SS, which is still open (see "Specification of
@@ -117,15 +117,16 @@ M7 reservation
 
 One third of the M7 tracks is left free for SerDes lanes crossing the block from north to south,
 as routing blockages in evenly spaced vertical stripes over the whole width. Every stripe is free
-of pins, straps and signal wires. The stripe positions are taken from the floorplan report.
+of pins, straps and signal wires. The positions below are those of the floorplan report
+(reports/m7_reservation.rpt) for the current outline of 401.76 x 200.88 um.
 
 ============================= ==================
 figure                        value
 ============================= ==================
-stripe width (um)             not yet measured
-stripe pitch (um)             not yet measured
-first stripe, x from west     not yet measured
-number of stripes             not yet measured
+stripe width (um)             4.448 (70 tracks)
+stripe pitch (um)             13.376 (209 tracks)
+first stripe, x from west     4.672 to 9.120
+number of stripes             30 (2,100 of 6,278 tracks)
 ============================= ==================
 
 Power
