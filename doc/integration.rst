@@ -144,16 +144,26 @@ own sign-off check still runs at 3% until chip integration agrees the share.
 Hand-off views
 --------------
 
-All views are built by ``make`` from a clean checkout.
+All views are built by ``make views`` into build/views/ from the final layout, one corner a
+session, and ``make check-views`` holds them to the checks below.
 
 ============================= ==============================================================
 view                          content
 ============================= ==============================================================
-GDS                           merged layout
-LEF                           abstract with pins, supply straps and the M7 blockages
-Liberty                       timing views at SS and FF, functional mode
-netlist                       routed Verilog netlist with scan chains
-SPEF                          extracted parasitics at SS and FF
-SDC                           constraints for ``func`` and ``shift``
-latency report                forwarded and divided clock latencies (see "Clocks and resets")
+``ilkn_bridge.gds``           merged layout
+``ilkn_bridge.lef``           abstract with pins, VDD and VSS as M7 pins, and the reserved M7
+                              bands as obstructions
+``ilkn_bridge_{ss,tt,ff}.lib`` timing models, functional mode, written from constraints
+                              without the input driving cell
+``ilkn_bridge.v``             routed netlist with scan chains
+``ilkn_bridge_{ss,tt,ff}.spef`` parasitics from the platform's extraction rules, which have one
+                              RC model, so the three files carry the same RC
+``ilkn_bridge.{func,shift}.sdc`` constraints of both modes as the views were written
+latency reports               forwarded and divided clock latencies at SS and FF
 ============================= ==============================================================
+
+The timing models carry no arc from ``clk_core`` to ``clk_port_out`` or ``clk_half_out``, so the
+top takes those latencies from the latency report. The reserved bands are obstructions in the
+abstract, so a top router that routes the SerDes lanes over the block must replace them with its
+own wires. The netlist's clock nets inside the block that drive the forwarded pins are renamed
+``*_inner0``, so they differ from those of the final database there.
