@@ -147,20 +147,25 @@ Hand-off views
 All views are built by ``make views`` into build/views/ from the final layout, one corner a
 session, and ``make check-views`` holds them to the checks below.
 
-============================= ==============================================================
-view                          content
-============================= ==============================================================
-``ilkn_bridge.gds``           merged layout
-``ilkn_bridge.lef``           abstract with pins, VDD and VSS as M7 pins, and the reserved M7
-                              bands as obstructions
-``ilkn_bridge_{ss,tt,ff}.lib`` timing models, functional mode, written from constraints
-                              without the input driving cell
-``ilkn_bridge.v``             routed netlist with scan chains
-``ilkn_bridge_{ss,tt,ff}.spef`` parasitics from the platform's extraction rules, which have one
-                              RC model, so the three files carry the same RC
-``ilkn_bridge.{func,shift}.sdc`` constraints of both modes as the views were written
-latency reports               forwarded and divided clock latencies at SS and FF
-============================= ==============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - ``ilkn_bridge.gds``
+     - merged layout
+   * - ``ilkn_bridge.lef``
+     - abstract with pins, VDD and VSS as M7 pins, and the reserved M7 bands as obstructions
+   * - ``ilkn_bridge_{ss,tt,ff}.lib``
+     - timing models, functional mode, written from constraints without the input driving cell
+   * - ``ilkn_bridge.v``
+     - routed netlist with scan chains
+   * - ``ilkn_bridge_{ss,tt,ff}.spef``
+     - parasitics from the platform's extraction rules, which have one RC model, so the three files carry the same RC
+   * - ``ilkn_bridge.{func,shift}.sdc``
+     - constraints of both modes as the views were written
+   * - latency reports
+     - forwarded and divided clock latencies at SS and FF
 
 The timing models carry no arc from ``clk_core`` to ``clk_port_out`` or ``clk_half_out``, so the
 top takes those latencies from the latency report. The reserved bands are obstructions in the
