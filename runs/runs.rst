@@ -87,3 +87,13 @@ hold is the worst hold slack at the corner named. Each run has its record beside
      - 0
      - 123,993
      - not recorded
+   * - run2 (run2)
+     - 1769c6e
+     - two ECO rounds, GDS, full sign-off run
+     - met (sign-off, func)
+     - 0 (func)
+     - met in func; -81.9 in shift (SS)
+     - 5 tracks (global)
+     - 0 (router)
+     - 148,981
+     - not recorded

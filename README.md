@@ -12,34 +12,38 @@ It holds 12 SRAM macros (eight 256x128, four 256x256).
 <img src="doc/layout.png" width="600" alt="placed layout: ingress macro pairs on the south edge, egress macros on the north edge">
 
 **Status: not signed off.** The full RTL passes every testbench run, and the current netlist is
-placed, routed and streamed to GDS with setup met at SS. Hold at FF, the clk_port insertion and
-landing at SS, and the size target are missed, and the full run of the sign-off command is open.
-Misses stand with their figures in [signoff/pending](signoff/pending). The RTL is not frozen.
+placed, routed and streamed to GDS, and has been through a full run of the sign-off command.
+Functional mode meets setup and hold at SS and FF. Shift-mode hold, the clk_core and clk_port
+insertion and the clk_port landing at SS, a few slews, the port buffers and the size target are
+missed; each stands with its figure in [signoff/pending](signoff/pending). The RTL is not frozen.
 
 ## Targets against results
 
-Figures name the run that made them; the records are in [runs/](runs/runs.rst). run1 and cts2
-are the current area-cut netlist (commit cef16ce): run1 placed it, and cts2 took that placement
-through the clock tree, routing, one ECO round at SS and the GDS.
+Figures name the run that made them; the records are in [runs/](runs/runs.rst). run2 is the
+current netlist (commit 1769c6e) taken through placement, clock tree, routing, two ECO rounds
+(SS, then FF), the GDS and a full run of the sign-off command.
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock | clk_core 941.176 ps at SS, 5% OCV, 3% uncertainty | met: setup +3 ps at placement | run1 |
-| setup, routed | 0 ps or more, both modes | +31.6 ps (func, SS) | cts2 |
-| hold, routed | 0 ps or more at SS and FF | +20.4 ps SS, **-20.8 ps FF** | cts2 |
-| skew | 80 ps per clock | 52.7 / 7.8 / 21.3 ps (core, half, port, SS) | cts2 |
-| insertion | clk_core 350 ps, divided and clk_port_out 420 ps | 342.4 / 353.7 / **436.5** ps, pins 375.8 and 305.2 ps (SS) | cts2 |
-| divided-clock landing | within 80 ps of the core sinks | clk_half +32.3 ps, **clk_port +120.7 ps** (SS) | cts2 |
-| Vt mix | SLVT 32% of cells or less | 9.0% | cts2 |
-| utilization | 48% at the outline | 48.05% at floorplan, 49.10% placed | run1 |
-| M7 reservation | a third of the tracks | 33.5% in 30 bands | run1 |
-| scan | 16 chains within 10% | 16 chains, 1,421 to 1,572 flops, within one clock domain but for one | scan stitch at commit 338e812 |
-| size | about 50,000 placed cells | **101,348 placed, 123,993 routed (not met)** | run1, cts2 |
+| setup, functional mode | 0 ps or more at SS and FF, 5% OCV, 3% uncertainty | met (sign-off timing) | run2 |
+| hold, functional mode | 0 ps or more at SS and FF | met (sign-off timing) | run2 |
+| hold, shift mode | 0 ps or more | **-81.9 ps at SS, -79.8 ps at FF** | run2 |
+| skew | 80 ps per clock | 56.4 / 9.4 / 15.7 ps (core, half, port, SS) | run2 |
+| insertion | clk_core 350 ps, divided and clk_port_out 420 ps | **354.7** / 376.7 / **425.0** ps, pins 383.7 and 292.3 ps (SS) | run2 |
+| divided-clock landing | within 80 ps of the core sinks | clk_half +43.2 ps, **clk_port +101.7 ps** (SS); +23.9 and +63.5 ps (FF) | run2 |
+| slew | Liberty's and the SDC's limits | **13 pins at 356 ps against 320 ps** | run2 |
+| port buffers | a buffer at each port | **1,012 ports without** | run2 |
+| LVS, equivalence, crossings, grid, power | pass | pass | run2 |
+| Vt mix | SLVT 32% of cells or less | 5.9% | run2 |
+| utilization | 48% at the outline | 48.05% at floorplan, 54.14% routed | run2 |
+| M7 reservation | a third of the tracks | 33.5% in 30 bands | run2 |
+| scan | 16 chains within 10% | 16 chains of 1,421 to 1,572 flops, each within one clock domain but one | run2 |
+| size | about 50,000 placed cells | **101,622 placed, 148,981 routed (not met)** | run2 |
 | throughput | 99.9% of line rate, 64-byte frames | 100.00% | bench workload |
 | first-word latency | 14 core cycles | 9 (worst seen 10) | bench latency |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (29 and 17 with seed 2) | mutant runs at commit 4b0d84a |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | coverage run at commit 4b0d84a |
-| IR drop, DRC, LVS, sign-off | SIGNOFF PASS in both modes at SS and FF | **first full run in progress** | |
+| sign-off | SIGNOFF PASS in both modes at SS and FF | **not signed off**; see signoff/pending | run2 |
 
 ## Building and testing
 
