@@ -21,3 +21,7 @@ check-scan-bad-poppy: $(SCAN_DIR)/bad/netlist.v $(SCAN_DIR)/chains.txt $(SCAN_DI
 	! $(call scan_poppy,$(SCAN_DIR)/bad,$(SCAN_DIR)/bad/poppy/run.log)
 	grep -E 'FAIL' $(SCAN_DIR)/bad/poppy/run.log
 	grep -q '^SCAN SHIFT FAIL: chains 2 5 9$$' $(SCAN_DIR)/bad/poppy/run.log
+
+# The scan shift check in four states, under a name that does not depend on the tool
+.PHONY: check-scan-4state
+check-scan-4state: check-scan-poppy

@@ -100,3 +100,13 @@ $(PLACE_EQ_DIR)/bad/$(TOP).v: $(PLACE_EQ_DIR)/$(TOP).v tests/cases/netlist_gate_
 
 eqcheck-place-bad: $(PLACE_EQ_DIR)/bad/$(TOP).v $(PLACE_EQ_DIR)/$(TOP).ref.v $(PLACE_EQ_DIR)/bad/eqcheck.yaml $(SYNTH_DIR)/$(TOP).v
 	$(call place_eq_run,/bad); status=$$?; grep -m1 'Verdict' $(PLACE_EQ_DIR)/bad/eqcheck.out; [ $$status -eq 1 ]
+
+# Both equivalence proofs, under a name that does not depend on the tool
+.PHONY: equivalence check-tools
+equivalence: eqcheck eqcheck-place
+
+# Tools that the project needs on the machine
+check-tools:
+	@for tool in signoff verilator openroad klayout yosys gatesyn laypnr eqcheck poppy; do \
+	  command -v $$tool > /dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
+	done
