@@ -34,7 +34,7 @@ ci-function:
 ci-early: place
 	signoff run signoff/$(TOP).toml --early $(BUILD)/flow/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_early
 
-ci: ci-function synth place check-floorplan eqcheck eqcheck-place ci-early xcheck
+ci: check-tools ci-function synth place check-floorplan equivalence ci-early xcheck
 
 # Whole flow from a clean checkout, ECO included, then the project's own checks
 # and a full run of the sign-off command. Every check runs; any miss fails.
@@ -48,5 +48,5 @@ signoff: eco2
 	for check in check-layout check-clocks check-vt xcheck signoff-run; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(MAKE) --no-print-directory check-scan-poppy SCAN_STAGE=$(FLOW_DIR)/6_final SCAN_ORDER= || status=1; \
+	$(MAKE) --no-print-directory check-scan-4state SCAN_STAGE=$(FLOW_DIR)/6_final SCAN_ORDER= || status=1; \
 	exit $$status

@@ -71,5 +71,5 @@ prefetch, an input that fanned out to 369 loads. Later changes to port transmit 
 miss.
 
 The netlist of depth 2 at commit 21a9737 passed the equivalence check against the RTL in 45 s
-(``make eqcheck``). The depths 1 and 3 were not checked for equivalence, and none of these runs
+(the equivalence target). The depths 1 and 3 were not checked for equivalence, and none of these runs
 was placed.

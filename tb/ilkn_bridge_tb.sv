@@ -1275,7 +1275,7 @@ module ilkn_bridge_tb;
   end
 
   // ------------------------------------------------------------------
-  // Test helpers
+  // Common test routines
   // ------------------------------------------------------------------
 
   task automatic cycles(int count);
