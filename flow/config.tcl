@@ -122,3 +122,14 @@ set signal_layers      M2-M7
 set clock_layers       M4-M7
 set place_density      0.62
 set place_util_limit   0.62
+
+# Technology, cells and macros, and the Liberty views of one corner, as every stage reads them
+proc read_views {libs} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib $libs {
+    read_liberty $lib
+  }
+}

@@ -7,13 +7,7 @@ source flow/config_backend.tcl
 # With both corners in one session the divided clocks take the slow latency up
 # to their dividers at the fast corner too, and hold repair then pads thousands
 # of crossings that meet hold. The fast corner is judged one corner at a time.
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+read_views $slow_libs
 read_db $results_dir/3_place.odb
 
 set block [ord::get_db_block]

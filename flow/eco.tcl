@@ -8,13 +8,7 @@ set eco_from [env_or ECO_FROM $results_dir/5_route.odb]
 set eco_spef [env_or ECO_SPEF $results_dir/5_route.spef]
 set eco_to   [env_or ECO_TO $results_dir/5_eco]
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib [dict get $corner_libs $corner] {
-  read_liberty $lib
-}
+read_views [dict get $corner_libs $corner]
 read_db $eco_from
 
 set block [ord::get_db_block]

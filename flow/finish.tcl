@@ -3,13 +3,7 @@
 source flow/config.tcl
 source flow/config_backend.tcl
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+read_views $slow_libs
 set final_source [env_or FINISH_FROM $results_dir/5_route.odb]
 read_db $final_source
 

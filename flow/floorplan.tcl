@@ -4,13 +4,7 @@ source flow/config.tcl
 file mkdir $results_dir $reports_dir
 
 # Libraries and netlist
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+read_views $slow_libs
 read_verilog $netlist
 link_design $top_module
 

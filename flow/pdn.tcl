@@ -2,10 +2,7 @@
 
 source flow/config.tcl
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
+read_views {}
 read_db $results_dir/1_floorplan.odb
 
 set block [ord::get_db_block]

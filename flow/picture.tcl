@@ -2,10 +2,7 @@
 
 source flow/config.tcl
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
+read_views {}
 read_def $::env(PICTURE_DEF)
 
 # Supply wires and the M7 bands would hide the cells

@@ -2,13 +2,7 @@
 
 source flow/config.tcl
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $slow_libs {
-  read_liberty $lib
-}
+read_views $slow_libs
 read_db $results_dir/2_pdn.odb
 
 set block [ord::get_db_block]

@@ -27,13 +27,7 @@ if {![dict exists $corner_libs $corner]} {
 # Design, one corner
 # With a second corner loaded, the timing model takes the slow corner's
 # clock-to-output for every corner, so each corner has a session of its own.
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib [dict get $corner_libs $corner] {
-  read_liberty $lib
-}
+read_views [dict get $corner_libs $corner]
 read_db $final_db
 set block [ord::get_db_block]
 
