@@ -43,7 +43,7 @@ The clock misses are the ones of run cts2, now 5 ps over on both insertion limit
 placement slack of -9.4 ps lies within the run-to-run spread of the threaded placer (about
 50 ps) and within the 5% target; routing recovered it.
 
-The sign-off run was still going when this record was written; its lines so far:
+The sign-off run's lines, as far as it got:
 
 .. code-block:: text
 
@@ -69,6 +69,14 @@ The sign-off run was still going when this record was written; its lines so far:
    PASS  power        3 of 3 items passed, 1431 s
    PASS  coverage     3 of 3 items passed, 1572 s
    PASS  bench        15 of 15 items passed, 1962 s
+   PASS  ir           2 of 2 items passed, 2322 s
+           note: static, with ideal supplies: VDD over its 29 pin shapes on M7; VSS over its 30 pin shapes on M7
+   PASS  routing      6 of 6 items passed, 3004 s
+   PASS  gatesim      24 of 24 items passed, 3138 s
+
+The IR drop read 0.78% on VDD and 1.06% on VSS, fed at the M7 supply pins. The drc, clocks,
+mutants, exceptions, goals and record checks had not finished after 60 minutes, when the
+session had to end; they are not judged for this layout, and the next full run must give them.
 
 Functional mode passes setup and hold at SS, TT and FF. The three slack misses are all hold in
 shift mode: the flow repairs hold with the functional constraints only, and in shift every

@@ -12,7 +12,8 @@ It holds 12 SRAM macros (eight 256x128, four 256x256).
 <img src="doc/layout.png" width="600" alt="placed layout: ingress macro pairs on the south edge, egress macros on the north edge">
 
 **Status: not signed off.** The full RTL passes every testbench run, and the current netlist is
-placed, routed and streamed to GDS, and has been through a full run of the sign-off command.
+placed, routed and streamed to GDS, and has been through most of a full run of the sign-off
+command (the drc, clocks and mutant checks of that run did not finish; see runs/run2.rst).
 Functional mode meets setup and hold at SS and FF. Shift-mode hold, the clk_core and clk_port
 insertion and the clk_port landing at SS, a few slews, the port buffers and the size target are
 missed; each stands with its figure in [signoff/pending](signoff/pending). The RTL is not frozen.
@@ -33,7 +34,9 @@ current netlist (commit 1769c6e) taken through placement, clock tree, routing, t
 | divided-clock landing | within 80 ps of the core sinks | clk_half +43.2 ps, **clk_port +101.7 ps** (SS); +23.9 and +63.5 ps (FF) | run2 |
 | slew | Liberty's and the SDC's limits | **13 pins at 356 ps against 320 ps** | run2 |
 | port buffers | a buffer at each port | **1,012 ports without** | run2 |
-| LVS, equivalence, crossings, grid, power | pass | pass | run2 |
+| LVS, equivalence, RTL match, crossings, grid, routing, power, gate simulation | pass | pass | run2 |
+| IR drop | 3% per rail | 0.78% VDD, 1.06% VSS | run2 |
+| DRC | no marker beyond a stock block's | **not finished in run2** | |
 | Vt mix | SLVT 32% of cells or less | 5.9% | run2 |
 | utilization | 48% at the outline | 48.05% at floorplan, 54.14% routed | run2 |
 | M7 reservation | a third of the tracks | 33.5% in 30 bands | run2 |
