@@ -18,25 +18,6 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 CLOCK_GATE = re.compile(r"^ICG")
 
-CLOCK_GATE_MODEL = """module {name} (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latched;
-
-endmodule
-"""
 
 
 def fail(message):
@@ -166,8 +147,14 @@ def compare_order(chains, path):
 def write_models(netlist, model_files, path):
     """Models for the cells that the Liberty views leave out."""
     defined = set()
+    gate_model = None
     for model_file in model_files:
-        defined.update(MODULE.findall(open(model_file).read()))
+        text = open(model_file).read()
+        names = MODULE.findall(text)
+        defined.update(names)
+        # The project's own clock gate model serves every other gate cell too
+        if gate_model is None and len(names) == 1 and CLOCK_GATE.match(names[0]):
+            gate_model = (names[0], text)
     used = defaultdict(list)
     for name, master in netlist.masters.items():
         used[master].append(name)
@@ -177,8 +164,9 @@ def write_models(netlist, model_files, path):
         for master in sorted(used):
             if master in defined:
                 continue
-            if CLOCK_GATE.match(master):
-                models.write(CLOCK_GATE_MODEL.format(name=master))
+            if CLOCK_GATE.match(master) and gate_model is not None:
+                gate_name, gate_text = gate_model
+                models.write(re.sub(rf"\bmodule\s+{gate_name}\b", f"module {master}", gate_text))
             elif all(not netlist.pins[name] for name in used[master]):
                 models.write(f"module {master};\nendmodule\n")
             else:
