@@ -7,6 +7,7 @@
 
 FLOW_DIR      ?= $(BUILD)/flow
 FLOW_SDC      ?= constraints/func.sdc
+SHIFT_SDC     ?= constraints/shift.sdc
 FLOW_THREADS  ?= 4
 ROUTE_THREADS ?= 8
 FINISH_FROM   ?= $(FLOW_DIR)/5_route.odb
@@ -18,7 +19,7 @@ SLVT_LIMIT    ?= 32
 
 BACKEND_ROUTER   := laypnr -no_splash -exit
 BACKEND_OPENROAD := openroad -threads $(FLOW_THREADS) -no_splash -exit
-BACKEND_ENV      := FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(FLOW_SDC)
+BACKEND_ENV      := FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(FLOW_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC)
 BACKEND_CONFIG   := flow/config.tcl flow/config_backend.tcl
 PLATFORM         := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS         := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -41,10 +42,10 @@ eco2: $(FLOW_DIR)/5_eco2.odb
 	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco2.odb
 
 # Content sums
-CTS_INPUTS    := $(BACKEND_CONFIG) flow/cts.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SDC)
-ROUTE_INPUTS  := $(BACKEND_CONFIG) flow/route.tcl $(FLOW_DIR)/4_cts.odb $(FLOW_SDC)
+CTS_INPUTS    := $(BACKEND_CONFIG) flow/cts.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SDC) $(SHIFT_SDC)
+ROUTE_INPUTS  := $(BACKEND_CONFIG) flow/route.tcl $(FLOW_DIR)/4_cts.odb $(FLOW_SDC) $(SHIFT_SDC)
 FINISH_INPUTS := $(BACKEND_CONFIG) flow/finish.tcl flow/stream_gds.py $(FINISH_FROM)
-ECO_INPUTS    := $(BACKEND_CONFIG) flow/eco.tcl $(ECO_FROM) $(ECO_SPEF) $(FLOW_SDC)
+ECO_INPUTS    := $(BACKEND_CONFIG) flow/eco.tcl $(ECO_FROM) $(ECO_SPEF) $(FLOW_SDC) $(SHIFT_SDC)
 CLOCK_INPUTS  := $(BACKEND_CONFIG) scripts/clock_report.tcl $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef $(FLOW_SDC)
 
 define backend_sum
@@ -66,7 +67,7 @@ $(FLOW_DIR)/eco.sum: $(ECO_FROM) backend-sums
 	$(call backend_sum,$(ECO_INPUTS),corner $(ECO_CORNER))
 
 $(FLOW_DIR)/eco2.sum: $(FLOW_DIR)/5_eco.odb backend-sums
-	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef $(FLOW_SDC),corner ff)
+	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef $(FLOW_SDC) $(SHIFT_SDC),corner ff)
 
 $(FLOW_DIR)/clocks.sum: $(FLOW_DIR)/6_final.gds backend-sums
 	$(call backend_sum,$(CLOCK_INPUTS),limits $(CLOCK_LIMITS))
