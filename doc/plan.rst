@@ -486,9 +486,14 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle with the long edges north and south, holding the synthesized cell
-area and the 22,408 um2 of macros at 48% utilization, and is fixed at RTL freeze. The area-cut
-netlist at depth 2 (about 14,300 um2 of cells) gives about 391 x 196 um. The figures below were
-laid out for the planned 375 x 187 um.
+area and the 22,408 um2 of macros at 48% utilization, and is fixed at RTL freeze.
+
+RTL freeze. The RTL is frozen at commit 1769c6e (``STAGE_DEPTH`` 2). Its scan netlist, as the
+floorplan stage measures it after the scan flops are swapped in, holds 16,265.2 um2 of cells.
+With the 22,407.8 um2 of macros at 48% utilization that gives an outline of 401.760 x 200.880 um
+(80,705.5 um2), which the floorplan now uses as a fixed die size. Later RTL changes need a reason
+from a report, a review finding or a failing test. The macro positions below scale with the
+outline; the figures in the text that follows were first laid out for the planned 375 x 187 um.
 
 ================== ============== =========== ===================================================
 macro              size (um)      count       placement

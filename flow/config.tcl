@@ -42,14 +42,16 @@ set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 
 # Floorplan: outline
-# The outline holds cell area plus macro area at core_utilization. Until it is
-# frozen, cell_area_um2 "netlist" measures the scan netlist; a number replaces
-# that for a netlist that is not yet the design's.
+# The outline holds cell area plus macro area at core_utilization. It is
+# frozen with the RTL (commit 1769c6e): the scan netlist's 16,265.2 um2 of
+# cells and 22,407.8 um2 of macros at 48% give 401.760 x 200.880 um. With
+# die_size_um empty, cell_area_um2 "netlist" measures the scan netlist, and a
+# number replaces that for a netlist that is not the design's.
 set core_utilization   0.48
 set utilization_band   0.015
 set aspect_ratio       2.0
 set cell_area_um2      [env_or CELL_AREA_UM2 netlist]
-set die_size_um        {}
+set die_size_um        {401.760 200.880}
 set outline_grid_um    2.16
 set core_inset_um      0.27
 
@@ -122,6 +124,8 @@ set signal_layers      M2-M7
 set clock_layers       M4-M7
 set place_density      0.62
 set place_util_limit   0.62
+# One small buffer at each signal port, which the repairs leave in place
+set port_buffer_cell   BUFx2_ASAP7_75t_L
 
 # Technology, cells and macros, and the Liberty views of one corner, as every stage reads them
 proc read_views {libs} {

@@ -54,8 +54,18 @@ set core_delay_steps   8
 set crossing_delay_buffer BUFx12f_ASAP7_75t_SL
 set landing_aim_ps     40
 # The placement estimate reads the core sinks 15 to 28 ps later than the
-# routed extraction, so the limit is checked with 25 ps to spare.
-set insertion_margin_ps -25
+# routed extraction, so the estimate may pass the limit by that much. With
+# 25 ps, run2's routed core insertion came to 354.7 ps; 18 ps is used now.
+set insertion_margin_ps -18
+
+# Clock tree: clk_port_out pin delay
+# Buffers at the pin bring the pin's clock to within pin_landing_aim_ps of the
+# mean clk_port sink, so that MAC inputs, timed from the pin, meet hold at the
+# port registers without a hold buffer chain on every bit.
+set pin_delay_buffer      BUFx2_ASAP7_75t_L
+set pin_delay_steps       12
+set pin_landing_aim_ps    25
+set pin_insertion_margin_ps 10
 
 # Clock tree: targets (ps), held by scripts/clock_report.tcl
 set core_insertion_limit_ps    350
@@ -66,6 +76,9 @@ set landing_limit_ps           80
 # Timing repair
 set setup_margin_ps    10
 set hold_margin_ps     15
+# The ECO rounds repair slew and load on the extracted wires too, with this
+# share of each limit in hand: run2 left 13 pins at 0.356 ns against 0.32 ns.
+set eco_slew_margin_pct 10
 
 # Routing
 # Global route capacity cut per layer. The placement's trial route used under a
@@ -94,3 +107,66 @@ set empty_gds_cells    [list $ingress_macro $egress_macro]
 
 # Vt mix
 set slvt_limit_pct     32
+
+# Timing of the clock tree, route and ECO stages
+# Both modes are timed at the corner given: the flow's SDC as mode func and the
+# scan shift SDC as mode shift, each with a scene of its own, so that repair
+# sees the shift paths, on which every domain runs on scan_clk, as well as the
+# functional ones. Clocks are propagated in both. The router's timer infers a
+# clock gating check in shift mode on each clock mux, between scan_clk and the
+# divider output that test_mode deselects; the sign-off timer infers none (run2
+# passed its gating items in shift mode), and no repair could meet it, so that
+# check is switched off in the flow's shift mode only.
+set shift_sdc_file [env_or SHIFT_SDC_FILE constraints/shift.sdc]
+
+proc read_modes {corner} {
+  set libs [dict get $::corner_libs $corner]
+  set ::clock_tree_built 1
+  read_sdc -mode func $::sdc_file
+  read_sdc -mode shift $::shift_sdc_file
+  define_scene ${corner}_func -mode func -liberty $libs
+  define_scene ${corner}_shift -mode shift -liberty $libs
+  foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode shift
+  # The muxes are the first cells behind scan_clk's chain of buffers.
+  set muxes {}
+  set nets [list [[[ord::get_db_block] findBTerm scan_clk] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[$inst getName] ni $muxes} {
+        lappend muxes [$inst getName]
+      }
+    }
+  }
+  if {[llength $muxes] != 3} {
+    error "expected three clock muxes behind scan_clk, found [llength $muxes]"
+  }
+  set_disable_inferred_clock_gating [get_pins -of_objects [get_cells $muxes] -filter "direction == input"]
+  set_mode func
+}
+
+proc backend_timing {corner} {
+  read_modes $corner
+  source $::rc_script
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  foreach {layer adjustment} $::route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}

@@ -33,12 +33,18 @@ proc output_net {cell} {
 }
 
 # Clock hub cells
-# The clock muxes are the cells that scan_clk reaches. The hub also takes the
-# divider flops, the synchronizer that releases their clear, and every gate on
-# the dividers' own nets and on the muxes' inputs, so that no wire of the
-# divided clock path leaves the hub.
+# The clock muxes are the cells that scan_clk reaches, behind its port buffer.
+# The hub also takes the divider flops, the synchronizer that releases their
+# clear, and every gate on the dividers' own nets and on the muxes' inputs, so
+# that no wire of the divided clock path leaves the hub.
+set scan_clock_net [get_nets -of_objects [get_ports scan_clk]]
+set scan_clock_loads [get_pins -of_objects $scan_clock_net -filter "direction == input"]
+if {[llength $scan_clock_loads] == 1
+    && [get_property [get_lib_cells -of_objects [get_cells -of_objects $scan_clock_loads]] is_buffer]} {
+  set scan_clock_net [output_net [get_cells -of_objects $scan_clock_loads]]
+}
 set muxes {}
-foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports scan_clk]] -filter "direction == input"] {
+foreach pin [get_pins -of_objects $scan_clock_net -filter "direction == input"] {
   set name [get_full_name [get_cells -of_objects $pin]]
   if {$name ni $muxes} {
     lappend muxes $name
@@ -227,6 +233,21 @@ set trunk_middle [insert_buffer -buffer_cell $trunk_cell \
   -buffer_name clock_trunk_middle -net_name clock_trunk_middle]
 set trunk_cells [list $trunk_start $trunk_middle]
 set trunk_nets  [list [get_nets $west_clock_pin] [output_net $trunk_start] [output_net $trunk_middle]]
+
+# scan_clk, beside the trunk: its port buffer at the pin takes the trunk's
+# buffer cell, and a second one halfway to the hub drives the muxes.
+set scan_port_buffer [$block findInst [get_full_name [get_cells -of_objects $scan_clock_loads]]]
+if {$scan_clock_net ne [get_nets -of_objects [get_ports scan_clk]]} {
+  set scan_pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+  set scan_y [expr {double([$scan_pin_box yMin] + [$scan_pin_box yMax]) / 2 / $dbu}]
+  $scan_port_buffer swapMaster [[ord::get_db] findMaster $trunk_buffer]
+  $scan_port_buffer setLocation [um 3.0] [um $scan_y]
+  set scan_middle [insert_buffer -buffer_cell $trunk_buffer -net [get_full_name $scan_clock_net] \
+    -location [list [expr {double($centre_x) / $dbu / 2}] $scan_y] \
+    -buffer_name scan_clock_middle -net_name scan_clock_middle]
+  lappend trunk_cells [$scan_port_buffer getName] $scan_middle
+  lappend trunk_nets $scan_clock_net [output_net $scan_middle]
+}
 detailed_placement
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch $trunk_nets
@@ -245,15 +266,18 @@ proc bypass_buffer {inst} {
       set output_net [$iterm getNet]
     }
   }
-  foreach iterm [$input_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set source $iterm
-    }
-  }
+  # The buffer's loads, the pin among them, move to its input net, which may
+  # also carry the tree's sinks.
   odb::dbInst_destroy $inst
-  $source disconnect
-  odb::dbNet_destroy $input_net
-  $source connect $output_net
+  foreach iterm [$output_net getITerms] {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  foreach bterm [$output_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $input_net
+  }
+  odb::dbNet_destroy $output_net
 }
 
 set forwarded_pins {}
@@ -379,6 +403,7 @@ foreach pin $macro_pins {
 }
 
 # Forwarded clock pins on their roots
+set pin_locations {}
 set hub_x [expr {double($centre_x) / $dbu}]
 set hub_y [expr {double($centre_y) / $dbu}]
 foreach pin $forwarded_pins {
@@ -398,6 +423,7 @@ foreach pin $forwarded_pins {
       -buffer_name ${port}_drive -net_name ${port}_pin]
     set_dont_touch [get_cells $cell]
   }
+  lappend pin_locations [list $port [list $pin_x [expr {$pin_y - 2.0}]]]
   puts "clock tree: $port driven from [$root_net getName] through $stages repeaters"
 }
 detailed_placement
@@ -493,43 +519,108 @@ foreach pin [all_registers -clock clk_core -rise_clock clk_core -clock_pins] {
 set crossing_pins [concat {*}[dict values $crossing_by_net]]
 puts "crossing registers: [llength $crossing_pins] on [dict size $crossing_by_net] leaf nets"
 
+# Each leaf net of crossing registers gets stages of its own, until its latest
+# crossing register reaches the insertion limit or the net lands within
+# landing_aim_ps of the clk_port mean. A stage that passes the limit is taken
+# out again, and that net is done. Leaves that start early so climb furthest.
+set crossing_limit [expr {$core_insertion_limit_ps - $insertion_margin_ps}]
 set skew_cells {}
-set stage_cells {}
+set last_cell [dict create]
+set last_latest [dict create]
+set settled [dict create]
 for {set step 0} {$step <= $core_delay_steps} {incr step} {
   estimate_parasitics -placement
-  lassign [clock_arrivals clk_core 4] core_mean core_latest
-  lassign [clock_arrivals clk_core 4 $crossing_pins] crossing_mean crossing_latest
   set divided_mean [lindex [clock_arrivals clk_port 2] 0]
-  puts [format "crossing delay: %d stages, crossing mean %.1f latest %.1f, core latest %.1f ps, clk_port mean %.1f ps" \
-    $step $crossing_mean $crossing_latest $core_latest $divided_mean]
-
-  # A stage that went past the limit is taken out again
-  if {$crossing_latest > $core_insertion_limit_ps - $insertion_margin_ps && [llength $stage_cells] > 0} {
-    remove_buffers {*}$stage_cells
-    puts "crossing delay: last stage taken out"
-    break
-  }
-  if {[llength $stage_cells] > 0} {
-    set_dont_touch [get_cells $stage_cells]
-    lappend skew_cells {*}$stage_cells
-    set stage_cells {}
-  }
-
-  if {$step == 0} {
-    set step_delay 15.0
-  } else {
-    set step_delay [expr {max(5.0, $crossing_mean - $last_mean)}]
-  }
-  set last_mean $crossing_mean
-  if {$divided_mean - $crossing_mean <= $landing_aim_ps
-      || $crossing_latest + $step_delay > $core_insertion_limit_ps - $insertion_margin_ps
-      || $step == $core_delay_steps} {
-    break
-  }
+  set added 0
+  set taken_out 0
+  set latest_all 0
+  set mean_sum 0.0
   dict for {net pins} $crossing_by_net {
-    lappend stage_cells [insert_buffer -buffer_cell $crossing_delay_buffer -load_pins $pins \
+    lassign [clock_arrivals clk_core 1 $pins] mean latest
+    if {[dict exists $last_cell $net]} {
+      set cell [dict get $last_cell $net]
+      dict unset last_cell $net
+      if {$latest > $crossing_limit} {
+        remove_buffers $cell
+        dict set settled $net 1
+        incr taken_out
+        continue
+      }
+      set_dont_touch [get_cells $cell]
+      lappend skew_cells $cell
+      set step_delay [expr {max(5.0, $latest - [dict get $last_latest $net])}]
+    } else {
+      set step_delay 15.0
+    }
+    dict set last_latest $net $latest
+    set latest_all [expr {max($latest_all, $latest)}]
+    set mean_sum [expr {$mean_sum + $mean}]
+    if {[dict exists $settled $net] || $step == $core_delay_steps
+        || $divided_mean - $mean <= $landing_aim_ps || $latest + $step_delay > $crossing_limit} {
+      dict set settled $net 1
+      continue
+    }
+    set cell [insert_buffer -buffer_cell $crossing_delay_buffer -load_pins $pins \
       -buffer_name clock_crossing -net_name clock_crossing]
+    if {$cell eq ""} {
+      error "crossing delay: no buffer inserted on $net"
+    }
+    dict set last_cell $net $cell
+    incr added
   }
+  puts [format "crossing delay: step %d, %d stages added, %d taken out, leaf mean %.1f, latest %.1f ps, clk_port mean %.1f ps" \
+    $step $added $taken_out [expr {$mean_sum / [dict size $crossing_by_net]}] $latest_all $divided_mean]
+  if {$added == 0} {
+    break
+  }
+}
+puts "crossing delay: [llength $skew_cells] stage buffers on [dict size $crossing_by_net] leaf nets"
+detailed_placement
+
+# clk_port_out pin delay
+# The MAC buses are timed from the clk_port_out pin, while the registers that
+# take and give their data sit at the leaves of the clk_port tree. A pin that
+# leads the leaves by the whole tree makes every MAC input a hold miss, so
+# buffers at the pin hold it back to pin_landing_aim_ps before the mean
+# clk_port sink, within the divided insertion limit.
+proc pin_arrival {port clock_names} {
+  with_output_to_variable text {report_arrival -digits 2 [get_ports $port]}
+  foreach clock_name $clock_names {
+    if {[regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  error "no arrival of $clock_names at $port"
+}
+set pin_delay_cells {}
+estimate_parasitics -placement
+set port_mean [lindex [clock_arrivals clk_port 2] 0]
+set pin_target [expr {min($port_mean - $pin_landing_aim_ps, $divided_insertion_limit_ps - $pin_insertion_margin_ps)}]
+for {set step 0} {$step <= $pin_delay_steps} {incr step} {
+  estimate_parasitics -placement
+  set pin_time [pin_arrival clk_port_out {clk_port_out clk_port}]
+  puts [format "clk_port_out delay: %d buffers, pin %.1f ps, target %.1f ps (clk_port mean %.1f ps)" \
+    [llength $pin_delay_cells] $pin_time $pin_target $port_mean]
+  # A buffer that took the pin past the target is taken out again
+  if {$pin_time > $pin_target && [llength $pin_delay_cells] > 0} {
+    remove_buffers [lindex $pin_delay_cells end]
+    set pin_delay_cells [lrange $pin_delay_cells 0 end-1]
+    puts "clk_port_out delay: last buffer taken out"
+    break
+  }
+  if {$step == $pin_delay_steps || $pin_time >= $pin_target} {
+    break
+  }
+  lassign [lindex [lsearch -index 0 -inline $pin_locations clk_port_out] 1] pin_x pin_y
+  set cell [insert_buffer -buffer_cell $pin_delay_buffer -load_pins [get_ports clk_port_out] \
+    -location [list $pin_x $pin_y] -buffer_name clk_port_out_delay -net_name clk_port_out_pin]
+  if {$cell eq ""} {
+    error "clk_port_out delay: no buffer inserted"
+  }
+  lappend pin_delay_cells $cell
+}
+if {[llength $pin_delay_cells] > 0} {
+  set_dont_touch [get_cells $pin_delay_cells]
 }
 detailed_placement
 
@@ -541,15 +632,10 @@ foreach net $trunk_nets {
 assign_ndr -ndr $trunk_ndr -net [$core_root_net getName]
 
 # Constraints behind the tree
-# Port budgets now follow the tree's mean arrival. The SDC finds its clock
-# muxes through test_mode, which its first reading holds constant, so the case
-# values are cleared first.
-foreach port [all_inputs] {
-  catch {unset_case_analysis $port}
-}
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+# Port budgets now follow the tree's mean arrival. Both modes are read afresh,
+# which replaces the first reading and its case values, so that the repair
+# below also pads the shift paths.
+read_modes ss
 estimate_parasitics -placement
 
 file delete $reports_dir/cts_tree.rpt

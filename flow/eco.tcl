@@ -13,16 +13,8 @@ read_db $eco_from
 
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-source $rc_script
-set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# Both modes at this corner, as the route stage times them
+backend_timing $corner
 
 # Parasitics of the routed design, from sign-off's extraction where given
 read_spef $eco_spef
@@ -40,6 +32,7 @@ foreach inst [$block getInsts] {
 # Cells that the repair leaves alone are locked through legalization, so only
 # new and resized cells move.
 global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 

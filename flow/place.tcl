@@ -28,6 +28,52 @@ global_placement {*}$placement_options
 source flow/scan_stitch.tcl
 global_placement -incremental {*}$placement_options
 
+# Port buffers
+# Every signal port meets one buffer of its own, placed at the pin, so that the
+# block's pins see a known cell. buffer_ports leaves out the clocks and the
+# inputs held by case analysis; those get one by insert_buffer. The west clock
+# pin gets the trunk's first buffer at the clock tree stage, and the forwarded
+# clock pins get their repeaters there.
+set port_buffer_skip [concat $west_clock_pin $north_clock_pins clk_half_out]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+proc port_meets_logic {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set unbuffered 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $port in $port_buffer_skip || ![port_meets_logic $bterm]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                     [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_ports $port] -location $location \
+      -buffer_name port_buffer -net_name port_net
+  } else {
+    insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] -location $location \
+      -buffer_name port_buffer -net_name port_net
+  }
+  if {[port_meets_logic $bterm]} {
+    incr unbuffered
+    puts "port buffers: $port still meets logic"
+  }
+}
+if {$unbuffered > 0} {
+  error "port buffers: $unbuffered ports still meet logic"
+}
+
 # Repair and legalize
 # The divider flops are clock sources, so repair must not clone or resize them.
 set divider_flops [get_cells {u_clock_reset.half_q* u_clock_reset.port_q*}]

@@ -6,20 +6,10 @@ source flow/config_backend.tcl
 read_views $slow_libs
 read_db $results_dir/4_cts.odb
 
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-source $rc_script
-set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use_cells
-
-# Layers
+# Both modes at the slow corner, wire values, layers and their adjustments.
 # M1 to M7; the M7 bands are obstructions from the floorplan, so the router
 # keeps out of them on its own.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+backend_timing ss
 
 # Global route
 tee -quiet -file $reports_dir/global_route.log -variable route_log {
