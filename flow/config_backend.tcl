@@ -67,6 +67,12 @@ set pin_delay_steps       12
 set pin_landing_aim_ps    25
 set pin_insertion_margin_ps 10
 
+# Clock tree: shift clocks of the divided domains
+# Buffers on the divided muxes' scan_clk inputs stand in for the core mux,
+# divider and inverter ahead of those muxes in functional mode.
+set shift_delay_buffer BUFx2_ASAP7_75t_L
+set shift_delay_steps  16
+
 # Clock tree: targets (ps), held by scripts/clock_report.tcl
 set core_insertion_limit_ps    350
 set divided_insertion_limit_ps 420

@@ -638,6 +638,80 @@ assign_ndr -ndr $trunk_ndr -net [$core_root_net getName]
 read_modes ss
 estimate_parasitics -placement
 
+# Shift clocks of the divided domains
+# In shift the divided muxes pass scan_clk straight on, without the core mux,
+# divider and inverter that lead them in functional mode, so their trees would
+# run ahead of the core tree and every crossing would need hold buffers in both
+# modes. Buffers on their scan_clk inputs make up that delay, a step at a time,
+# until the clk_port sinks land against the core sinks in shift as they do in
+# functional mode.
+proc scene_mean {scene clock_name pins} {
+  set values {}
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
+    if {[regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+      lappend values [expr {($early + $late) / 2}]
+    }
+  }
+  if {[llength $values] == 0} {
+    error "no arrivals of $clock_name in scene $scene"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+proc sample {pins step} {
+  set kept {}
+  set index 0
+  foreach pin $pins {
+    if {[incr index] % $step == 0} {
+      lappend kept $pin
+    }
+  }
+  return $kept
+}
+set core_sample [sample [all_registers -clock clk_core -rise_clock clk_core -clock_pins] 8]
+set port_sample [sample [all_registers -clock clk_port -rise_clock clk_port -clock_pins] 4]
+set scan_mux_net [get_full_name [output_net $scan_middle]]
+set divided_scan_pins {}
+foreach pin [get_pins -of_objects [get_nets $scan_mux_net] -filter "direction == input"] {
+  if {[get_full_name [get_cells -of_objects $pin]] in [list $half_mux $port_mux]} {
+    lappend divided_scan_pins $pin
+  }
+}
+set divided_scan_cells [lsort -unique [lmap pin $divided_scan_pins {get_full_name [get_cells -of_objects $pin]}]]
+if {[llength $divided_scan_cells] != 2} {
+  error "expected scan_clk inputs on two divided muxes, found them on $divided_scan_cells"
+}
+unset_dont_touch [get_nets $scan_mux_net]
+set func_offset [expr {[scene_mean ss_func clk_port $port_sample] - [scene_mean ss_func clk_core $core_sample]}]
+set shift_cells {}
+for {set step 0} {$step <= $shift_delay_steps} {incr step} {
+  estimate_parasitics -placement
+  set shift_offset [expr {[scene_mean ss_shift scan_clk $port_sample] - [scene_mean ss_shift scan_clk $core_sample]}]
+  puts [format "shift clock delay: %d buffers, clk_port sinks %+.1f ps from the core sinks in shift, %+.1f ps in functional mode" \
+    [llength $shift_cells] $shift_offset $func_offset]
+  if {$step == 0} {
+    set step_delay 15.0
+  } else {
+    set step_delay [expr {max(5.0, $shift_offset - $last_offset)}]
+  }
+  set last_offset $shift_offset
+  if {$shift_offset + $step_delay / 2 > $func_offset || $step == $shift_delay_steps} {
+    break
+  }
+  set cell [insert_buffer -buffer_cell $shift_delay_buffer -load_pins $divided_scan_pins \
+    -buffer_name scan_clock_divided -net_name scan_clock_divided]
+  if {$cell eq ""} {
+    error "shift clock delay: no buffer inserted"
+  }
+  lappend shift_cells $cell
+}
+set_dont_touch [get_nets $scan_mux_net]
+if {[llength $shift_cells] > 0} {
+  set_dont_touch [get_cells $shift_cells]
+}
+detailed_placement
+estimate_parasitics -placement
+
 file delete $reports_dir/cts_tree.rpt
 tee -quiet -append -file $reports_dir/cts_tree.rpt {report_clock_latency}
 tee -quiet -append -file $reports_dir/cts_tree.rpt {report_clock_skew}
