@@ -30,16 +30,34 @@ modelled as follows.
   partner only keeps new bursts from starting, which an idle merge already covers, so the
   calendar bits are left out.
 * The partner sends frames of 1 or 2 words, one word per burst, and honours the calendar XOFF
-  one cycle after it is set. The egress region sets XOFF at ``EG_LEVELS.xoff``, clears it below
-  ``xon``, stores whole frames and drops a frame whole when full. Port transmit picks a readable,
-  unpaused queue and sends its frame without a gap.
+  one cycle after it is set. The egress region stores whole frames and drops a frame whole when
+  full. Port transmit picks a readable, unpaused queue and sends its frame without a gap.
+* The calendar XOFF of an egress region is a register updated at the end of every cycle, with
+  its conditions in the same order as in the egress buffer. While the region holds no whole frame (no stored end word
+  that port transmit has not yet read), XOFF is cleared. Otherwise it is set when the fill
+  reaches ``EG_LEVELS.xoff`` and cleared when the fill falls below ``xon``. The release comes
+  first, so the partner can always finish a frame that is longer than the XOFF level.
 
 The checks are: no drop on the lossless channel when the region is at least the high level plus
-the headroom, no egress drop when the egress region is at least the XOFF level plus its headroom
-and XON is at least the largest frame, frames in order per channel, every frame delivered whole
-or marked bad, agreement of both ends on the next frame of an idle channel, a defined transition
-for every PFC state and transmit mode, and three liveness properties (every region can drain,
-every frame that has started at a receiver can end).
+the headroom, no egress drop when the egress region is at least the larger of the XOFF level and
+the largest frame plus the egress headroom, frames in order per channel, every frame delivered
+whole or marked bad, agreement of both ends on the next frame of an idle channel, a defined
+transition for every PFC state and transmit mode, and three liveness properties (every region
+can drain, every frame that has started at a receiver can end).
+
+The egress condition is the one the release needs. Without the release, the words of one
+unfinished frame can reach ``xon`` while the partner is held off, and the channel is blocked for
+good unless ``xon`` is at least the largest frame. The release removes that deadlock for any
+``xon``, but the partner then completes the frame whatever its length, so the region must hold
+the largest frame as well as the XOFF level. After the XOFF register sets, the partner still
+sends one word in each cycle of ``CAL_DELAY`` and the rest of a burst it has begun. The egress
+headroom ``EG_HEADROOM`` is therefore ``CAL_DELAY`` + ``PARTNER_BURST`` - 1 words. The model
+sets it to 1 word, which matches the delay and burst length of every run.
+
+In ``flow_egress`` both levels equal the largest frame. A region without a whole frame then
+holds at most one word, which is already below ``xon``, so the release never changes the XOFF
+bit there. ``flow_release`` is the run that exercises it: both levels are 1 word, below the
+2-word frame, and the region of 3 words is the smallest the condition allows.
 
 Merge-pipeline model
 --------------------
@@ -81,18 +99,28 @@ All runs use 4 threads. Times are wall-clock seconds on the build machine.
      - two channels, region 3, sop inside open frames
      - pass
      - 8,672,859
-     - 194 s
+     - 162 s
    * - flow_egress
-     - two channels, egress region 4, XOFF 2, XON 2
+     - two channels, egress region 4, XOFF 2, XON 2, headroom 1
      - pass
      - 3,430,048
-     - 70 s
+     - 62 s
+   * - flow_release
+     - two channels, egress region 3, XOFF 1, XON 1, headroom 1, frames longer than the XOFF
+       level
+     - pass
+     - 790,866
+     - 14 s
    * - merge_depth1
      - STAGE_DEPTH 1, queues of 2 words, frames of 1 or 2 words, BURST_MAX 2, port 1 with one
        queue and one-word frames, no merge hold, liveness off
      - pass
      - 22,577,616
-     - 245 s
+     - 255 s
+
+``merge_depth1`` runs close to the five-minute limit. In an earlier ``make model`` on the same
+model, while the machine was loaded by other jobs, it stopped at the limit with 22,560,000 states
+explored, and the whole target was run again.
 
 Every ``model-bad`` run removes one rule and must report its error. All of them did, each within
 seconds (state counts up to the error, 4 threads).
@@ -105,28 +133,32 @@ seconds (state counts up to the error, 4 threads).
      - reported
    * - bad_headroom
      - region one word short of high level plus headroom
-     - loss on a lossless ingress channel (1,334 states)
+     - loss on a lossless ingress channel (1,206 states)
    * - bad_refresh
      - no PFC refresh
-     - loss on a lossless ingress channel (3,960 states)
+     - loss on a lossless ingress channel (1,300 states)
    * - bad_pause_margin
      - refresh interval 2 against a pause of 4 cycles
-     - loss on a lossless ingress channel (2,780 states)
-   * - bad_xon
-     - egress XON level 1 word, below the largest frame
+     - loss on a lossless ingress channel (2,066 states)
+   * - bad_release
+     - no XOFF release while the egress region holds no whole frame, XON 1 word, below the
+       largest frame
      - liveness "egress regions drain" violated (61,578 states)
+   * - bad_eg_headroom
+     - egress region of 2 words with XOFF 1, room for the largest frame but no headroom
+     - loss on an egress channel that keeps the calendar (6,016 states)
    * - bad_grant
      - merge may grant another port while a burst runs
-     - two ports return a word in one cycle (703,976 states)
+     - two ports return a word in one cycle (249,633 states)
    * - bad_pointer_wait
      - queue may be picked before its eligibility is updated
-     - grant of a queue with no word (1,186 states)
+     - grant of a queue with no word (6,917 states)
    * - bad_yield
      - no yield to a staged write
-     - write staging overflow (41,124 states)
+     - write staging overflow (22,973 states)
    * - bad_end_word
      - one-byte end word goes through the write staging
-     - write staging overflow at depth 1 (24,550 states)
+     - write staging overflow at depth 1 (12,366 states)
 
 Findings and decisions
 ----------------------
@@ -146,14 +178,15 @@ These decisions follow from the counterexamples. Those that constrain behaviour 
    ``REFRESH_TIME`` must be shorter than ``PAUSE_TIME`` by at least the largest data frame, the PFC
    frame and the MAC's reaction, all in quanta, not merely shorter. The reset values (0x7FFF
    against 0xFFFF) keep this.
-3. **Egress XON level and frame size.** The partner stops at a burst boundary, which can be in
-   the middle of a frame, and the egress buffer sends only whole frames. If the words of one
-   incomplete frame reach ``EG_LEVELS.xon``, the XOFF never clears and the channel is blocked
-   for good. The rule is: ``xon`` at least the largest frame carried on the channel, in words.
-   With the reset value of 8 words, frames above 256 bytes need a larger ``xon`` (and a region
-   to match). The RTL instead releases XOFF while the region holds no whole frame, so no XON
-   rule is needed against the deadlock, and a region too small for a frame drops it. The model
-   keeps the XON rule and does not check the release.
+3. **Egress XOFF release and region size.** The partner stops at a burst boundary, which can be
+   in the middle of a frame, and the egress buffer sends only whole frames. With the levels
+   alone, the words of one incomplete frame that reach ``EG_LEVELS.xon`` hold XOFF for good and
+   block the channel (``bad_release``). The egress buffer releases XOFF while the region holds
+   no whole frame, so there is no such deadlock for any ``xon``. The partner then completes the
+   frame, and the region must hold the larger of ``EG_LEVELS.xoff`` and the largest frame, plus
+   the headroom, or the frame is dropped (``bad_eg_headroom``). This is the region rule of
+   "Specification of ilkn_bridge", section "Calendar levels and egress region size", and
+   ``flow_release`` shows no loss and no blocked channel at the smallest region it allows.
 4. **PFC request that falls before its XOFF frame was sent.** Nothing is sent: the pending XOFF
    is withdrawn and no time-0 frame follows. A request that rises again while a time-0 frame is
    pending turns it back into an XOFF.
@@ -192,14 +225,19 @@ What the models leave out
 
 Both models are abstractions and do not replace the bench runs.
 
-* Flow control: the release of XOFF while an egress region holds no whole frame, one port, two
-  channels, frames of at most 2 words, PFC frames of one word, a pause quantum of one port cycle, no
-  prefetch in port transmit, no egress protocol errors from the partner, and the calendar from the
-  partner (covered by an idle merge). The ingress lossless run has one MAC channel; the second
-  channel, aborts and sop inside open frames are checked in ``flow_abort`` with a region of 3 where
-  drops are allowed. Both directions share port transmit only in separate runs, never in one run.
-  ``macN_tx_ready`` is always high in the default runs (decision 1). Rates are one word a cycle for
-  every agent.
+* Flow control: one port, two channels, frames of at most 2 words, PFC frames of one word, a
+  pause quantum of one port cycle, no prefetch in port transmit, no egress protocol errors from
+  the partner, and the calendar from the partner (covered by an idle merge). The ingress lossless
+  run has one MAC channel; the second channel, aborts and sop inside open frames are checked in
+  ``flow_abort`` with a region of 3 where drops are allowed. Both directions share port transmit
+  only in separate runs, never in one run. ``macN_tx_ready`` is always high in the default runs
+  (decision 1). Rates are one word a cycle for every agent.
+* Egress frame count: the model counts a frame as whole in the cycle its end word arrives. The
+  egress buffer counts it from the write of the end word's tag, a core cycle after the memory
+  write, and the word may first wait in the write staging. When a frame completes in a region
+  that held no whole frame and its fill is at or above the XOFF level, the RTL therefore sets
+  XOFF later than the model, and the partner may send more words in between. The model does not
+  check the headroom for that delay.
 * Merge pipeline: port 1 has shorter frames, no aborts and no word numbers (its data path is the
   same as port 0's), the clk_port reset abort (it takes the same path as a sop inside a frame),
   the packer and its segment hand-over, the skid buffer and ``ilkn_tx_ready`` (a free hold

@@ -9,7 +9,7 @@ const
   EG_SIZE: 4;
   EG_XOFF: 2;
   EG_XON: 2;
-  EG_HEADROOM: 2;
+  EG_HEADROOM: 1;
 
   -- frames and bursts, words
   MAX_FRAME: 2;
@@ -35,6 +35,7 @@ const
   -- rule switches, true as designed
   REFRESH_ON: true;
   XOFF_FROM_FILL: true;
+  RELEASE_ON: true;
 
 type
   ch_t: 0..1;
@@ -143,9 +144,11 @@ begin
   return IN_SIZE >= IN_HIGH + IN_HEADROOM;
 end;
 
+-- A frame longer than the XOFF level is completed after the release, so the region needs
+-- room for the larger of the two plus the words sent while the XOFF travels.
 function eg_rule_kept(): boolean;
 begin
-  return EG_SIZE >= EG_XOFF + EG_HEADROOM & EG_XON >= MAX_FRAME;
+  return EG_SIZE >= EG_XOFF + EG_HEADROOM & EG_SIZE >= MAX_FRAME + EG_HEADROOM;
 end;
 
 function in_slot(c: ch_t; k: 0..IN_SIZE): in_idx_t;
@@ -678,7 +681,10 @@ begin
   end;
   cal_wire[CAL_DELAY] := cal_tx;
   for c: ch_t do
-    if eg_region[c].fill >= EG_XOFF & XOFF_FROM_FILL then
+    if eg_region[c].frames = 0 & RELEASE_ON then
+      -- nothing to send, so the partner must finish the open frame
+      cal_tx[c] := false;
+    elsif eg_region[c].fill >= EG_XOFF & XOFF_FROM_FILL then
       cal_tx[c] := true;
     elsif eg_region[c].fill < EG_XON then
       cal_tx[c] := false;
