@@ -29,7 +29,7 @@ GDS_CELLS        := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220
 GDS_EMPTY        := fakeram_256x128 fakeram7_256x256
 space            := $() $()
 
-.PHONY: cts route finish eco eco2 check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout backend-sums
+.PHONY: cts route finish eco eco2 eco4 check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout backend-sums
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
@@ -40,6 +40,11 @@ eco: $(FLOW_DIR)/5_eco.odb
 # A second ECO round at the fast corner, from the first round's result
 eco2: $(FLOW_DIR)/5_eco2.odb
 	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco2.odb
+
+# A third round at SS with the clock edits, and a last one at SS and FF
+# together, which pads hold at FF without giving up setup at SS
+eco4: $(FLOW_DIR)/5_eco4.odb
+	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco4.odb
 
 # Content sums
 CTS_INPUTS    := $(BACKEND_CONFIG) flow/cts.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SDC) $(SHIFT_SDC)
@@ -69,6 +74,12 @@ $(FLOW_DIR)/eco.sum: $(ECO_FROM) backend-sums
 $(FLOW_DIR)/eco2.sum: $(FLOW_DIR)/5_eco.odb backend-sums
 	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef $(FLOW_SDC) $(SHIFT_SDC),corner ff)
 
+$(FLOW_DIR)/eco3.sum: $(FLOW_DIR)/5_eco2.odb backend-sums
+	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl flow/eco_clock.tcl $(FLOW_DIR)/5_eco2.odb $(FLOW_DIR)/5_eco2.spef $(FLOW_SDC) $(SHIFT_SDC),corner ss clock)
+
+$(FLOW_DIR)/eco4.sum: $(FLOW_DIR)/5_eco3.odb backend-sums
+	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl $(FLOW_DIR)/5_eco3.odb $(FLOW_DIR)/5_eco3.spef $(FLOW_SDC) $(SHIFT_SDC),corner ss ff)
+
 $(FLOW_DIR)/clocks.sum: $(FLOW_DIR)/6_final.gds backend-sums
 	$(call backend_sum,$(CLOCK_INPUTS),limits $(CLOCK_LIMITS))
 
@@ -95,6 +106,14 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sum
 $(FLOW_DIR)/5_eco2.odb: $(FLOW_DIR)/eco2.sum
 	$(call run_backend,eco,$(ROUTE_THREADS),ECO_FROM=$(FLOW_DIR)/5_eco.odb ECO_SPEF=$(FLOW_DIR)/5_eco.spef ECO_CORNER=ff ECO_TO=$(FLOW_DIR)/5_eco2)
 	@cat $(FLOW_DIR)/reports/eco_ff.rpt
+
+$(FLOW_DIR)/5_eco3.odb: $(FLOW_DIR)/eco3.sum
+	$(call run_backend,eco,$(FLOW_THREADS),ECO_CLOCK=1 ECO_FROM=$(FLOW_DIR)/5_eco2.odb ECO_SPEF=$(FLOW_DIR)/5_eco2.spef ECO_CORNER=ss ECO_TO=$(FLOW_DIR)/5_eco3)
+	@cat $(FLOW_DIR)/reports/eco_ss.rpt
+
+$(FLOW_DIR)/5_eco4.odb: $(FLOW_DIR)/eco4.sum
+	$(call run_backend,eco,$(FLOW_THREADS),ECO_FROM=$(FLOW_DIR)/5_eco3.odb ECO_SPEF=$(FLOW_DIR)/5_eco3.spef ECO_CORNER="ss ff" ECO_TO=$(FLOW_DIR)/5_eco4)
+	@cat $(FLOW_DIR)/reports/eco_ss_ff.rpt
 
 # Final database, netlist and parasitics, then the GDS by KLayout
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.sum
