@@ -86,6 +86,13 @@ set hold_margin_ps     15
 # share of each limit in hand: run2 left 13 pins at 0.356 ns against 0.32 ns.
 set eco_slew_margin_pct 10
 
+# Clock edits of the last ECO round at SS
+# The targets are aimed at with 4 ps in hand, since the edited clock nets are
+# only estimated until they are routed. One SRAM delay stage gives about 15 ps.
+set clock_eco_margin_ps   4
+set clock_eco_stage_ps    15
+set clock_eco_max_stages  3
+
 # Routing
 # Global route capacity cut per layer. The placement's trial route used under a
 # fifth of M1-M7 but crowded the pin rows (4 % of the die over full, worst
@@ -115,7 +122,7 @@ set empty_gds_cells    [list $ingress_macro $egress_macro]
 set slvt_limit_pct     32
 
 # Timing of the clock tree, route and ECO stages
-# Both modes are timed at the corner given: the flow's SDC as mode func and the
+# Both modes are timed at each corner given: the flow's SDC as mode func and the
 # scan shift SDC as mode shift, each with a scene of its own, so that repair
 # sees the shift paths, on which every domain runs on scan_clk, as well as the
 # functional ones. Clocks are propagated in both. The router's timer infers a
@@ -125,13 +132,15 @@ set slvt_limit_pct     32
 # check is switched off in the flow's shift mode only.
 set shift_sdc_file [env_or SHIFT_SDC_FILE constraints/shift.sdc]
 
-proc read_modes {corner} {
-  set libs [dict get $::corner_libs $corner]
+proc read_modes {corners} {
   set ::clock_tree_built 1
   read_sdc -mode func $::sdc_file
   read_sdc -mode shift $::shift_sdc_file
-  define_scene ${corner}_func -mode func -liberty $libs
-  define_scene ${corner}_shift -mode shift -liberty $libs
+  foreach corner $corners {
+    set libs [dict get $::corner_libs $corner]
+    define_scene ${corner}_func -mode func -liberty $libs
+    define_scene ${corner}_shift -mode shift -liberty $libs
+  }
   foreach mode {func shift} {
     set_mode $mode
     set_propagated_clock [all_clocks]
@@ -166,8 +175,8 @@ proc read_modes {corner} {
   set_mode func
 }
 
-proc backend_timing {corner} {
-  read_modes $corner
+proc backend_timing {corners} {
+  read_modes $corners
   source $::rc_script
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells

@@ -3,18 +3,26 @@
 source flow/config.tcl
 source flow/config_backend.tcl
 
-set corner   [env_or ECO_CORNER ss]
+# One corner, or ss and ff together for a round that pads hold at FF without
+# giving up setup at SS
+set corners  [env_or ECO_CORNER ss]
+set corner   [lindex $corners 0]
+set round    [join $corners _]
 set eco_from [env_or ECO_FROM $results_dir/5_route.odb]
 set eco_spef [env_or ECO_SPEF $results_dir/5_route.spef]
 set eco_to   [env_or ECO_TO $results_dir/5_eco]
 
-read_views [dict get $corner_libs $corner]
+set libs {}
+foreach name $corners {
+  lappend libs {*}[dict get $corner_libs $name]
+}
+read_views $libs
 read_db $eco_from
 
 set block [ord::get_db_block]
 
-# Both modes at this corner, as the route stage times them
-backend_timing $corner
+# Both modes at each corner, as the route stage times them
+backend_timing $corners
 
 # Parasitics of the routed design, from sign-off's extraction where given
 read_spef $eco_spef
@@ -32,6 +40,11 @@ foreach inst [$block getInsts] {
 # Cells that the repair leaves alone are locked through legalization, so only
 # new and resized cells move.
 global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
+set eco_clock_nets {}
+if {[env_or ECO_CLOCK 0]} {
+  source flow/eco_clock.tcl
+}
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
@@ -65,6 +78,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $eco_clock_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -91,8 +110,8 @@ write_def $eco_to.def
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $eco_to.spef
 read_spef $eco_to.spef
-set report [open $reports_dir/eco_$corner.rpt w]
-puts $report "ECO at corner $corner from $eco_from with $eco_spef"
+set report [open $reports_dir/eco_$round.rpt w]
+puts $report "ECO at corners $corners from $eco_from with $eco_spef"
 puts $report [format "nets routed again       %d" [dict size $touched]]
 puts $report [format "router violations       %d" $violations]
 puts $report [format "worst setup slack       %.1f ps before, %.1f ps after" $setup_before [sta::worst_slack -max]]
