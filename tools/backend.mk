@@ -10,7 +10,7 @@ FLOW_SDC      ?= constraints/func.sdc
 SHIFT_SDC     ?= constraints/shift.sdc
 FLOW_THREADS  ?= 4
 ROUTE_THREADS ?= 8
-FINISH_FROM   ?= $(FLOW_DIR)/5_route.odb
+FINISH_FROM   ?= $(FLOW_DIR)/5_eco4.odb
 ECO_FROM      ?= $(FLOW_DIR)/5_route.odb
 ECO_CORNER    ?= ss
 ECO_SPEF      ?= $(ECO_FROM:.odb=.spef)
