@@ -33,23 +33,24 @@ pins. The forwarded clocks run through a reset of any single domain.
 
 The latency report gives, at SS and FF, the delay from the ``clk_core`` pin to each forwarded
 clock pin and to the sinks of each domain. It is produced by the clock scripts on the routed
-design. The figures below are from the run cts2 (runs/cts2_route.rst), the current netlist after
-one ECO round at SS, and will be replaced by those of the signed-off layout.
+design. The figures below are from run4 (runs/run4.rst), the current layout after both ECO rounds.
 
 ========================================== ============ ============ ============
-figure (ps), run cts2                      SS           FF           limit
+figure (ps), run4                          SS           FF           limit
 ========================================== ============ ============ ============
-``clk_core`` pin to ``clk_port_out`` pin   305.2        not taken    420
-``clk_core`` pin to ``clk_half_out`` pin   375.8        not taken    420
-clk_core skew / insertion                  52.7 / 342.4 42.2 / 238.3 80 / 350
-clk_half skew / insertion                  7.8 / 353.7  not taken    80 / 420
-clk_port skew / insertion                  21.3 / 436.5 15.3 / 283.7 80 / 420
-clk_half / clk_port sinks after the core   +32.3 /      +18.6 /      80
-sinks they exchange data with              +120.7       +71.5
+``clk_core`` pin to ``clk_port_out`` pin   365.5        216.9        420
+``clk_core`` pin to ``clk_half_out`` pin   369.1        241.6        420
+clk_core skew / insertion                  72.6 / 354.4 53.8 / 244.2 80 / 350
+clk_half skew / insertion                  5.6 / 363.6  5.7 / 242.0  80 / 420
+clk_port skew / insertion                  27.1 / 405.7 21.1 / 266.1 80 / 420
+clk_half / clk_port sinks after the core   +33.2 /      +19.7 /      80
+sinks they exchange data with              +94.6        +56.5
 ========================================== ============ ============ ============
 
-The clk_port landing misses its limit at SS, which is still open (see "Specification of
-ilkn_bridge", "Floorplan").
+At SS the clk_core insertion and the clk_port landing miss their limits, which is still open (see
+"Specification of ilkn_bridge", "Floorplan"). The ``clk_port_out`` pin is held back by buffers to
+about 26 ps before the clk_port sinks, so that the MAC inputs, timed from that pin, meet hold with
+little padding.
 
 **Power-on.** Hold all three reset pins low together for at least 32 ``clk_core`` cycles with
 ``clk_core`` running. The forwarded clocks stand still during that time. The pins may then be

@@ -557,8 +557,18 @@ The clk_port tree cannot be shallower. The divider flop, its inverter and the cl
 100 ps at SS before its first buffer, and the tree spans the whole die, so it is as deep as the
 core tree. The flow therefore adds a small delay at the core root and one stage on the leaf nets
 of the core registers that exchange data with the divided domains, within the insertion limit.
-This departs from the plan of no matched delay, and the clk_port landing still misses at SS
-(+107 ps on the first route, see "Integration of ilkn_bridge", "Clocks and resets").
+The leaf stages are added net by net, so that leaves that start early climb furthest. This
+departs from the plan of no matched delay, and the clk_port landing still misses at SS (+94.6 ps
+in run4, against an egress macro's clock pin, which takes no delay stage), as does the clk_core
+insertion by 4.4 ps (see "Integration of ilkn_bridge", "Clocks and resets").
+
+Two more delays keep hold repair small. Buffers at the ``clk_port_out`` pin hold it back to about
+25 ps before the mean clk_port sink, since the MAC inputs are timed from that pin and would
+otherwise each need a chain of hold buffers. In shift, the half and port muxes pass scan_clk
+straight on, without the core mux, divider and inverter ahead of them in functional mode. Buffers
+on their scan_clk inputs make up that delay, so that the clk_port sinks land against the core
+sinks in shift as they do in functional mode (+83 ps against +82 ps at the clock tree stage of
+run4), and a crossing is padded for the same direction in both modes.
 
 Timing budgets at SS
 --------------------

@@ -97,3 +97,23 @@ hold is the worst hold slack at the corner named. Each run has its record beside
      - 0 (router)
      - 148,981
      - not recorded
+   * - run3 (run3)
+     - 37f2032
+     - two ECO rounds, GDS; sign-off run stopped
+     - -7.5 (after the SS round)
+     - not recorded
+     - -9.2 (FF round, both modes)
+     - 2 tracks (global)
+     - 0
+     - not counted
+     - not recorded
+   * - run4 (run4)
+     - 82931eb
+     - two ECO rounds, GDS; sign-off run stopped at 56 min
+     - -1.9 (sign-off, 2 endpoints)
+     - -0.002 ns (sign-off)
+     - met in both modes at SS, TT, FF (sign-off)
+     - 2 tracks (global)
+     - 0
+     - 149,422
+     - not recorded
