@@ -5,7 +5,7 @@ The plan was reviewed twice, before design work (DR) and after its first revisio
 against the requirements and the plan alone. A finding stands only with a concrete case worked
 through the plan step by step that shows the fault, in operation, at limits, on errors, on resets or
 against a budget. The fix column states how each was handled. The rows numbered I were found while
-implementing and checking the RTL. Testbench runs are named by their plusargs, model checks by model
+implementing and checking the RTL and the layout. Testbench runs are named by their plusargs, model checks by model
 name, and clock checks by the clock scripts.
 
 .. list-table::
@@ -156,6 +156,26 @@ name, and clock checks by the clock scripts.
        The divider flop, its inverter and the clock mux cost about 100 ps before the first
        clk_port buffer, and the clk_port tree spans the die, so it cannot be shallower.
      - medium
-     - Open. The flow adds a small delay at the core root and one stage on the leaf nets of the
-       core registers that exchange data with the divided domains, and the landing still misses.
+     - Open. The flow delays the leaf nets of the core registers that exchange data with the
+       divided domains, net by net up to the core limit, and the last ECO round delays SRAMs
+       with late divided partners. run5 lands at +106.3 ps at SS (+45.1 ps at FF). A core
+       register on a leaf net that also holds a later crossing register stays early.
      - clock scripts at SS and FF
+   * - I-4
+     - In shift the divided muxes pass scan_clk straight on, so the divided trees ran ahead of
+       the core tree there and every crossing was padded in opposite directions for the two
+       modes (run3).
+     - high
+     - Fixed. Buffers on the divided muxes' scan_clk inputs stand in for the divider path
+       (run4: clk_port sinks +83.1 ps after the core sinks in shift, +82.1 ps in functional
+       mode). Shift-mode hold passes at SS, TT and FF in sign-off.
+     - sign-off timing, both modes
+   * - I-5
+     - Hold repair at the fast corner pads every endpoint under its 15 ps margin, and with both
+       modes timed that is about 15,000 endpoints; the layout carries about 49,000 hold
+       buffers, a third of its cells.
+     - medium
+     - Open. The last ECO round times SS and FF together so that the padding costs no setup;
+       the margin itself has not been lowered, since the flow's extraction and sign-off's
+       differ by several ps on the same paths (run4: -17.7 ps against -1.9 ps).
+     - sign-off timing

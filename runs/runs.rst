@@ -117,3 +117,13 @@ hold is the worst hold slack at the corner named. Each run has its record beside
      - 0
      - 149,422
      - not recorded
+   * - run5 (run5)
+     - c79f0e5 (ECO rounds 3 and 4 on run4)
+     - four ECO rounds, GDS, views, full sign-off run
+     - met in both modes (sign-off)
+     - 0
+     - met in both modes at SS, TT, FF (sign-off)
+     - 2 tracks (global, run4)
+     - 0 (router)
+     - 157,552
+     - not recorded

@@ -11,42 +11,46 @@ It holds 12 SRAM macros (eight 256x128, four 256x256).
 
 <img src="doc/layout.png" width="600" alt="placed layout: ingress macro pairs on the south edge, egress macros on the north edge">
 
-**Status: not signed off.** The full RTL passes every testbench run, and the current netlist is
-placed, routed and streamed to GDS, and has been through most of a full run of the sign-off
-command (the drc, clocks and mutant checks of that run did not finish; see runs/run2.rst).
-Functional mode meets setup and hold at SS and FF. Shift-mode hold, the clk_core and clk_port
-insertion and the clk_port landing at SS, a few slews, the port buffers and the size target are
-missed; each stands with its figure in [signoff/pending](signoff/pending). The RTL is not frozen.
+**Status: not signed off.** The full RTL passes every testbench run, and the RTL is frozen at
+commit 1769c6e: its scan netlist holds 16,265.2 um2 of cells, which with the 22,407.8 um2 of
+macros at 48% utilization gives the fixed outline of 401.760 x 200.880 um (80,705.5 um2). The
+current layout (run5) is placed, routed with both modes timed, taken through four ECO rounds and
+streamed to GDS, and its hand-off views are written. A full run of the sign-off command on it
+passed every check that finished, timing in both modes at SS, TT and FF among them, but its drc,
+clocks, mutants, exceptions, goals and record checks had not finished when it had to be stopped
+(see runs/run5.rst). The clk_port landing at SS and the size target are missed; each open item
+stands with its figure in [signoff/pending](signoff/pending).
 
 ## Targets against results
 
-Figures name the run that made them; the records are in [runs/](runs/runs.rst). run2 is the
-current netlist (commit 1769c6e) taken through placement, clock tree, routing, two ECO rounds
-(SS, then FF), the GDS and a full run of the sign-off command.
+Figures name the run that made them; the records are in [runs/](runs/runs.rst). run5 is the frozen
+netlist taken through placement, clock tree, routing and four ECO rounds (SS, FF, SS with clock
+edits, then SS and FF together), the GDS and a run of the sign-off command that passed every
+check it finished. run4 is the same layout before the last two rounds.
 
 | target | limit | result | run |
 |---|---|---|---|
-| setup, functional mode | 0 ps or more at SS and FF, 5% OCV, 3% uncertainty | met (sign-off timing) | run2 |
-| hold, functional mode | 0 ps or more at SS and FF | met (sign-off timing) | run2 |
-| hold, shift mode | 0 ps or more | **-81.9 ps at SS, -79.8 ps at FF** | run2 |
-| skew | 80 ps per clock | 56.4 / 9.4 / 15.7 ps (core, half, port, SS) | run2 |
-| insertion | clk_core 350 ps, divided and clk_port_out 420 ps | **354.7** / 376.7 / **425.0** ps, pins 383.7 and 292.3 ps (SS) | run2 |
-| divided-clock landing | within 80 ps of the core sinks | clk_half +43.2 ps, **clk_port +101.7 ps** (SS); +23.9 and +63.5 ps (FF) | run2 |
-| slew | Liberty's and the SDC's limits | **13 pins at 356 ps against 320 ps** | run2 |
-| port buffers | a buffer at each port | **1,012 ports without** | run2 |
-| LVS, equivalence, RTL match, crossings, grid, routing, power, gate simulation | pass | pass | run2 |
-| IR drop | 3% per rail | 0.78% VDD, 1.06% VSS | run2 |
-| DRC | no marker beyond a stock block's | **not finished in run2** | |
-| Vt mix | SLVT 32% of cells or less | 5.9% | run2 |
-| utilization | 48% at the outline | 48.05% at floorplan, 54.14% routed | run2 |
-| M7 reservation | a third of the tracks | 33.5% in 30 bands | run2 |
-| scan | 16 chains within 10% | 16 chains of 1,421 to 1,572 flops, each within one clock domain but one | run2 |
-| size | about 50,000 placed cells | **101,622 placed, 148,981 routed (not met)** | run2 |
+| setup, both modes | 0 ps or more at SS and FF, 5% OCV, 3% uncertainty | met in both modes at SS, TT and FF (sign-off timing) | run5 |
+| hold, both modes | 0 ps or more at SS, TT and FF | met in both modes at SS, TT and FF (sign-off timing) | run5 |
+| skew | 80 ps per clock | 62.8 / 5.6 / 27.6 ps (core, half, port, SS) | run5 |
+| insertion | clk_core 350 ps, divided and forwarded pins 420 ps | 344.8 / 363.7 / 405.9 ps, pins 369.3 and 365.6 ps (SS) | run5 |
+| divided-clock landing | within 80 ps of the core sinks | clk_half +34.8 ps, **clk_port +106.3 ps** (SS); +20.4 and +45.1 ps (FF) | run5 |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | pass (sign-off electrical) | run5 |
+| LVS, equivalence, RTL match, crossings, grid, macros, power | pass | pass (sign-off) | run5 |
+| routing, gate simulation | pass | pass (sign-off) | run5 |
+| clocks, exceptions, goals | pass | **not finished in run5's sign-off run** | |
+| IR drop | 3% per rail | 1.11% VDD, 1.31% VSS, fed at the M7 pins | run5 |
+| DRC | no rule beyond a stock block's | **not finished** (90 of 173 sampled windows written) | |
+| Vt mix | SLVT 32% of cells or less | 3.6% | run5 |
+| utilization | 48% at the outline | 48.05% at floorplan, 54.85% routed | run5 |
+| M7 reservation | a third of the tracks | 33.5% in 30 bands | run5 |
+| scan | 16 chains within 10% | 16 chains of 1,421 to 1,572 flops, spread 9.8%; shift simulation passes | run5 |
+| size | about 50,000 placed cells | **104,184 placed, 157,552 routed (not met)** | run5 |
 | throughput | 99.9% of line rate, 64-byte frames | 100.00% | bench workload |
 | first-word latency | 14 core cycles | 9 (worst seen 10) | bench latency |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (29 and 17 with seed 2) | mutant runs at commit 4b0d84a |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | coverage run at commit 4b0d84a |
-| sign-off | SIGNOFF PASS in both modes at SS and FF | **not signed off**; see signoff/pending | run2 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (29 and 17 with seed 2); not finished in run5's sign-off run | mutant runs at commit 4b0d84a |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches; the coverage check passes again in run5's sign-off run | coverage run at commit 4b0d84a |
+| sign-off | SIGNOFF PASS in both modes at SS and FF | **not signed off**: every finished check passed, six checks unfinished | run5 |
 
 ## Building and testing
 
@@ -57,7 +61,7 @@ The test command, which CI runs on a clean checkout, is
 It runs `make ci`: the sign-off command's function checks (lock, design, bench, coverage,
 mutants), synthesis, the flow through placement with its floorplan check, equivalence of the
 placed netlist with the RTL, the early sign-off run of the placed layout and the four-state
-reset check. It takes about 30 minutes on 15 cores.
+reset check. A trial of it on a clean clone took 22 minutes on 15 cores, beside other jobs.
 
 | target | what it does |
 |---|---|
@@ -68,8 +72,9 @@ reset check. It takes about 30 minutes on 15 cores.
 | `make model` | the Murphi models of flow control and the merge pipeline (outside CI) |
 | `make synth` | synthesis at the slow corner, `STAGE_DEPTH` 2 by default |
 | `make floorplan pdn place` | floorplan, power grid, placement with scan swap and stitching |
-| `make cts route finish` | clock tree, routing, fill, final DEF and GDS, layout picture |
-| `make eco` | the scripted ECO round on the routed database |
+| `make cts route` | clock tree and routing |
+| `make eco4` | the four scripted ECO rounds on the routed database, then the final stage |
+| `make views check-views` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, latency reports) and their check |
 | `make check-floorplan check-clocks check-vt check-scan` | the project's own checks of the layout |
 | `make signoff` | the whole flow and a full run of the sign-off command |
 
