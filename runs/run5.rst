@@ -79,16 +79,17 @@ layout, both modes at SS, TT and FF. Its lines, as far as it got:
    PASS  gatesim      24 of 24 items passed, 6596 s
    PASS  routing      6 of 6 items passed, 7570 s
 
-This record was written 2 hours 25 minutes into the run, which ends with the session. Every check that finished passed: setup and hold in both modes at SS, TT and FF,
-slew, capacitance, fanout and the port buffers, LVS, equivalence, the RTL match, crossings, the
-power grid, IR drop (1.11% on VDD and 1.31% on VSS, fed at the M7 pins), routing, the bench on
-RTL and netlists, coverage and gate simulation. The drc, clocks, mutants, exceptions, goals and
-record checks had not finished; they are not judged for this layout, and the next full run must
-give them. The drc check runs its deck one sampled window at a time, and had written 90 of its
-173 windows. In those, every marker of a rule outside the stock set (GCUT.AUX.1, M4.W.5, M2.A.1,
-M3.A.1 and a few others) lies on the outer edge of the 0.6 um margin around a window, and 16
-M4.S.2 markers lie on the M4 pins of port 0's egress macro. That is what the partial output shows,
-not the check's verdict.
+This record was written 2 hours 42 minutes into the run, which ends with the session. Every check
+that finished passed: setup and hold in both modes at SS, TT and FF, slew, capacitance, fanout and
+the port buffers, LVS, equivalence, the RTL match, crossings, the power grid, IR drop (1.11% on
+VDD and 1.31% on VSS, fed at the M7 pins), routing, the bench on RTL and netlists, coverage and
+gate simulation. The drc, clocks, mutants, exceptions, goals and record checks had not finished;
+they are not judged for this layout, and the next full run must give them, with more time or
+fewer checks beside drc. The drc check runs its deck one sampled window at a time, and had
+written 116 of its 173 windows. In those, every marker of a rule outside the stock set
+(GCUT.AUX.1, M4.W.5, M2.A.1, M3.A.1 and a few others, 436 in all) lies on the outer edge of the
+0.6 um margin around a window, and 52 M4.S.2 markers lie on the M4 pins of port 0's egress
+macro, at its west edge. That is what the partial output shows, not the check's verdict.
 
 The clock ECO met the core insertion limit and moved the worst landing, as the clock report above
 shows.

@@ -40,7 +40,7 @@ check it finished. run4 is the same layout before the last two rounds.
 | routing, gate simulation | pass | pass (sign-off) | run5 |
 | clocks, exceptions, goals | pass | **not finished in run5's sign-off run** | |
 | IR drop | 3% per rail | 1.11% VDD, 1.31% VSS, fed at the M7 pins | run5 |
-| DRC | no rule beyond a stock block's | **not finished** (90 of 173 sampled windows written) | |
+| DRC | no rule beyond a stock block's | **not finished** (116 of 173 sampled windows written) | |
 | Vt mix | SLVT 32% of cells or less | 3.6% | run5 |
 | utilization | 48% at the outline | 48.05% at floorplan, 54.85% routed | run5 |
 | M7 reservation | a third of the tracks | 33.5% in 30 bands | run5 |
