@@ -3,7 +3,8 @@ Clock edits and a last round at SS and FF together (run5)
 
 run4's routed database after its two ECO rounds, taken through two more rounds at commit c79f0e5
 (``flow/eco.tcl``, with ``flow/eco_clock.tcl`` in the third), both started by hand with 4 threads
-in ``/var/cache/chantilly/run5``, then the final stage. ``make eco4`` runs the same rounds.
+in ``/var/cache/chantilly/run5``, then the final stage. ``make eco4`` runs the same rounds, but a rebuild of run5 from a clean
+checkout has not been run.
 The third round, at SS, first made the clock edits:
 
 .. code-block:: text
