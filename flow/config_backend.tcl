@@ -86,12 +86,13 @@ set hold_margin_ps     15
 # share of each limit in hand: run2 left 13 pins at 0.356 ns against 0.32 ns.
 set eco_slew_margin_pct 10
 
-# Clock edits of the last ECO round at SS
+# Clock edits of the ECO rounds (flow/eco_clock.tcl)
 # The targets are aimed at with 4 ps in hand, since the edited clock nets are
-# only estimated until they are routed. One SRAM delay stage gives about 15 ps.
+# only estimated until they are routed. One landing stage gives about 15 ps.
 set clock_eco_margin_ps   4
 set clock_eco_stage_ps    15
 set clock_eco_max_stages  3
+set clock_eco_buffer      BUFx6f_ASAP7_75t_SL
 
 # Routing
 # Global route capacity cut per layer. The placement's trial route used under a
@@ -120,6 +121,45 @@ set empty_gds_cells    [list $ingress_macro $egress_macro]
 
 # Vt mix
 set slvt_limit_pct     32
+
+# Clock arrivals
+# The rising-edge arrival of the named clock at a register's clock pin, midway
+# between early and late so that the derates count once each way, in the given
+# scene or the current one; empty where that clock does not reach the pin.
+proc sink_arrival {pin clock_name {scene {}}} {
+  set scene_option {}
+  if {$scene ne ""} {
+    set scene_option [list -scene $scene]
+  }
+  with_output_to_variable text {report_arrival {*}$scene_option -digits 2 $pin}
+  if {[regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# Mean and latest arrival of a clock over every step-th pin of a list, by
+# default of every register clock pin of that clock
+proc clock_arrivals {clock_name step {pins {}} {scene {}}} {
+  if {[llength $pins] == 0} {
+    set pins [all_registers -clock $clock_name -rise_clock $clock_name -clock_pins]
+  }
+  set values {}
+  set index 0
+  foreach pin $pins {
+    if {[incr index] % $step} {
+      continue
+    }
+    set time [sink_arrival $pin $clock_name $scene]
+    if {$time ne ""} {
+      lappend values $time
+    }
+  }
+  if {[llength $values] == 0} {
+    error "no arrivals of $clock_name"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
 
 # Timing of the clock tree, route and ECO stages
 # Both modes are timed at each corner given: the flow's SDC as mode func and the

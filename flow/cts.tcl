@@ -436,27 +436,6 @@ detailed_placement
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-proc clock_arrivals {clock_name step {pins {}}} {
-  set values {}
-  set index 0
-  if {[llength $pins] == 0} {
-    set pins [all_registers -clock $clock_name -rise_clock $clock_name -clock_pins]
-  }
-  foreach pin $pins {
-    if {[incr index] % $step} {
-      continue
-    }
-    with_output_to_variable text {report_arrival -digits 2 $pin}
-    if {[regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-      lappend values [expr {($early + $late) / 2}]
-    }
-  }
-  if {[llength $values] == 0} {
-    error "no arrivals on $clock_name"
-  }
-  return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
-}
-
 set tree_inputs {}
 foreach pin [get_pins -of_objects [output_net [get_cells $core_mux]] -filter "direction == input"] {
   if {[get_full_name [get_cells -of_objects $pin]] ni [concat $dividers $divider_syncs]} {
@@ -645,31 +624,13 @@ estimate_parasitics -placement
 # modes. Buffers on their scan_clk inputs make up that delay, a step at a time,
 # until the clk_port sinks land against the core sinks in shift as they do in
 # functional mode.
-proc scene_mean {scene clock_name pins} {
-  set values {}
-  foreach pin $pins {
-    with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
-    if {[regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-      lappend values [expr {($early + $late) / 2}]
-    }
-  }
-  if {[llength $values] == 0} {
-    error "no arrivals of $clock_name in scene $scene"
-  }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+set core_pins [all_registers -clock clk_core -rise_clock clk_core -clock_pins]
+set port_pins [all_registers -clock clk_port -rise_clock clk_port -clock_pins]
+proc sink_offset {scene core_clock port_clock} {
+  set port_mean [lindex [clock_arrivals $port_clock 4 $::port_pins $scene] 0]
+  set core_mean [lindex [clock_arrivals $core_clock 8 $::core_pins $scene] 0]
+  return [expr {$port_mean - $core_mean}]
 }
-proc sample {pins step} {
-  set kept {}
-  set index 0
-  foreach pin $pins {
-    if {[incr index] % $step == 0} {
-      lappend kept $pin
-    }
-  }
-  return $kept
-}
-set core_sample [sample [all_registers -clock clk_core -rise_clock clk_core -clock_pins] 8]
-set port_sample [sample [all_registers -clock clk_port -rise_clock clk_port -clock_pins] 4]
 set scan_mux_net [get_full_name [output_net $scan_middle]]
 set divided_scan_pins {}
 foreach pin [get_pins -of_objects [get_nets $scan_mux_net] -filter "direction == input"] {
@@ -682,11 +643,11 @@ if {[llength $divided_scan_cells] != 2} {
   error "expected scan_clk inputs on two divided muxes, found them on $divided_scan_cells"
 }
 unset_dont_touch [get_nets $scan_mux_net]
-set func_offset [expr {[scene_mean ss_func clk_port $port_sample] - [scene_mean ss_func clk_core $core_sample]}]
+set func_offset [sink_offset ss_func clk_core clk_port]
 set shift_cells {}
 for {set step 0} {$step <= $shift_delay_steps} {incr step} {
   estimate_parasitics -placement
-  set shift_offset [expr {[scene_mean ss_shift scan_clk $port_sample] - [scene_mean ss_shift scan_clk $core_sample]}]
+  set shift_offset [sink_offset ss_shift scan_clk scan_clk]
   puts [format "shift clock delay: %d buffers, clk_port sinks %+.1f ps from the core sinks in shift, %+.1f ps in functional mode" \
     [llength $shift_cells] $shift_offset $func_offset]
   if {$step == 0} {

@@ -1,13 +1,15 @@
-# Timing ECO on the routed ilkn_bridge, one corner a round
+# Timing ECO round on the routed ilkn_bridge
+#
+# ECO_FROM and ECO_SPEF give the database and its extraction, ECO_TO the
+# result's name, ECO_CORNER the corners timed together (ss and ff by default, so
+# that hold padding at FF keeps setup at SS), and ECO_CLOCK=1 makes the clock
+# edits of flow/eco_clock.tcl, timed at the first corner, ahead of the repair.
 
 source flow/config.tcl
 source flow/config_backend.tcl
 
-# One corner, or ss and ff together for a round that pads hold at FF without
-# giving up setup at SS
-set corners  [env_or ECO_CORNER ss]
+set corners  [env_or ECO_CORNER "ss ff"]
 set corner   [lindex $corners 0]
-set round    [join $corners _]
 set eco_from [env_or ECO_FROM $results_dir/5_route.odb]
 set eco_spef [env_or ECO_SPEF $results_dir/5_route.spef]
 set eco_to   [env_or ECO_TO $results_dir/5_eco]
@@ -110,10 +112,14 @@ write_def $eco_to.def
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $eco_to.spef
 read_spef $eco_to.spef
-set report [open $reports_dir/eco_$round.rpt w]
+set report [open $reports_dir/eco_[file tail $eco_to].rpt w]
 puts $report "ECO at corners $corners from $eco_from with $eco_spef"
 puts $report [format "nets routed again       %d" [dict size $touched]]
 puts $report [format "router violations       %d" $violations]
+if {[info exists landing_cells]} {
+  puts $report [format "clock edits             %d delay stages taken out, %d landing stages added, worst landing before %+.1f ps" \
+    [llength $late_stages] [llength $landing_cells] $worst_landing]
+}
 puts $report [format "worst setup slack       %.1f ps before, %.1f ps after" $setup_before [sta::worst_slack -max]]
 puts $report [format "worst hold slack        %.1f ps before, %.1f ps after" $hold_before [sta::worst_slack -min]]
 close $report

@@ -1,94 +1,170 @@
-# Clock edits of an ECO round, sourced by flow/eco.tcl at SS before the repair
+# Clock edits of an ECO round, sourced by flow/eco.tcl before the repair
 #
-# Core sinks past the insertion limit lose their last crossing stage, and each
-# SRAM whose divided partners land too late against its clock pin gets delay
-# stages at that pin, within the core limit. The nets that these edits join or
-# split are left in eco_clock_nets for the router.
+# Timed in functional mode at the round's first corner. Core sinks past the
+# insertion limit first lose the last delay stage on their clock pin, whether
+# the clock tree's crossing stage or a landing stage of an earlier round. Then
+# each core sink, SRAMs included, that lands more than the landing target
+# before the divided-clock register at the other end of a crossing path gets
+# landing stages on its own clock pin, within the core insertion limit. The
+# crossing paths are paired as scripts/clock_report.tcl pairs them: each
+# endpoint's worst path, in both directions. Core sinks on one leaf net share
+# their stages, so the edits go per register, not per leaf net. The nets that
+# the edits join or split are left in eco_clock_nets for the router.
 
-proc sink_arrival {pin clock_name} {
-  with_output_to_variable text {report_arrival -scene ${::corner}_func -digits 2 $pin}
-  if {[regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-    return [expr {($early + $late) / 2}]
-  }
-  return ""
-}
-
+set scene ${corner}_func
 set eco_clock_nets {}
 set core_limit [expr {$core_insertion_limit_ps - $clock_eco_margin_ps}]
 set landing_target [expr {$landing_limit_ps - $clock_eco_margin_ps}]
 
+proc clock_pin_net {pin} {
+  return [get_full_name [get_nets -of_objects $pin]]
+}
+
+proc keep_nets_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend ::eco_clock_nets [[$iterm getNet] getName]
+    }
+  }
+}
+
 # Core sinks past the limit
 set late_stages {}
 foreach pin [all_registers -clock clk_core -rise_clock clk_core -clock_pins] {
-  set time [sink_arrival $pin clk_core]
+  set time [sink_arrival $pin clk_core $scene]
   if {$time eq "" || $time <= $core_limit} {
     continue
   }
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
   set name [get_full_name $driver]
-  if {[string match clock_crossing* $name] && $name ni $late_stages} {
+  if {([string match clock_crossing* $name] || [string match clock_landing* $name]) && $name ni $late_stages} {
     lappend late_stages $name
   }
 }
 foreach name $late_stages {
   set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend eco_clock_nets [[$iterm getNet] getName]
-    }
-  }
+  keep_nets_of $inst
   $inst setDoNotTouch 0
   remove_buffers $name
 }
-puts "clock edits: [llength $late_stages] crossing stages taken out over $core_limit ps"
+puts "clock edits: [llength $late_stages] delay stages taken out over $core_limit ps"
 
-# SRAMs with late divided partners
-set macro_stages 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+# Crossing pairs
+# For each core sink, the latest divided-clock sink at the other end of a
+# crossing path. Dividers and their synchronizer are the divided clocks'
+# sources, not sinks.
+set sources [lmap cell [get_cells $divider_patterns] { get_full_name $cell }]
+foreach cell [all_registers -cells] {
+  if {[string match $divider_sync_pattern [get_full_name $cell]]} {
+    lappend sources [get_full_name $cell]
   }
-  set macro [get_cells [$inst getName]]
-  set clock_pin [get_pins -of_objects $macro -filter "name == clk"]
-  set macro_time [sink_arrival $clock_pin clk_core]
-  if {$macro_time eq ""} {
-    error "no clk_core arrival at [$inst getName]"
-  }
-  set latest_partner ""
-  foreach clock_name {clk_half clk_port} {
-    set partners [all_registers -clock $clock_name -rise_clock $clock_name -cells]
-    set ends [concat \
-      [find_timing_paths -path_delay max -from $macro -to $partners -group_path_count 100000 -endpoint_path_count 1] \
-      [find_timing_paths -path_delay max -from $partners -to $macro -group_path_count 100000 -endpoint_path_count 1]]
+}
+set partner_of [dict create]
+set pairs 0
+foreach clock_name {clk_half clk_port} {
+  foreach {from to} [list clk_core $clock_name $clock_name clk_core] {
+    set ends [find_timing_paths -path_delay max \
+      -from [all_registers -clock $from -clock_pins] -to [all_registers -clock $to -data_pins] \
+      -group_path_count 1000000 -endpoint_path_count 1]
     foreach end $ends {
-      foreach point {startpoint endpoint} {
-        set cell [get_cells -of_objects [get_property $end $point]]
-        if {[get_full_name $cell] eq [$inst getName]} {
-          continue
-        }
-        set partner_pin [get_pins -of_objects $cell -filter "is_clock"]
-        set time [sink_arrival [lindex $partner_pin 0] $clock_name]
-        if {$time ne "" && ($latest_partner eq "" || $time > $latest_partner)} {
-          set latest_partner $time
-        }
+      set start_pin [get_property $end startpoint]
+      set end_pin   [get_property $end endpoint_clock_pin]
+      if {$from eq "clk_core"} {
+        set core_pin $start_pin
+        set divided_pin $end_pin
+      } else {
+        set core_pin $end_pin
+        set divided_pin $start_pin
+      }
+      if {[get_full_name [get_cells -of_objects $core_pin]] in $sources} {
+        continue
+      }
+      set divided_time [sink_arrival $divided_pin $clock_name $scene]
+      if {$divided_time eq ""} {
+        continue
+      }
+      incr pairs
+      if {![dict exists $partner_of $core_pin] || $divided_time > [dict get $partner_of $core_pin]} {
+        dict set partner_of $core_pin $divided_time
       }
     }
   }
-  if {$latest_partner eq "" || $latest_partner - $macro_time <= $landing_target} {
+}
+if {$pairs == 0} {
+  error "clock edits: no crossing paths between clk_core and the divided clocks"
+}
+
+# Core sinks that land early, grouped by leaf net
+# Pins are kept as the timer's objects, whose names may hold brackets.
+set groups [dict create]
+set worst_landing 0
+dict for {core_pin divided_time} $partner_of {
+  set core_time [sink_arrival $core_pin clk_core $scene]
+  if {$core_time eq ""} {
     continue
   }
-  set stages [expr {int(ceil(($latest_partner - $macro_time - $landing_target) / $clock_eco_stage_ps))}]
-  set room [expr {int(floor(($core_limit - $macro_time) / $clock_eco_stage_ps))}]
-  set stages [expr {min($stages, $room, $clock_eco_max_stages)}]
-  puts [format "clock edits: %s at %.1f ps, latest divided partner %.1f ps, %d stages" \
-    [$inst getName] $macro_time $latest_partner $stages]
-  set box [[$inst findITerm clk] getBBox]
-  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set cell [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $clock_pin -location $location \
-      -buffer_name clock_sram_delay -net_name clock_sram_delay]
-    set_dont_touch [get_cells $cell]
-    incr macro_stages
+  set landing [expr {$divided_time - $core_time}]
+  set worst_landing [expr {max($worst_landing, $landing)}]
+  if {$landing > $landing_target} {
+    dict lappend groups [clock_pin_net $core_pin] $core_pin
   }
 }
-puts "clock edits: $macro_stages delay stages at SRAM clock pins"
+puts [format "clock edits: %d crossing pairs, %d core sinks, worst landing %+.1f ps, %d sinks on %d leaf nets over %.1f ps" \
+  $pairs [dict size $partner_of] $worst_landing \
+  [llength [concat {*}[dict values $groups]]] [dict size $groups] $landing_target]
+
+# Landing stages, one round of stages at a time
+# A group takes another stage while its earliest sink still lands late and its
+# latest sink has room for one more stage under the core limit; the stage's
+# delay is taken as that of the group's last stage, or clock_eco_stage_ps.
+set landing_cells {}
+set last_delay [dict create]
+for {set step 0} {$step < $clock_eco_max_stages} {incr step} {
+  set added 0
+  dict for {net_name core_pins} $groups {
+    set shortfall 0
+    set latest 0
+    foreach core_pin $core_pins {
+      set core_time [sink_arrival $core_pin clk_core $scene]
+      set shortfall [expr {max($shortfall, [dict get $partner_of $core_pin] - $core_time - $landing_target)}]
+      set latest [expr {max($latest, $core_time)}]
+    }
+    if {[dict exists $last_delay $net_name]} {
+      set stage_delay [expr {max(5.0, $latest - [dict get $last_delay $net_name])}]
+    } else {
+      set stage_delay $clock_eco_stage_ps
+    }
+    if {$shortfall <= 0 || $latest + $stage_delay > $core_limit} {
+      continue
+    }
+    dict set last_delay $net_name $latest
+    set x 0.0
+    set y 0.0
+    foreach core_pin $core_pins {
+      set box [[$block findInst [get_full_name [get_cells -of_objects $core_pin]]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set count [llength $core_pins]
+    set cell [insert_buffer -buffer_cell $clock_eco_buffer -load_pins $core_pins \
+      -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+      -buffer_name clock_landing -net_name clock_landing]
+    if {$cell eq ""} {
+      error "clock edits: no landing stage inserted on $net_name"
+    }
+    set_dont_touch [get_cells $cell]
+    lappend landing_cells $cell
+    keep_nets_of [$block findInst [get_full_name [get_cells $cell]]]
+    # The group now hangs on the stage's output net
+    set new_net [clock_pin_net [lindex $core_pins 0]]
+    dict unset groups $net_name
+    dict set groups $new_net $core_pins
+    dict set last_delay $new_net [dict get $last_delay $net_name]
+    incr added
+  }
+  puts "clock edits: step $step, $added landing stages added"
+  if {$added == 0} {
+    break
+  }
+}
+puts "clock edits: [llength $landing_cells] landing stages"
