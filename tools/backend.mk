@@ -9,10 +9,10 @@ FLOW_DIR      ?= $(BUILD)/flow
 FLOW_SDC      ?= constraints/func.sdc
 SHIFT_SDC     ?= constraints/shift.sdc
 FLOW_THREADS  ?= 4
-ROUTE_THREADS ?= 8
-FINISH_FROM   ?= $(FLOW_DIR)/5_eco4.odb
+ROUTE_THREADS ?= 4
+FINISH_FROM   ?= $(FLOW_DIR)/5_eco2.odb
 ECO_FROM      ?= $(FLOW_DIR)/5_route.odb
-ECO_CORNER    ?= ss
+ECO_CORNER    ?= ss ff
 ECO_SPEF      ?= $(ECO_FROM:.odb=.spef)
 CLOCK_LIMITS  ?=
 SLVT_LIMIT    ?= 32
@@ -29,28 +29,25 @@ GDS_CELLS        := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220
 GDS_EMPTY        := fakeram_256x128 fakeram7_256x256
 space            := $() $()
 
-.PHONY: cts route finish eco eco2 eco4 check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout backend-sums
+.PHONY: cts route finish eco eco2 check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout backend-sums
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
+# Two ECO rounds on the routed database, each with the clock edits and timed at
+# SS and FF together, so that hold padding at FF keeps setup at SS; the second
+# starts from the first one's extraction. Then the final stage.
 eco: $(FLOW_DIR)/5_eco.odb
 	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco.odb
 
-# A second ECO round at the fast corner, from the first round's result
 eco2: $(FLOW_DIR)/5_eco2.odb
 	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco2.odb
-
-# A third round at SS with the clock edits, and a last one at SS and FF
-# together, which pads hold at FF without giving up setup at SS
-eco4: $(FLOW_DIR)/5_eco4.odb
-	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco4.odb
 
 # Content sums
 CTS_INPUTS    := $(BACKEND_CONFIG) flow/cts.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SDC) $(SHIFT_SDC)
 ROUTE_INPUTS  := $(BACKEND_CONFIG) flow/route.tcl $(FLOW_DIR)/4_cts.odb $(FLOW_SDC) $(SHIFT_SDC)
 FINISH_INPUTS := $(BACKEND_CONFIG) flow/finish.tcl flow/stream_gds.py $(FINISH_FROM)
-ECO_INPUTS    := $(BACKEND_CONFIG) flow/eco.tcl $(ECO_FROM) $(ECO_SPEF) $(FLOW_SDC) $(SHIFT_SDC)
+ECO_INPUTS    := $(BACKEND_CONFIG) flow/eco.tcl flow/eco_clock.tcl $(ECO_FROM) $(ECO_SPEF) $(FLOW_SDC) $(SHIFT_SDC)
 CLOCK_INPUTS  := $(BACKEND_CONFIG) scripts/clock_report.tcl $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef $(FLOW_SDC)
 
 define backend_sum
@@ -69,16 +66,10 @@ $(FLOW_DIR)/finish.sum: $(FINISH_FROM) backend-sums
 	$(call backend_sum,$(FINISH_INPUTS),from $(FINISH_FROM))
 
 $(FLOW_DIR)/eco.sum: $(ECO_FROM) backend-sums
-	$(call backend_sum,$(ECO_INPUTS),corner $(ECO_CORNER))
+	$(call backend_sum,$(ECO_INPUTS),corner $(ECO_CORNER) threads $(FLOW_THREADS))
 
 $(FLOW_DIR)/eco2.sum: $(FLOW_DIR)/5_eco.odb backend-sums
-	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef $(FLOW_SDC) $(SHIFT_SDC),corner ff)
-
-$(FLOW_DIR)/eco3.sum: $(FLOW_DIR)/5_eco2.odb backend-sums
-	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl flow/eco_clock.tcl $(FLOW_DIR)/5_eco2.odb $(FLOW_DIR)/5_eco2.spef $(FLOW_SDC) $(SHIFT_SDC),corner ss clock)
-
-$(FLOW_DIR)/eco4.sum: $(FLOW_DIR)/5_eco3.odb backend-sums
-	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl $(FLOW_DIR)/5_eco3.odb $(FLOW_DIR)/5_eco3.spef $(FLOW_SDC) $(SHIFT_SDC),corner ss ff)
+	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl flow/eco_clock.tcl $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef $(FLOW_SDC) $(SHIFT_SDC),corner $(ECO_CORNER) threads $(FLOW_THREADS))
 
 $(FLOW_DIR)/clocks.sum: $(FLOW_DIR)/6_final.gds backend-sums
 	$(call backend_sum,$(CLOCK_INPUTS),limits $(CLOCK_LIMITS))
@@ -100,20 +91,12 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sum
 	@cat $(FLOW_DIR)/reports/route.rpt
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sum
-	$(call run_backend,eco,$(ROUTE_THREADS),ECO_FROM=$(ECO_FROM) ECO_SPEF=$(ECO_SPEF) ECO_CORNER=$(ECO_CORNER))
-	@cat $(FLOW_DIR)/reports/eco_$(ECO_CORNER).rpt
+	$(call run_backend,eco,$(FLOW_THREADS),ECO_CLOCK=1 ECO_FROM=$(ECO_FROM) ECO_SPEF=$(ECO_SPEF) ECO_CORNER="$(ECO_CORNER)" ECO_TO=$(FLOW_DIR)/5_eco)
+	@cat $(FLOW_DIR)/reports/eco_5_eco.rpt
 
 $(FLOW_DIR)/5_eco2.odb: $(FLOW_DIR)/eco2.sum
-	$(call run_backend,eco,$(ROUTE_THREADS),ECO_FROM=$(FLOW_DIR)/5_eco.odb ECO_SPEF=$(FLOW_DIR)/5_eco.spef ECO_CORNER=ff ECO_TO=$(FLOW_DIR)/5_eco2)
-	@cat $(FLOW_DIR)/reports/eco_ff.rpt
-
-$(FLOW_DIR)/5_eco3.odb: $(FLOW_DIR)/eco3.sum
-	$(call run_backend,eco,$(FLOW_THREADS),ECO_CLOCK=1 ECO_FROM=$(FLOW_DIR)/5_eco2.odb ECO_SPEF=$(FLOW_DIR)/5_eco2.spef ECO_CORNER=ss ECO_TO=$(FLOW_DIR)/5_eco3)
-	@cat $(FLOW_DIR)/reports/eco_ss.rpt
-
-$(FLOW_DIR)/5_eco4.odb: $(FLOW_DIR)/eco4.sum
-	$(call run_backend,eco,$(FLOW_THREADS),ECO_FROM=$(FLOW_DIR)/5_eco3.odb ECO_SPEF=$(FLOW_DIR)/5_eco3.spef ECO_CORNER="ss ff" ECO_TO=$(FLOW_DIR)/5_eco4)
-	@cat $(FLOW_DIR)/reports/eco_ss_ff.rpt
+	$(call run_backend,eco,$(FLOW_THREADS),ECO_CLOCK=1 ECO_FROM=$(FLOW_DIR)/5_eco.odb ECO_SPEF=$(FLOW_DIR)/5_eco.spef ECO_CORNER="$(ECO_CORNER)" ECO_TO=$(FLOW_DIR)/5_eco2)
+	@cat $(FLOW_DIR)/reports/eco_5_eco2.rpt
 
 # Final database, netlist and parasitics, then the GDS by KLayout
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.sum
