@@ -20,6 +20,16 @@ proc clock_pin_net {pin} {
   return [get_full_name [get_nets -of_objects $pin]]
 }
 
+# A path's startpoint is the launching register's output; its sink is the
+# register's clock pin.
+proc clock_pin_of {pin} {
+  set clock_pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock && direction == input"]
+  if {[llength $clock_pins] != 1} {
+    error "clock edits: [get_full_name [get_cells -of_objects $pin]] has [llength $clock_pins] clock inputs"
+  }
+  return [lindex $clock_pins 0]
+}
+
 proc keep_nets_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
@@ -67,7 +77,7 @@ foreach clock_name {clk_half clk_port} {
       -from [all_registers -clock $from -clock_pins] -to [all_registers -clock $to -data_pins] \
       -group_path_count 1000000 -endpoint_path_count 1]
     foreach end $ends {
-      set start_pin [get_property $end startpoint]
+      set start_pin [clock_pin_of [get_property $end startpoint]]
       set end_pin   [get_property $end endpoint_clock_pin]
       if {$from eq "clk_core"} {
         set core_pin $start_pin
