@@ -10,9 +10,8 @@ FLOW_SDC      ?= constraints/func.sdc
 SHIFT_SDC     ?= constraints/shift.sdc
 FLOW_THREADS  ?= 4
 ROUTE_THREADS ?= 4
-FINISH_FROM   ?= $(FLOW_DIR)/5_eco2.odb
+FINISH_FROM   ?= $(FLOW_DIR)/5_eco4.odb
 ECO_FROM      ?= $(FLOW_DIR)/5_route.odb
-ECO_CORNER    ?= ss ff
 ECO_SPEF      ?= $(ECO_FROM:.odb=.spef)
 CLOCK_LIMITS  ?=
 SLVT_LIMIT    ?= 32
@@ -29,25 +28,32 @@ GDS_CELLS        := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220
 GDS_EMPTY        := fakeram_256x128 fakeram7_256x256
 space            := $() $()
 
-.PHONY: cts route finish eco eco2 check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout backend-sums
+.PHONY: cts route finish eco eco2 eco3 eco4 check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout backend-sums
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
-# Two ECO rounds on the routed database, each with the clock edits and timed at
-# SS and FF together, so that hold padding at FF keeps setup at SS; the second
-# starts from the first one's extraction. Then the final stage.
+# ECO rounds on the routed database, each from the last one's extraction: SS,
+# then FF, then two rounds with the clock edits, the first at SS and the last at
+# SS and FF together, so that hold padding at FF keeps setup at SS. Each target
+# ends with the final stage.
 eco: $(FLOW_DIR)/5_eco.odb
 	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco.odb
 
 eco2: $(FLOW_DIR)/5_eco2.odb
 	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco2.odb
 
+eco3: $(FLOW_DIR)/5_eco3.odb
+	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco3.odb
+
+eco4: $(FLOW_DIR)/5_eco4.odb
+	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco4.odb
+
 # Content sums
 CTS_INPUTS    := $(BACKEND_CONFIG) flow/cts.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SDC) $(SHIFT_SDC)
 ROUTE_INPUTS  := $(BACKEND_CONFIG) flow/route.tcl $(FLOW_DIR)/4_cts.odb $(FLOW_SDC) $(SHIFT_SDC)
 FINISH_INPUTS := $(BACKEND_CONFIG) flow/finish.tcl flow/stream_gds.py $(FINISH_FROM)
-ECO_INPUTS    := $(BACKEND_CONFIG) flow/eco.tcl flow/eco_clock.tcl $(ECO_FROM) $(ECO_SPEF) $(FLOW_SDC) $(SHIFT_SDC)
+ECO_INPUTS    := $(BACKEND_CONFIG) flow/eco.tcl $(ECO_FROM) $(ECO_SPEF) $(FLOW_SDC) $(SHIFT_SDC)
 CLOCK_INPUTS  := $(BACKEND_CONFIG) scripts/clock_report.tcl $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef $(FLOW_SDC)
 
 define backend_sum
@@ -66,10 +72,16 @@ $(FLOW_DIR)/finish.sum: $(FINISH_FROM) backend-sums
 	$(call backend_sum,$(FINISH_INPUTS),from $(FINISH_FROM))
 
 $(FLOW_DIR)/eco.sum: $(ECO_FROM) backend-sums
-	$(call backend_sum,$(ECO_INPUTS),corner $(ECO_CORNER) threads $(FLOW_THREADS))
+	$(call backend_sum,$(ECO_INPUTS),corner ss threads $(FLOW_THREADS))
 
 $(FLOW_DIR)/eco2.sum: $(FLOW_DIR)/5_eco.odb backend-sums
-	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl flow/eco_clock.tcl $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef $(FLOW_SDC) $(SHIFT_SDC),corner $(ECO_CORNER) threads $(FLOW_THREADS))
+	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef $(FLOW_SDC) $(SHIFT_SDC),corner ff threads $(FLOW_THREADS))
+
+$(FLOW_DIR)/eco3.sum: $(FLOW_DIR)/5_eco2.odb backend-sums
+	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl flow/eco_clock.tcl $(FLOW_DIR)/5_eco2.odb $(FLOW_DIR)/5_eco2.spef $(FLOW_SDC) $(SHIFT_SDC),corner ss clock threads $(FLOW_THREADS))
+
+$(FLOW_DIR)/eco4.sum: $(FLOW_DIR)/5_eco3.odb backend-sums
+	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl flow/eco_clock.tcl $(FLOW_DIR)/5_eco3.odb $(FLOW_DIR)/5_eco3.spef $(FLOW_SDC) $(SHIFT_SDC),corner ss ff clock threads $(FLOW_THREADS))
 
 $(FLOW_DIR)/clocks.sum: $(FLOW_DIR)/6_final.gds backend-sums
 	$(call backend_sum,$(CLOCK_INPUTS),limits $(CLOCK_LIMITS))
@@ -78,8 +90,8 @@ backend-sums: ;
 
 # Stages
 define run_backend
-	$(BACKEND_ENV) $(3) $(BACKEND_ROUTER) -threads $(2) -log $(FLOW_DIR)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+	$(BACKEND_ENV) $(3) $(BACKEND_ROUTER) -threads $(2) -log $(FLOW_DIR)/$(or $(4),$(1)).log flow/$(1).tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(or $(4),$(1)).log; exit 1; }
 endef
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sum
@@ -91,12 +103,20 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sum
 	@cat $(FLOW_DIR)/reports/route.rpt
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sum
-	$(call run_backend,eco,$(FLOW_THREADS),ECO_CLOCK=1 ECO_FROM=$(ECO_FROM) ECO_SPEF=$(ECO_SPEF) ECO_CORNER="$(ECO_CORNER)" ECO_TO=$(FLOW_DIR)/5_eco)
+	$(call run_backend,eco,$(FLOW_THREADS),ECO_FROM=$(ECO_FROM) ECO_SPEF=$(ECO_SPEF) ECO_CORNER=ss ECO_TO=$(FLOW_DIR)/5_eco)
 	@cat $(FLOW_DIR)/reports/eco_5_eco.rpt
 
 $(FLOW_DIR)/5_eco2.odb: $(FLOW_DIR)/eco2.sum
-	$(call run_backend,eco,$(FLOW_THREADS),ECO_CLOCK=1 ECO_FROM=$(FLOW_DIR)/5_eco.odb ECO_SPEF=$(FLOW_DIR)/5_eco.spef ECO_CORNER="$(ECO_CORNER)" ECO_TO=$(FLOW_DIR)/5_eco2)
+	$(call run_backend,eco,$(FLOW_THREADS),ECO_FROM=$(FLOW_DIR)/5_eco.odb ECO_SPEF=$(FLOW_DIR)/5_eco.spef ECO_CORNER=ff ECO_TO=$(FLOW_DIR)/5_eco2,eco2)
 	@cat $(FLOW_DIR)/reports/eco_5_eco2.rpt
+
+$(FLOW_DIR)/5_eco3.odb: $(FLOW_DIR)/eco3.sum
+	$(call run_backend,eco,$(FLOW_THREADS),ECO_CLOCK=1 ECO_FROM=$(FLOW_DIR)/5_eco2.odb ECO_SPEF=$(FLOW_DIR)/5_eco2.spef ECO_CORNER=ss ECO_TO=$(FLOW_DIR)/5_eco3,eco3)
+	@cat $(FLOW_DIR)/reports/eco_5_eco3.rpt
+
+$(FLOW_DIR)/5_eco4.odb: $(FLOW_DIR)/eco4.sum
+	$(call run_backend,eco,$(FLOW_THREADS),ECO_CLOCK=1 ECO_FROM=$(FLOW_DIR)/5_eco3.odb ECO_SPEF=$(FLOW_DIR)/5_eco3.spef ECO_CORNER="ss ff" ECO_TO=$(FLOW_DIR)/5_eco4,eco4)
+	@cat $(FLOW_DIR)/reports/eco_5_eco4.rpt
 
 # Final database, netlist and parasitics, then the GDS by KLayout
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.sum
