@@ -127,6 +127,9 @@ puts [format "clock edits: %d crossing pairs, %d core sinks, worst landing %+.1f
 # A group takes another stage while its earliest sink still lands late and its
 # latest sink has room for one more stage under the core limit; the stage's
 # delay is taken as that of the group's last stage, or clock_eco_stage_ps.
+# Stages go at the mean of the clock pins, not of the cells: an SRAM's centre
+# lies far inside the macro, and a stage legalized from there added 113 ps of
+# wire to its clock pin.
 set landing_cells {}
 set last_delay [dict create]
 for {set step 0} {$step < $clock_eco_max_stages} {incr step} {
@@ -151,7 +154,8 @@ for {set step 0} {$step < $clock_eco_max_stages} {incr step} {
     set x 0.0
     set y 0.0
     foreach core_pin $core_pins {
-      set box [[$block findInst [get_full_name [get_cells -of_objects $core_pin]]] getBBox]
+      set inst [$block findInst [get_full_name [get_cells -of_objects $core_pin]]]
+      set box [[$inst findITerm [get_property $core_pin lib_pin_name]] getBBox]
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     }
