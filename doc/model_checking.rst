@@ -7,7 +7,8 @@ size where requests collide, and are checked with Rumur. ``make model`` builds a
 configuration into ``build/model/`` and fails on any error, time-out or missing tool;
 ``make model-bad`` runs variants with one rule removed, each of which must fail with the stated message.
 Neither runs in CI. Each run is limited to five minutes, and ``summary.txt`` in the output folder
-lists the result, time and state count of every run.
+lists the result, time and state count of every run. ``flow_release`` loses a frame (finding 11)
+and is kept as the last run of ``make model``, so the target fails there after the other runs.
 
 Flow-control model
 ------------------
@@ -33,10 +34,14 @@ modelled as follows.
   one cycle after it is set. The egress region stores whole frames and drops a frame whole when
   full. Port transmit picks a readable, unpaused queue and sends its frame without a gap.
 * The calendar XOFF of an egress region is a register updated at the end of every cycle, with
-  its conditions in the same order as in the egress buffer. While the region holds no whole frame (no stored end word
-  that port transmit has not yet read), XOFF is cleared. Otherwise it is set when the fill
-  reaches ``EG_LEVELS.xoff`` and cleared when the fill falls below ``xon``. The release comes
-  first, so the partner can always finish a frame that is longer than the XOFF level.
+  its conditions in the same order as in the egress buffer. While the region holds no whole
+  frame (no counted end word that port transmit has not yet read), XOFF is cleared. Otherwise it
+  is set when the fill reaches ``EG_LEVELS.xoff`` and cleared when the fill falls below ``xon``.
+  The release comes first, so the partner can always finish a frame that is longer than the
+  XOFF level.
+* The fill counts a word in the cycle it arrives, but an end word enters the whole-frame count
+  only ``EG_COUNT_DELAY`` cycles later. Port transmit and the XOFF register both work from the
+  delayed count, as they do in the egress buffer.
 
 The checks are: no drop on the lossless channel when the region is at least the high level plus
 the headroom, no egress drop when the egress region is at least the larger of the XOFF level and
@@ -51,13 +56,26 @@ good unless ``xon`` is at least the largest frame. The release removes that dead
 ``xon``, but the partner then completes the frame whatever its length, so the region must hold
 the largest frame as well as the XOFF level. After the XOFF register sets, the partner still
 sends one word in each cycle of ``CAL_DELAY`` and the rest of a burst it has begun. The egress
-headroom ``EG_HEADROOM`` is therefore ``CAL_DELAY`` + ``PARTNER_BURST`` - 1 words. The model
-sets it to 1 word, which matches the delay and burst length of every run.
+headroom ``EG_HEADROOM`` of the specification's rule is therefore ``CAL_DELAY`` +
+``PARTNER_BURST`` - 1 words, which is 1 word in every run and the model's default. When a frame
+completes in a region that held no whole frame, XOFF can only set once the frame is counted, and
+the partner sends one more word in each cycle of ``EG_COUNT_DELAY`` before that (finding 11).
+
+The delay comes from the egress buffer. The fill takes a word at the end of the cycle in which
+it leaves the entry register. The word is written to memory in that cycle or waits in the write
+staging, which writes one entry a cycle except in the read slot, one core cycle in four. At
+``STAGE_DEPTH`` 2 an end word queued behind one staged word is therefore written at most three
+cycles later. Its tag is written in the following cycle, and the frame count takes it at the end
+of that cycle. The count thus trails the fill by up to four core cycles (three at depth 1), one
+port cycle, and ``EG_COUNT_DELAY`` defaults to 1. Set to 0, the model counts the frame in the
+cycle of its end word.
 
 In ``flow_egress`` both levels equal the largest frame. A region without a whole frame then
 holds at most one word, which is already below ``xon``, so the release never changes the XOFF
-bit there. ``flow_release`` is the run that exercises it: both levels are 1 word, below the
-2-word frame, and the region of 3 words is the smallest the condition allows.
+bit there. ``flow_release`` and ``flow_release_room`` are the runs that exercise it: both levels
+are 1 word, below the 2-word frame. ``flow_release`` has the region of 3 words, the smallest the
+specification's rule allows, and ``flow_release_room`` the region of 4 words with a headroom of
+2 words.
 
 Merge-pipeline model
 --------------------
@@ -80,7 +98,10 @@ end, no staging overflow, and the liveness property that every stored word can l
 Runs
 ----
 
-All runs use 4 threads. Times are wall-clock seconds on the build machine.
+All runs use 4 threads. Times are wall-clock seconds on the build machine, which was loaded by
+other jobs (a load average of about 12 on 15 cores) during every run below, so they are longer
+than on an idle machine. The figures are from one run of ``make -i model``, which goes on after
+a failing run, except for ``merge_depth1`` (see below the table).
 
 .. list-table::
    :header-rows: 1
@@ -94,36 +115,46 @@ All runs use 4 threads. Times are wall-clock seconds on the build machine.
      - one MAC channel (lossless), region 5, high 1, low 1, headroom 4
      - pass
      - 12,050
-     - 1 s
+     - 0 s
    * - flow_abort
      - two channels, region 3, sop inside open frames
      - pass
      - 8,672,859
-     - 162 s
+     - 210 s
    * - flow_egress
-     - two channels, egress region 4, XOFF 2, XON 2, headroom 1
+     - two channels, egress region 4, XOFF 2, XON 2, headroom 1, count delay 1
      - pass
-     - 3,430,048
-     - 62 s
-   * - flow_release
-     - two channels, egress region 3, XOFF 1, XON 1, headroom 1, frames longer than the XOFF
-       level
+     - 8,151,680
+     - 189 s
+   * - flow_release_room
+     - two channels, egress region 4, XOFF 1, XON 1, headroom 2, count delay 1, frames longer
+       than the XOFF level
      - pass
-     - 790,866
-     - 14 s
+     - 8,496,864
+     - 213 s
    * - merge_depth1
      - STAGE_DEPTH 1, queues of 2 words, frames of 1 or 2 words, BURST_MAX 2, port 1 with one
        queue and one-word frames, no merge hold, liveness off
      - pass
      - 22,577,616
-     - 255 s
+     - 288 s
+   * - flow_release
+     - two channels, egress region 3, XOFF 1, XON 1, headroom 1, count delay 1, frames longer
+       than the XOFF level
+     - fail (loss on an egress channel that keeps the calendar)
+     - 5,072 to the error
+     - 0 s
 
-``merge_depth1`` runs close to the five-minute limit. In an earlier ``make model`` on the same
-model, while the machine was loaded by other jobs, it stopped at the limit with 22,560,000 states
-explored, and the whole target was run again.
+``merge_depth1`` runs close to the five-minute limit. It stopped at the limit in both runs of
+``make model`` and in one run on its own, each time after more than 20.9 million states, and
+passed in a second run on its own with the same command, which gave the figures above.
+
+The frame-count delay more than doubles the egress state space. With ``EG_COUNT_DELAY`` set to
+0, ``flow_egress`` explores 3,430,048 states in 71 s and ``flow_release`` passes with 790,866
+states in 19 s, so the egress runs now take minutes where they took a minute or less.
 
 Every ``model-bad`` run removes one rule and must report its error. All of them did, each within
-seconds (state counts up to the error, 4 threads).
+3 seconds (state counts up to the error, which vary between runs with 4 threads).
 
 .. list-table::
    :header-rows: 1
@@ -133,32 +164,36 @@ seconds (state counts up to the error, 4 threads).
      - reported
    * - bad_headroom
      - region one word short of high level plus headroom
-     - loss on a lossless ingress channel (1,206 states)
+     - loss on a lossless ingress channel (2,611 states)
    * - bad_refresh
      - no PFC refresh
-     - loss on a lossless ingress channel (1,300 states)
+     - loss on a lossless ingress channel (9,249 states)
    * - bad_pause_margin
      - refresh interval 2 against a pause of 4 cycles
-     - loss on a lossless ingress channel (2,066 states)
+     - loss on a lossless ingress channel (1,707 states)
    * - bad_release
      - no XOFF release while the egress region holds no whole frame, XON 1 word, below the
        largest frame
-     - liveness "egress regions drain" violated (61,578 states)
+     - liveness "egress regions drain" violated (73,026 states)
    * - bad_eg_headroom
      - egress region of 2 words with XOFF 1, room for the largest frame but no headroom
-     - loss on an egress channel that keeps the calendar (6,016 states)
+     - loss on an egress channel that keeps the calendar (813 states)
+   * - bad_count_delay
+     - frame count two cycles behind the fill, egress region of 4 words with XOFF 1 and a
+       headroom of 2 words that covers one cycle only
+     - loss on an egress channel that keeps the calendar (48,920 states)
    * - bad_grant
      - merge may grant another port while a burst runs
-     - two ports return a word in one cycle (249,633 states)
+     - two ports return a word in one cycle (295,991 states)
    * - bad_pointer_wait
      - queue may be picked before its eligibility is updated
-     - grant of a queue with no word (6,917 states)
+     - grant of a queue with no word (8,100 states)
    * - bad_yield
      - no yield to a staged write
-     - write staging overflow (22,973 states)
+     - write staging overflow (30,858 states)
    * - bad_end_word
      - one-byte end word goes through the write staging
-     - write staging overflow at depth 1 (12,366 states)
+     - write staging overflow at depth 1 (19,125 states)
 
 Findings and decisions
 ----------------------
@@ -219,6 +254,26 @@ These decisions follow from the counterexamples. Those that constrain behaviour 
     staging is full, and the cycle after an end word is pending. The RTL gives the oldest waiting
     word the last two memory cycles before the next arrival would find the staging full, which
     covers both.
+11. **Egress headroom for the frame count delay (open).** ``flow_release`` loses a frame at the
+    region size that the specification's rule allows. The partner sends a 2-word frame into an
+    empty region of 3 words with both levels at 1 word, and port transmit sends nothing from
+    that region, as it may while the MAC pauses the class. The frame is counted a cycle after its
+    end word, so XOFF stays released for that cycle. The partner starts a 1-word frame in it,
+    which fills the region. XOFF sets at the end of that cycle but reaches the partner a cycle
+    later, and the next 1-word frame finds the region full and is dropped. With the count in the
+    cycle of the end word, XOFF would have set a cycle earlier and the region would have held.
+    The smallest region that passes is 4 words (``flow_release_room``), so the headroom needs one
+    more word for the delay of one cycle, and ``bad_count_delay`` shows that a delay of 2 cycles
+    overruns that headroom again. Only the frame term of the rule needs the extra words, because
+    XOFF sets without the delay while the region already holds a whole frame.
+
+    In the egress buffer the headroom ``H`` of "Specification of ilkn_bridge", section "Calendar
+    levels and egress region size", counts our part of the round trip from the fill register.
+    When a frame completes in a region without a whole frame, XOFF waits for the frame count,
+    which is up to four core cycles later, and the partner may store up to three more words in
+    that time under the per-port limit. The region rule then becomes ``EG_REGION`` size >=
+    max(``EG_LEVELS.xoff``, F + 3) + H. Neither the specification nor the RTL has been changed
+    for this, and the extra three words rest on this reasoning, not on a run.
 
 What the models leave out
 -------------------------
@@ -232,12 +287,12 @@ Both models are abstractions and do not replace the bench runs.
   ``flow_abort`` with a region of 3 where drops are allowed. Both directions share port transmit
   only in separate runs, never in one run. ``macN_tx_ready`` is always high in the default runs
   (decision 1). Rates are one word a cycle for every agent.
-* Egress frame count: the model counts a frame as whole in the cycle its end word arrives. The
-  egress buffer counts it from the write of the end word's tag, a core cycle after the memory
-  write, and the word may first wait in the write staging. When a frame completes in a region
-  that held no whole frame and its fill is at or above the XOFF level, the RTL therefore sets
-  XOFF later than the model, and the partner may send more words in between. The model does not
-  check the headroom for that delay.
+* Egress frame count: the model holds an end word back from the whole-frame count for
+  ``EG_COUNT_DELAY`` port cycles, which covers the egress buffer's lag of up to four core cycles
+  (finding 11). The lag is rounded up to a whole port cycle, and the partner sends one word a
+  cycle, so the model checks one extra word per cycle of delay. At the per-port limit the
+  partner can store up to three words in those four core cycles, which no run covers. The
+  egress write staging itself, and its drops when full, are in neither model.
 * Merge pipeline: port 1 has shorter frames, no aborts and no word numbers (its data path is the
   same as port 0's), the clk_port reset abort (it takes the same path as a sop inside a frame),
   the packer and its segment hand-over, the skid buffer and ``ilkn_tx_ready`` (a free hold

@@ -23,6 +23,7 @@ const
   PFC_LEN: 1;
   MAC_DELAY: 1;
   CAL_DELAY: 1;
+  EG_COUNT_DELAY: 1;
 
   -- stimulus switches
   BAD_SOP: false;
@@ -62,6 +63,8 @@ type
     open: 0..MAX_FRAME;
     frames: 0..EG_SIZE;
     discard: boolean;
+    -- end words not yet in frames
+    ends: array [0..EG_COUNT_DELAY] of boolean;
   end;
 
   -- receiver's view of one channel
@@ -295,7 +298,7 @@ begin
   eg_region[c].fill := eg_region[c].fill + 1;
   if last then
     eg_region[c].open := 0;
-    eg_region[c].frames := eg_region[c].frames + 1;
+    eg_region[c].ends[EG_COUNT_DELAY] := true;
   else
     eg_region[c].open := eg_region[c].open + 1;
   end;
@@ -360,6 +363,9 @@ begin
     eg_region[c].frames := 0;
     eg_region[c].discard := false;
     undefine eg_region[c].word;
+    for d: 0..EG_COUNT_DELAY do
+      eg_region[c].ends[d] := false;
+    end;
     cal_tx[c] := false;
     pfc_state[c] := P_OFF;
     undefine refresh[c];
@@ -561,6 +567,20 @@ var
   k: eg_idx_t;
   due: boolean;
 begin
+  -- The egress buffer counts a frame once the end word's tag is written, which can be a port
+  -- cycle after its fill counts the word, so the count here trails the fill by EG_COUNT_DELAY.
+  for c: ch_t do
+    if eg_region[c].ends[0] then
+      eg_region[c].frames := eg_region[c].frames + 1;
+    end;
+    for d: 0..EG_COUNT_DELAY do
+      if d < EG_COUNT_DELAY then
+        eg_region[c].ends[d] := eg_region[c].ends[d + 1];
+      end;
+    end;
+    eg_region[c].ends[EG_COUNT_DELAY] := false;
+  end;
+
   -- PFC state and pause timers
   for c: ch_t do
     sample_pfc(c);
