@@ -156,10 +156,11 @@ name, and clock checks by the clock scripts.
        The divider flop, its inverter and the clock mux cost about 100 ps before the first
        clk_port buffer, and the clk_port tree spans the die, so it cannot be shallower.
      - medium
-     - Open. The flow delays the leaf nets of the core registers that exchange data with the
-       divided domains, net by net up to the core limit, and the last ECO round delays SRAMs
-       with late divided partners. run5 lands at +106.3 ps at SS (+45.1 ps at FF). A core
-       register on a leaf net that also holds a later crossing register stays early.
+     - Fixed. The clock tree delays the leaf nets of the core registers that exchange data with
+       the divided domains, net by net up to the core limit. The last two ECO rounds then give
+       each core register or SRAM that still lands early against its divided partner a stage on
+       its own clock pin. run6 lands at +76.6 ps at SS and +45.1 ps at FF (run5, with stages at
+       the SRAMs only, +106.3 ps at SS).
      - clock scripts at SS and FF
    * - I-4
      - In shift the divided muxes pass scan_clk straight on, so the divided trees ran ahead of
@@ -179,3 +180,14 @@ name, and clock checks by the clock scripts.
        the margin itself has not been lowered, since the flow's extraction and sign-off's
        differ by several ps on the same paths (run4: -17.7 ps against -1.9 ps).
      - sign-off timing
+   * - I-6
+     - The egress buffer counts a frame as whole up to four core cycles after the fill counts
+       its end word. While a region holds no whole frame XOFF stays released, so in that time
+       the partner can store more words than the headroom of the region rule allows. The
+       flow-control model with the delay loses a frame at the smallest region the rule allows.
+     - medium
+     - Open. The model passes with one more word of headroom for a delay of one port cycle. By
+       reasoning, not by a run, the rule needs F + 3 in place of F in its frame term. Neither
+       the specification nor the RTL has been changed.
+     - flow-control model (flow_release, finding 11 of "Model checking of flow control and the
+       merge pipeline")

@@ -33,23 +33,23 @@ pins. The forwarded clocks run through a reset of any single domain.
 
 The latency report gives, at SS and FF, the delay from the ``clk_core`` pin to each forwarded
 clock pin and to the sinks of each domain. It is produced by the clock scripts on the routed
-design. The figures below are from run5 (runs/run5.rst), the layout of the hand-off views.
+design. The figures below are from run6 (runs/run6.rst), the layout of the hand-off views.
 
 ========================================== ============ ============ ============
-figure (ps), run5                          SS           FF           limit
+figure (ps), run6                          SS           FF           limit
 ========================================== ============ ============ ============
 ``clk_core`` pin to ``clk_port_out`` pin   365.6        217.0        420
 ``clk_core`` pin to ``clk_half_out`` pin   369.3        241.7        420
-clk_core skew / insertion                  62.8 / 344.8 48.5 / 239.0 80 / 350
-clk_half skew / insertion                  5.6 / 363.7  5.7 / 242.1  80 / 420
-clk_port skew / insertion                  27.6 / 405.9 21.2 / 266.3 80 / 420
+clk_core skew / insertion                  63.6 / 345.6 49.3 / 239.9 80 / 350
+clk_half skew / insertion                  5.6 / 363.7  5.7 / 242.0  80 / 420
+clk_port skew / insertion                  27.1 / 406.0 21.2 / 266.3 80 / 420
 clk_half / clk_port sinks after the core   +34.8 /      +20.4 /      80
-sinks they exchange data with              +106.3       +45.1
+sinks they exchange data with              +76.6        +45.1
 ========================================== ============ ============ ============
 
-At SS the clk_port landing misses its limit, which is still open (see "Specification of
-ilkn_bridge", "Floorplan"). The ``clk_port_out`` pin is held back by buffers to about 26 ps before
-the clk_port sinks, so that the MAC inputs, timed from that pin, meet hold with little padding.
+Every clock target is met at both corners. The ``clk_port_out`` pin is held back by buffers to
+about 26 ps before the clk_port sinks, so that the MAC inputs, timed from that pin, meet hold
+with little padding.
 
 **Power-on.** Hold all three reset pins low together for at least 32 ``clk_core`` cycles with
 ``clk_core`` running. The forwarded clocks stand still during that time. The pins may then be

@@ -558,11 +558,13 @@ The clk_port tree cannot be shallower. The divider flop, its inverter and the cl
 core tree. The flow therefore adds a small delay at the core root and one stage on the leaf nets
 of the core registers that exchange data with the divided domains, within the insertion limit.
 The leaf stages are added net by net, so that leaves that start early climb furthest. This
-departs from the plan of no matched delay. The last ECO round then takes a stage off each leaf
-net that passed the core insertion limit and delays the clock pins of SRAMs whose divided partners
-land late. In run5 the core insertion meets its limit (344.8 ps at SS), and the clk_port landing
-still misses at SS (+106.3 ps, against a core register that stays early on a leaf net with a later
-crossing register; see "Integration of ilkn_bridge", "Clocks and resets").
+departs from the plan of no matched delay. A leaf net can hold an early crossing register beside
+a later one, so the stage alone leaves some registers early. The last two ECO rounds therefore
+take a stage off each leaf net that passed the core insertion limit, and then give every core
+register or SRAM that still lands more than 76 ps before its divided partner a stage on its own
+clock pin, shared only with the other early registers of its leaf net. In run6 the core insertion
+is 345.6 ps and the clk_port landing +76.6 ps at SS (see "Integration of ilkn_bridge", "Clocks
+and resets").
 
 Two more delays keep hold repair small. Buffers at the ``clk_port_out`` pin hold it back to about
 25 ps before the mean clk_port sink, since the MAC inputs are timed from that pin and would

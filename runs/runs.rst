@@ -127,3 +127,13 @@ hold is the worst hold slack at the corner named. Each run has its record beside
      - 0 (router)
      - 157,552
      - not recorded
+   * - run6 (run6)
+     - 21a022d (clean checkout)
+     - rebuild, four ECO rounds with clock stages per register, GDS, views
+     - +10.7 (flow)
+     - 0 (flow)
+     - +12.4 (flow, SS and FF)
+     - 2 tracks (global)
+     - 0 (router)
+     - 157,613
+     - not recorded
