@@ -4,6 +4,7 @@
 # result's name, ECO_CORNER the corners timed together (ss and ff by default, so
 # that hold padding at FF keeps setup at SS), and ECO_CLOCK=1 makes the clock
 # edits of flow/eco_clock.tcl, timed at the first corner, ahead of the repair.
+# ECO_STEPS picks the repairs (design for slew and load, setup, hold).
 
 source flow/config.tcl
 source flow/config_backend.tcl
@@ -47,9 +48,16 @@ set eco_clock_nets {}
 if {[env_or ECO_CLOCK 0]} {
   source flow/eco_clock.tcl
 }
-repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
-repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+set steps [env_or ECO_STEPS "design setup hold"]
+if {"design" in $steps} {
+  repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+}
+if {"setup" in $steps} {
+  repair_timing -setup -setup_margin $setup_margin_ps
+}
+if {"hold" in $steps} {
+  repair_timing -hold -hold_margin $hold_margin_ps
+}
 
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -113,7 +121,7 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $eco_to.spef
 read_spef $eco_to.spef
 set report [open $reports_dir/eco_[file tail $eco_to].rpt w]
-puts $report "ECO at corners $corners from $eco_from with $eco_spef"
+puts $report "ECO at corners $corners from $eco_from with $eco_spef, repairs: $steps"
 puts $report [format "nets routed again       %d" [dict size $touched]]
 puts $report [format "router violations       %d" $violations]
 if {[info exists landing_cells]} {
