@@ -10,7 +10,7 @@ FLOW_SDC      ?= constraints/func.sdc
 SHIFT_SDC     ?= constraints/shift.sdc
 FLOW_THREADS  ?= 4
 ROUTE_THREADS ?= 4
-FINISH_FROM   ?= $(FLOW_DIR)/5_eco4.odb
+FINISH_FROM   ?= $(FLOW_DIR)/5_eco5.odb
 ECO_FROM      ?= $(FLOW_DIR)/5_route.odb
 ECO_SPEF      ?= $(ECO_FROM:.odb=.spef)
 CLOCK_LIMITS  ?=
@@ -28,7 +28,7 @@ GDS_CELLS        := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220
 GDS_EMPTY        := fakeram_256x128 fakeram7_256x256
 space            := $() $()
 
-.PHONY: cts route finish eco eco2 eco3 eco4 check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout backend-sums
+.PHONY: cts route finish eco eco2 eco3 eco4 eco5 check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout backend-sums
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
@@ -48,6 +48,11 @@ eco3: $(FLOW_DIR)/5_eco3.odb
 
 eco4: $(FLOW_DIR)/5_eco4.odb
 	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco4.odb
+
+# A last round repairs slew and load alone, since the timing repairs of the
+# fourth can leave a weak driver on a new buffer
+eco5: $(FLOW_DIR)/5_eco5.odb
+	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco5.odb
 
 # Content sums
 CTS_INPUTS    := $(BACKEND_CONFIG) flow/cts.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SDC) $(SHIFT_SDC)
@@ -83,6 +88,9 @@ $(FLOW_DIR)/eco3.sum: $(FLOW_DIR)/5_eco2.odb backend-sums
 $(FLOW_DIR)/eco4.sum: $(FLOW_DIR)/5_eco3.odb backend-sums
 	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl flow/eco_clock.tcl $(FLOW_DIR)/5_eco3.odb $(FLOW_DIR)/5_eco3.spef $(FLOW_SDC) $(SHIFT_SDC),corner ss ff clock threads $(FLOW_THREADS))
 
+$(FLOW_DIR)/eco5.sum: $(FLOW_DIR)/5_eco4.odb backend-sums
+	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl $(FLOW_DIR)/5_eco4.odb $(FLOW_DIR)/5_eco4.spef $(FLOW_SDC) $(SHIFT_SDC),corner ss ff design threads $(FLOW_THREADS))
+
 $(FLOW_DIR)/clocks.sum: $(FLOW_DIR)/6_final.gds backend-sums
 	$(call backend_sum,$(CLOCK_INPUTS),limits $(CLOCK_LIMITS))
 
@@ -117,6 +125,10 @@ $(FLOW_DIR)/5_eco3.odb: $(FLOW_DIR)/eco3.sum
 $(FLOW_DIR)/5_eco4.odb: $(FLOW_DIR)/eco4.sum
 	$(call run_backend,eco,$(FLOW_THREADS),ECO_CLOCK=1 ECO_FROM=$(FLOW_DIR)/5_eco3.odb ECO_SPEF=$(FLOW_DIR)/5_eco3.spef ECO_CORNER="ss ff" ECO_TO=$(FLOW_DIR)/5_eco4,eco4)
 	@cat $(FLOW_DIR)/reports/eco_5_eco4.rpt
+
+$(FLOW_DIR)/5_eco5.odb: $(FLOW_DIR)/eco5.sum
+	$(call run_backend,eco,$(FLOW_THREADS),ECO_STEPS=design ECO_FROM=$(FLOW_DIR)/5_eco4.odb ECO_SPEF=$(FLOW_DIR)/5_eco4.spef ECO_CORNER="ss ff" ECO_TO=$(FLOW_DIR)/5_eco5,eco5)
+	@cat $(FLOW_DIR)/reports/eco_5_eco5.rpt
 
 # Final database, netlist and parasitics, then the GDS by KLayout
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.sum
