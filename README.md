@@ -73,7 +73,7 @@ reset check. A trial of it on a clean clone took 22 minutes on 15 cores, beside 
 | `make synth` | synthesis at the slow corner, `STAGE_DEPTH` 2 by default |
 | `make floorplan pdn place` | floorplan, power grid, placement with scan swap and stitching |
 | `make cts route` | clock tree and routing |
-| `make eco4` | the four scripted ECO rounds on the routed database (SS, FF, then clock edits at SS and at SS and FF together), then the final stage |
+| `make eco5` | the scripted ECO rounds on the routed database (SS, FF, clock edits at SS and at SS and FF together, then slew and load alone), then the final stage |
 | `make views check-views` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, latency reports) and their check |
 | `make check-floorplan check-clocks check-vt check-scan` | the project's own checks of the layout |
 | `make signoff` | the whole flow and a full run of the sign-off command |
