@@ -41,15 +41,21 @@ if {![info exists ::views_without_driver]} {
 set_load 5 [all_outputs]
 set_load 20 [get_ports {clk_half_out clk_port_out}]
 
+# Port budgets
+# They count from the mean scan_clk arrival at the registers once the tree is
+# built, as the functional budgets do from their clocks.
+source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival scan_clk]
+
 # Scan ports, half a scan_clk period each way
-set_input_delay -clock scan_clk 2500 [get_ports scan_in*]
-set_output_delay -clock scan_clk 2500 [get_ports scan_out*]
+set_input_delay {*}$scan_outside 2500 [get_ports scan_in*]
+set_output_delay {*}$scan_outside 2500 [get_ports scan_out*]
 
 # Functional pins, held by the tester during shift and timed like the scan ports
 set data_inputs [get_ports -filter "direction == input" {mac* ilkn_* s_axi_*}]
 set data_outputs [get_ports -filter "direction == output" {mac* ilkn_* s_axi_*}]
-set_input_delay -clock scan_clk 2500 $data_inputs
-set_output_delay -clock scan_clk 2500 $data_outputs
+set_input_delay {*}$scan_outside 2500 $data_inputs
+set_output_delay {*}$scan_outside 2500 $data_outputs
 
 
 # Resets
