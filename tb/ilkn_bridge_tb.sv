@@ -23,6 +23,13 @@ module ilkn_bridge_tb;
   localparam int STORED_DELAY = 40;
   localparam int PAUSE_LAG = 32;
 
+  // A burst reads a word every cycle once it has started. A new burst of the same port leaves
+  // at least 5 idle cycles, so a shorter pause inside a frame is a bubble, which only a yield to
+  // a MAC word or a stall after ilkn_tx_ready fell may cause.
+  localparam int BUBBLE_LIMIT = 3;
+  localparam int YIELD_WINDOW = 24;
+  localparam int STALL_WINDOW = 12;
+
   // Words read out of an egress region that its MAC has not yet taken (offer register and prefetch)
   localparam int READ_SIDE_WORDS = 2;
 
@@ -314,6 +321,7 @@ module ilkn_bridge_tb;
   int            rx_expect_words [4];
   longint        rx_offer_edges [4][$];
   longint        rx_last_word_edge = 0;
+  longint        rx_word_edge [4];
   int            rx_unsure [4];
 
   function automatic bit mac_rx_idle();
@@ -371,6 +379,7 @@ module ilkn_bridge_tb;
       mac_rx_error[port] = item.error;
     end
     rx_last_word_edge = now_edge;
+    rx_word_edge[port] = now_edge;
     if (!item.stray) mac_rx_account(port, item, word, last && !cut, cut);
     rx_word[port]++;
     if (last || cut || item.stray) begin
@@ -655,6 +664,9 @@ module ilkn_bridge_tb;
   int            latency_worst = 0;
   int            xoff_reaction_worst = 0;
   longint        ilkn_busy_edge = 0;
+  longint        full_beat_edge = 0;
+  longint        ready_low_edge = 0;
+  int            bubbles_checked = 0;
 
   function automatic void drive_ilkn_ready();
     ilkn_tx_ready = !ilkn_ready_hold && ((rng.next() % 100) < ilkn_ready_percent);
@@ -696,6 +708,23 @@ module ilkn_bridge_tb;
       fail($sformatf("ilkn_tx ended a burst of channel %0d after %0d segments inside frame %0h, which was stored whole %0d cycles before",
                      chan, run_segments, frame.tag(), now_edge - frame.t_eop));
     end
+  endfunction
+
+  // Bubbles inside a frame, counted as beats without both segments since the last full one.
+  // A last segment that is alone in segment 0 waits a cycle for the next word, so we let it pass.
+  function automatic void check_bubble();
+    int chan;
+    int short_beats;
+    expected_frame frame;
+    chan = ilkn_tx_chan[4:0];
+    if (last_chan != chan || last_eop || !tx_open[chan] || ilkn_tx_eop[0]) return;
+    if (now_edge - ready_low_edge <= STALL_WINDOW || now_edge - rx_word_edge[chan / 8] <= YIELD_WINDOW) return;
+    bubbles_checked++;
+    short_beats = int'(now_edge - full_beat_edge) - 1;
+    if (short_beats < 1 || short_beats > BUBBLE_LIMIT) return;
+    frame = ingress_queue_empty(chan) ? null : model.ingress_queue[chan][0];
+    fail($sformatf("ilkn_tx left a bubble of %0d beats in frame %0h of channel %0d after %0d segments, with ilkn_tx_ready high and MAC %0d idle",
+                   short_beats, frame == null ? -1 : frame.tag(), chan, tx_segments[chan], chan / 8));
   endfunction
 
   function automatic void take_segment(int slot);
@@ -826,10 +855,15 @@ module ilkn_bridge_tb;
     end
     if (ilkn_tx_valid == 2'b10) fail("ilkn_tx_valid is 10");
     if (ilkn_tx_valid != 2'b00) ilkn_busy_edge = now_edge;
-    if (!ilkn_tx_ready) return;
+    if (!ilkn_tx_ready) begin
+      ready_low_edge = now_edge;
+      return;
+    end
+    if (ilkn_tx_valid != 2'b00) check_bubble();
     for (int slot = 0; slot < 2; slot++) begin
       if (ilkn_tx_valid[slot]) take_segment(slot);
     end
+    if (ilkn_tx_valid == 2'b11) full_beat_edge = now_edge;
   endfunction
 
   // Calendar bits against the egress fill estimate
@@ -1497,6 +1531,7 @@ module ilkn_bridge_tb;
              model.dropped_ingress, model.dropped_egress, model.truncated_egress, reset_endings);
     if (model.vanished_egress > 0) $display("%s: %0d frames waiting on the MAC pins at a port reset were not sent again", test_name, model.vanished_egress);
     if (latency_checked > 0) $display("%s: %0d first-word latencies checked, worst %0d cycles", test_name, latency_checked, latency_worst);
+    if (bubbles_checked > 0) $display("%s: %0d words inside frames checked for bubbles", test_name, bubbles_checked);
     if (xoff_reaction_worst > 0) $display("%s: worst burst start after calendar XOFF %0d cycles", test_name, xoff_reaction_worst);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -2991,6 +3026,7 @@ module ilkn_bridge_tb;
       rx_expect[port] = null;
       rx_expect_words[port] = 0;
       rx_unsure[port] = 0;
+      rx_word_edge[port] = 0;
       ilkn_open[port] = null;
       ilkn_segment[port] = 0;
       ilkn_sop_edge[port] = 0;
