@@ -49,8 +49,9 @@ eco3: $(FLOW_DIR)/5_eco3.odb
 eco4: $(FLOW_DIR)/5_eco4.odb
 	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco4.odb
 
-# A last round repairs slew and load alone, since the timing repairs of the
-# fourth can leave a weak driver on a new buffer
+# A last round repairs slew and load, since the timing repairs of the fourth
+# can leave a weak driver on a new buffer, and then setup, which those repairs
+# can cost (-28.1 ps in one run)
 eco5: $(FLOW_DIR)/5_eco5.odb
 	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco5.odb
 
@@ -89,7 +90,7 @@ $(FLOW_DIR)/eco4.sum: $(FLOW_DIR)/5_eco3.odb backend-sums
 	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl flow/eco_clock.tcl $(FLOW_DIR)/5_eco3.odb $(FLOW_DIR)/5_eco3.spef $(FLOW_SDC) $(SHIFT_SDC),corner ss ff clock threads $(FLOW_THREADS))
 
 $(FLOW_DIR)/eco5.sum: $(FLOW_DIR)/5_eco4.odb backend-sums
-	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl $(FLOW_DIR)/5_eco4.odb $(FLOW_DIR)/5_eco4.spef $(FLOW_SDC) $(SHIFT_SDC),corner ss ff design threads $(FLOW_THREADS))
+	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl $(FLOW_DIR)/5_eco4.odb $(FLOW_DIR)/5_eco4.spef $(FLOW_SDC) $(SHIFT_SDC),corner ss ff design setup threads $(FLOW_THREADS))
 
 $(FLOW_DIR)/clocks.sum: $(FLOW_DIR)/6_final.gds backend-sums
 	$(call backend_sum,$(CLOCK_INPUTS),limits $(CLOCK_LIMITS))
@@ -127,7 +128,7 @@ $(FLOW_DIR)/5_eco4.odb: $(FLOW_DIR)/eco4.sum
 	@cat $(FLOW_DIR)/reports/eco_5_eco4.rpt
 
 $(FLOW_DIR)/5_eco5.odb: $(FLOW_DIR)/eco5.sum
-	$(call run_backend,eco,$(FLOW_THREADS),ECO_STEPS=design ECO_FROM=$(FLOW_DIR)/5_eco4.odb ECO_SPEF=$(FLOW_DIR)/5_eco4.spef ECO_CORNER="ss ff" ECO_TO=$(FLOW_DIR)/5_eco5,eco5)
+	$(call run_backend,eco,$(FLOW_THREADS),ECO_STEPS="design setup" ECO_FROM=$(FLOW_DIR)/5_eco4.odb ECO_SPEF=$(FLOW_DIR)/5_eco4.spef ECO_CORNER="ss ff" ECO_TO=$(FLOW_DIR)/5_eco5,eco5)
 	@cat $(FLOW_DIR)/reports/eco_5_eco5.rpt
 
 # Final database, netlist and parasitics, then the GDS by KLayout
