@@ -94,3 +94,42 @@ macro, at its west edge. That is what the partial output shows, not the check's 
 
 The clock ECO met the core insertion limit and moved the worst landing, as the clock report above
 shows.
+
+Second sign-off run
+-------------------
+
+``signoff run signoff/ilkn_bridge.toml -j 8 -D build=/var/cache/chantilly/run5`` at commit 3af025e,
+on the same files, ran to its end in 3 hours 8 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5091 s
+         note: the deck ran on 173 of the die's 861 windows; --seed draws others
+         note: 89163 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 5198 s
+         note: survivor 104 (control): rtl/ingress_buffer.sv:496: g_port[2].u_ingress_buffer.burst inverted
+         note: survivor 108 (control): rtl/ingress_tags.sv:23: ... g_tag[110].u_gate.enable
+   PASS  exceptions   3 of 3 items passed, 11289 s
+   PASS  clocks       16 of 16 items passed, 11291 s
+   PASS  constrained  19 of 19 items passed, 11291 s
+   FAIL  sdc          18 of 20 items passed, 11297 s
+         fail input_delay/shift: ilkn_rx_cal[0], ilkn_rx_cal[10], ilkn_rx_cal[11] and 1439 more: [2.135, 2.135] ns against the mean clock arrival at SS (min at most 2.5, max at least 2.5)
+         fail output_delay/shift: ilkn_tx_cal[0], ilkn_tx_cal[10], ilkn_tx_cal[11] and 1411 more: [2.865, 2.865] ns against the mean clock arrival at SS (min at most 2.5, max at least 2.5)
+   PASS  goals        1 of 1 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for ilkn_bridge: run once with --record, and commit it
+   SIGNOFF FAIL ilkn_bridge (not signed off): 27 passed; failed: sdc, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the first run passed again. The sign-off command's own clock check passes, while
+our clock report fails the clk_port landing, which it does not judge. Two checks fail:
+
+* **sdc.** The shift constraints gave the data and scan ports a plain ``-clock scan_clk`` budget
+  of 2.5 ns, which counts from the clock edge. Against the mean scan_clk arrival at the registers
+  (about 365 ps at SS) that is 2.135 ns in and 2.865 ns out. The shift constraints now take their
+  budgets from ``at_mean_arrival``, as the functional ones do (commit e8bb813).
+* **record.** There was no runs/signoff.csv yet. It is written by a run with ``--record``.
+
+The timing audit behind the sdc, clocks, constrained and exceptions checks is the long pole. It
+started 31 minutes into the run and took 2 hours 35 minutes in functional mode, one thread for
+each mode, against its time-out of 3 hours (60 minutes, tripled by patience = 3). The machine ran
+other jobs beside it, so the configuration now sets patience = 4.

@@ -1,8 +1,10 @@
 Clock stages per register and a rebuild from a clean checkout (run6)
 ====================================================================
 
-``make eco4 BUILD=/var/cache/chantilly/run6`` in a clean clone, from synthesis on, every stage at
-4 threads. The flow is run5's with one change in the last two ECO rounds: a core register or SRAM
+``make eco4 BUILD=/var/cache/chantilly/run6`` in a clean clone at commit 21a022d, from synthesis
+on, every stage at 4 threads, then ``make eco5`` at commit 7993a5c, which reran the four rounds
+with identical results (the same 5_eco4.def) and added a fifth. The flow is run5's with one
+change in the last two of the four rounds: a core register or SRAM
 that still lands more than 76 ps before its divided partner gets a delay stage on its own clock
 pin (``flow/eco_clock.tcl``). In run5 the stages went per leaf net, and a core register beside a
 later one on the same net stayed early.
@@ -69,8 +71,75 @@ through 113 ps of wire. Round 3 then ended at -40.1 ps hold on the SRAM's data p
 at -45.3 ps setup. The stages now go at the mean of the sinks' clock pins (commit 21a022d), and
 the run above is the second one from round 3.
 
-What this run did not settle
-----------------------------
+Fifth round
+-----------
 
-The hold buffers are as many as in run5, and the size target stays missed. The run's sign-off
-record is below once the sign-off command has run on it.
+Sign-off's electrical check, run on the four-round layout, found two pins over the 0.32 ns slew
+limit at SS (``rebuffer10552/A`` 0.352 ns, ``_100871_/Y`` 0.343 ns): the fourth round's setup repair
+had hung a BUFx10 on an INVx1 after its design repair. A fifth round repairs slew and load alone
+(5 cells resized, 3 buffers, 15 nets routed again, setup and hold unchanged at +10.7 and +12.4 ps).
+The copy of this layout in ``/var/cache/chantilly/run6s`` is the one signed off below and the one
+the hand-off views come from.
+
+Sign-off
+--------
+
+The sign-off command ran on the copy in two runs with ``--only``, both with the corrected shift
+constraints of commit e8bb813, since a whole run takes over three hours. The first, with
+``--record``, took every layout and timing check but the timing audit, and wrote runs/signoff.csv:
+
+.. code-block:: text
+
+   signoff run signoff/ilkn_bridge.toml -j 6 -D build=/var/cache/chantilly/run6s --record --only lock,design,size,...
+   PASS  lvs          7 of 7 items passed, 1140 s
+   FAIL  electrical   11 of 13 items passed, 1530 s
+         fail slew/func/SS: 2 pins over; worst load_slew16667/A 0.425 ns (at most 0.32), _148001_/Y 0.3952 ns (at most 0.32)
+         fail slew/shift/SS: 2 pins over; worst load_slew16667/A 0.425 ns (at most 0.32), _148001_/Y 0.3952 ns (at most 0.32)
+   PASS  slack        48 of 48 items passed, 1545 s
+   PASS  gatesim      24 of 24 items passed, 3028 s
+   PASS  ir           2 of 2 items passed, 3259 s
+   PASS  routing      6 of 6 items passed, 3632 s
+   PASS  drc          3 of 3 items passed, 4847 s
+         note: 88788 markers lie in 15 rules that stock blocks break too, and are not judged
+   SIGNOFF FAIL ilkn_bridge (not signed off): 19 passed; failed: electrical; not applicable: record; not run: bench, coverage, mutants, ...
+
+Lock, size, design, placement, structure, grid, crossings, equivalence, LVS, parasitics, corners,
+RTL match, macros and power passed too. Sign-off timing has +23.4 ps setup at SS and +11.3 ps hold
+at FF, in both modes, and the IR drop is 1.31% at most. The fifth round's design repair inserted
+``load_slew16667`` far from its OAI21x1 driver, and the new net had no parasitics while the repair
+ran, so the two pins it was meant to mend gave way to two new ones.
+
+The second run took the checks of the timing audit (sdc, clocks, constrained, exceptions). Its
+functional audit had passed 290 of 2,856 ports in its first phase after 40 minutes, with the
+machine loaded, and could not end before this record was due, so we stopped it. Those checks are
+not judged for run6. The bench, coverage and mutants checks passed on the current bench in a run
+of their own (30 of 30 and 19 of 20 mutants caught, 99.3% of lines, 98.4% of branches), and the
+own checks of the layout (clock report at SS and FF, floorplan rules, Vt mix, four-state scan
+shift, views) passed on the five-round layout.
+
+The flow at the head (run7)
+---------------------------
+
+The shift constraints were then corrected (commit e8bb813, see runs/run5.rst), and ``make eco5``
+rebuilt the layout from the clock tree on in ``/var/cache/chantilly/run6``, since the budgets of
+the shift-mode ports now follow the tree. We call that layout run7. Its clock tree ended at
++26.5 ps setup where run6's had +39.2 ps, and its rounds went their own way:
+
+=================================== ============ ============ ============ ============ ============
+figure (flow's extraction)          round 1      round 2      round 3      round 4      round 5
+=================================== ============ ============ ============ ============ ============
+setup WNS at SS (ps)                +22.0        n/a          +5.3         +10.7        -28.1
+hold WNS (ps)                       +15.1        +5.2         +25.5        +13.0        +12.5
+=================================== ============ ============ ============ ============ ============
+
+The fifth round found 10 slew misses, resized 9 cells and inserted 5 buffers, and after routing
+setup stood at -28.1 ps. With a setup repair after the design repair (commit a0a2cab) it ended at
+the same -28.1 ps, so the repair itself did not see the miss. In both runs the new buffers' nets
+had no parasitics while the repair ran, which is also how round 4 left the slew misses that round
+5 mends. run7 is not signed off and its views are not written.
+
+A sixth round at the design repair alone, run by hand on run6's database, mended the two pins
+that sign-off found in run6 (above) but left two new ones over the limit in the flow's own
+extraction (``rebuffer12702/A`` 0.332 ns, ``_148016_/Y`` 0.323 ns). The repairs after routing
+therefore need parasitics for the nets they create, for instance estimates from the incremental
+global route, before another round is added.

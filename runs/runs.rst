@@ -3,6 +3,8 @@ Runs
 
 One row per run that decided something. Slack is at SS in functional mode with 5% OCV, in ps;
 hold is the worst hold slack at the corner named. Each run has its record beside this file.
+signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run6's
+sign-off run, against which its record check compares later runs.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +121,8 @@ hold is the worst hold slack at the corner named. Each run has its record beside
      - not recorded
    * - run5 (run5)
      - c79f0e5 (ECO rounds 3 and 4 on run4)
-     - four ECO rounds, GDS, views, full sign-off run
+     - four ECO rounds, GDS, views, two full sign-off runs (the second completed: FAIL on sdc
+       and record, 27 checks passed)
      - met in both modes (sign-off)
      - 0
      - met in both modes at SS, TT, FF (sign-off)
@@ -128,12 +131,23 @@ hold is the worst hold slack at the corner named. Each run has its record beside
      - 157,552
      - not recorded
    * - run6 (run6)
-     - 21a022d (clean checkout)
-     - rebuild, four ECO rounds with clock stages per register, GDS, views
-     - +10.7 (flow)
-     - 0 (flow)
-     - +12.4 (flow, SS and FF)
+     - 21a022d and 7993a5c (clean checkout)
+     - rebuild, five ECO rounds with clock stages per register, GDS, views, sign-off with --only
+       (FAIL on electrical, 2 slew pins; timing audit not run)
+     - +23.4 (sign-off)
+     - 0
+     - +11.3 at FF (sign-off)
+     - 2 tracks (global)
+     - 0 (sign-off drc)
+     - 157,613
+     - 21,748 (sign-off)
+   * - run7 (run6)
+     - e8bb813 and a0a2cab
+     - clock tree onwards with the corrected shift constraints, five ECO rounds; not signed off
+     - -28.1 (flow, after round 5)
+     - not recorded
+     - +12.5 (flow)
      - 2 tracks (global)
      - 0 (router)
-     - 157,613
+     - not counted
      - not recorded

@@ -1,7 +1,7 @@
 # Sign-off configuration of the bridge
 include = "signoff/ilkn_bridge.limits.toml"
 design = "design.json"
-patience = 3
+patience = 4
 
 [vars]
 build = "build"

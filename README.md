@@ -13,44 +13,58 @@ It holds 12 SRAM macros (eight 256x128, four 256x256).
 
 **Status: not signed off.** The full RTL passes every testbench run, and the RTL is frozen at
 commit 1769c6e: its scan netlist holds 16,265.2 um2 of cells, which with the 22,407.8 um2 of
-macros at 48% utilization gives the fixed outline of 401.760 x 200.880 um (80,705.5 um2). The
-current layout (run5) is placed, routed with both modes timed, taken through four ECO rounds and
-streamed to GDS, and its hand-off views are written. A full run of the sign-off command on it
-passed every check that finished, timing in both modes at SS, TT and FF among them, but its drc,
-clocks, mutants, exceptions, goals and record checks had not finished when it had to be stopped
-(see runs/run5.rst). The clk_port landing at SS and the size target are missed; each open item
-stands with its figure in [signoff/pending](signoff/pending).
+macros at 48% utilization gives the fixed outline of 401.760 x 200.880 um (80,705.5 um2).
+
+run5 has been through one whole run of the sign-off command, which ended in SIGNOFF FAIL on two
+checks out of 29 that apply: sdc, whose shift-mode port budgets counted from the clock edge instead
+of the mean clock arrival (the shift constraints are corrected since), and record, as no
+runs/signoff.csv existed yet. drc, clocks, exceptions, mutants and timing in both modes at SS, TT
+and FF passed there. Our own clock report fails run5's clk_port landing at SS (+106.3 ps).
+
+run6, the layout of the hand-off views, is run5's flow rebuilt from a clean checkout with clock
+stages per register and a fifth ECO round. It meets every clock target at SS and FF, and two runs
+of the sign-off command with `--only` passed everything they ran except electrical, where two
+pins exceed the slew limit at SS. The timing-audit checks (sdc, clocks, constrained, exceptions)
+have not been run on it. The flow at the head of main, with the corrected shift constraints,
+gives run7, whose last round ends at -28.1 ps setup in the flow's timing. See runs/run5.rst and
+runs/run6.rst. Each open item stands with its figure in [signoff/pending](signoff/pending).
 
 ## Targets against results
 
 Figures name the run that made them; the records are in [runs/](runs/runs.rst). run5 is the frozen
 netlist taken through placement, clock tree, routing and four ECO rounds (SS, FF, SS with clock
-edits, then SS and FF together), the GDS and a run of the sign-off command that passed every
-check it finished. run4 is the same layout before the last two rounds.
+edits, then SS and FF together) and a whole run of the sign-off command. run6 is the same flow
+from a clean checkout with the clock edits going per register and a fifth round for slew.
 
 | target | limit | result | run |
 |---|---|---|---|
-| setup, both modes | 0 ps or more at SS and FF, 5% OCV, 3% uncertainty | met in both modes at SS, TT and FF (sign-off timing) | run5 |
-| hold, both modes | 0 ps or more at SS, TT and FF | met in both modes at SS, TT and FF (sign-off timing) | run5 |
-| skew | 80 ps per clock | 62.8 / 5.6 / 27.6 ps (core, half, port, SS) | run5 |
-| insertion | clk_core 350 ps, divided and forwarded pins 420 ps | 344.8 / 363.7 / 405.9 ps, pins 369.3 and 365.6 ps (SS) | run5 |
-| divided-clock landing | within 80 ps of the core sinks | clk_half +34.8 ps, **clk_port +106.3 ps** (SS); +20.4 and +45.1 ps (FF) | run5 |
-| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | pass (sign-off electrical) | run5 |
-| LVS, equivalence, RTL match, crossings, grid, macros, power | pass | pass (sign-off) | run5 |
-| routing, gate simulation | pass | pass (sign-off) | run5 |
-| clocks, exceptions, goals | pass | **not finished in run5's sign-off run** | |
-| IR drop | 3% per rail | 1.11% VDD, 1.31% VSS, fed at the M7 pins | run5 |
-| DRC | no rule beyond a stock block's | **not finished** (116 of 173 sampled windows written) | |
-| Vt mix | SLVT 32% of cells or less | 3.6% | run5 |
-| utilization | 48% at the outline | 48.05% at floorplan, 54.85% routed | run5 |
-| M7 reservation | a third of the tracks | 33.5% in 30 bands | run5 |
-| scan | 16 chains within 10% | 16 chains of 1,421 to 1,572 flops, spread 9.8%; shift simulation passes | run5 |
-| size | about 50,000 placed cells | **104,184 placed, 157,552 routed (not met)** | run5 |
+| setup, both modes | 0 ps or more at SS and FF, 5% OCV, 3% uncertainty | met in both modes at SS, TT and FF (sign-off timing) | run5, run6 |
+| hold, both modes | 0 ps or more at SS, TT and FF | met in both modes at SS, TT and FF (sign-off timing) | run5, run6 |
+| skew | 80 ps per clock | 63.6 / 5.6 / 27.1 ps (core, half, port, SS) | run6 |
+| insertion | clk_core 350 ps, divided and forwarded pins 420 ps | 345.6 / 363.7 / 406.0 ps, pins 369.3 and 365.6 ps (SS) | run6 |
+| divided-clock landing | within 80 ps of the core sinks | clk_half +34.8 ps, clk_port +76.6 ps (SS); +20.4 and +45.1 ps (FF) | run6 |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | pass in run5; **2 pins over the slew limit at SS in run6** (0.425 and 0.395 ns against 0.32 ns) | run5, run6 |
+| LVS, equivalence, RTL match, crossings, grid, macros, power, routing, gate simulation | pass | pass (sign-off) | run5, run6 |
+| clocks, constrained, exceptions | pass | pass (sign-off) | run5 |
+| port budgets (sdc) | the specification's, counted from the mean clock arrival | **failed in shift mode in run5** (2.135 ns in, 2.865 ns out, against 2.5 ns); constraints corrected, not yet judged | run5 |
+| IR drop | 3% per rail | 1.11% VDD, 1.31% VSS, fed at the M7 pins; 1.31% at most in run6 | run5, run6 |
+| DRC | no rule beyond a stock block's | pass (173 sampled windows) | run5, run6 |
+| Vt mix | SLVT 32% of cells or less | 3.6% | run6 |
+| utilization | 48% at the outline | 48.05% at floorplan, 54.86% routed | run6 |
+| M7 reservation | a third of the tracks | 33.5% in 30 bands | run6 |
+| scan | 16 chains within 10% | 16 chains of 1,421 to 1,572 flops, spread 9.8%; shift simulation passes | run6 |
+| size | about 50,000 placed cells | **104,184 placed, 157,613 routed (not met)** | run6 |
 | throughput | 99.9% of line rate, 64-byte frames | 100.00% | bench workload |
 | first-word latency | 14 core cycles | 9 (worst seen 10) | bench latency |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (29 and 17 with seed 2); not finished in run5's sign-off run | mutant runs at commit 4b0d84a |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches; the coverage check passes again in run5's sign-off run | coverage run at commit 4b0d84a |
-| sign-off | SIGNOFF PASS in both modes at SS and FF | **not signed off**: every finished check passed, six checks unfinished | run5 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (one survivor, below) | sign-off mutants at commit 07c9fa3 |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | sign-off coverage at commit 07c9fa3 |
+| sign-off | SIGNOFF PASS in both modes at SS and FF | **not signed off**: run5 FAIL on sdc and record; run6 partial, electrical fails | run5, run6 |
+
+The surviving control mutant loads tag word 110 of port 1 without its write enable. It can only
+show with overlapping regions, which the register interface forbids, so no bench run reaches it.
+The flow-control model loses a frame at the smallest egress region that the specification's rule
+allows, once the egress buffer's frame-count delay is modelled (`make model` fails on that run;
+see "Model checking of flow control and the merge pipeline", finding 11).
 
 ## Building and testing
 
@@ -61,7 +75,8 @@ The test command, which CI runs on a clean checkout, is
 It runs `make ci`: the sign-off command's function checks (lock, design, bench, coverage,
 mutants), synthesis, the flow through placement with its floorplan check, equivalence of the
 placed netlist with the RTL, the early sign-off run of the placed layout and the four-state
-reset check. A trial of it on a clean clone took 22 minutes on 15 cores, beside other jobs.
+reset check. A trial of it on a clean clone of commit a0a2cab took 24 minutes on 15 cores,
+beside a sign-off run.
 
 | target | what it does |
 |---|---|
@@ -73,7 +88,7 @@ reset check. A trial of it on a clean clone took 22 minutes on 15 cores, beside 
 | `make synth` | synthesis at the slow corner, `STAGE_DEPTH` 2 by default |
 | `make floorplan pdn place` | floorplan, power grid, placement with scan swap and stitching |
 | `make cts route` | clock tree and routing |
-| `make eco5` | the scripted ECO rounds on the routed database (SS, FF, clock edits at SS and at SS and FF together, then slew and load alone), then the final stage |
+| `make eco5` | the scripted ECO rounds on the routed database (SS, FF, clock edits at SS and at SS and FF together, then slew, load and setup), then the final stage |
 | `make views check-views` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, latency reports) and their check |
 | `make check-floorplan check-clocks check-vt check-scan` | the project's own checks of the layout |
 | `make signoff` | the whole flow and a full run of the sign-off command |
