@@ -1,14 +1,9 @@
 # Timing ECO round on the routed ilkn_bridge
-#
-# ECO_FROM and ECO_SPEF give the database and its extraction, ECO_TO the
-# result's name, ECO_CORNER the corners timed together (ss and ff by default, so
-# that hold padding at FF keeps setup at SS), and ECO_CLOCK=1 makes the clock
-# edits of flow/eco_clock.tcl, timed at the first corner, ahead of the repair.
-# ECO_STEPS picks the repairs (design for slew and load, setup, hold).
 
 source flow/config.tcl
 source flow/config_backend.tcl
 
+# Corners timed together, so that hold padding at FF keeps setup at SS
 set corners  [env_or ECO_CORNER "ss ff"]
 set corner   [lindex $corners 0]
 set eco_from [env_or ECO_FROM $results_dir/5_route.odb]
@@ -48,6 +43,8 @@ set eco_clock_nets {}
 if {[env_or ECO_CLOCK 0]} {
   source flow/eco_clock.tcl
 }
+
+# Repairs of the round: design (slew and load), setup, hold
 set steps [env_or ECO_STEPS "design setup hold"]
 if {"design" in $steps} {
   repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct

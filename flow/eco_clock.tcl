@@ -1,15 +1,4 @@
-# Clock edits of an ECO round, sourced by flow/eco.tcl before the repair
-#
-# Timed in functional mode at the round's first corner. Core sinks past the
-# insertion limit first lose the last delay stage on their clock pin, whether
-# the clock tree's crossing stage or a landing stage of an earlier round. Then
-# each core sink, SRAMs included, that lands more than the landing target
-# before the divided-clock register at the other end of a crossing path gets
-# landing stages on its own clock pin, within the core insertion limit. The
-# crossing paths are paired as scripts/clock_report.tcl pairs them: each
-# endpoint's worst path, in both directions. Core sinks on one leaf net share
-# their stages, so the edits go per register, not per leaf net. The nets that
-# the edits join or split are left in eco_clock_nets for the router.
+# Clock edits of an ECO round, sourced by flow/eco.tcl ahead of the repair
 
 set scene ${corner}_func
 set eco_clock_nets {}
@@ -39,6 +28,8 @@ proc keep_nets_of {inst} {
 }
 
 # Core sinks past the limit
+# Each loses the last delay stage on its clock pin, the clock tree's crossing
+# stage or a landing stage of an earlier round.
 set late_stages {}
 foreach pin [all_registers -clock clk_core -rise_clock clk_core -clock_pins] {
   set time [sink_arrival $pin clk_core $scene]
@@ -61,8 +52,9 @@ puts "clock edits: [llength $late_stages] delay stages taken out over $core_limi
 
 # Crossing pairs
 # For each core sink, the latest divided-clock sink at the other end of a
-# crossing path. Dividers and their synchronizer are the divided clocks'
-# sources, not sinks.
+# crossing path, paired as scripts/clock_report.tcl pairs them (each endpoint's
+# worst path, both directions). Dividers and their synchronizer are the divided
+# clocks' sources, not sinks.
 set sources [lmap cell [get_cells $divider_patterns] { get_full_name $cell }]
 foreach cell [all_registers -cells] {
   if {[string match $divider_sync_pattern [get_full_name $cell]]} {
@@ -105,7 +97,9 @@ if {$pairs == 0} {
 }
 
 # Core sinks that land early, grouped by leaf net
-# Pins are kept as the timer's objects, whose names may hold brackets.
+# The early sinks of a leaf net share their stages, while the later sinks on
+# that net stay where they are. Pins are kept as the timer's objects, whose
+# names may hold brackets.
 set groups [dict create]
 set worst_landing 0
 dict for {core_pin divided_time} $partner_of {
