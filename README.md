@@ -22,10 +22,11 @@ runs/signoff.csv existed yet. drc, clocks, exceptions, mutants and timing in bot
 and FF passed there. Our own clock report fails run5's clk_port landing at SS (+106.3 ps).
 
 run6, the layout of the hand-off views, is run5's flow rebuilt from a clean checkout with clock
-stages per register and a fifth ECO round. It meets every clock target at SS and FF, and two runs
-of the sign-off command with `--only` passed everything they ran except electrical, where two
-pins exceed the slew limit at SS. The timing-audit checks (sdc, clocks, constrained, exceptions)
-have not been run on it. The flow at the head of main, with the corrected shift constraints,
+stages per register and a fifth ECO round. It meets every clock target at SS and FF. A run of the
+sign-off command with `--only` passed every layout and timing check it ran, drc among them, except
+electrical, where two pins exceed the slew limit at SS. The timing-audit checks (sdc, clocks,
+constrained, exceptions) were started in a second run and stopped unfinished, so they are not
+judged for run6. The flow at the head of main, with the corrected shift constraints,
 gives run7, whose last round ends at -28.1 ps setup in the flow's timing. See runs/run5.rst and
 runs/run6.rst. Each open item stands with its figure in [signoff/pending](signoff/pending).
 
