@@ -142,4 +142,7 @@ A sixth round at the design repair alone, run by hand on run6's database, mended
 that sign-off found in run6 (above) but left two new ones over the limit in the flow's own
 extraction (``rebuffer12702/A`` 0.332 ns, ``_148016_/Y`` 0.323 ns). The repairs after routing
 therefore need parasitics for the nets they create, for instance estimates from the incremental
-global route, before another round is added.
+global route. A seventh round by hand, again at the design repair alone, found one slew miss and
+inserted one buffer, after which the flow's extraction showed no slew miss at SS, with setup and
+hold still at +10.7 and +12.4 ps. Design-only rounds from each new extraction thus converged in
+three rounds here. That layout was not signed off, and the flow does not yet repeat the round.
