@@ -50,8 +50,10 @@ eco4: $(FLOW_DIR)/5_eco4.odb
 	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco4.odb
 
 # A last round repairs slew and load, since the timing repairs of the fourth
-# can leave a weak driver on a new buffer, and then setup, which those repairs
-# can cost (-28.1 ps in one run)
+# can leave a weak driver on a new buffer, and then setup. In run7 the setup
+# miss of this round (-28.1 ps) showed only after routing, so the setup repair
+# did not see it, and the round's database came out as with the design repair
+# alone.
 eco5: $(FLOW_DIR)/5_eco5.odb
 	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco5.odb
 
