@@ -136,7 +136,11 @@ The fifth round found 10 slew misses, resized 9 cells and inserted 5 buffers, an
 setup stood at -28.1 ps. With a setup repair after the design repair (commit a0a2cab) it ended at
 the same -28.1 ps, so the repair itself did not see the miss. In both runs the new buffers' nets
 had no parasitics while the repair ran, which is also how round 4 left the slew misses that round
-5 mends. run7 is not signed off and its views are not written.
+5 mends. run7 is not signed off and its views are not written. Its final stage was not redone
+for the second fifth round, whose database came out the same, so the picture is of both.
+
+.. image:: run7_final.png
+   :width: 600
 
 A sixth round at the design repair alone, run by hand on run6's database, mended the two pins
 that sign-off found in run6 (above) but left two new ones over the limit in the flow's own
