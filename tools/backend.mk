@@ -10,7 +10,7 @@ FLOW_SDC      ?= constraints/func.sdc
 SHIFT_SDC     ?= constraints/shift.sdc
 FLOW_THREADS  ?= 4
 ROUTE_THREADS ?= 4
-FINISH_FROM   ?= $(FLOW_DIR)/5_eco5.odb
+FINISH_FROM   ?= $(FLOW_DIR)/5_$(lastword $(ECO_ROUNDS)).odb
 ECO_FROM      ?= $(FLOW_DIR)/5_route.odb
 ECO_SPEF      ?= $(ECO_FROM:.odb=.spef)
 CLOCK_LIMITS  ?=
@@ -28,40 +28,52 @@ GDS_CELLS        := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220
 GDS_EMPTY        := fakeram_256x128 fakeram7_256x256
 space            := $() $()
 
-.PHONY: cts route finish eco eco2 eco3 eco4 eco5 check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout backend-sums
+.PHONY: cts route finish $(ECO_ROUNDS) check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout backend-sums
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 # ECO rounds on the routed database, each from the last one's extraction: SS,
 # then FF, then two rounds with the clock edits, the first at SS and the last at
-# SS and FF together, so that hold padding at FF keeps setup at SS. Each target
-# ends with the final stage.
-eco: $(FLOW_DIR)/5_eco.odb
-	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco.odb
+# SS and FF together, so that hold padding at FF keeps setup at SS. Then rounds
+# of slew, load and setup repair at SS and FF: the timing repairs leave weak
+# drivers on new buffers, and a round's new nets have no parasitics until the
+# next extraction, so its own repairs cannot see what its new wires cost (in
+# run7 the fifth round's design repair took setup from +10.7 to -28.1 ps after
+# routing). Each later round repairs what the last one's extraction shows. Each
+# round's target ends with the final stage.
+ECO_ROUNDS := eco eco2 eco3 eco4 eco5 eco6 eco7 eco8
+ECO_LAST   := $(lastword $(ECO_ROUNDS))
+ECO_REPAIR := design setup hold
 
-eco2: $(FLOW_DIR)/5_eco2.odb
-	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco2.odb
+# One round: name, database and parasitics it starts from, corners, repairs,
+# clock edits (1 or empty)
+define eco_round
+$(1): $(FLOW_DIR)/5_$(1).odb
+	$$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_$(1).odb
 
-eco3: $(FLOW_DIR)/5_eco3.odb
-	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco3.odb
+$(FLOW_DIR)/$(1).sum: $(2) backend-sums
+	$$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl $(if $(6),flow/eco_clock.tcl) $(2) $(3) $(FLOW_SDC) $(SHIFT_SDC),corner $(4)$(if $(6), clock)$(if $(filter-out $(5),$(ECO_REPAIR)), $(5)) threads $(FLOW_THREADS))
 
-eco4: $(FLOW_DIR)/5_eco4.odb
-	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco4.odb
+$(FLOW_DIR)/5_$(1).odb: $(FLOW_DIR)/$(1).sum
+	$$(call run_backend,eco,$(FLOW_THREADS),ECO_CLOCK=$(or $(6),0) ECO_STEPS="$(5)" ECO_FROM=$(2) ECO_SPEF=$(3) ECO_CORNER="$(4)" ECO_TO=$(FLOW_DIR)/5_$(1),$(1))
+	@cat $(FLOW_DIR)/reports/eco_5_$(1).rpt
+endef
 
-# A last round repairs slew and load, since the timing repairs of the fourth
-# can leave a weak driver on a new buffer, and then setup. In run7 the setup
-# miss of this round (-28.1 ps) showed only after routing, so the setup repair
-# did not see it, and the round's database came out as with the design repair
-# alone.
-eco5: $(FLOW_DIR)/5_eco5.odb
-	$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_eco5.odb
+ECO_DB := $(FLOW_DIR)/5_
+$(eval $(call eco_round,eco,$(ECO_FROM),$(ECO_SPEF),ss,$(ECO_REPAIR),))
+$(eval $(call eco_round,eco2,$(ECO_DB)eco.odb,$(ECO_DB)eco.spef,ff,$(ECO_REPAIR),))
+$(eval $(call eco_round,eco3,$(ECO_DB)eco2.odb,$(ECO_DB)eco2.spef,ss,$(ECO_REPAIR),1))
+$(eval $(call eco_round,eco4,$(ECO_DB)eco3.odb,$(ECO_DB)eco3.spef,ss ff,$(ECO_REPAIR),1))
+$(eval $(call eco_round,eco5,$(ECO_DB)eco4.odb,$(ECO_DB)eco4.spef,ss ff,design setup,))
+$(eval $(call eco_round,eco6,$(ECO_DB)eco5.odb,$(ECO_DB)eco5.spef,ss ff,design setup,))
+$(eval $(call eco_round,eco7,$(ECO_DB)eco6.odb,$(ECO_DB)eco6.spef,ss ff,design setup,))
+$(eval $(call eco_round,eco8,$(ECO_DB)eco7.odb,$(ECO_DB)eco7.spef,ss ff,design setup,))
 
 # Content sums
 CTS_INPUTS    := $(BACKEND_CONFIG) flow/cts.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SDC) $(SHIFT_SDC)
 ROUTE_INPUTS  := $(BACKEND_CONFIG) flow/route.tcl $(FLOW_DIR)/4_cts.odb $(FLOW_SDC) $(SHIFT_SDC)
 FINISH_INPUTS := $(BACKEND_CONFIG) flow/finish.tcl flow/stream_gds.py $(FINISH_FROM)
-ECO_INPUTS    := $(BACKEND_CONFIG) flow/eco.tcl $(ECO_FROM) $(ECO_SPEF) $(FLOW_SDC) $(SHIFT_SDC)
 CLOCK_INPUTS  := $(BACKEND_CONFIG) scripts/clock_report.tcl $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef $(FLOW_SDC)
 
 define backend_sum
@@ -78,21 +90,6 @@ $(FLOW_DIR)/route.sum: $(FLOW_DIR)/4_cts.odb backend-sums
 
 $(FLOW_DIR)/finish.sum: $(FINISH_FROM) backend-sums
 	$(call backend_sum,$(FINISH_INPUTS),from $(FINISH_FROM))
-
-$(FLOW_DIR)/eco.sum: $(ECO_FROM) backend-sums
-	$(call backend_sum,$(ECO_INPUTS),corner ss threads $(FLOW_THREADS))
-
-$(FLOW_DIR)/eco2.sum: $(FLOW_DIR)/5_eco.odb backend-sums
-	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef $(FLOW_SDC) $(SHIFT_SDC),corner ff threads $(FLOW_THREADS))
-
-$(FLOW_DIR)/eco3.sum: $(FLOW_DIR)/5_eco2.odb backend-sums
-	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl flow/eco_clock.tcl $(FLOW_DIR)/5_eco2.odb $(FLOW_DIR)/5_eco2.spef $(FLOW_SDC) $(SHIFT_SDC),corner ss clock threads $(FLOW_THREADS))
-
-$(FLOW_DIR)/eco4.sum: $(FLOW_DIR)/5_eco3.odb backend-sums
-	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl flow/eco_clock.tcl $(FLOW_DIR)/5_eco3.odb $(FLOW_DIR)/5_eco3.spef $(FLOW_SDC) $(SHIFT_SDC),corner ss ff clock threads $(FLOW_THREADS))
-
-$(FLOW_DIR)/eco5.sum: $(FLOW_DIR)/5_eco4.odb backend-sums
-	$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl $(FLOW_DIR)/5_eco4.odb $(FLOW_DIR)/5_eco4.spef $(FLOW_SDC) $(SHIFT_SDC),corner ss ff design setup threads $(FLOW_THREADS))
 
 $(FLOW_DIR)/clocks.sum: $(FLOW_DIR)/6_final.gds backend-sums
 	$(call backend_sum,$(CLOCK_INPUTS),limits $(CLOCK_LIMITS))
@@ -112,26 +109,6 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sum
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sum
 	$(call run_backend,route,$(ROUTE_THREADS))
 	@cat $(FLOW_DIR)/reports/route.rpt
-
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sum
-	$(call run_backend,eco,$(FLOW_THREADS),ECO_FROM=$(ECO_FROM) ECO_SPEF=$(ECO_SPEF) ECO_CORNER=ss ECO_TO=$(FLOW_DIR)/5_eco)
-	@cat $(FLOW_DIR)/reports/eco_5_eco.rpt
-
-$(FLOW_DIR)/5_eco2.odb: $(FLOW_DIR)/eco2.sum
-	$(call run_backend,eco,$(FLOW_THREADS),ECO_FROM=$(FLOW_DIR)/5_eco.odb ECO_SPEF=$(FLOW_DIR)/5_eco.spef ECO_CORNER=ff ECO_TO=$(FLOW_DIR)/5_eco2,eco2)
-	@cat $(FLOW_DIR)/reports/eco_5_eco2.rpt
-
-$(FLOW_DIR)/5_eco3.odb: $(FLOW_DIR)/eco3.sum
-	$(call run_backend,eco,$(FLOW_THREADS),ECO_CLOCK=1 ECO_FROM=$(FLOW_DIR)/5_eco2.odb ECO_SPEF=$(FLOW_DIR)/5_eco2.spef ECO_CORNER=ss ECO_TO=$(FLOW_DIR)/5_eco3,eco3)
-	@cat $(FLOW_DIR)/reports/eco_5_eco3.rpt
-
-$(FLOW_DIR)/5_eco4.odb: $(FLOW_DIR)/eco4.sum
-	$(call run_backend,eco,$(FLOW_THREADS),ECO_CLOCK=1 ECO_FROM=$(FLOW_DIR)/5_eco3.odb ECO_SPEF=$(FLOW_DIR)/5_eco3.spef ECO_CORNER="ss ff" ECO_TO=$(FLOW_DIR)/5_eco4,eco4)
-	@cat $(FLOW_DIR)/reports/eco_5_eco4.rpt
-
-$(FLOW_DIR)/5_eco5.odb: $(FLOW_DIR)/eco5.sum
-	$(call run_backend,eco,$(FLOW_THREADS),ECO_STEPS="design setup" ECO_FROM=$(FLOW_DIR)/5_eco4.odb ECO_SPEF=$(FLOW_DIR)/5_eco4.spef ECO_CORNER="ss ff" ECO_TO=$(FLOW_DIR)/5_eco5,eco5)
-	@cat $(FLOW_DIR)/reports/eco_5_eco5.rpt
 
 # Final database, netlist and parasitics, then the GDS by KLayout
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/finish.sum
