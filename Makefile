@@ -43,7 +43,7 @@ SIGNOFF_FULL_JOBS ?= 4
 signoff-run:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_FULL_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP)
 
-signoff: eco5
+signoff: $(ECO_LAST)
 	@status=0; \
 	for check in check-layout check-clocks check-vt xcheck signoff-run; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
