@@ -186,8 +186,11 @@ name, and clock checks by the clock scripts.
        the partner can store more words than the headroom of the region rule allows. The
        flow-control model with the delay loses a frame at the smallest region the rule allows.
      - medium
-     - Open. The model passes with one more word of headroom for a delay of one port cycle. By
-       reasoning, not by a run, the rule needs F + 3 in place of F in its frame term. Neither
-       the specification nor the RTL has been changed.
+     - Fixed in the specification: the region rule's frame term is F + 3 words ("Specification
+       of ilkn_bridge", section "Calendar levels and egress region size"); the RTL is unchanged.
+       The model checks the term at one word a port cycle of delay (flow_release passes at the
+       new rule's smallest region, bad_count_rule loses the frame at the old one). The three
+       words at the per-port limit rest on reasoning; a model run with a delay of two port
+       cycles did not finish within its five minutes.
      - flow-control model (flow_release, finding 11 of "Model checking of flow control and the
        merge pipeline")

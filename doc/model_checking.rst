@@ -7,8 +7,7 @@ size where requests collide, and are checked with Rumur. ``make model`` builds a
 configuration into ``build/model/`` and fails on any error, time-out or missing tool;
 ``make model-bad`` runs variants with one rule removed, each of which must fail with the stated message.
 Neither runs in CI. Each run is limited to five minutes, and ``summary.txt`` in the output folder
-lists the result, time and state count of every run. ``flow_release`` loses a frame (finding 11)
-and is kept as the last run of ``make model``, so the target fails there after the other runs.
+lists the result, time and state count of every run.
 
 Flow-control model
 ------------------
@@ -45,7 +44,7 @@ modelled as follows.
 
 The checks are: no drop on the lossless channel when the region is at least the high level plus
 the headroom, no egress drop when the egress region is at least the larger of the XOFF level and
-the largest frame plus the egress headroom, frames in order per channel, every frame delivered
+the largest frame with ``EG_COUNT_WORDS``, plus the egress headroom, frames in order per channel, every frame delivered
 whole or marked bad, agreement of both ends on the next frame of an idle channel, a defined
 transition for every PFC state and transmit mode, and three liveness properties (every region
 can drain, every frame that has started at a receiver can end).
@@ -59,7 +58,8 @@ sends one word in each cycle of ``CAL_DELAY`` and the rest of a burst it has beg
 headroom ``EG_HEADROOM`` of the specification's rule is therefore ``CAL_DELAY`` +
 ``PARTNER_BURST`` - 1 words, which is 1 word in every run and the model's default. When a frame
 completes in a region that held no whole frame, XOFF can only set once the frame is counted, and
-the partner sends one more word in each cycle of ``EG_COUNT_DELAY`` before that (finding 11).
+the partner sends one more word in each cycle of ``EG_COUNT_DELAY`` before that (finding 11), so
+the rule's frame term adds ``EG_COUNT_WORDS`` words, one for each cycle of the delay.
 
 The delay comes from the egress buffer. The fill takes a word at the end of the cycle in which
 it leaves the entry register. The word is written to memory in that cycle or waits in the write
@@ -72,10 +72,10 @@ cycle of its end word.
 
 In ``flow_egress`` both levels equal the largest frame. A region without a whole frame then
 holds at most one word, which is already below ``xon``, so the release never changes the XOFF
-bit there. ``flow_release`` and ``flow_release_room`` are the runs that exercise it: both levels
-are 1 word, below the 2-word frame. ``flow_release`` has the region of 3 words, the smallest the
-specification's rule allows, and ``flow_release_room`` the region of 4 words with a headroom of
-2 words.
+bit there. ``flow_release`` is the run that exercises it: both levels are 1 word, below the
+2-word frame, and the region of 4 words is the smallest that the specification's rule allows.
+``bad_count_rule`` keeps the rule without the count-delay word, whose smallest region of 3 words
+loses a frame (finding 11).
 
 Merge-pipeline model
 --------------------
@@ -99,9 +99,9 @@ Runs
 ----
 
 All runs use 4 threads. Times are wall-clock seconds on the build machine, which was loaded by
-other jobs (a load average of about 12 on 15 cores) during every run below, so they are longer
-than on an idle machine. The figures are from one run of ``make -i model``, which goes on after
-a failing run, except for ``merge_depth1`` (see below the table).
+other jobs (a layout flow and a sign-off run) during every run below, so they are longer than
+on an idle machine. The figures are from one run of ``make -i model`` (which goes on after a
+failing run; none failed) at the specification's present egress region rule.
 
 .. list-table::
    :header-rows: 1
@@ -120,41 +120,35 @@ a failing run, except for ``merge_depth1`` (see below the table).
      - two channels, region 3, sop inside open frames
      - pass
      - 8,672,859
-     - 210 s
+     - 200 s
    * - flow_egress
      - two channels, egress region 4, XOFF 2, XON 2, headroom 1, count delay 1
      - pass
      - 8,151,680
-     - 189 s
-   * - flow_release_room
-     - two channels, egress region 4, XOFF 1, XON 1, headroom 2, count delay 1, frames longer
-       than the XOFF level
+     - 196 s
+   * - flow_release
+     - two channels, egress region 4, XOFF 1, XON 1, headroom 1, count delay 1 with its word
+       in the rule, frames longer than the XOFF level
      - pass
      - 8,496,864
-     - 213 s
+     - 219 s
    * - merge_depth1
      - STAGE_DEPTH 1, queues of 2 words, frames of 1 or 2 words, BURST_MAX 2, port 1 with one
        queue and one-word frames, no merge hold, liveness off
      - pass
      - 22,577,616
-     - 288 s
-   * - flow_release
-     - two channels, egress region 3, XOFF 1, XON 1, headroom 1, count delay 1, frames longer
-       than the XOFF level
-     - fail (loss on an egress channel that keeps the calendar)
-     - 5,072 to the error
-     - 0 s
+     - 297 s
 
-``merge_depth1`` runs close to the five-minute limit. It stopped at the limit in both runs of
-``make model`` and in one run on its own, each time after more than 20.9 million states, and
-passed in a second run on its own with the same command, which gave the figures above.
+``merge_depth1`` runs close to the five-minute limit. In earlier runs of ``make model`` it
+stopped at the limit twice, each time after more than 20.9 million states, so under load the
+target can fail on a time-out there.
 
 The frame-count delay more than doubles the egress state space. With ``EG_COUNT_DELAY`` set to
-0, ``flow_egress`` explores 3,430,048 states in 71 s and ``flow_release`` passes with 790,866
-states in 19 s, so the egress runs now take minutes where they took a minute or less.
+0, ``flow_egress`` explores 3,430,048 states in 71 s and the release run at a region of 3 words
+passes with 790,866 states in 19 s, so the egress runs now take minutes where they took a minute or less.
 
-Every ``model-bad`` run removes one rule and must report its error. All of them did, each within
-3 seconds (state counts up to the error, which vary between runs with 4 threads).
+Every ``model-bad`` run removes one rule and must report its error. All of them did in one run
+of ``make model-bad``, each within 3 seconds (state counts up to the error, which vary between runs with 4 threads).
 
 .. list-table::
    :header-rows: 1
@@ -164,36 +158,41 @@ Every ``model-bad`` run removes one rule and must report its error. All of them 
      - reported
    * - bad_headroom
      - region one word short of high level plus headroom
-     - loss on a lossless ingress channel (2,611 states)
+     - loss on a lossless ingress channel (1,953 states)
    * - bad_refresh
      - no PFC refresh
-     - loss on a lossless ingress channel (9,249 states)
+     - loss on a lossless ingress channel (8,086 states)
    * - bad_pause_margin
      - refresh interval 2 against a pause of 4 cycles
-     - loss on a lossless ingress channel (1,707 states)
+     - loss on a lossless ingress channel (1,767 states)
    * - bad_release
      - no XOFF release while the egress region holds no whole frame, XON 1 word, below the
        largest frame
      - liveness "egress regions drain" violated (73,026 states)
    * - bad_eg_headroom
-     - egress region of 2 words with XOFF 1, room for the largest frame but no headroom
-     - loss on an egress channel that keeps the calendar (813 states)
+     - egress region of 3 words with XOFF 1, room for the largest frame and its count-delay
+       word but no headroom
+     - loss on an egress channel that keeps the calendar (23,256 states)
+   * - bad_count_rule
+     - the rule without the count-delay word: egress region of 3 words, XOFF 1, XON 1,
+       headroom 1 (the run that found finding 11)
+     - loss on an egress channel that keeps the calendar (4,568 states)
    * - bad_count_delay
-     - frame count two cycles behind the fill, egress region of 4 words with XOFF 1 and a
-       headroom of 2 words that covers one cycle only
-     - loss on an egress channel that keeps the calendar (48,920 states)
+     - frame count two cycles behind the fill, egress region of 4 words with XOFF 1, whose
+       rule allows one cycle
+     - loss on an egress channel that keeps the calendar (42,160 states)
    * - bad_grant
      - merge may grant another port while a burst runs
-     - two ports return a word in one cycle (295,991 states)
+     - two ports return a word in one cycle (256,379 states)
    * - bad_pointer_wait
      - queue may be picked before its eligibility is updated
-     - grant of a queue with no word (8,100 states)
+     - grant of a queue with no word (6,632 states)
    * - bad_yield
      - no yield to a staged write
-     - write staging overflow (30,858 states)
+     - write staging overflow (30,527 states)
    * - bad_end_word
      - one-byte end word goes through the write staging
-     - write staging overflow at depth 1 (19,125 states)
+     - write staging overflow at depth 1 (9,373 states)
 
 Findings and decisions
 ----------------------
@@ -218,8 +217,9 @@ These decisions follow from the counterexamples. Those that constrain behaviour 
    alone, the words of one incomplete frame that reach ``EG_LEVELS.xon`` hold XOFF for good and
    block the channel (``bad_release``). The egress buffer releases XOFF while the region holds
    no whole frame, so there is no such deadlock for any ``xon``. The partner then completes the
-   frame, and the region must hold the larger of ``EG_LEVELS.xoff`` and the largest frame, plus
-   the headroom, or the frame is dropped (``bad_eg_headroom``). This is the region rule of
+   frame, and the region must hold the larger of ``EG_LEVELS.xoff`` and the largest frame (with
+   the words sent while it is counted, finding 11), plus the headroom, or the frame is dropped
+   (``bad_eg_headroom``). This is the region rule of
    "Specification of ilkn_bridge", section "Calendar levels and egress region size", and
    ``flow_release`` shows no loss and no blocked channel at the smallest region it allows.
 4. **PFC request that falls before its XOFF frame was sent.** Nothing is sent: the pending XOFF
@@ -254,17 +254,18 @@ These decisions follow from the counterexamples. Those that constrain behaviour 
     staging is full, and the cycle after an end word is pending. The RTL gives the oldest waiting
     word the last two memory cycles before the next arrival would find the staging full, which
     covers both.
-11. **Egress headroom for the frame count delay (open).** ``flow_release`` loses a frame at the
-    region size that the specification's rule allows. The partner sends a 2-word frame into an
+11. **Egress headroom for the frame count delay.** With the region rule's frame term at F,
+    ``bad_count_rule`` (formerly ``flow_release``) loses a frame at the smallest region that
+    rule allows. The partner sends a 2-word frame into an
     empty region of 3 words with both levels at 1 word, and port transmit sends nothing from
     that region, as it may while the MAC pauses the class. The frame is counted a cycle after its
     end word, so XOFF stays released for that cycle. The partner starts a 1-word frame in it,
     which fills the region. XOFF sets at the end of that cycle but reaches the partner a cycle
     later, and the next 1-word frame finds the region full and is dropped. With the count in the
     cycle of the end word, XOFF would have set a cycle earlier and the region would have held.
-    The smallest region that passes is 4 words (``flow_release_room``), so the headroom needs one
-    more word for the delay of one cycle, and ``bad_count_delay`` shows that a delay of 2 cycles
-    overruns that headroom again. Only the frame term of the rule needs the extra words, because
+    The smallest region that passes is 4 words, so the frame term needs one more word for the
+    delay of one cycle (``EG_COUNT_WORDS``), and ``bad_count_delay`` shows that a delay of 2
+    cycles overruns that word again. Only the frame term of the rule needs the extra words, because
     XOFF sets without the delay while the region already holds a whole frame.
 
     In the egress buffer the headroom ``H`` of "Specification of ilkn_bridge", section "Calendar
@@ -272,8 +273,11 @@ These decisions follow from the counterexamples. Those that constrain behaviour 
     When a frame completes in a region without a whole frame, XOFF waits for the frame count,
     which is up to four core cycles later, and the partner may store up to three more words in
     that time under the per-port limit. The region rule then becomes ``EG_REGION`` size >=
-    max(``EG_LEVELS.xoff``, F + 3) + H. Neither the specification nor the RTL has been changed
-    for this, and the extra three words rest on this reasoning, not on a run.
+    max(``EG_LEVELS.xoff``, F + 3) + H, which the specification now states; the RTL is
+    unchanged. ``flow_release`` passes at the model's form of that rule. The three words at the
+    per-port limit rest on this reasoning: a run with ``EG_COUNT_DELAY`` and ``EG_COUNT_WORDS``
+    at 2 and a region of 5 words did not finish within the five minutes, so it is not in
+    ``make model``.
 
 What the models leave out
 -------------------------

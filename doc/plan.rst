@@ -366,11 +366,15 @@ ceil(3 (R + 5) / 4) + B words in that time, which is the headroom ``H`` above th
 
 Store-and-forward needs room for the largest frame of the channel, F words. A frame longer than
 the XOFF level cannot block the channel, because XOFF is released while the region holds no
-complete frame. The partner then completes the frame, and XOFF sets again once it is stored, so
-the fill stays below the larger of the XOFF level and F, plus H. A smaller region may overflow and
-drop the frame.
+complete frame. The partner then completes the frame, and XOFF sets again once it is counted as
+a whole frame. The egress buffer counts a frame up to four core cycles after its end word is
+stored, and under the per-port limit the partner may store up to three more words in that time,
+so the fill stays below the larger of the XOFF level and F + 3, plus H. A smaller region may
+overflow and drop the frame. The three words rest on the per-port limit; the flow-control model
+checks the same term at one word a port cycle of delay ("Model checking of flow control and the
+merge pipeline", finding 11).
 
-* ``EG_REGION`` size >= max(``EG_LEVELS.xoff``, F) + H, so no frame is dropped
+* ``EG_REGION`` size >= max(``EG_LEVELS.xoff``, F + 3) + H, so no frame is dropped
 * ``EG_LEVELS.xon`` >= ceil((R + 5) / 4), so the port does not run dry during the round trip
   after XON, and below ``EG_LEVELS.xoff`` by 8 words or more to limit calendar traffic
 
@@ -378,9 +382,9 @@ drop the frame.
 R (cycles)  H at depth 2 region for 1,518-byte     largest frame carried (one region of 256
                          frames (F = 48)           words on the port)
 =========== ============ ========================= ============================================
-32          30           78                        226 words (7,232 bytes)
-64          54           102                       202 words (6,464 bytes)
-128         102          150                       154 words (4,928 bytes)
+32          30           81                        223 words (7,136 bytes)
+64          54           105                       199 words (6,368 bytes)
+128         102          153                       151 words (4,832 bytes)
 =========== ============ ========================= ============================================
 
 H changes by one word per depth step. The round trip is to be stated by chip integration. The
@@ -406,8 +410,8 @@ channel   lossless   IN_REGION     IN_LEVELS       EG_REGION  EG_LEVELS     cove
 ========= ========== ============= =============== ========== ============= ===============
 
 The lossless region has 160 words above its watermark, against 111 + 22 per 100 ns of round trip.
-More lossy priorities can share the space of priority 0, each with its own egress region of F + H
-words. Lossy ingress regions drop by aborting the frame when they fill.
+More lossy priorities can share the space of priority 0, each with its own egress region of F + 3
++ H words. Lossy ingress regions drop by aborting the frame when they fill.
 
 Aborted frames
 --------------

@@ -10,6 +10,8 @@ const
   EG_XOFF: 2;
   EG_XON: 2;
   EG_HEADROOM: 1;
+  -- words that the egress rule adds to the largest frame for the frame count delay
+  EG_COUNT_WORDS: 1;
 
   -- frames and bursts, words
   MAX_FRAME: 2;
@@ -147,11 +149,13 @@ begin
   return IN_SIZE >= IN_HIGH + IN_HEADROOM;
 end;
 
--- A frame longer than the XOFF level is completed after the release, so the region needs
--- room for the larger of the two plus the words sent while the XOFF travels.
+-- A frame longer than the XOFF level is completed after the release, and XOFF sets only
+-- once the frame is counted, so the region needs room for the larger of the XOFF level and
+-- the frame with the words sent while it is counted, plus the words sent while the XOFF
+-- travels.
 function eg_rule_kept(): boolean;
 begin
-  return EG_SIZE >= EG_XOFF + EG_HEADROOM & EG_SIZE >= MAX_FRAME + EG_HEADROOM;
+  return EG_SIZE >= EG_XOFF + EG_HEADROOM & EG_SIZE >= MAX_FRAME + EG_COUNT_WORDS + EG_HEADROOM;
 end;
 
 function in_slot(c: ch_t; k: 0..IN_SIZE): in_idx_t;

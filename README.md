@@ -63,9 +63,11 @@ from a clean checkout with the clock edits going per register and a fifth round 
 
 The surviving control mutant loads tag word 110 of port 1 without its write enable. It can only
 show with overlapping regions, which the register interface forbids, so no bench run reaches it.
-The flow-control model loses a frame at the smallest egress region that the specification's rule
-allows, once the egress buffer's frame-count delay is modelled (`make model` fails on that run;
-see "Model checking of flow control and the merge pipeline", finding 11).
+The egress region rule of the specification counts three words for the egress buffer's
+frame-count delay (F + 3 in its frame term). The flow-control model checks that term at one word a
+port cycle and loses a frame without it; the three words at the per-port limit rest on reasoning,
+as a model run with a delay of two port cycles did not finish within its five minutes (see "Model
+checking of flow control and the merge pipeline", finding 11).
 
 ## Building and testing
 
