@@ -71,8 +71,8 @@ Obligations of the Interlaken side
   ``EG_DROPS``.
 * **Calendar reaction.** After a channel's XOFF bit appears on ``ilkn_tx_cal`` the partner must
   start no new burst of that channel, and its last segment must arrive within R ``clk_core``
-  cycles. R sets the egress headroom and the largest frame carried (32 cycles: 7,232 bytes,
-  64 cycles: 6,464 bytes, 128 cycles: 4,928 bytes). Chip integration must state R.
+  cycles. R sets the egress headroom and the largest frame carried (32 cycles: 7,136 bytes,
+  64 cycles: 6,368 bytes, 128 cycles: 4,832 bytes). Chip integration must state R.
 * **Core reset.** A core reset cuts a burst on ``ilkn_tx`` without eop. The receiver must drop
   a channel's open frame when a sop arrives on that channel.
 
