@@ -138,6 +138,40 @@ proc sink_arrival {pin clock_name {scene {}}} {
   return ""
 }
 
+# Sources of the divided clocks
+# The two divider flops and the two flops of the synchronizer that releases
+# their clear sit on the clock root and are no sinks of any tree.
+proc divider_cells {} {
+  return [lmap cell [get_cells $::divider_patterns] { get_full_name $cell }]
+}
+
+proc divider_sync_cells {} {
+  set found {}
+  foreach cell [all_registers -cells] {
+    if {[string match $::divider_sync_pattern [get_full_name $cell]]} {
+      lappend found [get_full_name $cell]
+    }
+  }
+  return $found
+}
+
+# Crossing paths between clk_core and a divided clock
+# Each endpoint's worst path, first from clk_core to the divided clock, then
+# back, as a list of {launching clock, startpoint pin, endpoint clock pin}.
+# The clock report and the ECO round's clock edits pair registers from it.
+proc crossing_paths {clock_name} {
+  set found {}
+  foreach {from to} [list clk_core $clock_name $clock_name clk_core] {
+    set ends [find_timing_paths -path_delay max \
+      -from [all_registers -clock $from -clock_pins] -to [all_registers -clock $to -data_pins] \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    foreach end $ends {
+      lappend found [list $from [get_property $end startpoint] [get_property $end endpoint_clock_pin]]
+    }
+  }
+  return $found
+}
+
 # Mean and latest arrival of a clock over every step-th pin of a list, by
 # default of every register clock pin of that clock
 proc clock_arrivals {clock_name step {pins {}} {scene {}}} {

@@ -53,17 +53,12 @@ foreach pin [get_pins -of_objects $scan_clock_net -filter "direction == input"] 
 if {[llength $muxes] != 3} {
   error "expected three clock muxes on scan_clk, found $muxes"
 }
-set dividers [lmap cell [get_cells $divider_patterns] { get_full_name $cell }]
+set dividers [divider_cells]
 if {[llength $dividers] != 2} {
   error "expected two divider flops, found $dividers"
 }
 set half_divider [get_full_name [get_cells [lindex $divider_patterns 0]]]
-set divider_syncs {}
-foreach cell [all_registers -cells] {
-  if {[string match $divider_sync_pattern [get_full_name $cell]]} {
-    lappend divider_syncs [get_full_name $cell]
-  }
-}
+set divider_syncs [divider_sync_cells]
 if {[llength $divider_syncs] != 2} {
   error "expected two divider synchronizer flops, found $divider_syncs"
 }

@@ -52,43 +52,32 @@ puts "clock edits: [llength $late_stages] delay stages taken out over $core_limi
 
 # Crossing pairs
 # For each core sink, the latest divided-clock sink at the other end of a
-# crossing path, paired as scripts/clock_report.tcl pairs them (each endpoint's
-# worst path, both directions). Dividers and their synchronizer are the divided
-# clocks' sources, not sinks.
-set sources [lmap cell [get_cells $divider_patterns] { get_full_name $cell }]
-foreach cell [all_registers -cells] {
-  if {[string match $divider_sync_pattern [get_full_name $cell]]} {
-    lappend sources [get_full_name $cell]
-  }
-}
+# crossing path (crossing_paths, as the clock report pairs them). Dividers and
+# their synchronizer are the divided clocks' sources, not sinks.
+set sources [concat [divider_cells] [divider_sync_cells]]
 set partner_of [dict create]
 set pairs 0
 foreach clock_name {clk_half clk_port} {
-  foreach {from to} [list clk_core $clock_name $clock_name clk_core] {
-    set ends [find_timing_paths -path_delay max \
-      -from [all_registers -clock $from -clock_pins] -to [all_registers -clock $to -data_pins] \
-      -group_path_count 1000000 -endpoint_path_count 1]
-    foreach end $ends {
-      set start_pin [clock_pin_of [get_property $end startpoint]]
-      set end_pin   [get_property $end endpoint_clock_pin]
-      if {$from eq "clk_core"} {
-        set core_pin $start_pin
-        set divided_pin $end_pin
-      } else {
-        set core_pin $end_pin
-        set divided_pin $start_pin
-      }
-      if {[get_full_name [get_cells -of_objects $core_pin]] in $sources} {
-        continue
-      }
-      set divided_time [sink_arrival $divided_pin $clock_name $scene]
-      if {$divided_time eq ""} {
-        continue
-      }
-      incr pairs
-      if {![dict exists $partner_of $core_pin] || $divided_time > [dict get $partner_of $core_pin]} {
-        dict set partner_of $core_pin $divided_time
-      }
+  foreach path [crossing_paths $clock_name] {
+    lassign $path from startpoint end_pin
+    set start_pin [clock_pin_of $startpoint]
+    if {$from eq "clk_core"} {
+      set core_pin $start_pin
+      set divided_pin $end_pin
+    } else {
+      set core_pin $end_pin
+      set divided_pin $start_pin
+    }
+    if {[get_full_name [get_cells -of_objects $core_pin]] in $sources} {
+      continue
+    }
+    set divided_time [sink_arrival $divided_pin $clock_name $scene]
+    if {$divided_time eq ""} {
+      continue
+    }
+    incr pairs
+    if {![dict exists $partner_of $core_pin] || $divided_time > [dict get $partner_of $core_pin]} {
+      dict set partner_of $core_pin $divided_time
     }
   }
 }

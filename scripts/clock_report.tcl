@@ -87,12 +87,7 @@ proc clock_arrival {pin clock_name} {
 # Register clock pins, SRAMs included; clock gates and the dividers drive
 # clocks of their own and are no sinks. The synchronizer that releases the
 # divider clear sits on the same root net as the dividers and is left out too.
-set dividers [lmap cell [get_cells $divider_patterns] { get_full_name $cell }]
-foreach cell [all_registers -cells] {
-  if {[string match $divider_sync_pattern [get_full_name $cell]]} {
-    lappend dividers [get_full_name $cell]
-  }
-}
+set dividers [concat [divider_cells] [divider_sync_cells]]
 set sinks [dict create]
 set clock_pin_of [dict create]
 foreach clock_name {clk_core clk_half clk_port} {
@@ -140,33 +135,29 @@ foreach clock_name {clk_half clk_port} {
   set worst ""
   set worst_pair {}
   set pairs 0
-  foreach {from to} [list clk_core $clock_name $clock_name clk_core] {
-    set ends [find_timing_paths -path_delay max \
-      -from [all_registers -clock $from -clock_pins] -to [all_registers -clock $to -data_pins] \
-      -group_path_count 1000000 -endpoint_path_count 1]
-    foreach end $ends {
-      set start_cell [get_full_name [get_cells -of_objects [get_property $end startpoint]]]
-      if {![dict exists $clock_pin_of $start_cell]} {
-        continue
-      }
-      set start_name [dict get $clock_pin_of $start_cell]
-      set end_name   [get_full_name [get_property $end endpoint_clock_pin]]
-      if {$from eq "clk_core"} {
-        set core_name $start_name
-        set divided_name $end_name
-      } else {
-        set core_name $end_name
-        set divided_name $start_name
-      }
-      if {![dict exists $sinks clk_core $core_name] || ![dict exists $sinks $clock_name $divided_name]} {
-        continue
-      }
-      set offset [expr {[dict get $sinks $clock_name $divided_name] - [dict get $sinks clk_core $core_name]}]
-      incr pairs
-      if {$worst eq "" || abs($offset) > abs($worst)} {
-        set worst $offset
-        set worst_pair [list $divided_name $core_name]
-      }
+  foreach path [crossing_paths $clock_name] {
+    lassign $path from startpoint end_pin
+    set start_cell [get_full_name [get_cells -of_objects $startpoint]]
+    if {![dict exists $clock_pin_of $start_cell]} {
+      continue
+    }
+    set start_name [dict get $clock_pin_of $start_cell]
+    set end_name   [get_full_name $end_pin]
+    if {$from eq "clk_core"} {
+      set core_name $start_name
+      set divided_name $end_name
+    } else {
+      set core_name $end_name
+      set divided_name $start_name
+    }
+    if {![dict exists $sinks clk_core $core_name] || ![dict exists $sinks $clock_name $divided_name]} {
+      continue
+    }
+    set offset [expr {[dict get $sinks $clock_name $divided_name] - [dict get $sinks clk_core $core_name]}]
+    incr pairs
+    if {$worst eq "" || abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_pair [list $divided_name $core_name]
     }
   }
   if {$pairs == 0} {
