@@ -157,10 +157,10 @@ name, and clock checks by the clock scripts.
        clk_port buffer, and the clk_port tree spans the die, so it cannot be shallower.
      - medium
      - Fixed. The clock tree delays the leaf nets of the core registers that exchange data with
-       the divided domains, net by net up to the core limit. The last two ECO rounds then give
-       each core register or SRAM that still lands early against its divided partner a stage on
-       its own clock pin. run6 lands at +76.6 ps at SS and +45.1 ps at FF (run5, with stages at
-       the SRAMs only, +106.3 ps at SS).
+       the divided domains, net by net up to the core limit. The third and fourth ECO rounds
+       then give each core register or SRAM that still lands early against its divided partner
+       a stage on its own clock pin. run8 lands at +76.2 ps at SS and +45.2 ps at FF (run5, with
+       stages at the SRAMs only, +106.3 ps at SS).
      - clock scripts at SS and FF
    * - I-4
      - In shift the divided muxes pass scan_clk straight on, so the divided trees ran ahead of
@@ -176,9 +176,10 @@ name, and clock checks by the clock scripts.
        modes timed that is about 15,000 endpoints; the layout carries about 49,000 hold
        buffers, a third of its cells.
      - medium
-     - Open. The last ECO round times SS and FF together so that the padding costs no setup;
-       the margin itself has not been lowered, since the flow's extraction and sign-off's
-       differ by several ps on the same paths (run4: -17.7 ps against -1.9 ps).
+     - Open. The hold repair of the fourth ECO round times SS and FF together so that the
+       padding costs no setup; the margin itself has not been lowered, since the flow's
+       extraction and sign-off's differ by several ps on the same paths (run4: -17.7 ps against
+       -1.9 ps).
      - sign-off timing
    * - I-6
      - The egress buffer counts a frame as whole up to four core cycles after the fill counts

@@ -33,18 +33,18 @@ pins. The forwarded clocks run through a reset of any single domain.
 
 The latency report gives, at SS and FF, the delay from the ``clk_core`` pin to each forwarded
 clock pin and to the sinks of each domain. It is produced by the clock scripts on the routed
-design. The figures below are from run6 (runs/run6.rst), the layout of the hand-off views.
+design. The figures below are from run8 (runs/run8.rst), the layout of the hand-off views.
 
 ========================================== ============ ============ ============
-figure (ps), run6                          SS           FF           limit
+figure (ps), run8                          SS           FF           limit
 ========================================== ============ ============ ============
-``clk_core`` pin to ``clk_port_out`` pin   365.6        217.0        420
-``clk_core`` pin to ``clk_half_out`` pin   369.3        241.7        420
-clk_core skew / insertion                  63.6 / 345.6 49.3 / 239.9 80 / 350
-clk_half skew / insertion                  5.6 / 363.7  5.7 / 242.0  80 / 420
-clk_port skew / insertion                  27.1 / 406.0 21.2 / 266.3 80 / 420
-clk_half / clk_port sinks after the core   +34.8 /      +20.4 /      80
-sinks they exchange data with              +76.6        +45.1
+``clk_core`` pin to ``clk_port_out`` pin   366.1        217.2        420
+``clk_core`` pin to ``clk_half_out`` pin   370.4        241.9        420
+clk_core skew / insertion                  64.9 / 346.3 47.2 / 237.4 80 / 350
+clk_half skew / insertion                  5.0 / 363.7  5.3 / 241.6  80 / 420
+clk_port skew / insertion                  27.8 / 406.4 21.4 / 266.1 80 / 420
+clk_half / clk_port sinks after the core   +35.6 /      +19.7 /      80
+sinks they exchange data with              +76.2        +45.2
 ========================================== ============ ============ ============
 
 Every clock target is met at both corners. The ``clk_port_out`` pin is held back by buffers to

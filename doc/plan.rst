@@ -563,11 +563,11 @@ core tree. The flow therefore adds a small delay at the core root and one stage 
 of the core registers that exchange data with the divided domains, within the insertion limit.
 The leaf stages are added net by net, so that leaves that start early climb furthest. This
 departs from the plan of no matched delay. A leaf net can hold an early crossing register beside
-a later one, so the stage alone leaves some registers early. The last two ECO rounds therefore
-take a stage off each leaf net that passed the core insertion limit, and then give every core
-register or SRAM that still lands more than 76 ps before its divided partner a stage on its own
-clock pin, shared only with the other early registers of its leaf net. In run6 the core insertion
-is 345.6 ps and the clk_port landing +76.6 ps at SS (see "Integration of ilkn_bridge", "Clocks
+a later one, so the stage alone leaves some registers early. The third and fourth ECO rounds
+therefore take a stage off each leaf net that passed the core insertion limit, and then give every
+core register or SRAM that still lands more than 76 ps before its divided partner a stage on its
+own clock pin, shared only with the other early registers of its leaf net. In run8 the core
+insertion is 346.3 ps and the clk_port landing +76.2 ps at SS (see "Integration of ilkn_bridge", "Clocks
 and resets").
 
 Two more delays keep hold repair small. Buffers at the ``clk_port_out`` pin hold it back to about
