@@ -22,10 +22,17 @@ set block [ord::get_db_block]
 # Both modes at each corner, as the route stage times them
 backend_timing $corners
 
+# Pins over the slew limit at the round's corners, in both modes
+proc slew_misses {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  return [regexp -all -line {\(VIOLATED\)\s*$} $text]
+}
+
 # Parasitics of the routed design, from sign-off's extraction where given
 read_spef $eco_spef
 set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
+set slew_before  [slew_misses]
 
 # Cells as they stand
 remove_fillers
@@ -127,4 +134,5 @@ if {[info exists landing_cells]} {
 }
 puts $report [format "worst setup slack       %.1f ps before, %.1f ps after" $setup_before [sta::worst_slack -max]]
 puts $report [format "worst hold slack        %.1f ps before, %.1f ps after" $hold_before [sta::worst_slack -min]]
+puts $report [format "pins over the slew limit %d before, %d after" $slew_before [slew_misses]]
 close $report
