@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slack is at SS in functional mode with 5% OCV, in ps;
 hold is the worst hold slack at the corner named. Each run has its record beside this file.
-signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run6's
+signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run8's
 sign-off run, against which its record check compares later runs.
 
 .. list-table::
@@ -151,3 +151,13 @@ sign-off run, against which its record check compares later runs.
      - 0 (router)
      - not counted
      - not recorded
+   * - run8 (run8)
+     - 463af99 (flow), 0f94800 (sign-off)
+     - eight ECO rounds on run7's route, GDS, views, whole sign-off run: SIGNOFF PASS
+     - +28.3 (sign-off)
+     - 0
+     - +8.6 at FF (sign-off)
+     - 2 tracks (global)
+     - 0 (sign-off drc)
+     - 158,299
+     - 21,899 (sign-off)

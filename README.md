@@ -11,55 +11,48 @@ It holds 12 SRAM macros (eight 256x128, four 256x256).
 
 <img src="doc/layout.png" width="600" alt="placed layout: ingress macro pairs on the south edge, egress macros on the north edge">
 
-**Status: not signed off.** The full RTL passes every testbench run, and the RTL is frozen at
+**Status: signed off (run8).** The full RTL passes every testbench run, and the RTL is frozen at
 commit 1769c6e: its scan netlist holds 16,265.2 um2 of cells, which with the 22,407.8 um2 of
 macros at 48% utilization gives the fixed outline of 401.760 x 200.880 um (80,705.5 um2).
 
-run5 has been through one whole run of the sign-off command, which ended in SIGNOFF FAIL on two
-checks out of 29 that apply: sdc, whose shift-mode port budgets counted from the clock edge instead
-of the mean clock arrival (the shift constraints are corrected since), and record, as no
-runs/signoff.csv existed yet. drc, clocks, exceptions, mutants and timing in both modes at SS, TT
-and FF passed there. Our own clock report fails run5's clk_port landing at SS (+106.3 ps).
-
-run6, the layout of the hand-off views, is run5's flow rebuilt from a clean checkout with clock
-stages per register and a fifth ECO round. It meets every clock target at SS and FF. A run of the
-sign-off command with `--only` passed every layout and timing check it ran, drc among them, except
-electrical, where two pins exceed the slew limit at SS. The timing-audit checks (sdc, clocks,
-constrained, exceptions) were started in a second run and stopped unfinished, so they are not
-judged for run6. The flow at the head of main, with the corrected shift constraints,
-gives run7, whose last round ends at -28.1 ps setup in the flow's timing. See runs/run5.rst and
-runs/run6.rst. Each open item stands with its figure in [signoff/pending](signoff/pending).
+run8, the layout of the hand-off views, has been through one whole run of the sign-off command
+in both modes at SS, TT and FF, which ended in SIGNOFF PASS: 28 checks passed and six had nothing
+to judge (runs/run8.rst). Its flow is the frozen netlist taken through placement, clock tree,
+routing and eight scripted ECO rounds; the last three repair slew, load and setup from each
+round's new extraction, which mended run6's two slew pins and run7's setup miss. Our own clock
+report meets every target at SS and FF. Two items stay open in
+[signoff/pending](signoff/pending): the placed size, three times the requirements' estimate, and
+the locked IR drop limit, which the integration notes' 2% share would tighten (run8 meets both).
 
 ## Targets against results
 
-Figures name the run that made them; the records are in [runs/](runs/runs.rst). run5 is the frozen
-netlist taken through placement, clock tree, routing and four ECO rounds (SS, FF, SS with clock
-edits, then SS and FF together) and a whole run of the sign-off command. run6 is the same flow
-from a clean checkout with the clock edits going per register and a fifth round for slew.
+Figures name the run that made them; the records are in [runs/](runs/runs.rst). run8 is the
+frozen netlist taken through placement, clock tree, routing and eight ECO rounds (SS, FF, SS with
+clock edits, SS and FF together with clock edits, then four rounds of slew, load and setup
+repair at SS and FF) and a whole run of the sign-off command.
 
 | target | limit | result | run |
 |---|---|---|---|
-| setup, both modes | 0 ps or more at SS and FF, 5% OCV, 3% uncertainty | met in both modes at SS, TT and FF (sign-off timing) | run5, run6 |
-| hold, both modes | 0 ps or more at SS, TT and FF | met in both modes at SS, TT and FF (sign-off timing) | run5, run6 |
-| skew | 80 ps per clock | 63.6 / 5.6 / 27.1 ps (core, half, port, SS) | run6 |
-| insertion | clk_core 350 ps, divided and forwarded pins 420 ps | 345.6 / 363.7 / 406.0 ps, pins 369.3 and 365.6 ps (SS) | run6 |
-| divided-clock landing | within 80 ps of the core sinks | clk_half +34.8 ps, clk_port +76.6 ps (SS); +20.4 and +45.1 ps (FF) | run6 |
-| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | pass in run5; **2 pins over the slew limit at SS in run6** (0.425 and 0.395 ns against 0.32 ns) | run5, run6 |
-| LVS, equivalence, RTL match, crossings, grid, macros, power, routing, gate simulation | pass | pass (sign-off) | run5, run6 |
-| clocks, constrained, exceptions | pass | pass (sign-off) | run5 |
-| port budgets (sdc) | the specification's, counted from the mean clock arrival | **failed in shift mode in run5** (2.135 ns in, 2.865 ns out, against 2.5 ns); constraints corrected, not yet judged | run5 |
-| IR drop | 3% per rail | 1.11% VDD, 1.31% VSS, fed at the M7 pins; 1.31% at most in run6 | run5, run6 |
-| DRC | no rule beyond a stock block's | pass (173 sampled windows) | run5, run6 |
-| Vt mix | SLVT 32% of cells or less | 3.6% | run6 |
-| utilization | 48% at the outline | 48.05% at floorplan, 54.86% routed | run6 |
-| M7 reservation | a third of the tracks | 33.5% in 30 bands | run6 |
-| scan | 16 chains within 10% | 16 chains of 1,421 to 1,572 flops, spread 9.8%; shift simulation passes | run6 |
-| size | about 50,000 placed cells | **104,184 placed, 157,613 routed (not met)** | run6 |
+| setup, both modes | 0 ps or more at SS and FF, 5% OCV, 3% uncertainty | +28.3 ps (func, SS), +1,482.5 ps (shift, SS); met at TT and FF (sign-off) | run8 |
+| hold, both modes | 0 ps or more at SS, TT and FF | +30.1 / +19.0 / +8.6 ps at SS / TT / FF in both modes (sign-off) | run8 |
+| skew | 80 ps per clock | 64.9 / 5.0 / 27.8 ps (core, half, port, SS) | run8 |
+| insertion | clk_core 350 ps, divided and forwarded pins 420 ps | 346.3 / 363.7 / 406.4 ps, pins 370.4 and 366.1 ps (SS) | run8 |
+| divided-clock landing | within 80 ps of the core sinks | clk_half +35.6 ps, clk_port +76.2 ps (SS); +19.7 and +45.2 ps (FF) | run8 |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | pass; worst slew 0.306 ns against 0.32 ns at SS (sign-off) | run8 |
+| LVS, equivalence, RTL match, crossings, grid, macros, power, routing, gate simulation | pass | pass (sign-off) | run8 |
+| clocks, constrained, exceptions, port budgets (sdc) | pass; budgets counted from the mean clock arrival | pass in both modes (sign-off) | run8 |
+| IR drop | 3% per rail | 1.11% VDD, 1.26% VSS, fed at the M7 pins | run8 |
+| DRC | no rule beyond a stock block's | pass (173 sampled windows) | run8 |
+| Vt mix | SLVT 32% of cells or less | 2.8% | run8 |
+| utilization | 48% at the outline | 48.05% at floorplan, 55.05% routed | run8 |
+| M7 reservation | a third of the tracks | 33.5% in 30 bands | run8 |
+| scan | 16 chains within 10% | 16 chains of 1,421 to 1,572 flops, spread 9.8%; shift simulation passes | run8 |
+| size | about 50,000 placed cells | **104,184 placed, 158,299 routed (not met)** | run8 |
 | throughput | 99.9% of line rate, 64-byte frames | 100.00% | bench workload |
 | first-word latency | 14 core cycles | 9 (worst seen 10) | bench latency |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (one survivor, below) | sign-off mutants at commit 07c9fa3 |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | sign-off coverage at commit 07c9fa3 |
-| sign-off | SIGNOFF PASS in both modes at SS and FF | **not signed off**: run5 FAIL on sdc and record; run6 partial, electrical fails | run5, run6 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (one survivor, below) | sign-off mutants, run8 |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | sign-off coverage, run8 |
+| sign-off | SIGNOFF PASS in both modes at SS and FF | **SIGNOFF PASS**, whole run | run8 |
 
 The surviving control mutant loads tag word 110 of port 1 without its write enable. It can only
 show with overlapping regions, which the register interface forbids, so no bench run reaches it.
@@ -68,6 +61,22 @@ frame-count delay (F + 3 in its frame term). The flow-control model checks that 
 port cycle and loses a frame without it; the three words at the per-port limit rest on reasoning,
 as a model run with a delay of two port cycles did not finish within its five minutes (see "Model
 checking of flow control and the merge pipeline", finding 11).
+
+Known weaknesses of the signed-off layout, each with its record:
+
+- Hold repair pads every endpoint under a 15 ps margin at FF, in both modes, and the layout
+  carries about 49,900 hold buffers, most of its growth past the estimated size (review item
+  I-5, signoff/pending).
+- The SRAM macros have typical timing views only and no layout, so paths through them are
+  estimates, and LVS and DRC take them as their LEF pins; the kit has no LVS deck, so sign-off
+  traced metal and vias to the cells' pins and extracted no device. DRC ran on 173 of the die's
+  861 windows (sign-off notes, runs/run8.rst).
+- The flow is repeatable at a pinned thread count (4); placement differs between thread counts.
+- The hand-off views in run8's build were written at commit 463af99. Two later commits changed
+  the backend scripts without changing the layout (runs/run8.rst), so `make views` at the head
+  writes the views again; that second writing has not been run.
+- `merge_depth1` of `make model` ends close to its five-minute limit and has timed out under
+  load before.
 
 ## Building and testing
 
@@ -78,7 +87,7 @@ The test command, which CI runs on a clean checkout, is
 It runs `make ci`: the sign-off command's function checks (lock, design, bench, coverage,
 mutants), synthesis, the flow through placement with its floorplan check, equivalence of the
 placed netlist with the RTL, the early sign-off run of the placed layout and the four-state
-reset check. A trial of it on a clean clone of commit a0a2cab took 24 minutes on 15 cores,
+reset check. A trial of it on a clean clone of commit 38d4fa1 took 25 minutes on 15 cores,
 beside a sign-off run.
 
 | target | what it does |
@@ -91,7 +100,7 @@ beside a sign-off run.
 | `make synth` | synthesis at the slow corner, `STAGE_DEPTH` 2 by default |
 | `make floorplan pdn place` | floorplan, power grid, placement with scan swap and stitching |
 | `make cts route` | clock tree and routing |
-| `make eco5` | the scripted ECO rounds on the routed database (SS, FF, clock edits at SS and at SS and FF together, then slew, load and setup), then the final stage |
+| `make eco8` | the eight scripted ECO rounds on the routed database (SS, FF, clock edits at SS and at SS and FF together, then four rounds of slew, load and setup), then the final stage |
 | `make views check-views` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, latency reports) and their check |
 | `make check-floorplan check-clocks check-vt check-scan` | the project's own checks of the layout |
 | `make signoff` | the whole flow and a full run of the sign-off command |
