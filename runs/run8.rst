@@ -59,7 +59,10 @@ Two later commits changed the flow's scripts without changing the layout: the cl
 shared procedures (b395f6e) and the slew count in each round's report (38d4fa1). A rebuild from
 the floorplan at 4 threads with the first, and of the eight rounds with the second, in a copy of
 the build folder, gave the same final DEF (MD5 fd8226f5...) and the same clock reports at SS and
-FF. The slew counts in the table above are from that second rebuild; the other figures are from
+FF, and ``make views check-views`` there wrote the same Liberty at SS, TT and FF, LEF,
+netlist, SDC and SPEF byte for byte; the GDS differed only in the date stamps of its records, and
+the latency reports in the path of the parasitics file they name. The view check passed. The
+slew counts in the table above are from that second rebuild; the other figures are from
 the rounds of run8 itself, which the rebuild repeated. The copy of this layout in
 ``/var/cache/chantilly/run8s`` is the hand-off layout.
 

@@ -72,9 +72,6 @@ Known weaknesses of the signed-off layout, each with its record:
   traced metal and vias to the cells' pins and extracted no device. DRC ran on 173 of the die's
   861 windows (sign-off notes, runs/run8.rst).
 - The flow is repeatable at a pinned thread count (4); placement differs between thread counts.
-- The hand-off views in run8's build were written at commit 463af99. Two later commits changed
-  the backend scripts without changing the layout (runs/run8.rst), so `make views` at the head
-  writes the views again; that second writing has not been run.
 - `merge_depth1` of `make model` ends close to its five-minute limit and has timed out under
   load before.
 
