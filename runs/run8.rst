@@ -1,5 +1,5 @@
 ECO rounds until the extraction shows no slew miss (run8)
-========================================================
+=========================================================
 
 ``make eco8 BUILD=/var/cache/chantilly/run6`` at commit 463af99, every stage at 4 threads. The
 folder held run7 (the flow with the corrected shift constraints, see runs/run6.rst), whose
