@@ -18,11 +18,12 @@ macros at 48% utilization gives the fixed outline of 401.760 x 200.880 um (80,70
 run8, the layout of the hand-off views, has been through one whole run of the sign-off command
 in both modes at SS, TT and FF, which ended in SIGNOFF PASS: 28 checks passed and six had nothing
 to judge (runs/run8.rst). Its flow is the frozen netlist taken through placement, clock tree,
-routing and eight scripted ECO rounds; the last three repair slew, load and setup from each
-round's new extraction, which mended run6's two slew pins and run7's setup miss. Our own clock
-report meets every target at SS and FF. Two items stay open in
-[signoff/pending](signoff/pending): the placed size, three times the requirements' estimate, and
-the locked IR drop limit, which the integration notes' 2% share would tighten (run8 meets both).
+routing and eight scripted ECO rounds; the last four repair slew, load and setup, each from the
+extraction of the round before, which mended the slew and setup misses that a round's own new
+nets had left (runs/run6.rst). Our own clock report meets every target at SS and FF. Two items
+stay open in [signoff/pending](signoff/pending): the placed size, three times the requirements'
+estimate, and the locked IR drop limit, which the integration notes' 2% share would tighten
+(run8's 1.26% meets that share too).
 
 ## Targets against results
 
