@@ -41,7 +41,7 @@ ci: check-tools ci-function synth place check-floorplan equivalence ci-early xch
 SIGNOFF_FULL_JOBS ?= 4
 
 signoff-run:
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_FULL_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_FULL_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP) --record
 
 signoff: $(ECO_LAST)
 	@status=0; \

@@ -136,10 +136,9 @@ VDD and VSS enter on the M7 straps between the reserved stripes, over the whole 
 macros are counted at 4 mW for each of the eight 256x128 and 6 mW for each of the four 256x256
 (56 mW), on top of the logic power from the workload's activity, which is not yet measured.
 
-The static IR-drop limit of 3% per rail holds from the chip's supply to each cell, so the drops of
-the block grid and of the levels above it add up. We propose that the block takes 2% of the
-supply, measured from its M7 supply pins, and leaves 1% to the top grid and package. The block's
-own sign-off check still runs at 3% until chip integration agrees the share.
+The static IR-drop limit of 3% per rail is the block's own limit for this hand-over, measured
+from the block's M7 supply pins to each cell; the drop of the chip's grid and package above those
+pins is the chip's to budget. run8 measured 1.11% on VDD and 1.26% on VSS, fed at the M7 pins.
 
 Hand-off views
 --------------

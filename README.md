@@ -20,10 +20,9 @@ in both modes at SS, TT and FF, which ended in SIGNOFF PASS: 28 checks passed an
 to judge (runs/run8.rst). Its flow is the frozen netlist taken through placement, clock tree,
 routing and eight scripted ECO rounds; the last four repair slew, load and setup, each from the
 extraction of the round before, which mended the slew and setup misses that a round's own new
-nets had left (runs/run6.rst). Our own clock report meets every target at SS and FF. Two items
-stay open in [signoff/pending](signoff/pending): the placed size, three times the requirements'
-estimate, and the locked IR drop limit, which the integration notes' 2% share would tighten
-(run8's 1.26% meets that share too).
+nets had left (runs/run6.rst). Our own clock report meets every target at SS and FF. One item
+stays open in [signoff/pending](signoff/pending): the placed size, three times the requirements'
+estimate. IR drop is held to the block's own limit of 3% at its M7 pins (run8: 1.26% at most).
 
 ## Targets against results
 
