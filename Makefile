@@ -7,7 +7,7 @@ THREADS     ?= 4
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench model synth floorplan place check-floorplan signoff ci clean
+.PHONY: all lint bench model synth floorplan place check-floorplan signoff ci clean placement-picture
 
 all: place
 
@@ -23,6 +23,18 @@ all: place
 
 clean:
 	rm -rf $(BUILD)/$(TOP)
+
+# Placement picture: cells coloured by unit, macros, M7 bands and pin groups
+FLOW_DIR     ?= $(BUILD)/flow
+PICTURE_LEF  := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(foreach vt,L SL R,$(PICTURE_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PICTURE_LEF)/fakeram_256x128.lef $(PICTURE_LEF)/fakeram7_256x256.lef
+
+placement-picture: $(FLOW_DIR)/6_final_place.png
+
+$(FLOW_DIR)/6_final_place.png: $(FLOW_DIR)/6_final.def scripts/placement_picture.py flow/config.tcl
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/placement_picture.py -rd def_file=$< -rd png_file=$@ \
+	  -rd config=flow/config.tcl -rd lefs=$(subst $() $(),:,$(strip $(PICTURE_LEFS)))
 
 # Continuous integration, as .ci/run calls it
 CI_CHECKS := lock,design,bench,coverage,mutants

@@ -9,7 +9,13 @@ XOFF bits on the Interlaken side carry flow control between the two. The block r
 `clk_core` at 1.0625 GHz and divides it by 2 and 4 for the register interface and the MAC buses.
 It holds 12 SRAM macros (eight 256x128, four 256x256).
 
-<img src="doc/layout.png" width="600" alt="placed layout: ingress macro pairs on the south edge, egress macros on the north edge">
+<img src="doc/placement.png" width="800" alt="placement of run8: ingress macro pairs on the south edge, egress macros on the north edge, cells coloured by unit">
+
+Placement of run8's final layout, drawn by `make placement-picture` (doc/placement.png is its
+output): standard cells coloured by unit, SRAM macros named, the reserved M7 bands in blue and the
+pin groups on the edges. Synthesis keeps unit names on flops and macros only, so each gate takes
+the unit of most of its neighbours and the borders between units are approximate. Repair and
+hold buffers are grey. The routed picture is in runs/run8.rst.
 
 **Status: signed off (run8).** The full RTL passes every testbench run, and the RTL is frozen at
 commit 1769c6e: its scan netlist holds 16,265.2 um2 of cells, which with the 22,407.8 um2 of
