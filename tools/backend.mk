@@ -15,6 +15,11 @@ ECO_FROM      ?= $(FLOW_DIR)/5_route.odb
 ECO_SPEF      ?= $(ECO_FROM:.odb=.spef)
 CLOCK_LIMITS  ?=
 SLVT_LIMIT    ?= 32
+# run8 is the signed-off flow; hold is the flow that fixes hold padding at its
+# causes (flow/config_backend.tcl)
+FLOW_VARIANT  ?= run8
+export FLOW_VARIANT
+VARIANT_NOTE  := $(if $(filter-out run8,$(FLOW_VARIANT)), variant $(FLOW_VARIANT))
 
 BACKEND_ROUTER   := laypnr -no_splash -exit
 BACKEND_OPENROAD := openroad -threads $(FLOW_THREADS) -no_splash -exit
@@ -28,7 +33,7 @@ GDS_CELLS        := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220
 GDS_EMPTY        := fakeram_256x128 fakeram7_256x256
 space            := $() $()
 
-.PHONY: cts route finish $(ECO_ROUNDS) check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout backend-sums
+.PHONY: cts route finish $(ECO_ROUNDS) hold-classes check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout backend-sums
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
@@ -42,7 +47,11 @@ finish: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 # run7 the fifth round's design repair took setup from +10.7 to -28.1 ps after
 # routing). Each later round repairs what the last one's extraction shows. Each
 # round's target ends with the final stage.
+ifeq ($(FLOW_VARIANT),hold)
+ECO_ROUNDS := eco eco2 eco3 eco4 eco5 eco6
+else
 ECO_ROUNDS := eco eco2 eco3 eco4 eco5 eco6 eco7 eco8
+endif
 ECO_LAST   := $(lastword $(ECO_ROUNDS))
 ECO_REPAIR := design setup hold
 
@@ -53,7 +62,7 @@ $(1): $(FLOW_DIR)/5_$(1).odb
 	$$(MAKE) --no-print-directory finish FINISH_FROM=$(FLOW_DIR)/5_$(1).odb
 
 $(FLOW_DIR)/$(1).sum: $(2) backend-sums
-	$$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl $(if $(6),flow/eco_clock.tcl) $(2) $(3) $(FLOW_SDC) $(SHIFT_SDC),corner $(4)$(if $(6), clock)$(if $(filter-out $(5),$(ECO_REPAIR)), $(5)) threads $(FLOW_THREADS))
+	$$(call backend_sum,$(BACKEND_CONFIG) flow/eco.tcl flow/spef_without.py $(if $(6),flow/eco_clock.tcl) $(2) $(3) $(FLOW_SDC) $(SHIFT_SDC),corner $(4)$(if $(6), clock)$(if $(filter-out $(5),$(ECO_REPAIR)), $(5)) threads $(FLOW_THREADS))
 
 $(FLOW_DIR)/5_$(1).odb: $(FLOW_DIR)/$(1).sum
 	$$(call run_backend,eco,$(FLOW_THREADS),ECO_CLOCK=$(or $(6),0) ECO_STEPS="$(5)" ECO_FROM=$(2) ECO_SPEF=$(3) ECO_CORNER="$(4)" ECO_TO=$(FLOW_DIR)/5_$(1),$(1))
@@ -61,6 +70,20 @@ $(FLOW_DIR)/5_$(1).odb: $(FLOW_DIR)/$(1).sum
 endef
 
 ECO_DB := $(FLOW_DIR)/5_
+ifeq ($(FLOW_VARIANT),hold)
+# Hold variant: SS with the clock edits, then hold at FF alone, since with both
+# corners in one session the divided clocks take the slow latency up to their
+# dividers at FF too; then slew, load and setup at both, hold at FF again for
+# what the setup repair took back, and slew at SS behind the new hold cells,
+# twice. Each round times its own new wires from their global routes before it
+# ends.
+$(eval $(call eco_round,eco,$(ECO_FROM),$(ECO_SPEF),ss,$(ECO_REPAIR),1))
+$(eval $(call eco_round,eco2,$(ECO_DB)eco.odb,$(ECO_DB)eco.spef,ff,design hold,))
+$(eval $(call eco_round,eco3,$(ECO_DB)eco2.odb,$(ECO_DB)eco2.spef,ss ff,design setup,))
+$(eval $(call eco_round,eco4,$(ECO_DB)eco3.odb,$(ECO_DB)eco3.spef,ff,hold,))
+$(eval $(call eco_round,eco5,$(ECO_DB)eco4.odb,$(ECO_DB)eco4.spef,ss,design,))
+$(eval $(call eco_round,eco6,$(ECO_DB)eco5.odb,$(ECO_DB)eco5.spef,ss,design,))
+else
 $(eval $(call eco_round,eco,$(ECO_FROM),$(ECO_SPEF),ss,$(ECO_REPAIR),))
 $(eval $(call eco_round,eco2,$(ECO_DB)eco.odb,$(ECO_DB)eco.spef,ff,$(ECO_REPAIR),))
 $(eval $(call eco_round,eco3,$(ECO_DB)eco2.odb,$(ECO_DB)eco2.spef,ss,$(ECO_REPAIR),1))
@@ -69,16 +92,17 @@ $(eval $(call eco_round,eco5,$(ECO_DB)eco4.odb,$(ECO_DB)eco4.spef,ss ff,design s
 $(eval $(call eco_round,eco6,$(ECO_DB)eco5.odb,$(ECO_DB)eco5.spef,ss ff,design setup,))
 $(eval $(call eco_round,eco7,$(ECO_DB)eco6.odb,$(ECO_DB)eco6.spef,ss ff,design setup,))
 $(eval $(call eco_round,eco8,$(ECO_DB)eco7.odb,$(ECO_DB)eco7.spef,ss ff,design setup,))
+endif
 
 # Content sums
-CTS_INPUTS    := $(BACKEND_CONFIG) flow/cts.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SDC) $(SHIFT_SDC)
+CTS_INPUTS    := $(BACKEND_CONFIG) flow/cts.tcl flow/scan_reorder.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SDC) $(SHIFT_SDC)
 ROUTE_INPUTS  := $(BACKEND_CONFIG) flow/route.tcl $(FLOW_DIR)/4_cts.odb $(FLOW_SDC) $(SHIFT_SDC)
 FINISH_INPUTS := $(BACKEND_CONFIG) flow/finish.tcl flow/stream_gds.py $(FINISH_FROM)
 CLOCK_INPUTS  := $(BACKEND_CONFIG) scripts/clock_report.tcl $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef $(FLOW_SDC)
 
 define backend_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@{ sha256sum $(1); echo "$(2)$(VARIANT_NOTE)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -156,6 +180,17 @@ check-vt: $(FLOW_DIR)/6_final.gds
 check-vt-selftest: $(FLOW_DIR)/6_final.gds
 	! tclsh scripts/vt_mix.tcl $(FLOW_DIR)/6_final.def 1 > $(FLOW_DIR)/vt_selftest.log
 	grep -E '^FAIL SLVT share' $(FLOW_DIR)/vt_selftest.log
+
+# Hold endpoints of the final layout by class at FF, both modes, with the hold
+# cells that lead to each class (scripts/hold_classes.tcl)
+hold-classes: $(FLOW_DIR)/6_final.gds
+	@for mode in func shift; do \
+	  HOLD_DB=$(FLOW_DIR)/6_final.odb HOLD_SPEF=$(FLOW_DIR)/6_final.spef HOLD_MODE=$$mode HOLD_CORNER=ff \
+	  HOLD_REPORT=$(FLOW_DIR)/reports/hold_classes_$$mode.rpt HOLD_DUMP=$(FLOW_DIR)/reports/hold_classes_$$mode.tsv \
+	    $(BACKEND_ROUTER) -threads $(FLOW_THREADS) -log $(FLOW_DIR)/hold_classes_$$mode.log scripts/hold_classes.tcl \
+	    > /dev/null 2>&1 || { tail -5 $(FLOW_DIR)/hold_classes_$$mode.log; exit 1; }; \
+	  cat $(FLOW_DIR)/reports/hold_classes_$$mode.rpt; \
+	done
 
 # Floorplan rules on the final layout: utilization, M7 reservation, taps, pins
 check-layout: $(FLOW_DIR)/6_final.gds
