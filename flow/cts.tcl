@@ -668,13 +668,17 @@ if {[llength $shift_cells] > 0} {
 detailed_placement
 estimate_parasitics -placement
 
+if {$flow_variant eq "hold"} {
+  source flow/scan_reorder.tcl
+}
+
 file delete $reports_dir/cts_tree.rpt
 tee -quiet -append -file $reports_dir/cts_tree.rpt {report_clock_latency}
 tee -quiet -append -file $reports_dir/cts_tree.rpt {report_clock_skew}
 
 # Timing repair
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold $hold_margin_ps
 detailed_placement
 check_placement
 global_connect

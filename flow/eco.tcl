@@ -36,75 +36,216 @@ set slew_before  [slew_misses]
 
 # Cells as they stand
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# Repairs of the round: design (slew and load), setup, hold
+# In the hold variant every cell that is a hold cell is left alone by the other
+# repairs, the port buffers that hold repair resized to one among them: a slew
+# repair at SS otherwise swapped them for fast buffers and undid the hold
+# padding of the FF round on the MAC inputs. A slew miss behind one is buffered.
+set steps [env_or ECO_STEPS "design setup hold"]
+proc protect_hold_cells {} {
+  if {$::flow_variant ne "hold"} {
+    return
+  }
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] > 0} {
+    set_dont_touch [get_cells $names]
+  }
+}
+
+# The hold variant keeps setup repair from changing the clock tree, which its
+# steps for near misses may do, so that the hold padding of the FF round stands.
+set setup_options [expr {$flow_variant eq "hold" ? "-skip_last_gasp" : ""}]
+
+# Port buffers
+# Hold repair sized port buffers down to hold cells (884 of them by the fifth
+# round), and a weak cell at a pin then drives the wire into the block: the slew
+# repair at SS buffered those wires and took back the MAC inputs' hold padding.
+# In the hold variant port buffers return to the port buffer cell and stay out
+# of hold repair. The clock pins keep the buffers of the clock tree stage.
+proc port_buffers {} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [regexp {^(clk_|scan_clk)} [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc restore_port_buffers {} {
+  set master [[ord::get_db] findMaster $::port_buffer_cell]
+  set restored 0
+  foreach name [port_buffers] {
+    set inst [$::block findInst $name]
+    if {[string match HB* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 0
+      $inst swapMaster $master
+      incr restored
+    }
+  }
+  puts "eco: $restored port buffers back to $::port_buffer_cell"
+}
+
+proc eco_repairs {steps} {
+  protect_hold_cells
+  if {"design" in $steps} {
+    repair_design -slew_margin $::eco_slew_margin_pct -cap_margin $::eco_slew_margin_pct
+  }
+  if {"setup" in $steps} {
+    repair_timing -setup -setup_margin $::setup_margin_ps {*}$::setup_options
+  }
+  if {"hold" in $steps && $::flow_variant eq "hold"} {
+    # Without -hold_missed_only every call also pads endpoints that meet the
+    # margin: a second pass that started at +8.9 ps added 4,275 hold cells.
+    # The aim is 4 ps past the margin, since the rounds' extraction read hold
+    # 2.1 to 4.4 ps lower than the repair's own estimate.
+    set ports [get_cells [port_buffers]]
+    set_dont_touch $ports
+    unset_dont_use [get_lib_cells $::hold_cells]
+    repair_timing -hold -hold_margin [expr {$::hold_margin_ps + 4}] -hold_missed_only
+    set_dont_use [get_lib_cells $::hold_cells]
+    unset_dont_touch $ports
+    pad_port_hold
+    protect_hold_cells
+  } elseif {"hold" in $steps} {
+    repair_hold $::hold_margin_ps
+    pad_port_hold
+    protect_hold_cells
+  }
+}
+
+# Extra hold padding on ports whose budgets the flow reads more kindly than
+# sign-off, a hold cell at a time on each endpoint still under the mark
+proc pad_port_hold {} {
+  foreach {pattern extra} $::port_hold_extra {
+    set mark [expr {$::hold_margin_ps + $extra}]
+    set inputs [get_ports $pattern -filter "direction == input"]
+    set added 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+      set pins {}
+      foreach end [find_timing_paths -path_delay min -from $inputs -slack_max $mark \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        lappend pins [get_full_name [get_property $end endpoint]]
+      }
+      if {[llength $pins] == 0} {
+        break
+      }
+      unset_dont_use [get_lib_cells [lindex $::hold_cells 0]]
+      foreach pin [lsort -unique $pins] {
+        insert_buffer -buffer_cell [lindex $::hold_cells 0] -load_pins [get_pins $pin] \
+          -buffer_name hold_port -net_name hold_port
+        incr added
+      }
+      set_dont_use [get_lib_cells [lindex $::hold_cells 0]]
+    }
+    puts "eco: $added hold cells on $pattern to reach $mark ps"
+  }
+}
+
+# Cells that the repair leaves alone are locked through legalization, so only
+# new and resized cells move. Every net on a new, resized or moved cell is
+# routed again.
+proc legalize_and_unwire {before {extra_nets {}}} {
+  set unchanged {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  set touched [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach name $extra_nets {
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return $touched
 }
 
 # Repair
-# Cells that the repair leaves alone are locked through legalization, so only
-# new and resized cells move.
+set before [cell_snapshot]
 global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 set eco_clock_nets {}
 if {[env_or ECO_CLOCK 0]} {
   source flow/eco_clock.tcl
 }
-
-# Repairs of the round: design (slew and load), setup, hold
-set steps [env_or ECO_STEPS "design setup hold"]
-if {"design" in $steps} {
-  repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+if {$flow_variant eq "hold"} {
+  restore_port_buffers
 }
-if {"setup" in $steps} {
-  repair_timing -setup -setup_margin $setup_margin_ps
-}
-if {"hold" in $steps} {
-  repair_timing -hold -hold_margin $hold_margin_ps
-}
-
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-
-# Wires of touched nets
-# Every net on a new, resized or moved cell is routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach name $eco_clock_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+eco_repairs $steps
+set touched [legalize_and_unwire $before $eco_clock_nets]
 global_route -end_incremental
+
+# Second pass on the round's own wires
+# The repairs above timed their new nets without wires, so a slew or setup miss
+# on them showed only in the next round's extraction. Here the touched nets take
+# their parasitics from their global routes, every other net keeps the
+# extraction, and the repairs run once more before detailed routing. Hold is
+# padded again too: without it the FF round ended at -1.3 ps, 7 ps under the
+# margin that its first pass had met.
+if {$flow_variant eq "hold"} {
+  set names_file $eco_to.touched
+  set names [open $names_file w]
+  puts $names [join [dict keys $touched] \n]
+  close $names
+  estimate_parasitics -global_routing
+  exec python3 flow/spef_without.py $eco_spef $names_file $eco_to.kept.spef
+  read_spef $eco_to.kept.spef
+  file delete $eco_to.kept.spef $names_file
+  puts [format "eco: second pass from setup %.1f ps, hold %.1f ps, %d slew misses" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [slew_misses]]
+  set before [cell_snapshot]
+  global_route -start_incremental
+  eco_repairs $steps
+  set touched [dict merge $touched [legalize_and_unwire $before]]
+  global_route -end_incremental
+}
 puts "eco: [dict size $touched] nets routed again"
 
 # Detailed route of the touched nets
