@@ -176,10 +176,12 @@ name, and clock checks by the clock scripts.
        modes timed that is about 15,000 endpoints; the layout carries about 49,000 hold
        buffers, a third of its cells.
      - medium
-     - Open. The hold repair of the fourth ECO round times SS and FF together so that the
-       padding costs no setup; the margin itself has not been lowered, since the flow's
-       extraction and sign-off's differ by several ps on the same paths (run4: -17.7 ps against
-       -1.9 ps).
+     - Open in the signed-off flow (run9: 53,092 hold cells). The hold variant of the flow
+       fixes the causes (runs/hold.rst): scan chains stitched again by clock leaf after the
+       tree, the kit's RVT hold cells, a 6 ps margin from the flow's and sign-off's slack on the
+       same 54,810 endpoints of run8, hold repair at FF alone, and port buffers kept out of hold
+       repair. Its layout (run10) has 10,161 hold cells and 114,802 cells, and has not yet been
+       through a whole sign-off run.
      - sign-off timing
    * - I-6
      - The egress buffer counts a frame as whole up to four core cycles after the fill counts
