@@ -46,6 +46,11 @@ stages, as in run8's third round. The flow needs six rounds, not the three we ai
 single-corner hold round leaves slew or setup work at SS, and each SS round leaves some hold at
 FF.
 
+The project's own checks pass on run10: the floorplan and scan rules (utilization 50.29%, 16
+chains of 1,421 to 1,572 flops, spread 9.8%), the clock report at SS and FF, the Vt mix (SLVT
+6.7%) and the four-state scan shift simulation through the chains as the tree stage stitched
+them again (16 chains, 3,272 shift cycles). The hand-off views were not built from run10.
+
 Clock targets
 -------------
 

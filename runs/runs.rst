@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slack is at SS in functional mode with 5% OCV, in ps;
 hold is the worst hold slack at the corner named. Each run has its record beside this file.
-signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run8's
+signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run9's
 sign-off run, against which its record check compares later runs.
 
 .. list-table::
@@ -161,3 +161,23 @@ sign-off run, against which its record check compares later runs.
      - 0 (sign-off drc)
      - 158,299
      - 21,899 (sign-off)
+   * - run9 (run9)
+     - 400bb79
+     - clean ``make signoff`` from an empty build folder, run8's flow: SIGNOFF PASS
+     - +28.3 (sign-off)
+     - 0
+     - +8.6 at FF (sign-off)
+     - 2 tracks (global)
+     - 0 (sign-off drc)
+     - 158,299
+     - 21,899 (run8's sign-off, same layout)
+   * - run10 (run10, hold)
+     - this record's commit
+     - hold variant: clock tree onwards, six ECO rounds; sign-off slack and electrical pass
+     - +26.9 (sign-off)
+     - 0
+     - +0.1 at FF (sign-off)
+     - 3 tracks (global)
+     - 0 (router)
+     - 114,802
+     - not measured
