@@ -92,6 +92,16 @@ flow from the RTL with the restructured scripts, in a build folder of its own, g
 DEF again (MD5 fd8226f5...). Its ECO rounds were then run once more with the round script as
 committed, and the last round's DEF was again run9's (MD5 7e4ba51b...).
 
+Hand-off views
+--------------
+
+``make views check-views`` in the same build folder, after the sign-off run, wrote the views from
+run9's database and passed their check (``views: PASS``: 29 VDD and 30 VSS straps as pins, the 30
+reserved M7 bands as obstructions). The Liberty at SS, TT and FF, the LEF, the netlist, the SDC of
+both modes and the SS parasitics are byte for byte those of run8's views. The SDC files are the
+router's own writing of the constraints: every clock, delay and reference pin is a plain value or
+object, with no procedure and no path into an installed tool.
+
 Further DRC draws
 -----------------
 
