@@ -197,3 +197,12 @@ name, and clock checks by the clock scripts.
        cycles did not finish within its five minutes.
      - flow-control model (flow_release, finding 11 of "Model checking of flow control and the
        merge pipeline")
+   * - I-7
+     - The specification's pin table puts the west pins on M4 and M6 and spreads each MAC port
+       over about 94 um at 0.18 um a pin, and the Interlaken pins at 0.21 um. The layout has every
+       west pin on M4, each MAC port in the west 65 um of its quarter at 0.123 um on average, and
+       the Interlaken pins at 0.22 um (run8, rebuilt as run9).
+     - low
+     - Open. The integration notes give the layout's figures; the specification's table has not
+       been corrected.
+     - floorplan check, integration notes
