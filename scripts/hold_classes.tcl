@@ -69,27 +69,6 @@ if {$spef ne "" && !$strip} {
   set parasitics "estimated from placement"
 }
 
-# Clock arrival at a register's clock pin, midway between early and late
-proc pin_clock_arrival {pin} {
-  set values {}
-  set vertex [lindex [$pin vertices] 0]
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {\(clock} [$path tag]]} {
-        lappend values [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if {[llength $values] == 0} {
-    return ""
-  }
-  # The timer's arrivals are in seconds
-  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 * 1e12}]
-}
-
 proc leaf_of {clock_pin} {
   set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
   if {[llength $driver] != 1} {
@@ -137,8 +116,8 @@ proc end_class {end} {
     return [list $class "" 0]
   }
   set start $launch_pin
-  set launch [pin_clock_arrival $start]
-  set capture [pin_clock_arrival $capture_pin]
+  set launch [sink_arrival $start [get_name [get_property $end startpoint_clock]]]
+  set capture [sink_arrival $capture_pin [get_name [get_property $end endpoint_clock]]]
   set skew [expr {$launch ne "" && $capture ne "" ? $capture - $launch : ""}]
   return [list $class $skew [expr {[leaf_of $start] eq [leaf_of $capture_pin]}]]
 }
