@@ -50,7 +50,7 @@ ci: check-tools ci-function synth place check-floorplan equivalence ci-early xch
 
 # Whole flow from a clean checkout, ECO included, then the project's own checks
 # and a full run of the sign-off command. Every check runs; any miss fails.
-SIGNOFF_FULL_JOBS ?= 4
+SIGNOFF_FULL_JOBS ?= 8
 
 signoff-run:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_FULL_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$(TOP) --record

@@ -1,15 +1,5 @@
 # Layout settings of ilkn_bridge from the clock tree on, read after flow/config.tcl
 
-# Flow variant
-# run8 is the signed-off flow. hold fixes the hold padding at its causes: scan
-# chains stitched again by clock leaf after the tree, RVT hold cells, a hold
-# margin taken from the table of flow against sign-off slack, and ECO rounds
-# that time their own new wires before they end.
-set flow_variant [env_or FLOW_VARIANT run8]
-if {$flow_variant ni {run8 hold}} {
-  error "unknown flow variant $flow_variant"
-}
-
 # Corners
 # Clock tree, routing and ECO repair hold at both corners. The SRAM views are
 # typical only and serve both.
@@ -24,32 +14,26 @@ foreach vt {LVT SLVT} {
 }
 lappend fast_libs $platform_dir/lib/NLDM/$ingress_macro.lib $platform_dir/lib/NLDM/$egress_macro.lib
 # Hold cells
-# The platform's dont-use pattern bars the kit's hold buffers (HBxp67), and the
-# RVT views were not read. In the hold variant the RVT hold buffers are freed
-# for hold repair alone: free during the other repairs, sizing took them as
-# small buffers, even on the test_mode port.
-set hold_cells {}
-if {$flow_variant eq "hold"} {
-  foreach corner {SS FF} {
-    set group asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
-    if {$corner eq "SS"} {
-      lappend slow_libs $platform_dir/lib/NLDM/$group
-    } else {
-      lappend fast_libs $platform_dir/lib/NLDM/$group
-    }
+# The platform's dont-use pattern bars the kit's hold buffers (HBxp67), and it
+# reads no RVT views. The RVT views of the buffer group are read here and the
+# RVT hold buffers are freed for hold repair alone: free during the other
+# repairs, sizing took them as small buffers, even on the test_mode port. They
+# give more delay per cell than the LVT buffer that repair takes by default.
+foreach corner {SS FF} {
+  set group asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+  if {$corner eq "SS"} {
+    lappend slow_libs $platform_dir/lib/NLDM/$group
+  } else {
+    lappend fast_libs $platform_dir/lib/NLDM/$group
   }
-  lappend dont_use_cells *_ASAP7_75t_R
-  set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 }
+lappend dont_use_cells *_ASAP7_75t_R
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 proc repair_hold {margin} {
-  if {[llength $::hold_cells] > 0} {
-    unset_dont_use [get_lib_cells $::hold_cells]
-  }
+  unset_dont_use [get_lib_cells $::hold_cells]
   repair_timing -hold -hold_margin $margin
-  if {[llength $::hold_cells] > 0} {
-    set_dont_use [get_lib_cells $::hold_cells]
-  }
+  set_dont_use [get_lib_cells $::hold_cells]
 }
 set corner_libs [dict create ss $slow_libs ff $fast_libs]
 set rcx_rules $platform_dir/rcx_patterns.rules
@@ -102,12 +86,9 @@ set insertion_margin_ps -18
 # port registers without a hold buffer chain on every bit.
 set pin_delay_buffer      BUFx2_ASAP7_75t_L
 set pin_delay_steps       12
-set pin_landing_aim_ps    25
-# The MAC inputs carry most of the port hold buffers, while the outputs had
-# hold to spare in run8 (+22.9 ps at FF after repair).
-if {$flow_variant eq "hold"} {
-  set pin_landing_aim_ps  10
-}
+set pin_landing_aim_ps    10
+# The MAC inputs carried most of the port hold buffers with an aim of 25 ps,
+# while the outputs had hold to spare in run8 (+22.9 ps at FF after repair).
 set pin_insertion_margin_ps 10
 
 # Clock tree: shift clocks of the divided domains
@@ -124,17 +105,14 @@ set landing_limit_ps           80
 
 # Timing repair
 set setup_margin_ps    10
-set hold_margin_ps     15
 # Sign-off's hold slack at FF fell short of the flow's by at most 5.8 ps on the
 # endpoints that the flow put under 30 ps (run8, runs/hold.rst).
-set port_hold_extra    {}
-if {$flow_variant eq "hold"} {
-  set hold_margin_ps   6
-  # Sign-off read the Interlaken inputs 9.5 ps worse than the flow on average
-  # and 13.4 ps at worst: their budgets take a reference register near the mean
-  # clock arrival, which the flow picks before it has the extracted wires.
-  set port_hold_extra  {ilkn_* 14}
-}
+set hold_margin_ps     6
+# Sign-off read the Interlaken inputs 9.5 ps worse than the flow on average
+# and 13.4 ps at worst, and the scan inputs 13.8 ps worse (run10): their
+# budgets take a reference register near the mean clock arrival, which the
+# flow picks before it has the extracted wires. These ports get extra padding.
+set port_hold_extra    {ilkn_* 14 scan_in* 14}
 # The ECO rounds repair slew and load on the extracted wires too, with this
 # share of each limit in hand: run2 left 13 pins at 0.356 ns against 0.32 ns.
 set eco_slew_margin_pct 10

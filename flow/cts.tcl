@@ -668,9 +668,7 @@ if {[llength $shift_cells] > 0} {
 detailed_placement
 estimate_parasitics -placement
 
-if {$flow_variant eq "hold"} {
-  source flow/scan_reorder.tcl
-}
+source flow/scan_reorder.tcl
 
 file delete $reports_dir/cts_tree.rpt
 tee -quiet -append -file $reports_dir/cts_tree.rpt {report_clock_latency}

@@ -45,15 +45,12 @@ proc cell_snapshot {} {
 }
 
 # Repairs of the round: design (slew and load), setup, hold
-# In the hold variant every cell that is a hold cell is left alone by the other
-# repairs, the port buffers that hold repair resized to one among them: a slew
-# repair at SS otherwise swapped them for fast buffers and undid the hold
-# padding of the FF round on the MAC inputs. A slew miss behind one is buffered.
+# Every hold cell is left alone by the other repairs, the port buffers that hold
+# repair resized to one among them: a slew repair at SS otherwise swapped them
+# for fast buffers and undid the hold padding of the FF round on the MAC
+# inputs. A slew miss behind one is buffered.
 set steps [env_or ECO_STEPS "design setup hold"]
 proc protect_hold_cells {} {
-  if {$::flow_variant ne "hold"} {
-    return
-  }
   set names {}
   foreach inst [$::block getInsts] {
     if {[string match HB* [[$inst getMaster] getName]]} {
@@ -65,16 +62,16 @@ proc protect_hold_cells {} {
   }
 }
 
-# The hold variant keeps setup repair from changing the clock tree, which its
-# steps for near misses may do, so that the hold padding of the FF round stands.
-set setup_options [expr {$flow_variant eq "hold" ? "-skip_last_gasp" : ""}]
+# Setup repair is kept from changing the clock tree, which its steps for near
+# misses may do, so that the hold padding of the FF round stands.
+set setup_options -skip_last_gasp
 
 # Port buffers
 # Hold repair sized port buffers down to hold cells (884 of them by the fifth
 # round), and a weak cell at a pin then drives the wire into the block: the slew
 # repair at SS buffered those wires and took back the MAC inputs' hold padding.
-# In the hold variant port buffers return to the port buffer cell and stay out
-# of hold repair. The clock pins keep the buffers of the clock tree stage.
+# Port buffers return to the port buffer cell and stay out of hold repair. The
+# clock pins keep the buffers of the clock tree stage.
 proc port_buffers {} {
   set names {}
   foreach bterm [$::block getBTerms] {
@@ -114,7 +111,7 @@ proc eco_repairs {steps} {
   if {"setup" in $steps} {
     repair_timing -setup -setup_margin $::setup_margin_ps {*}$::setup_options
   }
-  if {"hold" in $steps && $::flow_variant eq "hold"} {
+  if {"hold" in $steps} {
     # Without -hold_missed_only every call also pads endpoints that meet the
     # margin: a second pass that started at +8.9 ps added 4,275 hold cells.
     # The aim is 4 ps past the margin, since the rounds' extraction read hold
@@ -125,10 +122,6 @@ proc eco_repairs {steps} {
     repair_timing -hold -hold_margin [expr {$::hold_margin_ps + 4}] -hold_missed_only
     set_dont_use [get_lib_cells $::hold_cells]
     unset_dont_touch $ports
-    pad_port_hold
-    protect_hold_cells
-  } elseif {"hold" in $steps} {
-    repair_hold $::hold_margin_ps
     pad_port_hold
     protect_hold_cells
   }
@@ -215,9 +208,7 @@ set eco_clock_nets {}
 if {[env_or ECO_CLOCK 0]} {
   source flow/eco_clock.tcl
 }
-if {$flow_variant eq "hold"} {
-  restore_port_buffers
-}
+restore_port_buffers
 eco_repairs $steps
 set touched [legalize_and_unwire $before $eco_clock_nets]
 global_route -end_incremental
@@ -229,23 +220,21 @@ global_route -end_incremental
 # extraction, and the repairs run once more before detailed routing. Hold is
 # padded again too: without it the FF round ended at -1.3 ps, 7 ps under the
 # margin that its first pass had met.
-if {$flow_variant eq "hold"} {
-  set names_file $eco_to.touched
-  set names [open $names_file w]
-  puts $names [join [dict keys $touched] \n]
-  close $names
-  estimate_parasitics -global_routing
-  exec python3 flow/spef_without.py $eco_spef $names_file $eco_to.kept.spef
-  read_spef $eco_to.kept.spef
-  file delete $eco_to.kept.spef $names_file
-  puts [format "eco: second pass from setup %.1f ps, hold %.1f ps, %d slew misses" \
-    [sta::worst_slack -max] [sta::worst_slack -min] [slew_misses]]
-  set before [cell_snapshot]
-  global_route -start_incremental
-  eco_repairs $steps
-  set touched [dict merge $touched [legalize_and_unwire $before]]
-  global_route -end_incremental
-}
+set names_file $eco_to.touched
+set names [open $names_file w]
+puts $names [join [dict keys $touched] \n]
+close $names
+estimate_parasitics -global_routing
+exec python3 flow/spef_without.py $eco_spef $names_file $eco_to.kept.spef
+read_spef $eco_to.kept.spef
+file delete $eco_to.kept.spef $names_file
+puts [format "eco: second pass from setup %.1f ps, hold %.1f ps, %d slew misses" \
+  [sta::worst_slack -max] [sta::worst_slack -min] [slew_misses]]
+set before [cell_snapshot]
+global_route -start_incremental
+eco_repairs $steps
+set touched [dict merge $touched [legalize_and_unwire $before]]
+global_route -end_incremental
 puts "eco: [dict size $touched] nets routed again"
 
 # Detailed route of the touched nets

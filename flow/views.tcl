@@ -18,9 +18,7 @@ foreach vt {LVT SLVT} {
     lappend typical_libs $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
   }
 }
-if {$flow_variant eq "hold"} {
-  lappend typical_libs $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
-}
+lappend typical_libs $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 lappend typical_libs $platform_dir/lib/NLDM/$ingress_macro.lib $platform_dir/lib/NLDM/$egress_macro.lib
 dict set corner_libs tt $typical_libs
 if {![dict exists $corner_libs $corner]} {
