@@ -15,11 +15,6 @@ ECO_FROM      ?= $(FLOW_DIR)/5_route.odb
 ECO_SPEF      ?= $(ECO_FROM:.odb=.spef)
 CLOCK_LIMITS  ?=
 SLVT_LIMIT    ?= 32
-# run8 is the signed-off flow; hold is the flow that fixes hold padding at its
-# causes (flow/config_backend.tcl)
-FLOW_VARIANT  ?= run8
-export FLOW_VARIANT
-VARIANT_NOTE  := $(if $(filter-out run8,$(FLOW_VARIANT)), variant $(FLOW_VARIANT))
 
 BACKEND_ROUTER   := laypnr -no_splash -exit
 BACKEND_OPENROAD := openroad -threads $(FLOW_THREADS) -no_splash -exit
@@ -38,20 +33,14 @@ space            := $() $()
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
-# ECO rounds on the routed database, each from the last one's extraction: SS,
-# then FF, then two rounds with the clock edits, the first at SS and the last at
-# SS and FF together, so that hold padding at FF keeps setup at SS. Then rounds
-# of slew, load and setup repair at SS and FF: the timing repairs leave weak
-# drivers on new buffers, and a round's new nets have no parasitics until the
-# next extraction, so its own repairs cannot see what its new wires cost (in
-# run7 the fifth round's design repair took setup from +10.7 to -28.1 ps after
-# routing). Each later round repairs what the last one's extraction shows. Each
+# ECO rounds on the routed database, each from the last one's extraction: SS
+# with the clock edits, then hold at FF alone, since with both corners in one
+# session the divided clocks take the slow latency up to their dividers at FF
+# too; then slew, load and setup at both, hold at FF again for what the setup
+# repair took back, and slew at SS behind the new hold cells, twice. Each round
+# times its own new wires from their global routes before it ends. Each
 # round's target ends with the final stage.
-ifeq ($(FLOW_VARIANT),hold)
 ECO_ROUNDS := eco eco2 eco3 eco4 eco5 eco6
-else
-ECO_ROUNDS := eco eco2 eco3 eco4 eco5 eco6 eco7 eco8
-endif
 ECO_LAST   := $(lastword $(ECO_ROUNDS))
 ECO_REPAIR := design setup hold
 
@@ -70,29 +59,12 @@ $(FLOW_DIR)/5_$(1).odb: $(FLOW_DIR)/$(1).sum
 endef
 
 ECO_DB := $(FLOW_DIR)/5_
-ifeq ($(FLOW_VARIANT),hold)
-# Hold variant: SS with the clock edits, then hold at FF alone, since with both
-# corners in one session the divided clocks take the slow latency up to their
-# dividers at FF too; then slew, load and setup at both, hold at FF again for
-# what the setup repair took back, and slew at SS behind the new hold cells,
-# twice. Each round times its own new wires from their global routes before it
-# ends.
 $(eval $(call eco_round,eco,$(ECO_FROM),$(ECO_SPEF),ss,$(ECO_REPAIR),1))
 $(eval $(call eco_round,eco2,$(ECO_DB)eco.odb,$(ECO_DB)eco.spef,ff,design hold,))
 $(eval $(call eco_round,eco3,$(ECO_DB)eco2.odb,$(ECO_DB)eco2.spef,ss ff,design setup,))
 $(eval $(call eco_round,eco4,$(ECO_DB)eco3.odb,$(ECO_DB)eco3.spef,ff,hold,))
 $(eval $(call eco_round,eco5,$(ECO_DB)eco4.odb,$(ECO_DB)eco4.spef,ss,design,))
 $(eval $(call eco_round,eco6,$(ECO_DB)eco5.odb,$(ECO_DB)eco5.spef,ss,design,))
-else
-$(eval $(call eco_round,eco,$(ECO_FROM),$(ECO_SPEF),ss,$(ECO_REPAIR),))
-$(eval $(call eco_round,eco2,$(ECO_DB)eco.odb,$(ECO_DB)eco.spef,ff,$(ECO_REPAIR),))
-$(eval $(call eco_round,eco3,$(ECO_DB)eco2.odb,$(ECO_DB)eco2.spef,ss,$(ECO_REPAIR),1))
-$(eval $(call eco_round,eco4,$(ECO_DB)eco3.odb,$(ECO_DB)eco3.spef,ss ff,$(ECO_REPAIR),1))
-$(eval $(call eco_round,eco5,$(ECO_DB)eco4.odb,$(ECO_DB)eco4.spef,ss ff,design setup,))
-$(eval $(call eco_round,eco6,$(ECO_DB)eco5.odb,$(ECO_DB)eco5.spef,ss ff,design setup,))
-$(eval $(call eco_round,eco7,$(ECO_DB)eco6.odb,$(ECO_DB)eco6.spef,ss ff,design setup,))
-$(eval $(call eco_round,eco8,$(ECO_DB)eco7.odb,$(ECO_DB)eco7.spef,ss ff,design setup,))
-endif
 
 # Content sums
 CTS_INPUTS    := $(BACKEND_CONFIG) flow/cts.tcl flow/scan_reorder.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SDC) $(SHIFT_SDC)
@@ -102,7 +74,7 @@ CLOCK_INPUTS  := $(BACKEND_CONFIG) scripts/clock_report.tcl $(FLOW_DIR)/6_final.
 
 define backend_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)$(VARIANT_NOTE)"; } > $@.new
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -27,7 +27,7 @@ VIEWS_INPUTS := $(BACKEND_CONFIG) flow/views.tcl $(FLOW_DIR)/6_final.odb $(FLOW_
 
 define views_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)$(VARIANT_NOTE)"; } > $@.new
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
