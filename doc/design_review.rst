@@ -203,6 +203,6 @@ name, and clock checks by the clock scripts.
        west pin on M4, each MAC port in the west 65 um of its quarter at 0.123 um on average, and
        the Interlaken pins at 0.22 um (run8, rebuilt as run9).
      - low
-     - Open. The integration notes give the layout's figures; the specification's table has not
-       been corrected.
+     - Fixed in the specification (Floorplan): its table now gives the layout's edges, layers and
+       pitches, and the integration notes list each group's span.
      - floorplan check, integration notes

@@ -518,16 +518,24 @@ north-south hauls are write paths (port_rx to ingress staging, split broadcast t
 take a register more easily. Where an egress macro stands above an ingress pair (E0, E3 and part
 of E2) the gap between them (the height less 2 x 84 um) is kept as a routing channel.
 
-=========== ============================================================ ============================
-edge        pins                                                         layers
-=========== ============================================================ ============================
-north       4 x 531 MAC pins, each port across its quarter of the width  M5 and M7, about 0.18 um per
-            (about 94 um), ``clk_port_out`` at the centre                pin
-south       600 Interlaken pins across the centre third (125 um)         M5 and M7, about 0.21 um per
-                                                                         pin
-west        112 AXI pins and 40 clock, reset, test and scan pins, above  M4 and M6
-            the west ingress pairs
-=========== ============================================================ ============================
+====== ============================================================== ==========================
+edge   pins                                                           layers and pitch
+====== ============================================================== ==========================
+north  4 x 531 MAC pins, each port in the west 65 um of its quarter   M5 and M7 interleaved,
+       of the width, up to the keep-out of its egress macro, receive  0.123 um apart on average
+       pins west of transmit pins; ``clk_port_out`` among MAC2's
+       receive pins
+south  600 Interlaken pins across the centre third (134 to 268 um),   M5 and M7 interleaved,
+       transmit west of receive                                       0.22 um apart
+west   112 AXI pins with ``clk_core`` among them at the middle of the M4, 0.672 or 0.768 um
+       edge, then 39 scan clock, reset, test, scan and                apart
+       ``clk_half_out`` pins above them, over the west ingress pairs
+====== ============================================================== ==========================
+
+The pins are on every second track of their layer, clear of the supply straps and the M7 bands.
+The MAC ports use less than their quarter because the egress macros' keep-outs take the rest of
+the north edge. The position of each group is listed in "Integration of ilkn_bridge" (Pins and
+sides).
 
 **M7 reservation.** One third of the M7 tracks is left to the top level for SerDes lanes
 crossing the block north to south. It is reserved as routing blockages in evenly spaced vertical
