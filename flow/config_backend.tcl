@@ -81,14 +81,22 @@ set landing_aim_ps     40
 set insertion_margin_ps -18
 
 # Clock tree: clk_port_out pin delay
-# Buffers at the pin bring the pin's clock to within pin_landing_aim_ps of the
-# mean clk_port sink, so that MAC inputs, timed from the pin, meet hold at the
-# port registers without a hold buffer chain on every bit.
+# Buffers at the pin hold the pin's clock back towards the mean clk_port sink,
+# so that MAC inputs, timed from the pin, meet hold at the port registers
+# without a hold buffer chain on every bit. The clock tree stage sets them on
+# placement parasitics, and the first ECO round adds more on the extracted
+# wires, both at SS: the pin goes to pin_landing_aim_ps before the mean sink,
+# within the divided insertion limit less pin_insertion_margin_ps.
+# The MAC inputs' hold is timed at FF, where the pin's small buffers are
+# faster against the tree than at SS: in run11 the pin led the mean sink by
+# 8.3 ps at SS and by 28.9 ps at FF, and the MAC inputs took 1,646 hold cells.
+# The aim is therefore 20 ps after the mean at SS, so that the insertion limit
+# is what binds. The MAC outputs, whose hold a later pin reduces, launch from
+# the same leaves and add the register's clock-to-output; they had hold to
+# spare in run8 (+22.9 ps at FF after repair).
 set pin_delay_buffer      BUFx2_ASAP7_75t_L
 set pin_delay_steps       12
-set pin_landing_aim_ps    10
-# The MAC inputs carried most of the port hold buffers with an aim of 25 ps,
-# while the outputs had hold to spare in run8 (+22.9 ps at FF after repair).
+set pin_landing_aim_ps    -20
 set pin_insertion_margin_ps 10
 
 # Clock tree: shift clocks of the divided domains
@@ -116,6 +124,8 @@ set port_hold_extra    {ilkn_* 14 scan_in* 14}
 # The ECO rounds repair slew and load on the extracted wires too, with this
 # share of each limit in hand: run2 left 13 pins at 0.356 ns against 0.32 ns.
 set eco_slew_margin_pct 10
+# Passes of slew repair on a round's own extraction, after its detailed route
+set eco_slew_passes     2
 
 # Clock edits of the ECO rounds (flow/eco_clock.tcl)
 # The targets are aimed at with 4 ps in hand, since the edited clock nets are
@@ -167,6 +177,22 @@ proc sink_arrival {pin clock_name {scene {}}} {
     return [expr {($early + $late) / 2}]
   }
   return ""
+}
+
+# Clock arrival at an output port, the mean of early and late, from the first
+# of the clocks named that reaches it
+proc pin_arrival {port clock_names {scene {}}} {
+  set scene_option {}
+  if {$scene ne ""} {
+    set scene_option [list -scene $scene]
+  }
+  with_output_to_variable text {report_arrival {*}$scene_option -digits 2 [get_ports $port]}
+  foreach clock_name $clock_names {
+    if {[regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  error "no arrival of $clock_names at $port"
 }
 
 # Sources of the divided clocks

@@ -556,16 +556,8 @@ detailed_placement
 # take and give their data sit at the leaves of the clk_port tree. A pin that
 # leads the leaves by the whole tree makes every MAC input a hold miss, so
 # buffers at the pin hold it back to pin_landing_aim_ps before the mean
-# clk_port sink, within the divided insertion limit.
-proc pin_arrival {port clock_names} {
-  with_output_to_variable text {report_arrival -digits 2 [get_ports $port]}
-  foreach clock_name $clock_names {
-    if {[regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-      return [expr {($early + $late) / 2}]
-    }
-  }
-  error "no arrival of $clock_names at $port"
-}
+# clk_port sink, within the divided insertion limit less its margin. The first
+# ECO round sets the pin again on the extracted wires (flow/eco_clock.tcl).
 set pin_delay_cells {}
 estimate_parasitics -placement
 set port_mean [lindex [clock_arrivals clk_port 2] 0]

@@ -237,27 +237,52 @@ set touched [dict merge $touched [legalize_and_unwire $before]]
 global_route -end_incremental
 puts "eco: [dict size $touched] nets routed again"
 
-# Detailed route of the touched nets
-repair_antennas {*}$antenna_diode
-detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
-set violations 0
-if {[file exists $reports_dir/eco_drc.rpt]} {
-  set drc [open $reports_dir/eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $drc]]
-  close $drc
+# Detailed route of the touched nets, and extraction
+proc route_and_extract {} {
+  repair_antennas {*}$::antenna_diode
+  detailed_route -output_drc $::reports_dir/eco_drc.rpt -verbose 1
+  set violations 0
+  if {[file exists $::reports_dir/eco_drc.rpt]} {
+    set drc [open $::reports_dir/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $drc]]
+    close $drc
+  }
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $::eco_to.spef
+  read_spef $::eco_to.spef
+  return $violations
+}
+set violations [route_and_extract]
+
+# Slew passes on the round's own extraction
+# A net that the second pass repaired can still come out over the slew limit
+# once it is routed, where its detailed route is longer than its global route:
+# in a trial of this flow, two pins beside the clk_port_out pin ended the last
+# round 1 and 10 ps over the limit, against a 10% margin on the estimate. A
+# round that repairs slew mends such pins on its own extraction and routes
+# again, up to eco_slew_passes times.
+set slew_passes 0
+while {"design" in $steps && [slew_misses] > 0 && $slew_passes < $eco_slew_passes} {
+  incr slew_passes
+  puts "eco: slew pass $slew_passes from [slew_misses] pins over the limit"
+  set before [cell_snapshot]
+  global_route -start_incremental
+  protect_hold_cells
+  repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+  set touched [dict merge $touched [legalize_and_unwire $before]]
+  global_route -end_incremental
+  set violations [expr {$violations + [route_and_extract]}]
 }
 
 write_db  $eco_to.odb
 write_def $eco_to.def
 
 # Slack after the round
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $eco_to.spef
-read_spef $eco_to.spef
 set report [open $reports_dir/eco_[file tail $eco_to].rpt w]
 puts $report "ECO at corners $corners from $eco_from with $eco_spef, repairs: $steps"
 puts $report [format "nets routed again       %d" [dict size $touched]]
 puts $report [format "router violations       %d" $violations]
+puts $report [format "slew passes             %d" $slew_passes]
 if {[info exists landing_cells]} {
   puts $report [format "clock edits             %d delay stages taken out, %d landing stages added, worst landing before %+.1f ps" \
     [llength $late_stages] [llength $landing_cells] $worst_landing]
