@@ -571,16 +571,19 @@ core tree. The flow therefore adds a small delay at the core root and one stage 
 of the core registers that exchange data with the divided domains, within the insertion limit.
 The leaf stages are added net by net, so that leaves that start early climb furthest. This
 departs from the plan of no matched delay. A leaf net can hold an early crossing register beside
-a later one, so the stage alone leaves some registers early. The third and fourth ECO rounds
-therefore take a stage off each leaf net that passed the core insertion limit, and then give every
-core register or SRAM that still lands more than 76 ps before its divided partner a stage on its
-own clock pin, shared only with the other early registers of its leaf net. In run8 the core
-insertion is 346.3 ps and the clk_port landing +76.2 ps at SS (see "Integration of ilkn_bridge", "Clocks
-and resets").
+a later one, so the stage alone leaves some registers early. The first ECO round therefore
+takes a stage off each leaf net that passed the core insertion limit, and then gives every core
+register or SRAM that still lands more than 76 ps before its divided partner a stage on its own
+clock pin, shared only with the other early registers of its leaf net. In run13 the core
+insertion is 345.6 ps and the clk_port landing +78.5 ps at SS (see "Integration of ilkn_bridge",
+"Clocks").
 
-Two more delays keep hold repair small. Buffers at the ``clk_port_out`` pin hold it back to about
-25 ps before the mean clk_port sink, since the MAC inputs are timed from that pin and would
-otherwise each need a chain of hold buffers. In shift, the half and port muxes pass scan_clk
+Two more delays keep hold repair small. Buffers at the ``clk_port_out`` pin hold it back towards
+the mean clk_port sink, since the MAC inputs are timed from that pin and would otherwise each need
+a chain of hold buffers. Hold is timed at FF, where the pin's buffers are faster against the tree
+than at SS, so the clock tree stage and the first ECO round aim the pin 20 ps after the mean sink
+at SS, within the divided insertion limit less 10 ps (run13: 13.9 ps after the mean at SS and
+16.3 ps before it at FF on the routed layout). In shift, the half and port muxes pass scan_clk
 straight on, without the core mux, divider and inverter ahead of them in functional mode. Buffers
 on their scan_clk inputs make up that delay, so that the clk_port sinks land against the core
 sinks in shift as they do in functional mode (+83 ps against +82 ps at the clock tree stage of
@@ -634,8 +637,10 @@ STAGE_DEPTH   synthesized cells       placed cells                    workload l
 
 The synthesized counts are of commit 928ab34, and the area cut was measured at depth 2 only
 (see the run records "Synthesis at each staging depth" and "First full synthesis and the area
-cut"). The placed count of the area-cut netlist after the clock tree and hold repair is not yet
-measured. The first route, on the older 122,264-cell netlist, grew to 152,600 cells.
+cut"). The frozen netlist of the area cut (93,618 cells) was placed at 104,184 cells with scan and
+port buffers, and routed at 114,458 cells in run13, 9,813 of them hold cells (runs/run13.rst
+gives what each step adds). The first route, on the older 122,264-cell netlist, grew to 152,600
+cells.
 
 The planned size is corrected. The block is about 93,000 synthesized cells, against the 55,000
 planned, and the requirements' figure of about 50,000 is not met. The library has only

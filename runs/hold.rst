@@ -1,5 +1,5 @@
-Hold padding by cause (run8) and the hold variant of the flow (run10)
-=====================================================================
+Hold padding by cause (run8) and the hold flow (run10 to run13)
+=================================================================
 
 run8's final layout holds 53,092 cells named ``hold*`` next to 104,184 placed cells: 14,529 from
 the clock tree stage's repair at SS and the rest from the ECO rounds, 26,447 of them in the
@@ -82,13 +82,16 @@ one class: the Interlaken inputs stand 9.5 ps worse at sign-off on average and 1
 Their budgets take a reference register near the mean ``clk_core`` arrival, and the flow picks
 it when it reads the constraints, before the extracted wires are loaded. Every other class
 stays within 5.8 ps where the flow pads (under 30 ps). The hold variant therefore pads to 6 ps,
-and the Interlaken inputs to 6 + 14 ps.
+and the Interlaken inputs to 6 + 14 ps. run10's sign-off run then read the scan inputs 13.8 ps
+under the flow for the same reason (their budgets take the same kind of reference register), and
+from run11 on they are padded like the Interlaken inputs.
 
 The hold variant
 ----------------
 
-``FLOW_VARIANT=hold`` (default ``run8``) changes the flow from the clock tree on. Each change
-answers one class above:
+The hold variant changed the flow from the clock tree on, behind ``FLOW_VARIANT=hold`` while
+run8's flow was the signed-off one. From run11 on it is the only flow, and run8's settings are
+gone. Each change answers one class above:
 
 - **Scan chains stitched again by clock leaf** after the tree is built (``flow/scan_reorder.tcl``).
   Each chain keeps its flops, its first and last flop and its order of domains; within a domain
@@ -115,8 +118,8 @@ answers one class above:
 Attempts at the ECO rounds
 --------------------------
 
-All attempts share one clock tree and route of the hold variant (commit of this record, build
-folder of run10). The clock tree stage's hold repair at SS, on placement parasitics with the
+All attempts share one clock tree and route of the hold variant (build folder of run10), which
+run11 rebuilt byte for byte from a clean checkout. The clock tree stage's hold repair at SS, on placement parasitics with the
 new margin, inserted 4,385 hold cells against run8's 14,529, and the reordered chains need 648 of
 them against 3,564. The first start of the variant freed the RVT buffers for every repair, and
 the route stage stopped: sizing had rebuffered ``test_mode``, and the constraints' search for
@@ -159,3 +162,44 @@ What each try showed:
   instead, so the MAC inputs take 1,645 of them.
 - The repair's own estimate read hold 2.1 to 4.4 ps higher than the round's extraction, so the
   ECO rounds aim 4 ps past the 6 ps margin (try 7 on).
+
+The clk_port_out pin at FF (run13)
+----------------------------------
+
+run12, the clean sign-off of the flow above, ended at 10,176 hold cells, 176 over the aim of
+fewer than 10,000, and its MAC inputs took 1,646 of them (runs/run12.rst). The MAC buses are timed
+from the ``clk_port_out`` pin with a minimum delay of 0 ps, so every MAC input must arrive after
+the port register's clock by the pin's lead on that register, plus the 10 ps hold uncertainty and
+the flow's 6 ps margin. The clock tree stage held the pin back to 10 ps ahead of the mean clk_port
+sink at SS, on placement parasitics, and in the final layout the pin led by 8.3 ps at SS but by
+28.9 ps at FF, where hold is timed: the pin's three BUFx2 delay buffers speed up more from SS to
+FF than the clock tree does.
+
+run13 gives the pin more delay where that can be measured: the first ECO round, which already
+makes the clock edits on the extracted wires at SS, adds BUFx2 stages at the pin while the pin
+stays within the divided insertion limit less its 10 ps margin (410 ps), and the aim at SS is now
+20 ps after the mean sink, so that the limit is what binds. One stage went in (388.9 to 406.5 ps
+by the round's timer); a second read 424.0 ps and was taken out again. The MAC outputs, which a
+later pin leaves less hold, launch from the same leaves and add the register's clock-to-output;
+the output ports took one hold cell more than in run12.
+
+A first trial added the second stage too, because the stage was held before the loop could take
+it out: the final clock report read the pin at 426.3 ps and failed, with 9,340 hold cells. With
+the stage held only after the loop, the trial from run12's placement ended at 9,808 hold cells,
+but the last round left two pins 1 and 10 ps over the slew limit at SS beside the pin, where its
+new wires ran longer than their global routes. Each round that repairs slew now mends the pins
+still over the limit on its own extraction after the detailed route, and routes again, up to two
+passes; the first round used both, and the sixth round then had nothing left to do.
+
+The clean build of that commit (run13, runs/run13.rst) repeats the trial's final DEF byte for byte:
+
+====================================== ============ ============
+figure                                 run12        run13
+====================================== ============ ============
+``clk_port_out`` pin at SS (ps)        384.3        406.4
+pin against the mean sink at SS (ps)   -8.3         +13.9
+pin against the mean sink at FF (ps)   -28.9        -16.3
+hold cells on MAC inputs               1,646        1,273
+hold cells on output ports             151          152
+hold cells in all                      10,176       9,813
+====================================== ============ ============

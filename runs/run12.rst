@@ -125,7 +125,7 @@ What limits the count now:
 - **Crossings** (3,122) are the largest class. The clk_port sinks land up to 46 ps after the core
   sinks at FF, and the structure that would narrow that gap without per-leaf stages (a core branch
   of its own for the crossing registers, or divided trees faster by the divider's delay) is the
-  same change that finding the clock margins needs; it was not tried.
+  same change that more margin on the clock targets needs; it was not tried.
 - **Scan hops** (2,560): about one cell for every ten SI pins, where chains still change leaf or
   where a hop with no logic between neighbours stays under the margin at FF.
 - **MAC inputs** (1,646): the clock tree stage aims the ``clk_port_out`` pin 10 ps ahead of the

@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slack is at SS in functional mode with 5% OCV, in ps;
 hold is the worst hold slack at the corner named. Each run has its record beside this file.
-signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run9's
+signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run13's
 sign-off run, against which its record check compares later runs.
 
 .. list-table::
@@ -172,7 +172,7 @@ sign-off run, against which its record check compares later runs.
      - 158,299
      - 21,899 (run8's sign-off, same layout)
    * - run10 (run10, hold)
-     - this record's commit
+     - a6649b1
      - hold variant: clock tree onwards, six ECO rounds; sign-off slack and electrical pass
      - +26.9 (sign-off)
      - 0
@@ -181,3 +181,35 @@ sign-off run, against which its record check compares later runs.
      - 0 (router)
      - 114,802
      - not measured
+   * - run11 (run12)
+     - d9cbddd
+     - clean ``make signoff`` of the hold flow; same final DEF as run12; sign-off cut off with
+       its machine after 18 passed checks
+     - not reached
+     - not reached
+     - not reached
+     - 3 tracks (global)
+     - 0 (router)
+     - 114,818
+     - not reached
+   * - run12 (run12)
+     - adc89d5
+     - clean ``make signoff`` of the hold flow on a new machine: SIGNOFF PASS
+     - +26.9 (sign-off)
+     - 0
+     - +5.6 at FF (sign-off)
+     - 3 tracks (global)
+     - 0 (sign-off drc)
+     - 114,818
+     - 18,075 (sign-off)
+   * - run13 (run13, hold)
+     - 253531f
+     - clean ``make signoff`` with the ``clk_port_out`` pin set on the extracted wires and slew
+       passes in the ECO rounds: SIGNOFF PASS; release 1.0
+     - +29.2 (sign-off)
+     - 0
+     - +5.7 at FF (sign-off)
+     - 3 tracks (global)
+     - 0 (sign-off drc, three draws)
+     - 114,458
+     - 18,044 (sign-off)

@@ -9,62 +9,65 @@ XOFF bits on the Interlaken side carry flow control between the two. The block r
 `clk_core` at 1.0625 GHz and divides it by 2 and 4 for the register interface and the MAC buses.
 It holds 12 SRAM macros (eight 256x128, four 256x256).
 
-<img src="doc/placement.png" width="800" alt="placement of run8: ingress macro pairs on the south edge, egress macros on the north edge, cells coloured by unit">
+<img src="doc/placement.png" width="800" alt="placement of run13: ingress macro pairs on the south edge, egress macros on the north edge, cells coloured by unit">
 
-Placement of run9's final layout (run8's, rebuilt), drawn by `make placement-picture`
-(doc/placement.png is its output): standard cells coloured by unit, SRAM macros named, the reserved M7 bands in blue and the
-pin groups on the edges. Synthesis keeps unit names on flops and macros only, so each gate takes
-the unit of most of its neighbours and the borders between units are approximate. Repair and
-hold buffers are grey. The routed picture is in runs/run8.rst.
+Placement of run13's final layout, drawn by `make placement-picture` (doc/placement.png is its
+output): standard cells coloured by unit, SRAM macros named, the reserved M7 bands in blue and
+the pin groups on the edges. Synthesis keeps unit names on flops and macros only, so each gate
+takes the unit of most of its neighbours and the borders between units are approximate. Repair
+and hold cells are grey. The routed picture is in runs/run13.rst.
 
-**Status: signed off (run9).** The full RTL passes every testbench run, and the RTL is frozen at
-commit 1769c6e: its scan netlist holds 16,265.2 um2 of cells, which with the 22,407.8 um2 of
-macros at 48% utilization gives the fixed outline of 401.760 x 200.880 um (80,705.5 um2).
+**Status: release 1.0, signed off (run13).** The full RTL passes every testbench run, and the RTL
+is frozen at commit 1769c6e: its scan netlist holds 16,265.2 um2 of cells, which with the
+22,407.8 um2 of macros at 48% utilization gives the fixed outline of 401.760 x 200.880 um
+(80,705.5 um2).
 
-run9 is one `make signoff` from a clean checkout of commit 400bb79 into an empty build folder:
-the frozen RTL taken through synthesis, placement, clock tree, routing and eight scripted ECO
+run13 is one `make signoff` from a clean checkout of commit 253531f into an empty build folder:
+the frozen RTL taken through synthesis, placement, clock tree, routing and six scripted ECO
 rounds, the project's own checks and a whole run of the sign-off command in both modes at SS, TT
-and FF, which ended in SIGNOFF PASS (runs/run9.rst). It rebuilt run8's layout byte for byte, so
-the hand-off views of run8 describe it too. One item stays open in
-[signoff/pending](signoff/pending): the placed size, three times the requirements' estimate,
-most of it hold cells. IR drop is held to the block's own limit of 3% at its M7 pins.
+and FF, which ended in SIGNOFF PASS (runs/run13.rst). Its flow fixes hold padding at its causes
+(runs/hold.rst): the layout carries 9,813 hold cells in 114,458 cells, where run8's flow, signed
+off in run9, carried 53,092 in 158,299. One item stays open in
+[signoff/pending](signoff/pending): the placed size, twice the requirements' estimate. IR drop
+is held to the block's own limit of 3% at its M7 pins.
 
-The default flow is still run8's. A second flow, `FLOW_VARIANT=hold`, fixes the hold padding at
-its causes and ends with 10,161 hold cells in 114,802 cells instead of 53,092 in 158,299
-(run10, runs/hold.rst). It passes the project's own checks and the sign-off command's slack and
-electrical checks (runs/run10.rst) but has not been through a whole sign-off run, so it is not
-the default yet.
+## Release 1.0
+
+Version 1.0 is the commit tagged `v1.0`. Its sign-off run is run13, the clean `make signoff` of
+commit 253531f. The commits after 253531f up to the release change only documents, run records
+and the wording of the pending size row, which now gives run13's counts; nothing that the flow
+reads has changed. The hand-off to chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF, SDC of both modes, latency reports) is built from the release run's database by
+`make views check-views`, and [doc/integration.rst](doc/integration.rst) tells the chip team
+what it needs.
 
 ## Targets against results
 
-Figures name the run that made them; the records are in [runs/](runs/runs.rst). run9 is the
-clean rebuild of run8: the frozen netlist taken through placement, clock tree, routing and eight
-ECO rounds (SS, FF, SS with clock edits, SS and FF together with clock edits, then four rounds of
-slew, load and setup repair at SS and FF) and a whole run of the sign-off command. Its layout and
-the figures of its sign-off run are run8's.
+Figures name the run that made them; the records are in [runs/](runs/runs.rst).
 
 | target | limit | result | run |
 |---|---|---|---|
-| setup, both modes | 0 ps or more at SS and FF, 5% OCV, 3% uncertainty | +28.3 ps (func, SS), +1,482.5 ps (shift, SS); met at TT and FF (sign-off) | run9 |
-| hold, both modes | 0 ps or more at SS, TT and FF | +30.1 / +19.0 / +8.6 ps at SS / TT / FF in both modes (sign-off) | run9 |
-| skew | 80 ps per clock | 64.9 / 5.0 / 27.8 ps (core, half, port, SS) | run9 |
-| insertion | clk_core 350 ps, divided and forwarded pins 420 ps | 346.3 / 363.7 / 406.4 ps, pins 370.4 and 366.1 ps (SS) | run9 |
-| divided-clock landing | within 80 ps of the core sinks | clk_half +35.6 ps, clk_port +76.2 ps (SS); +19.7 and +45.2 ps (FF) | run9 |
-| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | pass; worst slew 0.306 ns against 0.32 ns at SS (sign-off) | run9 |
-| LVS, equivalence, RTL match, crossings, grid, macros, power, routing, gate simulation | pass | pass (sign-off) | run9 |
-| clocks, constrained, exceptions, port budgets (sdc) | pass; budgets counted from the mean clock arrival | pass in both modes (sign-off) | run9 |
-| IR drop | 3% per rail | 1.11% VDD, 1.26% VSS, fed at the M7 pins | run9 |
-| DRC | no rule beyond a stock block's | pass on 173 sampled windows, and on two further draws of 173 (seeds 2 and 3) | run9 |
-| Vt mix | SLVT 32% of cells or less | 2.8% | run9 |
-| utilization | 48% at the outline | 48.05% at floorplan, 55.05% routed | run9 |
-| M7 reservation | a third of the tracks | 33.5% in 30 bands | run9 |
-| scan | 16 chains within 10% | 16 chains of 1,421 to 1,572 flops, spread 9.8%; shift simulation passes | run9 |
-| size | about 50,000 placed cells | **104,184 placed, 158,299 routed (not met)**; hold variant 114,802 routed | run9, run10 |
+| setup, both modes | 0 ps or more at SS and FF, 5% OCV, 3% uncertainty | +29.2 ps func at SS (+207.4 at FF); shift +1,612.7 ps at SS | run13 |
+| hold, both modes | 0 ps or more at SS, TT and FF | +5.7 ps func at FF (+14.9 at TT, +27.1 at SS); shift +5.7 ps at FF | run13 |
+| skew | 80 ps per clock | 62.4 / 5.8 / 26.8 ps (core, half, port, SS) | run13 |
+| insertion | clk_core 350 ps, divided and forwarded pins 420 ps | 345.6 / 365.7 / 406.3 ps, pins 371.4 and 406.4 ps (SS) | run13 |
+| divided-clock landing | within 80 ps of the core sinks | clk_half +37.7 ps, clk_port +78.5 ps (SS); +22.9 and +46.0 ps (FF) | run13 |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | 0 pins over; worst slew 287.0 ps against 320 ps (SS) | run13 |
+| LVS, equivalence, RTL match, crossings, grid, macros, power, routing, gate simulation | pass | pass (sign-off) | run13 |
+| clocks, constrained, exceptions, port budgets (sdc) | pass; budgets counted from the mean clock arrival | pass in both modes (sign-off) | run13 |
+| IR drop | 3% per rail | 1.04% on VDD, 1.25% on VSS, fed at the M7 pins | run13 |
+| DRC | no rule beyond a stock block's | 0 violations on 173 of 861 windows, and 0 on each of two further draws of 173; 87,558 markers in the 15 rules that stock blocks break too, not judged | run13 |
+| Vt mix | SLVT 32% of cells or less | 6.7% (RVT hold cells 8.5%) | run13 |
+| utilization | 48% at the outline | 48.05% at floorplan, 50.26% routed | run13 |
+| M7 reservation | a third of the tracks | 33.5% in 30 bands | run13 |
+| scan | 16 chains within 10% | 16 chains of 1,421 to 1,572 flops, spread 9.8%; shift simulation passes | run13 |
+| size | about 50,000 placed cells | **104,184 placed, 114,458 routed (not met)** | run13 |
+| hold cells | fewer than 10,000 (aim of the closure) | 9,813 | run13 |
 | throughput | 99.9% of line rate, 64-byte frames | 100.00% | bench workload |
 | first-word latency | 14 core cycles | 9 (worst seen 10) | bench latency |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (one survivor, below) | sign-off mutants, run9 |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | sign-off coverage, run9 |
-| sign-off | SIGNOFF PASS in both modes at SS and FF | **SIGNOFF PASS**, whole run | run9 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (one survivor, below) | run13 |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | run13 |
+| sign-off | SIGNOFF PASS in both modes at SS and FF | **SIGNOFF PASS**, whole run | run13 |
 
 The surviving control mutant loads tag word 110 of port 1 without its write enable. It can only
 show with overlapping regions, which the register interface forbids, so no bench run reaches it.
@@ -74,21 +77,30 @@ port cycle and loses a frame without it; the three words at the per-port limit r
 as a model run with a delay of two port cycles did not finish within its five minutes (see "Model
 checking of flow control and the merge pipeline", finding 11).
 
-Known weaknesses of the signed-off layout, each with its record:
+## What stays open
 
-- The signed-off flow pads hold at every endpoint under a 15 ps margin at FF, in both modes, and
-  its layout carries 53,092 hold cells, most of its growth past the estimated size (review item
-  I-5, signoff/pending). The hold variant (run10) cuts them to 10,161 but is not signed off yet,
-  needs six ECO rounds where we aimed for three, and meets hold at sign-off by 0.1 ps only, on a
-  scan input whose budget the flow reads 14 ps more kindly (runs/hold.rst, runs/run10.rst).
-- The clock targets have little in hand at SS: 3.7 ps on the core insertion and 3.8 ps on the
-  clk_port landing (run9). Both meet on the core crossing registers, and the window between them
-  is narrower than the landing stages of the clock tree can place (runs/run10.rst).
-- The SRAM macros have typical timing views only and no layout, so paths through them are
-  estimates, and LVS and DRC take them as their LEF pins; the kit has no LVS deck, so sign-off
-  traced metal and vias to the cells' pins and extracted no device. DRC ran on 173 of the die's
-  861 windows in each of three draws (run9's sign-off run, seeds 2 and 3); the draws may overlap,
-  and the sign-off reports do not say where each window lies (runs/run9.rst).
+- **Size.** The placed and routed counts are twice the requirements' estimate of about 50,000
+  cells; the specification's corrected plan is about 93,000 synthesized cells (signoff/pending;
+  runs/run13.rst gives the cells that each step adds).
+- **Hold cells.** 9,813 meet the aim of fewer than 10,000 by 187 only. Crossings (3,132), scan
+  hops (2,558), SRAM pins (1,534) and MAC inputs (1,273) carry most of them (runs/run13.rst).
+- **Input driver.** The block meets hold at its inputs with the delay of the
+  `BUFx2_ASAP7_75t_L` driver that the constraints assume; timed without it, as the timing models
+  are written, the MAC2 receive inputs miss by up to 9.1 ps at FF (doc/integration.rst, Clocks).
+  Inside the block, sign-off's worst hold slack is +5.7 ps at FF (a path within port 0's egress buffer), so the block has little hold margin to give to the chip's own timing.
+- **Clock margins.** 4.4 ps in hand on the core insertion and 1.5 ps on the clk_port landing at
+  SS, against an aim of 10; the forwarded and divided targets have 13.6 ps or more. Both short
+  margins meet on the core crossing registers, and the window between them is narrower than one
+  landing stage; a core branch of its own for the crossing registers was not tried
+  (runs/run10.rst). The clk_core skew of 62.4 ps comes from the same landing stages.
+- **ECO rounds.** Five of the six rounds do work, where three were the aim: each single-corner
+  hold round leaves slew work at SS.
+- **Estimates.** The SRAM macros have typical timing views only and no layout, so paths through
+  them are estimates, and LVS and DRC take them as their LEF pins; the kit has no LVS deck, so
+  sign-off traced metal and vias to the cells' pins and extracted no device. DRC runs on sampled
+  windows: run13's sign-off run and two further draws found no violation on 173 windows each,
+  512 different windows of the die's 861 by the content of the window files; the sign-off reports
+  do not say where each window lies.
 - The flow is repeatable at a pinned thread count (4); placement differs between thread counts.
 - `merge_depth1` of `make model` ends close to its five-minute limit and has timed out under
   load before.
@@ -102,8 +114,13 @@ The test command, which CI runs on a clean checkout, is
 It runs `make ci`: the sign-off command's function checks (lock, design, bench, coverage,
 mutants), synthesis, the flow through placement with its floorplan check, equivalence of the
 placed netlist with the RTL, the early sign-off run of the placed layout and the four-state
-reset check. A trial of it on a clean clone of commit a6649b1 with an empty HOME passed in 28
-minutes on 15 cores, beside a sign-off run.
+reset check. A trial of it on a clean clone of commit adc89d5 with an empty HOME passed in 18
+minutes on 15 cores, beside a flow run.
+
+To rebuild and sign off the release from a clean checkout:
+
+    ln -s /some/scratch/folder build     # optional: build/ may be a link
+    make signoff                          # about 20 minutes of flow, 10 of own checks, then the sign-off command
 
 | target | what it does |
 |---|---|
@@ -114,9 +131,8 @@ minutes on 15 cores, beside a sign-off run.
 | `make model` | the Murphi models of flow control and the merge pipeline (outside CI) |
 | `make synth` | synthesis at the slow corner, `STAGE_DEPTH` 2 by default |
 | `make floorplan pdn place` | floorplan, power grid, placement with scan swap and stitching |
-| `make cts route` | clock tree and routing |
-| `make eco8` | the eight scripted ECO rounds on the routed database (SS, FF, clock edits at SS and at SS and FF together, then four rounds of slew, load and setup), then the final stage |
-| `make eco6 FLOW_VARIANT=hold` | the hold variant from the clock tree on, with its six ECO rounds (any target takes `FLOW_VARIANT=hold`) |
+| `make cts route` | clock tree (with the scan chains stitched again by clock leaf) and routing |
+| `make eco6` | the six scripted ECO rounds on the routed database (SS with clock edits, FF hold, SS and FF slew and setup, FF hold, SS slew twice), each mending its own slew misses after routing, then the final stage |
 | `make hold-classes` | hold endpoints of the final layout by class at FF in both modes, with the hold cells that lead to each class |
 | `make placement-picture` | the placement picture by unit of the final layout |
 | `make views check-views` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, latency reports) and their check |
