@@ -33,10 +33,11 @@ is held to the block's own limit of 3% at its M7 pins.
 
 ## Release 1.0
 
-Version 1.0 is the commit tagged `v1.0`. Its sign-off run is run13, the clean `make signoff` of
+Version 1.0 is commit b1b85ea (tag `v1.0`). Its sign-off run is run13, the clean `make signoff` of
 commit 253531f. The commits after 253531f up to the release change only documents, run records
 and the wording of the pending size row, which now gives run13's counts; nothing that the flow
-reads has changed. The hand-off to chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist,
+reads has changed, and the one commit after b1b85ea writes its hash into this paragraph. The
+hand-off to chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF, SDC of both modes, latency reports) is built from the release run's database by
 `make views check-views`, and [doc/integration.rst](doc/integration.rst) tells the chip team
 what it needs.
