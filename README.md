@@ -36,7 +36,7 @@ is held to the block's own limit of 3% at its M7 pins.
 Version 1.0 is commit b1b85ea (tag `v1.0`). Its sign-off run is run13, the clean `make signoff` of
 commit 253531f. The commits after 253531f up to the release change only documents, run records
 and the wording of the pending size row, which now gives run13's counts; nothing that the flow
-reads has changed, and the one commit after b1b85ea writes its hash into this paragraph. The
+reads has changed. The commits after b1b85ea change only this README, to name that commit. The
 hand-off to chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF, SDC of both modes, latency reports) is built from the release run's database by
 `make views check-views`, and [doc/integration.rst](doc/integration.rst) tells the chip team
@@ -88,7 +88,8 @@ checking of flow control and the merge pipeline", finding 11).
 - **Input driver.** The block meets hold at its inputs with the delay of the
   `BUFx2_ASAP7_75t_L` driver that the constraints assume; timed without it, as the timing models
   are written, the MAC2 receive inputs miss by up to 9.1 ps at FF (doc/integration.rst, Clocks).
-  Inside the block, sign-off's worst hold slack is +5.7 ps at FF (a path within port 0's egress buffer), so the block has little hold margin to give to the chip's own timing.
+  Inside the block, sign-off's worst hold slack is +5.7 ps at FF (a path within port 0's egress
+  buffer), so the block has little hold margin to give to the chip's own timing.
 - **Clock margins.** 4.4 ps in hand on the core insertion and 1.5 ps on the clk_port landing at
   SS, against an aim of 10; the forwarded and divided targets have 13.6 ps or more. Both short
   margins meet on the core crossing registers, and the window between them is narrower than one
@@ -121,7 +122,7 @@ minutes on 15 cores, beside a flow run.
 To rebuild and sign off the release from a clean checkout:
 
     ln -s /some/scratch/folder build     # optional: build/ may be a link
-    make signoff                          # about 20 minutes of flow, 10 of own checks, then the sign-off command
+    make signoff                          # 20 minutes of flow, 10 of own checks, then sign-off
 
 | target | what it does |
 |---|---|
