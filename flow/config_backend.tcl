@@ -124,8 +124,11 @@ set port_hold_extra    {ilkn_* 14 scan_in* 14}
 # The ECO rounds repair slew and load on the extracted wires too, with this
 # share of each limit in hand: run2 left 13 pins at 0.356 ns against 0.32 ns.
 set eco_slew_margin_pct 10
-# Passes of slew repair on a round's own extraction, after its detailed route
-set eco_slew_passes     2
+# Hold repair of the ECO rounds aims this far past the hold margin
+set hold_aim_extra_ps   4
+# Passes of slew and hold repair on a round's own extraction, after its
+# detailed route
+set eco_passes          2
 
 # Clock edits of the ECO rounds (flow/eco_clock.tcl)
 # The targets are aimed at with 4 ps in hand, since the edited clock nets are

@@ -72,6 +72,10 @@ set setup_options -skip_last_gasp
 # repair at SS buffered those wires and took back the MAC inputs' hold padding.
 # Port buffers return to the port buffer cell and stay out of hold repair. The
 # clock pins keep the buffers of the clock tree stage.
+# A hold cell that hold repair put between a pin and its port buffer is no port
+# buffer: it is passed over, to the port buffer behind it. Taken for one, it
+# went back to the port buffer cell in the next round, whose hold padding was
+# then lost (67 cells in run13's third round, padded again in its fourth).
 proc port_buffers {} {
   set names {}
   foreach bterm [$::block getBTerms] {
@@ -79,14 +83,38 @@ proc port_buffers {} {
     if {$net eq "NULL" || [$net isSpecial] || [regexp {^(clk_|scan_clk)} [$bterm getName]]} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        lappend names [$inst getName]
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        if {![is_hold_repair_cell $inst]} {
+          lappend names [$inst getName]
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+            lappend nets [$other getNet]
+          }
+        }
       }
     }
   }
   return [lsort -unique $names]
+}
+
+# A cell that hold repair inserted, by the name that the repair gives it
+proc is_hold_repair_cell {inst} {
+  return [regexp {^hold(_port)?[0-9]+$} [$inst getName]]
 }
 
 proc restore_port_buffers {} {
@@ -114,12 +142,12 @@ proc eco_repairs {steps} {
   if {"hold" in $steps} {
     # Without -hold_missed_only every call also pads endpoints that meet the
     # margin: a second pass that started at +8.9 ps added 4,275 hold cells.
-    # The aim is 4 ps past the margin, since the rounds' extraction read hold
-    # 2.1 to 4.4 ps lower than the repair's own estimate.
+    # The aim is hold_aim_extra_ps past the margin, since the rounds' extraction
+    # read hold 2.1 to 4.4 ps lower than the repair's own estimate.
     set ports [get_cells [port_buffers]]
     set_dont_touch $ports
     unset_dont_use [get_lib_cells $::hold_cells]
-    repair_timing -hold -hold_margin [expr {$::hold_margin_ps + 4}] -hold_missed_only
+    repair_timing -hold -hold_margin [expr {$::hold_margin_ps + $::hold_aim_extra_ps}] -hold_missed_only
     set_dont_use [get_lib_cells $::hold_cells]
     unset_dont_touch $ports
     pad_port_hold
@@ -254,21 +282,38 @@ proc route_and_extract {} {
 }
 set violations [route_and_extract]
 
-# Slew passes on the round's own extraction
+# Passes on the round's own extraction
 # A net that the second pass repaired can still come out over the slew limit
 # once it is routed, where its detailed route is longer than its global route:
 # in a trial of this flow, two pins beside the clk_port_out pin ended the last
-# round 1 and 10 ps over the limit, against a 10% margin on the estimate. A
-# round that repairs slew mends such pins on its own extraction and routes
-# again, up to eco_slew_passes times.
-set slew_passes 0
-while {"design" in $steps && [slew_misses] > 0 && $slew_passes < $eco_slew_passes} {
-  incr slew_passes
-  puts "eco: slew pass $slew_passes from [slew_misses] pins over the limit"
+# round 1 and 10 ps over the limit, against a 10% margin on the estimate. Hold
+# reads lower on the routed wires than on the global routes too: run13's FF
+# round ended at +7.2 ps against the 10 ps it aimed at, and a further round at
+# FF padded the rest. A round mends the slew misses and the hold endpoints
+# under its aim that its own extraction shows, and routes again, up to
+# eco_passes times.
+set passes 0
+set pass_log {}
+while {$passes < $eco_passes} {
+  set misses [slew_misses]
+  set hold [sta::worst_slack -min]
+  set repairs {}
+  if {"design" in $steps && $misses > 0} {
+    lappend repairs design
+  }
+  if {"hold" in $steps && $hold < $hold_margin_ps + $hold_aim_extra_ps} {
+    lappend repairs hold
+  }
+  if {[llength $repairs] == 0} {
+    break
+  }
+  incr passes
+  puts [format "eco: pass %d for %s, from %d pins over the slew limit and hold %.1f ps" \
+    $passes [join $repairs {, }] $misses $hold]
+  lappend pass_log [join $repairs {, }]
   set before [cell_snapshot]
   global_route -start_incremental
-  protect_hold_cells
-  repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+  eco_repairs $repairs
   set touched [dict merge $touched [legalize_and_unwire $before]]
   global_route -end_incremental
   set violations [expr {$violations + [route_and_extract]}]
@@ -282,7 +327,7 @@ set report [open $reports_dir/eco_[file tail $eco_to].rpt w]
 puts $report "ECO at corners $corners from $eco_from with $eco_spef, repairs: $steps"
 puts $report [format "nets routed again       %d" [dict size $touched]]
 puts $report [format "router violations       %d" $violations]
-puts $report [format "slew passes             %d" $slew_passes]
+puts $report [format "passes after routing    %d%s" $passes [expr {$passes > 0 ? " ([join $pass_log {; }])" : ""}]]
 if {[info exists landing_cells]} {
   puts $report [format "clock edits             %d delay stages taken out, %d landing stages added, worst landing before %+.1f ps" \
     [llength $late_stages] [llength $landing_cells] $worst_landing]
