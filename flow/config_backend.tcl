@@ -255,6 +255,57 @@ proc clock_arrivals {clock_name step {pins {}} {scene {}}} {
   return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
 
+# clk_port_out pin delay
+# Buffers of pin_delay_buffer at (x, y) between the clk_port_out pin and its
+# driver, one at a time, until the pin reaches its target: pin_landing_aim_ps
+# before the mean clk_port sink (taken over every sample-th sink), within the
+# divided insertion limit less pin_insertion_margin_ps. A buffer that takes the
+# pin past the target is taken out again. The script refresh runs before each
+# reading (placement parasitics at the clock tree stage); the script
+# before_removal runs with the name of a buffer about to be taken out. Returns
+# the buffers that stay, held against later repair.
+proc clk_port_out_delay {x y sample scene refresh before_removal} {
+  set cells {}
+  eval $refresh
+  set port_mean [lindex [clock_arrivals clk_port $sample {} $scene] 0]
+  set target [expr {min($port_mean - $::pin_landing_aim_ps, $::divided_insertion_limit_ps - $::pin_insertion_margin_ps)}]
+  for {set step 0} {$step <= $::pin_delay_steps} {incr step} {
+    eval $refresh
+    set pin_time [pin_arrival clk_port_out {clk_port_out clk_port} $scene]
+    puts [format "clk_port_out delay: %d buffers, pin %.1f ps, target %.1f ps (clk_port mean %.1f ps)" \
+      [llength $cells] $pin_time $target $port_mean]
+    if {$pin_time > $target && [llength $cells] > 0} {
+      set name [get_full_name [get_cells [lindex $cells end]]]
+      if {$before_removal ne ""} {
+        {*}$before_removal $name
+      }
+      remove_buffers $name
+      set cells [lrange $cells 0 end-1]
+      puts "clk_port_out delay: last buffer taken out"
+      break
+    }
+    if {$step == $::pin_delay_steps || $pin_time >= $target} {
+      break
+    }
+    set cell [insert_buffer -buffer_cell $::pin_delay_buffer -load_pins [get_ports clk_port_out] \
+      -location [list $x $y] -buffer_name clk_port_out_delay -net_name clk_port_out_pin]
+    if {$cell eq ""} {
+      error "clk_port_out delay: no buffer inserted"
+    }
+    lappend cells $cell
+  }
+  # The buffers are held only now, since a held buffer is not taken out
+  if {[llength $cells] > 0} {
+    set_dont_touch [get_cells $cells]
+  }
+  eval $refresh
+  set pin_time [pin_arrival clk_port_out {clk_port_out clk_port} $scene]
+  if {[llength $cells] > 0 && $pin_time > $target} {
+    error [format "clk_port_out delay: pin at %.1f ps, past its target of %.1f ps" $pin_time $target]
+  }
+  return $cells
+}
+
 # Timing of the clock tree, route and ECO stages
 # Both modes are timed at each corner given: the flow's SDC as mode func and the
 # scan shift SDC as mode shift, each with a scene of its own, so that repair

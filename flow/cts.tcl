@@ -558,36 +558,8 @@ detailed_placement
 # buffers at the pin hold it back to pin_landing_aim_ps before the mean
 # clk_port sink, within the divided insertion limit less its margin. The first
 # ECO round sets the pin again on the extracted wires (flow/eco_clock.tcl).
-set pin_delay_cells {}
-estimate_parasitics -placement
-set port_mean [lindex [clock_arrivals clk_port 2] 0]
-set pin_target [expr {min($port_mean - $pin_landing_aim_ps, $divided_insertion_limit_ps - $pin_insertion_margin_ps)}]
-for {set step 0} {$step <= $pin_delay_steps} {incr step} {
-  estimate_parasitics -placement
-  set pin_time [pin_arrival clk_port_out {clk_port_out clk_port}]
-  puts [format "clk_port_out delay: %d buffers, pin %.1f ps, target %.1f ps (clk_port mean %.1f ps)" \
-    [llength $pin_delay_cells] $pin_time $pin_target $port_mean]
-  # A buffer that took the pin past the target is taken out again
-  if {$pin_time > $pin_target && [llength $pin_delay_cells] > 0} {
-    remove_buffers [lindex $pin_delay_cells end]
-    set pin_delay_cells [lrange $pin_delay_cells 0 end-1]
-    puts "clk_port_out delay: last buffer taken out"
-    break
-  }
-  if {$step == $pin_delay_steps || $pin_time >= $pin_target} {
-    break
-  }
-  lassign [lindex [lsearch -index 0 -inline $pin_locations clk_port_out] 1] pin_x pin_y
-  set cell [insert_buffer -buffer_cell $pin_delay_buffer -load_pins [get_ports clk_port_out] \
-    -location [list $pin_x $pin_y] -buffer_name clk_port_out_delay -net_name clk_port_out_pin]
-  if {$cell eq ""} {
-    error "clk_port_out delay: no buffer inserted"
-  }
-  lappend pin_delay_cells $cell
-}
-if {[llength $pin_delay_cells] > 0} {
-  set_dont_touch [get_cells $pin_delay_cells]
-}
+lassign [lindex [lsearch -index 0 -inline $pin_locations clk_port_out] 1] pin_x pin_y
+clk_port_out_delay $pin_x $pin_y 2 {} {estimate_parasitics -placement} {}
 detailed_placement
 
 # Trunk rule

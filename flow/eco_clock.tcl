@@ -27,6 +27,10 @@ proc keep_nets_of {inst} {
   }
 }
 
+proc keep_nets_of_cell {name} {
+  keep_nets_of [$::block findInst $name]
+}
+
 # Core sinks past the limit
 # Each loses the last delay stage on its clock pin, the clock tree's crossing
 # stage or a landing stage of an earlier round.
@@ -169,44 +173,12 @@ puts "clock edits: [llength $landing_cells] landing stages"
 # clk_port_out pin delay on the extracted wires
 # The clock tree stage set the pin's delay on placement parasitics, which read
 # the pin 23 ps and the mean clk_port sink 30 ps later than the extraction did
-# (run11), so the pin can take more delay here. Buffers go between the last
-# pin delay buffer and the port while the pin stays within the target of the
-# clock tree stage; one that passes it is taken out again.
-set port_mean [lindex [clock_arrivals clk_port 1 {} $scene] 0]
-set pin_target [expr {min($port_mean - $pin_landing_aim_ps, $divided_insertion_limit_ps - $pin_insertion_margin_ps)}]
+# (run11), so the pin can take more delay here: buffers go between the last
+# pin delay buffer and the port, towards the clock tree stage's target, now
+# reckoned on the extracted wires.
 set pin_bterm [$block findBTerm clk_port_out]
 set pin_box [$pin_bterm getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set pin_y [expr {[$pin_box yMin] / double($dbu) - 2.0}]
-set pin_cells {}
-for {set step 0} {$step <= $pin_delay_steps} {incr step} {
-  set pin_time [pin_arrival clk_port_out {clk_port_out clk_port} $scene]
-  puts [format "clock edits: clk_port_out pin %.1f ps with %d buffers added, target %.1f ps (clk_port mean %.1f ps)" \
-    $pin_time [llength $pin_cells] $pin_target $port_mean]
-  if {$pin_time > $pin_target && [llength $pin_cells] > 0} {
-    set name [get_full_name [get_cells [lindex $pin_cells end]]]
-    keep_nets_of [$block findInst $name]
-    remove_buffers $name
-    set pin_cells [lrange $pin_cells 0 end-1]
-    puts "clock edits: clk_port_out pin, last buffer taken out"
-    break
-  }
-  if {$step == $pin_delay_steps || $pin_time >= $pin_target} {
-    break
-  }
-  set cell [insert_buffer -buffer_cell $pin_delay_buffer -load_pins [get_ports clk_port_out] \
-    -location [list $pin_x $pin_y] -buffer_name clk_port_out_delay -net_name clk_port_out_pin]
-  if {$cell eq ""} {
-    error "clock edits: no clk_port_out delay buffer inserted"
-  }
-  lappend pin_cells $cell
-}
-# The buffers are held only now, since a held buffer is not taken out
-if {[llength $pin_cells] > 0} {
-  set_dont_touch [get_cells $pin_cells]
-}
-set pin_time [pin_arrival clk_port_out {clk_port_out clk_port} $scene]
-if {[llength $pin_cells] > 0 && $pin_time > $pin_target} {
-  error [format "clock edits: clk_port_out pin at %.1f ps, past its target of %.1f ps" $pin_time $pin_target]
-}
+set pin_cells [clk_port_out_delay $pin_x $pin_y 1 $scene {} {keep_nets_of_cell}]
 puts "clock edits: [llength $pin_cells] clk_port_out delay buffers added"
