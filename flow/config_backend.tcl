@@ -137,6 +137,16 @@ set clock_eco_margin_ps   4
 set clock_eco_stage_ps    15
 set clock_eco_max_stages  3
 set clock_eco_buffer      BUFx6f_ASAP7_75t_SL
+# Leaf trims after the stages: the window on each leaf net of crossing
+# registers keeps this much in hand on the core insertion limit and on the
+# landing limit, and the last stage's driver is chosen among these cells
+# (delay on a leaf net of 34 sinks, run13: BUFx12f and BUFx16f the fastest,
+# then BUFx24 +3.4 ps, BUFx12f LVT +3.7, BUFx10 +4.9, BUFx6f +6.0, BUFx8 +9.2,
+# BUFx6f LVT +11.1, BUFx4f +13.5).
+set clock_trim_margin_ps  12
+set clock_trim_cells      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+                           BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+                           BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL}
 
 # Routing
 # Global route capacity cut per layer. The placement's trial route used under a

@@ -331,6 +331,8 @@ puts $report [format "passes after routing    %d%s" $passes [expr {$passes > 0 ?
 if {[info exists landing_cells]} {
   puts $report [format "clock edits             %d delay stages taken out, %d landing stages added, worst landing before %+.1f ps" \
     [llength $late_stages] [llength $landing_cells] $worst_landing]
+  puts $report [format "clock trims             %d drivers resized, %d stages taken out, %d leaf nets outside their window" \
+    [llength $trimmed_cells] [llength $trim_removed] [llength $trim_misses]]
 }
 puts $report [format "worst setup slack       %.1f ps before, %.1f ps after" $setup_before [sta::worst_slack -max]]
 puts $report [format "worst hold slack        %.1f ps before, %.1f ps after" $hold_before [sta::worst_slack -min]]

@@ -170,6 +170,146 @@ for {set step 0} {$step < $clock_eco_max_stages} {incr step} {
 }
 puts "clock edits: [llength $landing_cells] landing stages"
 
+# Leaf trims
+# A whole stage moves a leaf net by 15 to 20 ps, while the window between the
+# landing target and the core insertion limit, each with clock_trim_margin_ps
+# in hand, is 3 to 20 ps wide on the leaf nets of crossing registers (run13's
+# layout, at 12 ps). Each net that carries crossing core sinks and lies outside
+# its window has its driver resized among clock_trim_cells, whose delay on a
+# leaf net lies 1 to 14 ps above that of the stage cell; a net that stays late
+# with the fastest of them loses its last stage first, and the stage before it
+# is resized. A candidate is timed on two sinks of the net, the latest and the
+# one that lands worst on its partner, since a new driver moves the whole net
+# alike, and must keep the net's slew within the clock tree's limit. A net is
+# judged on its own sinks only: where it also feeds further stages, those move
+# with it, and the nets are taken in the order of their names, so that the
+# tree's leaf nets and the earlier stages come before the stages below them.
+set trim_core_limit [expr {$core_insertion_limit_ps - $clock_trim_margin_ps}]
+set trim_landing    [expr {$landing_limit_ps - $clock_trim_margin_ps}]
+
+proc net_driver {net_name} {
+  set drivers [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [get_cells -of_objects [lindex $drivers 0]]
+}
+
+# The net's latest core sink and its crossing sink that lands worst
+proc trim_pins {net_name} {
+  set latest_pin ""
+  set latest 0
+  set landing_pin ""
+  set landing ""
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    set time [sink_arrival $pin clk_core $::scene]
+    if {$time eq ""} {
+      continue
+    }
+    if {$latest_pin eq "" || $time > $latest} {
+      set latest_pin $pin
+      set latest $time
+    }
+    if {[dict exists $::partner_of $pin]} {
+      set offset [expr {[dict get $::partner_of $pin] - $time}]
+      if {$landing eq "" || $offset > $landing} {
+        set landing_pin $pin
+        set landing $offset
+      }
+    }
+  }
+  return [list $latest_pin $landing_pin]
+}
+
+# Room under the core limit and under the landing target; negative outside
+proc trim_room {pins} {
+  lassign $pins latest_pin landing_pin
+  set late_room [expr {$::trim_core_limit - [sink_arrival $latest_pin clk_core $::scene]}]
+  set land_room [expr {$::trim_landing - [dict get $::partner_of $landing_pin] \
+                       + [sink_arrival $landing_pin clk_core $::scene]}]
+  return [list [expr {min($late_room, $land_room)}] $late_room $land_room]
+}
+
+proc driver_slew {cell} {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  return [get_property $output slew_max]
+}
+
+# Resize a driver to the candidate with the most room; returns that room
+proc trim_driver {cell pins} {
+  set inst [$::block findInst [get_full_name $cell]]
+  set original [[$inst getMaster] getName]
+  set best_master $original
+  set best [trim_room $pins]
+  $inst setDoNotTouch 0
+  foreach master $::clock_trim_cells {
+    if {$master eq $original} {
+      continue
+    }
+    replace_cell $cell $master
+    if {[driver_slew $cell] > $::clock_max_slew_ps} {
+      continue
+    }
+    set room [trim_room $pins]
+    if {[lindex $room 0] > [lindex $best 0]} {
+      set best $room
+      set best_master $master
+    }
+  }
+  replace_cell $cell $best_master
+  $inst setDoNotTouch 1
+  if {$best_master ne $original} {
+    keep_nets_of $inst
+    lappend ::trimmed_cells [list [get_full_name $cell] $original $best_master]
+  }
+  return $best
+}
+
+set trim_nets [dict create]
+dict for {core_pin divided_time} $partner_of {
+  dict set trim_nets [clock_pin_net $core_pin] 1
+}
+set trimmed_cells {}
+set trim_removed {}
+set trim_misses {}
+foreach net_name [lsort [dict keys $trim_nets]] {
+  set pins [trim_pins $net_name]
+  if {[lindex $pins 1] eq "" || [lindex [trim_room $pins] 0] >= 0} {
+    continue
+  }
+  set cell [net_driver $net_name]
+  if {$cell eq "" || ![string match BUF* [get_property $cell ref_name]]} {
+    lappend trim_misses $net_name
+    continue
+  }
+  set room [trim_driver $cell $pins]
+  set name [get_full_name $cell]
+  if {[lindex $room 0] < 0 && [lindex $room 1] < 0
+      && ([string match clock_crossing* $name] || [string match clock_landing* $name])} {
+    set core_pin [lindex $pins 1]
+    keep_nets_of [$block findInst $name]
+    [$block findInst $name] setDoNotTouch 0
+    remove_buffers $name
+    lappend trim_removed $name
+    set net_name [clock_pin_net $core_pin]
+    set pins [trim_pins $net_name]
+    set cell [net_driver $net_name]
+    if {$cell ne "" && [string match BUF* [get_property $cell ref_name]]} {
+      set room [trim_driver $cell $pins]
+    } else {
+      set room [trim_room $pins]
+    }
+  }
+  if {[lindex $room 0] < 0} {
+    lappend trim_misses $net_name
+  }
+  puts [format "clock trims: %s by %s, room %.1f ps (core limit %.1f, landing %.1f)" \
+    $net_name [get_full_name $cell] {*}$room]
+}
+puts [format "clock trims: %d drivers resized, %d stages taken out, %d leaf nets still outside their window%s" \
+  [llength $trimmed_cells] [llength $trim_removed] [llength $trim_misses] \
+  [expr {[llength $trim_misses] > 0 ? ": [join $trim_misses]" : ""}]]
+
 # clk_port_out pin delay on the extracted wires
 # The clock tree stage set the pin's delay on placement parasitics, which read
 # the pin 23 ps and the mean clk_port sink 30 ps later than the extraction did
