@@ -36,11 +36,11 @@ finish: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 # ECO rounds on the routed database, each from the last one's extraction: SS
 # with the clock edits, then hold at FF alone, since with both corners in one
 # session the divided clocks take the slow latency up to their dividers at FF
-# too, then slew, load and setup at SS behind the new hold cells. Each round
-# times its own new wires from their global routes before it ends, and mends
-# what its own extraction still shows. Each round's target ends with the final
-# stage.
-ECO_ROUNDS := eco eco2 eco3
+# too, then slew, load and setup at SS behind the new hold cells, and hold at
+# FF again for what that setup repair took back. Each round times its own new
+# wires from their global routes before it ends, and mends what its own
+# extraction still shows. Each round's target ends with the final stage.
+ECO_ROUNDS := eco eco2 eco3 eco4
 ECO_LAST   := $(lastword $(ECO_ROUNDS))
 ECO_REPAIR := design setup hold
 
@@ -62,6 +62,7 @@ ECO_DB := $(FLOW_DIR)/5_
 $(eval $(call eco_round,eco,$(ECO_FROM),$(ECO_SPEF),ss,$(ECO_REPAIR),1))
 $(eval $(call eco_round,eco2,$(ECO_DB)eco.odb,$(ECO_DB)eco.spef,ff,design hold,))
 $(eval $(call eco_round,eco3,$(ECO_DB)eco2.odb,$(ECO_DB)eco2.spef,ss,design setup,))
+$(eval $(call eco_round,eco4,$(ECO_DB)eco3.odb,$(ECO_DB)eco3.spef,ff,hold,))
 
 # Content sums
 CTS_INPUTS    := $(BACKEND_CONFIG) flow/cts.tcl flow/scan_reorder.tcl $(FLOW_DIR)/3_place.odb $(FLOW_SDC) $(SHIFT_SDC)
