@@ -222,11 +222,16 @@ proc trim_pins {net_name} {
 }
 
 # Room under the core limit and under the landing target; negative outside
+# A net without a crossing sink is held to the core limit alone.
 proc trim_room {pins} {
   lassign $pins latest_pin landing_pin
   set late_room [expr {$::trim_core_limit - [sink_arrival $latest_pin clk_core $::scene]}]
-  set land_room [expr {$::trim_landing - [dict get $::partner_of $landing_pin] \
-                       + [sink_arrival $landing_pin clk_core $::scene]}]
+  if {$landing_pin eq ""} {
+    set land_room $::clock_trim_margin_ps
+  } else {
+    set land_room [expr {$::trim_landing - [dict get $::partner_of $landing_pin] \
+                         + [sink_arrival $landing_pin clk_core $::scene]}]
+  }
   return [list [expr {min($late_room, $land_room)}] $late_room $land_room]
 }
 
@@ -265,16 +270,34 @@ proc trim_driver {cell pins} {
   return $best
 }
 
+# The nets that carry crossing sinks, and every net that a stage drives: the
+# clock tree stage put registers on the stages by their crossing paths, and a
+# register whose worst path is not its crossing one has no partner here, but
+# its stage still moves it (in run14, one counter bit on a stage net was the
+# latest core sink, 1 ps past the limit less 10 ps).
 set trim_nets [dict create]
 dict for {core_pin divided_time} $partner_of {
   dict set trim_nets [clock_pin_net $core_pin] 1
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(crossing|landing)[0-9]+$} [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set trim_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
 }
 set trimmed_cells {}
 set trim_removed {}
 set trim_misses {}
 foreach net_name [lsort [dict keys $trim_nets]] {
+  # A stage taken out above may have taken its net with it
+  if {[get_nets -quiet $net_name] eq ""} {
+    continue
+  }
   set pins [trim_pins $net_name]
-  if {[lindex $pins 1] eq "" || [lindex [trim_room $pins] 0] >= 0} {
+  if {[lindex $pins 0] eq "" || [lindex [trim_room $pins] 0] >= 0} {
     continue
   }
   set cell [net_driver $net_name]
@@ -286,7 +309,7 @@ foreach net_name [lsort [dict keys $trim_nets]] {
   set name [get_full_name $cell]
   if {[lindex $room 0] < 0 && [lindex $room 1] < 0
       && ([string match clock_crossing* $name] || [string match clock_landing* $name])} {
-    set core_pin [lindex $pins 1]
+    set core_pin [lindex $pins [expr {[lindex $pins 1] eq "" ? 0 : 1}]]
     keep_nets_of [$block findInst $name]
     [$block findInst $name] setDoNotTouch 0
     remove_buffers $name
