@@ -203,3 +203,17 @@ hold cells on MAC inputs               1,646        1,273
 hold cells on output ports             151          152
 hold cells in all                      10,176       9,813
 ====================================== ============ ============
+
+Hold cells on pin nets (run14)
+------------------------------
+
+Hold repair at FF also inserts cells on a pin net itself, between an output buffer and its pin or
+between a pin and its input buffer. The search for port buffers took those for port buffers, so
+the next round swapped them back to the port buffer cell and lost their padding: run13's third
+round swapped 67 (41 ``HB1xp67`` and 26 ``HB2xp67``), its fourth padded those endpoints again
+with 34 hold cells and resized 15 input buffers down to hold cells (they no longer sat on a pin
+net, so the repair did not hold them), and its fifth mended 7 slew misses. The search now
+passes over the repair's own cells to the port buffer behind them. With that and hold mended on
+each round's own extraction, in a trial from run13's routed database three rounds did the work
+and a fourth found nothing to repair; with the leaf trims as well, run14 needs four rounds that all do work
+(runs/run14.rst), and its layout has 9,933 hold cells.

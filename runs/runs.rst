@@ -213,3 +213,14 @@ sign-off run, against which its record check compares later runs.
      - 0 (sign-off drc, three draws)
      - 114,458
      - 18,044 (sign-off)
+   * - run14 (run14)
+     - 5d54fde
+     - clean ``make signoff`` with leaf trims in the clock round and four ECO rounds that mend
+       slew and hold on their own extraction: SIGNOFF PASS
+     - +29.1 (sign-off)
+     - 0
+     - +6.3 at FF (sign-off)
+     - 3 tracks (global)
+     - 0 (sign-off drc, three draws)
+     - 114,451
+     - 18,020 (sign-off)
