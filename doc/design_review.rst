@@ -159,8 +159,10 @@ name, and clock checks by the clock scripts.
      - Fixed. The clock tree delays the leaf nets of the core registers that exchange data with
        the divided domains, net by net up to the core limit. The first ECO round then gives each
        core register or SRAM that still lands early against its divided partner a stage on its
-       own clock pin. run13 lands at +78.5 ps at SS and +46.0 ps at FF (run5, with stages at the
-       SRAMs only, +106.3 ps at SS). Only 1.5 ps stay in hand at SS (runs/run10.rst says why).
+       own clock pin, and trims each leaf net of crossing registers into the window between the
+       landing and core insertion targets by resizing its driver. run15 lands at +67.4 ps at SS
+       and +41.8 ps at FF (run13: +78.5 ps at SS; run5, with stages at the SRAMs only, +106.3 ps),
+       with 12.6 ps in hand at SS, and its core insertion has 10.1 ps in hand (runs/run15.rst).
      - clock scripts at SS and FF
    * - I-4
      - In shift the divided muxes pass scan_clk straight on, so the divided trees ran ahead of
@@ -176,12 +178,12 @@ name, and clock checks by the clock scripts.
        modes timed that is about 15,000 endpoints; the layout carries about 49,000 hold
        buffers, a third of its cells.
      - medium
-     - Fixed at the causes (runs/hold.rst, runs/run13.rst): scan chains stitched again by
+     - Fixed at the causes (runs/hold.rst, runs/run13.rst, runs/run15.rst): scan chains stitched again by
        clock leaf after the tree, the kit's RVT hold cells, a 6 ps margin from the flow's and
        sign-off's slack on the same 54,810 endpoints of run8, hold repair at FF alone, port
        buffers kept out of hold repair, and the ``clk_port_out`` pin held back on the extracted
-       wires. The signed-off layout of run13 has 9,813 hold cells in 114,458 cells (run9:
-       53,092 in 158,299; run12: 10,176 in 114,818); crossings, scan hops, SRAM pins and MAC
+       wires. The signed-off layout of run15 has 9,917 hold cells in 114,434 cells (run9:
+       53,092 in 158,299; run13: 9,813 in 114,458); crossings, scan hops, SRAM pins and MAC
        inputs carry most of what is left.
      - sign-off timing
    * - I-6

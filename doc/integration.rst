@@ -5,8 +5,8 @@ The block is one hardened level, ``ilkn_bridge``, placed twice on the chip. The 
 protocol core abuts it on the south and the four MACs of each copy on the north. Signal meaning
 and timing at the pins are given in "Interface of ilkn_bridge". The derivations behind the
 figures below are in "Specification of ilkn_bridge". Layout figures are from the final layout of
-run13, the clean build and sign-off run of release 1.0 (runs/run13.rst). Its floorplan and
-placement are those of run8 to run12 byte for byte, so pins, bands and supply straps are the same
+run15, the clean build and sign-off run of release 1.1 (runs/run15.rst). Its floorplan and
+placement are those of run8 to run14 byte for byte, so pins, bands and supply straps are the same
 as in those runs.
 
 Pins and sides
@@ -16,7 +16,7 @@ The outline is 401.760 x 200.880 um, with x measured from the west edge and y fr
 edge. Each signal pin is a stub 0.3 um deep at the edge, on every second track of its layer and
 clear of the supply straps and the M7 bands. A group is spread evenly over its span in name order,
 and bus bits rise from west to east on the north and south edges and from south to north on the
-west edge. The positions below are those of run13, and the abstract gives the
+west edge. The positions below are those of run15, and the abstract gives the
 layer and shape of each pin.
 
 ====== ============================================ ====== =============== ====================
@@ -57,20 +57,20 @@ keep running through a reset of any single domain.
 The clock report gives, at SS and FF, the arrival of each clock at its sinks and at the forwarded
 pins, counted from the edge at the ``clk_core`` pin and taken midway between early and late. The
 landing is the latest that a divided sink arrives after a core sink it exchanges data with, over
-2,716 clk_half and 10,377 clk_port crossing registers. The figures are from run13, whose reports
+2,716 clk_half and 10,377 clk_port crossing registers. The figures are from run15, whose reports
 are the latency reports of the hand-off views.
 
 ================================================ ===================== ===================== =====
 arrival after the ``clk_core`` pin edge (ps)     SS                    FF                    limit
 ================================================ ===================== ===================== =====
-clk_core earliest, mean, latest (18,880 sinks)   283.3, 317.9, 345.6   190.9, 216.6, 238.3   350
-clk_half earliest, mean, latest (87 sinks)       359.9, 364.6, 365.7   237.8, 241.8, 243.5   420
-clk_port earliest, mean, latest (5,608 sinks)    379.6, 392.5, 406.3   245.5, 256.3, 266.9   420
-skew of clk_core, clk_half, clk_port             62.4, 5.8, 26.8       47.4, 5.7, 21.4       80
-``clk_port_out`` pin                             406.4                 240.0                 420
-``clk_half_out`` pin                             371.4                 242.9                 420
-clk_half landing on the core sinks               +37.7                 +22.9                 80
-clk_port landing on the core sinks               +78.5                 +46.0                 80
+clk_core earliest, mean, latest (18,880 sinks)   283.3, 315.3, 339.9   190.9, 214.8, 237.0   350
+clk_half earliest, mean, latest (87 sinks)       359.8, 364.4, 365.6   237.7, 241.7, 243.4   420
+clk_port earliest, mean, latest (5,608 sinks)    379.6, 392.6, 406.4   245.5, 256.4, 266.9   420
+skew of clk_core, clk_half, clk_port             56.6, 5.8, 26.8       46.1, 5.7, 21.4       80
+``clk_port_out`` pin                             406.2                 239.8                 420
+``clk_half_out`` pin                             371.5                 243.0                 420
+clk_half landing on the core sinks               +45.3                 +28.3                 80
+clk_port landing on the core sinks               +67.4                 +41.8                 80
 ================================================ ===================== ===================== =====
 
 Every clock target is met at both corners. The timing models carry no arc from ``clk_core`` to
@@ -89,25 +89,25 @@ pins                       counted from                 outside (ps)  period (ps
 ``scan_in``, ``scan_out``  mean clk_core sink           470           941.176
 ========================== ============================ ============= ==============
 
-For the Interlaken buses the reference is the mean clk_core sink of the block, 317.9 ps at SS and
-216.6 ps at FF after the pin edge. The chip should therefore treat the ``clk_core`` pin of the
+For the Interlaken buses the reference is the mean clk_core sink of the block, 315.3 ps at SS and
+214.8 ps at FF after the pin edge. The chip should therefore treat the ``clk_core`` pin of the
 block as a clock sink with that insertion and balance it against the registers of the Interlaken
 core, which means the edge reaches the pin that much ahead of them. The spread of the sinks about
 the mean is covered by the timing of the block. The MAC budgets are counted from the edge at the
 ``clk_port_out`` pin, and the delay from that pin to the MAC registers comes out of the MACs'
-share. Buffers hold that pin back to 13.9 ps after the mean clk_port sink at SS and 16.3 ps
+share. Buffers hold that pin back to 13.6 ps after the mean clk_port sink at SS and 16.6 ps
 before it at FF, which lets the MAC inputs meet hold with little padding. The AXI budgets are
-counted from the mean clk_half sink, which the ``clk_half_out`` pin trails by 6.8 ps at SS and
-1.1 ps at FF, and the
+counted from the mean clk_half sink, which the ``clk_half_out`` pin trails by 7.1 ps at SS and
+1.3 ps at FF, and the
 delay from that pin to the registers of the AXI master adds to this. Outputs are timed with a 5 fF
 load, the forwarded clock pins with 20 fF, and inputs from a ``BUFx2_ASAP7_75t_L`` driver. Each
 signal pin has one small buffer inside the block.
 
 The block meets hold at its inputs with the delay of that driver counted in. The timing models
 are written without it, since the chip's own drivers take its place, and timed that way in the
-views stage of run13 the worst hold slack is -4.3 ps at TT and -9.1 ps at FF. At FF 88
-endpoints fall under zero: 86 receive inputs of MAC2 (``mac2_rx_*``, down to -9.1 ps), one of MAC1
-(-0.4 ps) and one AXI write data bit (-0.2 ps). A chip that drives these pins from a source faster than a ``BUFx2_ASAP7_75t_L``
+views stage of run15 the worst hold slack is +6.6 ps at TT and -9.2 ps at FF. At FF 85
+endpoints fall under zero: 83 receive inputs of MAC2 (``mac2_rx_*``, down to -9.2 ps) and two AXI
+write data bits (down to -1.4 ps). A chip that drives these pins from a source faster than a ``BUFx2_ASAP7_75t_L``
 must add the difference to their minimum delay; its timer sees this from the hold arcs of the
 models.
 
@@ -146,7 +146,7 @@ reset synchronizers are kept out of the scan chains.
 
 **Scan chains.** Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The scan flops (SDFH) have
 only an inverted output, and a chain of odd length returns ``scan_in`` inverted. The final
-netlist of run13 holds 24,548 scan flops in 16 chains, ordered by clock domain and, within a
+netlist of run15 holds 24,548 scan flops in 16 chains, ordered by clock domain and, within a
 domain, by clock leaf along a serpentine of the die, after the clock tree was built.
 
 =============================== ======= ==================== ==============================
@@ -159,8 +159,8 @@ chains                          flops   functional clock     ``scan_out[k]`` ret
 5 to 7, 9 to 11, 13 to 15       1,572   clk_core             ``scan_in[k]``
 =============================== ======= ==================== ==============================
 
-The four-state shift simulation of run13 passed on all 16 chains over 3,272 shift cycles, and the
-sign-off run of run13 met shift timing with +1,612.7 ps of setup at SS and +5.7 ps of hold at FF.
+The four-state shift simulation of run15 passed on all 16 chains over 3,272 shift cycles, and the
+sign-off run of run15 met shift timing with +1,614.3 ps of setup at SS and +6.9 ps of hold at FF.
 
 Obligations of the Interlaken side
 ----------------------------------
@@ -257,7 +257,7 @@ One third of the M7 tracks is left free for SerDes lanes crossing the block from
 routing blockages in evenly spaced vertical bands over the whole width and height. Each band is
 free of pins, straps and signal wires, and the abstract carries each band as an obstruction. The
 positions below are those of the reservation report of the floorplan, and the 30 M7 blockages of
-run13 match them. Band k spans x = 4.672 + 13.376 k to 9.120 + 13.376 k um.
+run15 match them. Band k spans x = 4.672 + 13.376 k to 9.120 + 13.376 k um.
 
 ============================= ===================================
 figure                        value
@@ -288,13 +288,13 @@ VSS    30      0.544      12.568 to 13.112        400.472 to 401.016      13.376
 VDD    29      0.544      13.512 to 14.056        388.040 to 388.584      13.376
 ====== ======= ========== ======================= ======================= ==========
 
-The figures are those of run13. The macros are counted at 4 mW for each of the
+The figures are those of run15. The macros are counted at 4 mW for each of the
 eight 256x128 and 6 mW for each of the four 256x256 (56 mW), on top of the logic power from the
-workload's activity. The sign-off run of run13 reported 135.6 mW for the block at TT.
+workload's activity. The sign-off run of run15 reported 135.4 mW for the block at TT.
 
 The static IR-drop limit of 3% per rail is the block's own limit for this hand-over, measured
 from the block's M7 supply pins to each cell. The drop of the chip's grid and package above those
-pins is the chip's to budget. The sign-off run of run13 measured 1.04% on VDD and 1.25% on VSS,
+pins is the chip's to budget. The sign-off run of run15 measured 1.02% on VDD and 0.945% on VSS,
 fed at the M7 pins.
 
 What rests on estimates
@@ -306,12 +306,12 @@ What rests on estimates
   as their LEF pins.
 * The kit has no LVS deck. Sign-off traced metal and vias to the cells' pins and extracted no
   device.
-* DRC is checked on a sample of windows. The sign-off run of run13 ran the deck on 173 of the
-  die's 861 windows, and two further draws on run13's layout (seeds 2 and 3, each into its own
-  folder) on 173 each; all three found no violation. By the content of the window files, the
-  three draws cover 512 different windows, 59% of the die; the reports do not say where each
-  window lies. The markers of the 15 rules that stock blocks break too (85,561 to 88,589 a draw)
-  are not judged.
+* DRC is checked on a sample of windows. The sign-off run of run15 ran the deck on 173 of the
+  die's 861 windows, and two further draws on run15's layout (seeds 2 and 3, each into its own
+  folder) on 173 each; all three found no violation. By scripts/drc_windows.py, which compares
+  the window files with their time stamps blanked, the three draws cover 355 different windows,
+  41% of the die; the reports do not say where each window lies. The markers of the 15 rules that
+  stock blocks break too (85,434 to 88,642 a draw) are not judged.
 * The three words of the frame term (F + 3) of the egress region rule rest on reasoning at the
   per-port limit, since the flow-control model checks that term at one word a port cycle
   ("Model checking of flow control and the merge pipeline", finding 11).
@@ -321,10 +321,11 @@ Hand-off views
 
 The views are built from the final layout with ``make views check-views``, into build/views/,
 one corner a session. They are not kept in the repository. The check holds the timing views to
-their corner order and the abstract to its M7 supply pins and bands. The views match run13: they
+their corner order and the abstract to its M7 supply pins and bands. The views match run15: they
 were built and checked from its build folder, and the check passed. The flow is repeatable at its
-pinned thread count: run13's final DEF is byte for byte that of a trial of the same commit from
-run12's placement, and run9 rebuilt run8's layout and views byte for byte (runs/run9.rst).
+pinned thread count: run15's placed, clock tree and routed DEFs are run13's and run14's byte for
+byte, run14's ECO rounds and final DEF are those of a trial of the same flow from run13's routed
+database, and run9 rebuilt run8's layout and views byte for byte (runs/run9.rst).
 
 .. list-table::
    :header-rows: 1

@@ -574,16 +574,19 @@ departs from the plan of no matched delay. A leaf net can hold an early crossing
 a later one, so the stage alone leaves some registers early. The first ECO round therefore
 takes a stage off each leaf net that passed the core insertion limit, and then gives every core
 register or SRAM that still lands more than 76 ps before its divided partner a stage on its own
-clock pin, shared only with the other early registers of its leaf net. In run13 the core
-insertion is 345.6 ps and the clk_port landing +78.5 ps at SS (see "Integration of ilkn_bridge",
-"Clocks").
+clock pin, shared only with the other early registers of its leaf net. A stage moves a net by 15
+to 20 ps, more than the window between the two targets on many leaf nets, so the round then
+resizes the driver of each leaf net of crossing registers that lies outside its window, kept
+12 ps inside both targets, and takes a stage off one that stays late with the fastest driver. In
+run15 the core insertion is 339.9 ps and the clk_port landing +67.4 ps at SS (see "Integration
+of ilkn_bridge", "Clocks").
 
 Two more delays keep hold repair small. Buffers at the ``clk_port_out`` pin hold it back towards
 the mean clk_port sink, since the MAC inputs are timed from that pin and would otherwise each need
 a chain of hold buffers. Hold is timed at FF, where the pin's buffers are faster against the tree
 than at SS, so the clock tree stage and the first ECO round aim the pin 20 ps after the mean sink
-at SS, within the divided insertion limit less 10 ps (run13: 13.9 ps after the mean at SS and
-16.3 ps before it at FF on the routed layout). In shift, the half and port muxes pass scan_clk
+at SS, within the divided insertion limit less 10 ps (run15: 13.6 ps after the mean at SS and
+16.6 ps before it at FF on the routed layout). In shift, the half and port muxes pass scan_clk
 straight on, without the core mux, divider and inverter ahead of them in functional mode. Buffers
 on their scan_clk inputs make up that delay, so that the clk_port sinks land against the core
 sinks in shift as they do in functional mode (+83 ps against +82 ps at the clock tree stage of
@@ -638,7 +641,7 @@ STAGE_DEPTH   synthesized cells       placed cells                    workload l
 The synthesized counts are of commit 928ab34, and the area cut was measured at depth 2 only
 (see the run records "Synthesis at each staging depth" and "First full synthesis and the area
 cut"). The frozen netlist of the area cut (93,618 cells) was placed at 104,184 cells with scan and
-port buffers, and routed at 114,458 cells in run13, 9,813 of them hold cells (runs/run13.rst
+port buffers, and routed at 114,434 cells in run15, 9,917 of them hold cells (runs/run15.rst
 gives what each step adds). The first route, on the older 122,264-cell netlist, grew to 152,600
 cells.
 

@@ -201,8 +201,10 @@ seed 2      173       0            85,561
 seed 3      173       0            88,589
 =========== ========= ============ =====================================
 
-The reports do not say where each window lies. By content, the 519 window files of the three
-draws hold 512 different windows, 59% of the die's 861.
+The reports do not say where each window lies. The 519 window files of the three draws hold 352
+different windows, 41% of the die's 861, counted by scripts/drc_windows.py (their content with
+the time stamps of the GDS library and cell records blanked). A first count compared whole
+files, whose time stamps differ between draws, and gave 512 (59%), which is wrong.
 
 Hand-off views
 --------------

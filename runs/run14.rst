@@ -72,10 +72,10 @@ router violations               0       0       0       0
 
 Round 2's hold repair read +7.1 ps on its own extraction after the detailed route, under the
 repair's 10 ps aim; its pass padded six endpoints and ended at +10.1 ps. Its hold cells took SS
-setup to -0.9 ps, which round 3 repaired on 31 nets; that repair took FF hold to +9.7 ps, and
-round 4 put it back to +10.1 ps with 13 hold cells. Round 1's two slew passes left one pin over
-the limit; round 3 found three and mended them. Every round does work, four against run13's five of six and the
-aim of about three: the SS round's setup repair still takes a little hold back at FF.
+setup to -0.9 ps, which round 3 repaired on 31 nets; that repair took FF hold to +9.7 ps, and round
+4 put it back to +10.1 ps with 13 hold cells. Round 1's two slew passes left one pin over the
+limit; round 3 found three and mended them. Every round does work, four against run13's five of six
+and the aim of about three: the SS round's setup repair still takes a little hold back at FF.
 
 In a trial of the same rounds without the leaf trims (from run13's routed database), round 2
 left SS setup at +12.2 ps, round 3 touched 5 nets and a fourth round at FF found nothing to
@@ -242,8 +242,9 @@ seed 2      173       0            85,445
 seed 3      173       0            88,355
 =========== ========= ============ =====================================
 
-By content, the 519 window files of the three draws hold 510 different windows, 59% of the die's
-861.
+The 519 window files of the three draws hold 354 different windows, 41% of the die's 861, counted
+by scripts/drc_windows.py (their content with the time stamps of the GDS library and cell records
+blanked; whole files differ in their time stamps, which made a first count 510).
 
 Hand-off views
 --------------

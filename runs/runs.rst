@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slack is at SS in functional mode with 5% OCV, in ps;
 hold is the worst hold slack at the corner named. Each run has its record beside this file.
-signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run13's
+signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run15's
 sign-off run, against which its record check compares later runs.
 
 .. list-table::
@@ -224,3 +224,13 @@ sign-off run, against which its record check compares later runs.
      - 0 (sign-off drc, three draws)
      - 114,451
      - 18,020 (sign-off)
+   * - run15 (run15)
+     - e8f4f54
+     - clean ``make signoff`` with the leaf trims on every stage net: SIGNOFF PASS; release 1.1
+     - +29.1 (sign-off)
+     - 0
+     - +6.3 at FF (sign-off)
+     - 3 tracks (global)
+     - 0 (sign-off drc, three draws)
+     - 114,434
+     - 18,018 (sign-off)

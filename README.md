@@ -9,38 +9,44 @@ XOFF bits on the Interlaken side carry flow control between the two. The block r
 `clk_core` at 1.0625 GHz and divides it by 2 and 4 for the register interface and the MAC buses.
 It holds 12 SRAM macros (eight 256x128, four 256x256).
 
-<img src="doc/placement.png" width="800" alt="placement of run13: ingress macro pairs on the south edge, egress macros on the north edge, cells coloured by unit">
+<img src="doc/placement.png" width="800" alt="placement of run15: ingress macro pairs on the south edge, egress macros on the north edge, cells coloured by unit">
 
-Placement of run13's final layout, drawn by `make placement-picture` (doc/placement.png is its
+Placement of run15's final layout, drawn by `make placement-picture` (doc/placement.png is its
 output): standard cells coloured by unit, SRAM macros named, the reserved M7 bands in blue and
 the pin groups on the edges. Synthesis keeps unit names on flops and macros only, so each gate
 takes the unit of most of its neighbours and the borders between units are approximate. Repair
-and hold cells are grey. The routed picture is in runs/run13.rst.
+and hold cells are grey. The routed picture is in runs/run15.rst.
 
-**Status: release 1.0, signed off (run13).** The full RTL passes every testbench run, and the RTL
+**Status: release 1.1, signed off (run15).** The full RTL passes every testbench run, and the RTL
 is frozen at commit 1769c6e: its scan netlist holds 16,265.2 um2 of cells, which with the
 22,407.8 um2 of macros at 48% utilization gives the fixed outline of 401.760 x 200.880 um
 (80,705.5 um2).
 
-run13 is one `make signoff` from a clean checkout of commit 253531f into an empty build folder:
-the frozen RTL taken through synthesis, placement, clock tree, routing and six scripted ECO
+run15 is one `make signoff` from a clean checkout of commit e8f4f54 into an empty build folder:
+the frozen RTL taken through synthesis, placement, clock tree, routing and four scripted ECO
 rounds, the project's own checks and a whole run of the sign-off command in both modes at SS, TT
-and FF, which ended in SIGNOFF PASS (runs/run13.rst). Its flow fixes hold padding at its causes
-(runs/hold.rst): the layout carries 9,813 hold cells in 114,458 cells, where run8's flow, signed
-off in run9, carried 53,092 in 158,299. One item stays open in
-[signoff/pending](signoff/pending): the placed size, twice the requirements' estimate. IR drop
-is held to the block's own limit of 3% at its M7 pins.
+and FF, which ended in SIGNOFF PASS (runs/run15.rst). Its flow fixes hold padding at its causes
+(runs/hold.rst): the layout carries 9,917 hold cells in 114,434 cells, where run8's flow, signed
+off in run9, carried 53,092 in 158,299. Its clock round trims the leaf nets of the core crossing
+registers, which leaves every clock target 10 ps or more in hand at SS and FF.
+One item stays open in [signoff/pending](signoff/pending): the placed size, twice the
+requirements' estimate. IR drop is held to the block's own limit of 3% at its M7 pins.
 
-## Release 1.0
+## Releases
 
-Version 1.0 is commit b1b85ea (tag `v1.0`). Its sign-off run is run13, the clean `make signoff` of
-commit 253531f. The commits after 253531f up to the release change only documents, run records
-and the wording of the pending size row, which now gives run13's counts; nothing that the flow
-reads has changed. The commits after b1b85ea change only this README, to name that commit. The
-hand-off to chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist,
-SPEF, SDC of both modes, latency reports) is built from the release run's database by
-`make views check-views`, and [doc/integration.rst](doc/integration.rst) tells the chip team
-what it needs.
+Version 1.1 (tag `v1.1`) is the commit that adds run15's records. Its sign-off run is
+run15, the clean `make signoff` of commit e8f4f54; the commits after e8f4f54 up to the release
+change only documents, run records, the recorded sign-off figures, the pending size row's
+counts and scripts/drc_windows.py, so nothing that the flow reads has changed. Against version
+1.0 the flow changes after routing only (runs/run14.rst, runs/run15.rst): the clock round trims
+the leaf nets of the core crossing registers, the ECO rounds find port buffers past the hold
+cells on pin nets and mend hold on their own extraction, and four rounds replace six. Outline,
+pins, supply straps, M7 bands and placement are those of 1.0; clock and hold cells differ. The
+hand-off to chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both
+modes, latency reports) is built from the release run's database by `make views check-views`,
+and [doc/integration.rst](doc/integration.rst) tells the chip team what it needs.
+
+Version 1.0 is commit b1b85ea (tag `v1.0`), signed off in run13 (runs/run13.rst).
 
 ## Targets against results
 
@@ -48,27 +54,27 @@ Figures name the run that made them; the records are in [runs/](runs/runs.rst).
 
 | target | limit | result | run |
 |---|---|---|---|
-| setup, both modes | 0 ps or more at SS and FF, 5% OCV, 3% uncertainty | +29.2 ps func at SS (+207.4 at FF); shift +1,612.7 ps at SS | run13 |
-| hold, both modes | 0 ps or more at SS, TT and FF | +5.7 ps func at FF (+14.9 at TT, +27.1 at SS); shift +5.7 ps at FF | run13 |
-| skew | 80 ps per clock | 62.4 / 5.8 / 26.8 ps (core, half, port, SS) | run13 |
-| insertion | clk_core 350 ps, divided and forwarded pins 420 ps | 345.6 / 365.7 / 406.3 ps, pins 371.4 and 406.4 ps (SS) | run13 |
-| divided-clock landing | within 80 ps of the core sinks | clk_half +37.7 ps, clk_port +78.5 ps (SS); +22.9 and +46.0 ps (FF) | run13 |
-| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | 0 pins over; worst slew 287.0 ps against 320 ps (SS) | run13 |
-| LVS, equivalence, RTL match, crossings, grid, macros, power, routing, gate simulation | pass | pass (sign-off) | run13 |
-| clocks, constrained, exceptions, port budgets (sdc) | pass; budgets counted from the mean clock arrival | pass in both modes (sign-off) | run13 |
-| IR drop | 3% per rail | 1.04% on VDD, 1.25% on VSS, fed at the M7 pins | run13 |
-| DRC | no rule beyond a stock block's | 0 violations on 173 of 861 windows, and 0 on each of two further draws of 173; 87,558 markers in the 15 rules that stock blocks break too, not judged | run13 |
-| Vt mix | SLVT 32% of cells or less | 6.7% (RVT hold cells 8.5%) | run13 |
-| utilization | 48% at the outline | 48.05% at floorplan, 50.26% routed | run13 |
-| M7 reservation | a third of the tracks | 33.5% in 30 bands | run13 |
-| scan | 16 chains within 10% | 16 chains of 1,421 to 1,572 flops, spread 9.8%; shift simulation passes | run13 |
-| size | about 50,000 placed cells | **104,184 placed, 114,458 routed (not met)** | run13 |
-| hold cells | fewer than 10,000 (aim of the closure) | 9,813 | run13 |
+| setup, both modes | 0 ps or more at SS and FF, 5% OCV, 3% uncertainty | +29.1 ps func at SS (+201.4 at FF); shift +1,614.3 ps at SS | run15 |
+| hold, both modes | 0 ps or more at SS, TT and FF | +6.3 ps func at FF (+14.2 at TT, +22.9 at SS); shift +6.9 ps at FF | run15 |
+| skew | 80 ps per clock | 56.6 / 5.8 / 26.8 ps (core, half, port, SS) | run15 |
+| insertion | clk_core 350 ps, divided and forwarded pins 420 ps | 339.9 / 365.6 / 406.4 ps, pins 371.5 and 406.2 ps (SS) | run15 |
+| divided-clock landing | within 80 ps of the core sinks | clk_half +45.3 ps, clk_port +67.4 ps (SS); +28.3 and +41.8 ps (FF) | run15 |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | 0 pins over; worst slew 286.3 ps against 320 ps (SS) | run15 |
+| LVS, equivalence, RTL match, crossings, grid, macros, power, routing, gate simulation | pass | pass (sign-off) | run15 |
+| clocks, constrained, exceptions, port budgets (sdc) | pass; budgets counted from the mean clock arrival | pass in both modes (sign-off) | run15 |
+| IR drop | 3% per rail | 1.02% on VDD, 0.945% on VSS, fed at the M7 pins | run15 |
+| DRC | no rule beyond a stock block's | 0 violations on 173 of 861 windows, and 0 on each of two further draws of 173 (355 different windows in all); 87,633 markers in the 15 rules that stock blocks break too, not judged | run15 |
+| Vt mix | SLVT 32% of cells or less | 6.5% (RVT hold cells 8.6%) | run15 |
+| utilization | 48% at the outline | 48.05% at floorplan, 50.23% routed | run15 |
+| M7 reservation | a third of the tracks | 33.5% in 30 bands | run15 |
+| scan | 16 chains within 10% | 16 chains of 1,421 to 1,572 flops, spread 9.8%; shift simulation passes | run15 |
+| size | about 50,000 placed cells | **104,184 placed, 114,434 routed (not met)** | run15 |
+| hold cells | fewer than 10,000 (aim of the closure) | 9,917 | run15 |
 | throughput | 99.9% of line rate, 64-byte frames | 100.00% | bench workload |
 | first-word latency | 14 core cycles | 9 (worst seen 10) | bench latency |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (one survivor, below) | run13 |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | run13 |
-| sign-off | SIGNOFF PASS in both modes at SS and FF | **SIGNOFF PASS**, whole run | run13 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (one survivor, below) | run15 |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | run15 |
+| sign-off | SIGNOFF PASS in both modes at SS and FF | **SIGNOFF PASS**, whole run | run15 |
 
 The surviving control mutant loads tag word 110 of port 1 without its write enable. It can only
 show with overlapping regions, which the register interface forbids, so no bench run reaches it.
@@ -82,26 +88,31 @@ checking of flow control and the merge pipeline", finding 11).
 
 - **Size.** The placed and routed counts are twice the requirements' estimate of about 50,000
   cells; the specification's corrected plan is about 93,000 synthesized cells (signoff/pending;
-  runs/run13.rst gives the cells that each step adds).
-- **Hold cells.** 9,813 meet the aim of fewer than 10,000 by 187 only. Crossings (3,132), scan
-  hops (2,558), SRAM pins (1,534) and MAC inputs (1,273) carry most of them (runs/run13.rst).
+  runs/run15.rst gives the cells that each step adds).
+- **Hold cells.** 9,917 meet the aim of fewer than 10,000 by 83 only, 104 more than in run13:
+  the leaf trims moved crossing registers, and the SRAM pins took 297 more. Crossings (3,106),
+  scan hops (2,531), SRAM pins (1,831) and MAC inputs (1,258) carry most of them
+  (runs/run15.rst).
 - **Input driver.** The block meets hold at its inputs with the delay of the
   `BUFx2_ASAP7_75t_L` driver that the constraints assume; timed without it, as the timing models
-  are written, the MAC2 receive inputs miss by up to 9.1 ps at FF (doc/integration.rst, Clocks).
-  Inside the block, sign-off's worst hold slack is +5.7 ps at FF (a path within port 0's egress
-  buffer), so the block has little hold margin to give to the chip's own timing.
-- **Clock margins.** 4.4 ps in hand on the core insertion and 1.5 ps on the clk_port landing at
-  SS, against an aim of 10; the forwarded and divided targets have 13.6 ps or more. Both short
-  margins meet on the core crossing registers, and the window between them is narrower than one
-  landing stage; a core branch of its own for the crossing registers was not tried
-  (runs/run10.rst). The clk_core skew of 62.4 ps comes from the same landing stages.
-- **ECO rounds.** Five of the six rounds do work, where three were the aim: each single-corner
-  hold round leaves slew work at SS.
+  are written, the MAC2 receive inputs miss by up to 9.2 ps at FF (doc/integration.rst, Clocks).
+  Inside the block, sign-off's worst hold slack is +6.3 ps at FF, so the block has little hold
+  margin to give to the chip's own timing.
+- **Clock margins.** Every clock target has 10 ps or more in hand at SS and FF, the core
+  insertion least with 10.1 ps at SS: 0.1 ps over the aim. Nine leaf nets stay up to 5.5 ps
+  short of the 12 ps that the trims keep in hand on each target (the first stages on the seven
+  leaves behind port 0's egress offer gate, which also feed further stages, and two gated egress
+  leaves), so an ECO that moves those nets can take the margin under 10 ps (runs/run15.rst). The
+  clk_core skew of 56.6 ps, against the tree builder's 50 ps, comes from the landing stages and
+  trims, which delay the crossing registers' leaves on purpose.
+- **ECO rounds.** Three rounds do the work and a fourth, hold at FF, finds nothing in run15; in
+  run14 the SS round's setup repair took 0.4 ps of hold back at FF and the fourth round padded it
+  again on 26 nets, so the fourth round stays.
 - **Estimates.** The SRAM macros have typical timing views only and no layout, so paths through
   them are estimates, and LVS and DRC take them as their LEF pins; the kit has no LVS deck, so
   sign-off traced metal and vias to the cells' pins and extracted no device. DRC runs on sampled
-  windows: run13's sign-off run and two further draws found no violation on 173 windows each,
-  512 different windows of the die's 861 by the content of the window files; the sign-off reports
+  windows: run15's sign-off run and two further draws found no violation on 173 windows each,
+  355 different windows of the die's 861 (41%) by scripts/drc_windows.py; the sign-off reports
   do not say where each window lies.
 - The flow is repeatable at a pinned thread count (4); placement differs between thread counts.
 - `merge_depth1` of `make model` ends close to its five-minute limit and has timed out under
@@ -116,8 +127,9 @@ The test command, which CI runs on a clean checkout, is
 It runs `make ci`: the sign-off command's function checks (lock, design, bench, coverage,
 mutants), synthesis, the flow through placement with its floorplan check, equivalence of the
 placed netlist with the RTL, the early sign-off run of the placed layout and the four-state
-reset check. A trial of it on a clean clone of commit adc89d5 with an empty HOME passed in 18
-minutes on 15 cores, beside a flow run.
+reset check. A trial of it on a clean clone of commit 5d54fde with an empty HOME passed in 12
+minutes on 15 cores, beside a flow run; the commits after it change the clock round's script,
+which CI does not run, and documents.
 
 To rebuild and sign off the release from a clean checkout:
 
@@ -134,7 +146,7 @@ To rebuild and sign off the release from a clean checkout:
 | `make synth` | synthesis at the slow corner, `STAGE_DEPTH` 2 by default |
 | `make floorplan pdn place` | floorplan, power grid, placement with scan swap and stitching |
 | `make cts route` | clock tree (with the scan chains stitched again by clock leaf) and routing |
-| `make eco6` | the six scripted ECO rounds on the routed database (SS with clock edits, FF hold, SS and FF slew and setup, FF hold, SS slew twice), each mending its own slew misses after routing, then the final stage |
+| `make eco4` | the four scripted ECO rounds on the routed database (SS with clock edits and leaf trims, FF hold, SS slew and setup, FF hold), each mending its own slew misses and hold after routing, then the final stage |
 | `make hold-classes` | hold endpoints of the final layout by class at FF in both modes, with the hold cells that lead to each class |
 | `make placement-picture` | the placement picture by unit of the final layout |
 | `make views check-views` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, latency reports) and their check |
