@@ -34,7 +34,7 @@ requirements' estimate. IR drop is held to the block's own limit of 3% at its M7
 
 ## Releases
 
-Version 1.1 (tag `v1.1`) is the commit that adds run15's records. Its sign-off run is
+Version 1.1 is commit e100847 (tag `v1.1`), which adds run15's records. Its sign-off run is
 run15, the clean `make signoff` of commit e8f4f54; the commits after e8f4f54 up to the release
 change only documents, run records, the recorded sign-off figures, the pending size row's
 counts and scripts/drc_windows.py, so nothing that the flow reads has changed. Against version
@@ -46,7 +46,8 @@ hand-off to chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
 modes, latency reports) is built from the release run's database by `make views check-views`,
 and [doc/integration.rst](doc/integration.rst) tells the chip team what it needs.
 
-Version 1.0 is commit b1b85ea (tag `v1.0`), signed off in run13 (runs/run13.rst).
+Version 1.0 is commit b1b85ea (tag `v1.0`), signed off in run13 (runs/run13.rst). The commits
+after e100847 change only this README, to name that commit.
 
 ## Targets against results
 
