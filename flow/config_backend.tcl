@@ -131,19 +131,24 @@ set hold_aim_extra_ps   4
 set eco_passes          2
 
 # Clock edits of the ECO rounds (flow/eco_clock.tcl)
-# The targets are aimed at with 4 ps in hand, since the edited clock nets are
-# only estimated until they are routed. One landing stage gives about 15 ps.
+# The stages aim at the core insertion limit and the landing limit with 4 ps in
+# hand, and the leaf trims after them with 12 ps, since the edited clock nets
+# are only estimated until they are routed. A stage moves a leaf net by 15 to
+# 20 ps, more than the trims' window between the two targets, so the stages
+# may end inside the trims' margin and the trims' finer steps take the nets
+# into the window. With 12 ps for the stages too, port 0's offer-gate leaves
+# got no landing stage under the core target and landed 16 ps past the trims'
+# landing target (trial on run15's routed database: clk_port landing 83.2 ps
+# against the 80 ps limit). One landing stage gives about 15 ps. The trims
+# choose the last stage's driver among clock_trim_cells (delay on a leaf net of
+# 34 sinks, run13: BUFx12f and BUFx16f the fastest, then BUFx24 +3.4 ps, BUFx12f
+# LVT +3.7, BUFx10 +4.9, BUFx6f +6.0, BUFx8 +9.2, BUFx6f LVT +11.1, BUFx4f
+# +13.5).
 set clock_eco_margin_ps   4
+set clock_trim_margin_ps  12
 set clock_eco_stage_ps    15
 set clock_eco_max_stages  3
 set clock_eco_buffer      BUFx6f_ASAP7_75t_SL
-# Leaf trims after the stages: the window on each leaf net of crossing
-# registers keeps this much in hand on the core insertion limit and on the
-# landing limit, and the last stage's driver is chosen among these cells
-# (delay on a leaf net of 34 sinks, run13: BUFx12f and BUFx16f the fastest,
-# then BUFx24 +3.4 ps, BUFx12f LVT +3.7, BUFx10 +4.9, BUFx6f +6.0, BUFx8 +9.2,
-# BUFx6f LVT +11.1, BUFx4f +13.5).
-set clock_trim_margin_ps  12
 set clock_trim_cells      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
                            BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
                            BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL}

@@ -2,11 +2,28 @@
 
 set scene ${corner}_func
 set eco_clock_nets {}
-set core_limit [expr {$core_insertion_limit_ps - $clock_eco_margin_ps}]
-set landing_target [expr {$landing_limit_ps - $clock_eco_margin_ps}]
+
+# Targets of the stages and of the leaf trims
+set core_limit      [expr {$core_insertion_limit_ps - $clock_eco_margin_ps}]
+set landing_target  [expr {$landing_limit_ps - $clock_eco_margin_ps}]
+set trim_core_limit [expr {$core_insertion_limit_ps - $clock_trim_margin_ps}]
+set trim_landing    [expr {$landing_limit_ps - $clock_trim_margin_ps}]
 
 proc clock_pin_net {pin} {
   return [get_full_name [get_nets -of_objects $pin]]
+}
+
+proc net_driver {net_name} {
+  set drivers [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [get_cells -of_objects [lindex $drivers 0]]
+}
+
+# Crossing and landing stages, which the clock tree stage and these edits add
+proc is_delay_stage {name} {
+  return [regexp {^clock_(crossing|landing)[0-9]+$} $name]
 }
 
 # A path's startpoint is the launching register's output; its sink is the
@@ -40,9 +57,12 @@ foreach pin [all_registers -clock clk_core -rise_clock clk_core -clock_pins] {
   if {$time eq "" || $time <= $core_limit} {
     continue
   }
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set driver [net_driver [clock_pin_net $pin]]
+  if {$driver eq ""} {
+    continue
+  }
   set name [get_full_name $driver]
-  if {([string match clock_crossing* $name] || [string match clock_landing* $name]) && $name ni $late_stages} {
+  if {[is_delay_stage $name] && $name ni $late_stages} {
     lappend late_stages $name
   }
 }
@@ -172,28 +192,18 @@ puts "clock edits: [llength $landing_cells] landing stages"
 
 # Leaf trims
 # A whole stage moves a leaf net by 15 to 20 ps, while the window between the
-# landing target and the core insertion limit, each with clock_trim_margin_ps
-# in hand, is 3 to 20 ps wide on the leaf nets of crossing registers (run13's
-# layout, at 12 ps). Each net that carries crossing core sinks and lies outside
-# its window has its driver resized among clock_trim_cells, whose delay on a
-# leaf net lies 1 to 14 ps above that of the stage cell; a net that stays late
-# with the fastest of them loses its last stage first, and the stage before it
-# is resized. A candidate is timed on two sinks of the net, the latest and the
-# one that lands worst on its partner, since a new driver moves the whole net
-# alike, and must keep the net's slew within the clock tree's limit. A net is
-# judged on its own sinks only: where it also feeds further stages, those move
-# with it, and the nets are taken in the order of their names, so that the
-# tree's leaf nets and the earlier stages come before the stages below them.
-set trim_core_limit [expr {$core_insertion_limit_ps - $clock_trim_margin_ps}]
-set trim_landing    [expr {$landing_limit_ps - $clock_trim_margin_ps}]
-
-proc net_driver {net_name} {
-  set drivers [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
-  if {[llength $drivers] != 1} {
-    return ""
-  }
-  return [get_cells -of_objects [lindex $drivers 0]]
-}
+# trims' landing and core insertion targets is 3 to 20 ps wide on the leaf nets
+# of crossing registers (run13's layout).
+# Each net that carries crossing core sinks and lies outside its window has its
+# driver resized among clock_trim_cells, whose delay on a leaf net lies 1 to 14
+# ps above that of the stage cell; a net that stays late with the fastest of
+# them loses its last stage first, and the stage before it is resized. A
+# candidate is timed on two sinks of the net, the latest and the one that lands
+# worst on its partner, since a new driver moves the whole net alike, and must
+# keep the net's slew within the clock tree's limit. A net is judged on its own
+# sinks only: where it also feeds further stages, those move with it, and the
+# nets are taken in the order of their names, so that the tree's leaf nets and
+# the earlier stages come before the stages below them.
 
 # The net's latest core sink and its crossing sink that lands worst
 proc trim_pins {net_name} {
@@ -221,18 +231,18 @@ proc trim_pins {net_name} {
   return [list $latest_pin $landing_pin]
 }
 
-# Room under the core limit and under the landing target; negative outside
-# A net without a crossing sink is held to the core limit alone.
+# Room under the core target and under the landing target, negative outside,
+# as {room core_room landing_room}. A net without a crossing sink is held to the
+# core target alone, and its landing room is empty.
 proc trim_room {pins} {
   lassign $pins latest_pin landing_pin
-  set late_room [expr {$::trim_core_limit - [sink_arrival $latest_pin clk_core $::scene]}]
+  set core_room [expr {$::trim_core_limit - [sink_arrival $latest_pin clk_core $::scene]}]
   if {$landing_pin eq ""} {
-    set land_room $::clock_trim_margin_ps
-  } else {
-    set land_room [expr {$::trim_landing - [dict get $::partner_of $landing_pin] \
-                         + [sink_arrival $landing_pin clk_core $::scene]}]
+    return [list $core_room $core_room ""]
   }
-  return [list [expr {min($late_room, $land_room)}] $late_room $land_room]
+  set landing_room [expr {$::trim_landing - [dict get $::partner_of $landing_pin] \
+                          + [sink_arrival $landing_pin clk_core $::scene]}]
+  return [list [expr {min($core_room, $landing_room)}] $core_room $landing_room]
 }
 
 proc driver_slew {cell} {
@@ -240,12 +250,13 @@ proc driver_slew {cell} {
   return [get_property $output slew_max]
 }
 
-# Resize a driver to the candidate with the most room; returns that room
-proc trim_driver {cell pins} {
+# Resize a driver to the candidate with the most room, starting from the room
+# that the present driver gives; returns the room of the one kept
+proc trim_driver {cell pins room} {
   set inst [$::block findInst [get_full_name $cell]]
   set original [[$inst getMaster] getName]
   set best_master $original
-  set best [trim_room $pins]
+  set best $room
   $inst setDoNotTouch 0
   foreach master $::clock_trim_cells {
     if {$master eq $original} {
@@ -280,7 +291,7 @@ dict for {core_pin divided_time} $partner_of {
   dict set trim_nets [clock_pin_net $core_pin] 1
 }
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(crossing|landing)[0-9]+$} [$inst getName]]} {
+  if {[is_delay_stage [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         dict set trim_nets [[$iterm getNet] getName] 1
@@ -297,7 +308,11 @@ foreach net_name [lsort [dict keys $trim_nets]] {
     continue
   }
   set pins [trim_pins $net_name]
-  if {[lindex $pins 0] eq "" || [lindex [trim_room $pins] 0] >= 0} {
+  if {[lindex $pins 0] eq ""} {
+    continue
+  }
+  set room [trim_room $pins]
+  if {[lindex $room 0] >= 0} {
     continue
   }
   set cell [net_driver $net_name]
@@ -305,10 +320,9 @@ foreach net_name [lsort [dict keys $trim_nets]] {
     lappend trim_misses $net_name
     continue
   }
-  set room [trim_driver $cell $pins]
+  set room [trim_driver $cell $pins $room]
   set name [get_full_name $cell]
-  if {[lindex $room 0] < 0 && [lindex $room 1] < 0
-      && ([string match clock_crossing* $name] || [string match clock_landing* $name])} {
+  if {[lindex $room 0] < 0 && [lindex $room 1] < 0 && [is_delay_stage $name]} {
     set core_pin [lindex $pins [expr {[lindex $pins 1] eq "" ? 0 : 1}]]
     keep_nets_of [$block findInst $name]
     [$block findInst $name] setDoNotTouch 0
@@ -316,18 +330,26 @@ foreach net_name [lsort [dict keys $trim_nets]] {
     lappend trim_removed $name
     set net_name [clock_pin_net $core_pin]
     set pins [trim_pins $net_name]
+    set room [trim_room $pins]
     set cell [net_driver $net_name]
-    if {$cell ne "" && [string match BUF* [get_property $cell ref_name]]} {
-      set room [trim_driver $cell $pins]
-    } else {
-      set room [trim_room $pins]
+    set name none
+    if {$cell ne ""} {
+      set name [get_full_name $cell]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        set room [trim_driver $cell $pins $room]
+      }
     }
   }
   if {[lindex $room 0] < 0} {
     lappend trim_misses $net_name
   }
-  puts [format "clock trims: %s by %s, room %.1f ps (core limit %.1f, landing %.1f)" \
-    $net_name [get_full_name $cell] {*}$room]
+  lassign $room room_left core_room landing_room
+  set landing_text none
+  if {$landing_room ne ""} {
+    set landing_text [format %.1f $landing_room]
+  }
+  puts [format "clock trims: %s by %s, room %.1f ps (core target %.1f, landing %s)" \
+    $net_name $name $room_left $core_room $landing_text]
 }
 puts [format "clock trims: %d drivers resized, %d stages taken out, %d leaf nets still outside their window%s" \
   [llength $trimmed_cells] [llength $trim_removed] [llength $trim_misses] \
