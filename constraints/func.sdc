@@ -85,7 +85,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 
 # Drivers and loads
 # The hand-off views leave the driver out, since the timing model would count
-# it into every arc from an input.
+# it into every arc from an input. The flow's hold rounds at FF time the block
+# that way too.
 if {![info exists ::views_without_driver]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }

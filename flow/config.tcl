@@ -126,6 +126,7 @@ set place_density      0.62
 set place_util_limit   0.62
 # One small buffer at each signal port, which the repairs leave in place
 set port_buffer_cell   BUFx2_ASAP7_75t_L
+set port_buffer_reach_um 5.0
 
 # Technology, cells and macros, and the Liberty views of one corner, as every stage reads them
 proc read_views {libs} {

@@ -332,16 +332,28 @@ proc clk_port_out_delay {x y sample scene refresh before_removal} {
 # check is switched off in the flow's shift mode only.
 set shift_sdc_file [env_or SHIFT_SDC_FILE constraints/shift.sdc]
 
-proc read_modes {corners} {
+# With handoff set, the functional constraints are read a second time without
+# the input driving cell, as mode handoff, so that hold repair also meets hold
+# as the hand-off timing models see it. The driver cannot be taken off again
+# within one mode: set_input_transition and set_drive leave it in place.
+proc read_modes {corners {handoff 0}} {
   set ::clock_tree_built 1
   read_sdc -mode func $::sdc_file
   read_sdc -mode shift $::shift_sdc_file
+  set modes {func shift}
+  if {$handoff} {
+    set ::views_without_driver 1
+    read_sdc -mode handoff $::sdc_file
+    unset ::views_without_driver
+    lappend modes handoff
+  }
   foreach corner $corners {
     set libs [dict get $::corner_libs $corner]
-    define_scene ${corner}_func -mode func -liberty $libs
-    define_scene ${corner}_shift -mode shift -liberty $libs
+    foreach mode $modes {
+      define_scene ${corner}_$mode -mode $mode -liberty $libs
+    }
   }
-  foreach mode {func shift} {
+  foreach mode $modes {
     set_mode $mode
     set_propagated_clock [all_clocks]
   }
@@ -375,8 +387,8 @@ proc read_modes {corners} {
   set_mode func
 }
 
-proc backend_timing {corners} {
-  read_modes $corners
+proc backend_timing {corners {handoff 0}} {
+  read_modes $corners $handoff
   source $::rc_script
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells

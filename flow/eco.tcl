@@ -20,7 +20,11 @@ read_db $eco_from
 set block [ord::get_db_block]
 
 # Both modes at each corner, as the route stage times them
-backend_timing $corners
+# A hold round at FF also times the functional mode without the input driver,
+# as the hand-off models are written, since the driver's delay on a long pin
+# net had carried MAC inputs past the hold aim that the models then missed.
+set steps [env_or ECO_STEPS "design setup hold"]
+backend_timing $corners [expr {$corners eq "ff" && "hold" in $steps}]
 
 # Pins over the slew limit at the round's corners, in both modes
 proc slew_misses {} {
@@ -49,7 +53,6 @@ proc cell_snapshot {} {
 # repair resized to one among them: a slew repair at SS otherwise swapped them
 # for fast buffers and undid the hold padding of the FF round on the MAC
 # inputs. A slew miss behind one is buffered.
-set steps [env_or ECO_STEPS "design setup hold"]
 proc protect_hold_cells {} {
   set names {}
   foreach inst [$::block getInsts] {

@@ -36,28 +36,46 @@ global_placement -incremental {*}$placement_options
 # clock pins get their repeaters there.
 set port_buffer_skip [concat $west_clock_pin $north_clock_pins clk_half_out]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
-proc port_meets_logic {bterm} {
+
+# buffer_ports passes over a port whose only cell is already a buffer, and
+# timing-driven placement puts repeaters on the long pin nets, up to 85 um from
+# the pin (152 of MAC2's receive pins in run15). Such a pin drove the wire
+# itself, where the hand-off models, timed without the input driver, lost up to
+# 20 ps of hold. A port whose cells are not all buffers within reach of the pin
+# gets one at the pin.
+proc port_needs_buffer {bterm location} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     return 0
   }
+  lassign $location pin_x pin_y
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![string match BUF* [$master getName]]} {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set box [$inst getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $::port_buffer_reach_um} {
       return 1
     }
   }
   return 0
 }
+set inserted 0
 set unbuffered 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || $port in $port_buffer_skip || ![port_meets_logic $bterm]} {
+  if {[$bterm getSigType] in {POWER GROUND} || $port in $port_buffer_skip || [$bterm getNet] eq "NULL"} {
     continue
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
                      [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+  if {![port_needs_buffer $bterm $location]} {
+    continue
+  }
   if {[$bterm getIoType] eq "OUTPUT"} {
     insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_ports $port] -location $location \
       -buffer_name port_buffer -net_name port_net
@@ -65,13 +83,15 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] -location $location \
       -buffer_name port_buffer -net_name port_net
   }
-  if {[port_meets_logic $bterm]} {
+  incr inserted
+  if {[port_needs_buffer $bterm $location]} {
     incr unbuffered
-    puts "port buffers: $port still meets logic"
+    puts "port buffers: $port still without a buffer at its pin"
   }
 }
+puts "port buffers: $inserted inserted at their pins"
 if {$unbuffered > 0} {
-  error "port buffers: $unbuffered ports still meet logic"
+  error "port buffers: $unbuffered ports still without a buffer at their pins"
 }
 
 # Repair and legalize
