@@ -57,7 +57,7 @@ signoff-run:
 
 signoff: $(ECO_LAST)
 	@status=0; \
-	for check in check-layout check-clocks check-vt xcheck signoff-run; do \
+	for check in check-layout check-clocks check-vt check-spares xcheck signoff-run; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-scan-4state SCAN_STAGE=$(FLOW_DIR)/6_final SCAN_ORDER= || status=1; \

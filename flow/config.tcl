@@ -128,6 +128,45 @@ set place_util_limit   0.62
 set port_buffer_cell   BUFx2_ASAP7_75t_L
 set port_buffer_reach_um 5.0
 
+# Placement: spare cells
+# Every group holds one of each tie cell and this mix: kind, cell, count, and
+# the tie that its inputs take. The mix covers the fixes this logic tends to
+# need: NAND, NOR and AOI for a term of a valid or enable, an AO22 with an
+# inverter as the 2:1 mux leg (the kit has no mux cell), the XOR for a counter
+# bit or a compare, a buffer for a long new wire, and two flops for a counter
+# or register bit. The inputs are split over both tie cells, so that neither
+# drives all 29 pins.
+set spare_prefix       spare_
+set spare_tie_high     TIEHIx1_ASAP7_75t_L
+set spare_tie_low      TIELOx1_ASAP7_75t_L
+set spare_mix {
+  nand2 NAND2x1_ASAP7_75t_L     2 high
+  nor2  NOR2x1_ASAP7_75t_L      2 low
+  inv   INVx1_ASAP7_75t_L       2 low
+  buf   BUFx2_ASAP7_75t_L       1 low
+  aoi22 AOI22x1_ASAP7_75t_L     1 high
+  ao22  AO22x1_ASAP7_75t_L      1 low
+  xor2  XOR2x1_ASAP7_75t_L      1 high
+  flop  DFFASRHQNx1_ASAP7_75t_L 2 low
+}
+# The flops take clock, data and RESETN low and SETN high: held in reset, each
+# has a known state (QN high), so no spare shows X in four-state simulation.
+set spare_high_pins    {SETN}
+# Grid of 11 by 5 points over the core: no core point lies more than 27.1 um
+# from one, inside the 28 um that the fill aims at (the reach less its margin).
+set spare_grid         {11 5}
+set spare_reach_um     30
+set spare_reach_margin_um 2
+set spare_min_spacing_um 10
+# Extra groups in the busiest logic: unit, pattern of its cell names, groups
+set spare_dense_bin_um 20
+set spare_dense_units {
+  egress   {^g_port\[\d+\]\.u_egress_buffer\.} 6
+  csr      {^u_csr\.}                         5
+  transmit {^g_port\[\d+\]\.u_port_tx\.}       4
+  merge    {^u_merge\.}                       3
+}
+
 # Technology, cells and macros, and the Liberty views of one corner, as every stage reads them
 proc read_views {libs} {
   read_lef $::tech_lef

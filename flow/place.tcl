@@ -28,6 +28,9 @@ global_placement {*}$placement_options
 source flow/scan_stitch.tcl
 global_placement -incremental {*}$placement_options
 
+# Spare cell groups, after the chains are stitched
+source flow/spares.tcl
+
 # Port buffers
 # Every signal port meets one buffer of its own, placed at the pin, so that the
 # block's pins see a known cell. buffer_ports leaves out the clocks and the
@@ -139,6 +142,7 @@ puts $report [format "cells              %d" $cell_count]
 puts $report [format "cell area          %.1f um2" $cell_area]
 puts $report [format "macro area         %.1f um2" $macro_area]
 puts $report [format "utilization        %.2f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "spare cells        %d in %d groups" [llength [get_cells $spare_prefix*]] [llength $group_origins]]
 if {$timed} {
   puts $report [format "worst slack        %.1f ps (slow corner, placement parasitics)" [sta::worst_slack -max]]
   puts $report [format "total neg. slack   %.1f ps" [sta::total_negative_slack -max]]

@@ -22,6 +22,7 @@ with open(config) as handle:
             settings[match.group(1)] = match.group(2)
 reserved_layer = settings["reserved_layer"]
 reserved_bands = int(settings["reserved_bands"])
+spare_prefix = settings["spare_prefix"]
 
 # Master sizes and blocks
 sizes = {}
@@ -48,6 +49,7 @@ units = [
     ("egress", "egress", 0x9467bd, r"g_port\[\d+\]\.u_egress_buffer\."),
     ("csr", "register block", 0xbcbd22, r"u_csr\."),
     ("clock", "clock hub", 0xe7298a, r"u_clock_reset\.|clkbuf|clock_|clk_|scan_clock"),
+    ("spare", "spare cell", 0x5c3317, re.escape(spare_prefix)),
     ("repair", "no unit", 0xc4c4c4, r"(hold|rebuffer|load_slew|input|output|wire|port_buffer)\d+$"),
 ]
 unit_patterns = [(key, re.compile(pattern)) for key, _, _, pattern in units]
@@ -182,6 +184,7 @@ die_layer = layout.layer(22, 0)
 macro_layer = layout.layer(23, 0)
 pin_layer = layout.layer(24, 0)
 text_layer = layout.layer(25, 0)
+spare_group_layer = layout.layer(26, 0)
 generator = pya.TextGenerator.default_generator()
 text_height = 4.0
 text_scale = text_height / (generator.text("M", layout.dbu).bbox().height() * layout.dbu)
@@ -219,6 +222,25 @@ for i, (name, master, x, y, orient) in enumerate(cells):
         add_text(text.strip(), x + width / 2, y + height / 2, "centre", rotate=True)
     else:
         top.shapes(unit_layers[drawn[i]]).insert(um_box(x, y, x + width, y + height))
+
+# Spare groups
+# Each group is outlined where its cells lie, at least spare_marker um across,
+# so that a group of a few sites still shows.
+spare_marker = 5.0
+spare_group = re.compile(re.escape(spare_prefix) + r"(\d+)_")
+group_boxes = {}
+for name, master, x, y, orient in cells:
+    match = spare_group.match(name)
+    if match:
+        width, height = sizes.get(master, (0.054, 0.27))
+        box = pya.DBox(x, y, x + width, y + height)
+        group = match.group(1)
+        group_boxes[group] = group_boxes[group] + box if group in group_boxes else box
+for box in group_boxes.values():
+    grow_x = max(0.0, (spare_marker - box.width()) / 2) + 0.5
+    grow_y = max(0.0, (spare_marker - box.height()) / 2) + 0.5
+    top.shapes(spare_group_layer).insert(box.enlarged(grow_x, grow_y).to_itype(layout.dbu))
+print("placement_picture: %d spare groups" % len(group_boxes))
 
 # Pin groups
 # Runs of pins of one group along an edge are outlined one by one, since the
@@ -317,7 +339,7 @@ for edge, edge_pins in edges.items():
 
 # Legend below the die, two rows
 legend = [(key, title) for key, title, _, _ in units]
-legend += [("band", "reserved %s band" % reserved_layer), ("macro", "SRAM macro")]
+legend += [("band", "reserved %s band" % reserved_layer), ("macro", "SRAM macro"), ("group", "spare group")]
 columns = (len(legend) + 1) // 2
 legend_left = top.dbbox().left
 column_width = (die[2] - legend_left) / columns
@@ -331,6 +353,8 @@ for n, (key, title) in enumerate(legend):
         top.shapes(band_edge_layer).insert(swatch)
     elif key == "macro":
         top.shapes(macro_layer).insert(swatch)
+    elif key == "group":
+        top.shapes(spare_group_layer).insert(swatch)
     else:
         top.shapes(unit_layers[key]).insert(swatch)
     add_text(title, x + 2 * text_height + 1.5, y)
@@ -350,6 +374,7 @@ styles += [
     (macro_layer, 0xf2f2f2, 0x303030, 0, 2),
     (band_edge_layer, 0x4a90c8, 0x4a90c8, 1, 1),
     (die_layer, 0x000000, 0x000000, 1, 2),
+    (spare_group_layer, 0x5c3317, 0x5c3317, 1, 2),
     (pin_layer, 0xd8d8d8, 0x303030, 0, 1),
     (text_layer, 0x000000, 0x000000, 0, 1),
 ]

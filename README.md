@@ -145,13 +145,14 @@ To rebuild and sign off the release from a clean checkout:
 | `make xcheck` | no control output is unknown after reset |
 | `make model` | the Murphi models of flow control and the merge pipeline (outside CI) |
 | `make synth` | synthesis at the slow corner, `STAGE_DEPTH` 2 by default |
-| `make floorplan pdn place` | floorplan, power grid, placement with scan swap and stitching |
+| `make floorplan pdn place` | floorplan, power grid, placement with scan swap and stitching, and the spare cell groups for metal-only fixes |
 | `make cts route` | clock tree (with the scan chains stitched again by clock leaf) and routing |
 | `make eco4` | the four scripted ECO rounds on the routed database (SS with clock edits and leaf trims, FF hold, SS slew and setup, FF hold), each mending its own slew misses and hold after routing, then the final stage |
 | `make hold-classes` | hold endpoints of the final layout by class at FF in both modes, with the hold cells that lead to each class |
 | `make placement-picture` | the placement picture by unit of the final layout |
 | `make views check-views` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, latency reports) and their check |
 | `make check-floorplan check-clocks check-vt check-scan` | the project's own checks of the layout |
+| `make check-spares check-spares-selftest` | the spare cells of the final layout (`SPARE_DEF=build/flow/3_place.def` for the placed one): mix, ties, open outputs, flops off clocks and chains, reach; and the check run on a broken copy |
 | `make signoff` | the whole flow, the project's own checks and a full run of the sign-off command, whose figures go to runs/signoff.csv |
 
 Outputs go to `build/`, which may be a link to a folder elsewhere. A stage is redone only when
