@@ -28,7 +28,8 @@ GDS_CELLS        := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220
 GDS_EMPTY        := fakeram_256x128 fakeram7_256x256
 space            := $() $()
 
-.PHONY: cts route finish $(ECO_ROUNDS) hold-classes check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout backend-sums
+.PHONY: cts route finish $(ECO_ROUNDS) hold-classes check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout \
+        check-spares check-spares-selftest backend-sums
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
@@ -167,3 +168,24 @@ check-layout: $(FLOW_DIR)/6_final.gds
 	CHECK_STAGE=place CHECK_DEF=$(FLOW_DIR)/6_final.def $(BACKEND_OPENROAD) scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/check_final.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)|check_floorplan|Error' $(FLOW_DIR)/check_final.log; exit $$status
+
+# Spare cells of a stage's DEF, the final one unless SPARE_DEF names another
+# (SPARE_DEF=$(FLOW_DIR)/3_place.def after placement); the DEF is checked as it
+# stands, against the list that the placement stage wrote
+SPARE_DEF  ?= $(FLOW_DIR)/6_final.def
+SPARE_LIST ?= $(FLOW_DIR)/reports/spares.txt
+
+check-spares: $(SPARE_DEF) $(SPARE_LIST)
+	SPARE_DEF=$(SPARE_DEF) SPARE_LIST=$(SPARE_LIST) $(BACKEND_OPENROAD) scripts/spare_report.tcl \
+	  > $(FLOW_DIR)/check_spares.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|INFO) |^spare_report|Error' $(FLOW_DIR)/check_spares.log; \
+	  [ $$status -eq 0 ] && grep -q '^spare_report: all checks pass' $(FLOW_DIR)/check_spares.log
+
+# The check must fail on a used spare output and on a missing spare
+check-spares-selftest: $(SPARE_DEF) $(SPARE_LIST)
+	BAD_FROM=$(SPARE_DEF) BAD_TO=$(FLOW_DIR)/spares_bad.def \
+	  $(BACKEND_OPENROAD) tests/cases/spare_report_bad.tcl > $(FLOW_DIR)/spares_bad.log 2>&1
+	! SPARE_DEF=$(FLOW_DIR)/spares_bad.def SPARE_LIST=$(SPARE_LIST) $(BACKEND_OPENROAD) scripts/spare_report.tcl \
+	  > $(FLOW_DIR)/spares_bad.check 2>&1
+	grep -E '^FAIL +present:' $(FLOW_DIR)/spares_bad.check
+	grep -E '^FAIL +open_outputs:' $(FLOW_DIR)/spares_bad.check

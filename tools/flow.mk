@@ -23,7 +23,7 @@ place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.png
 # Content sums
 FLOORPLAN_INPUTS := flow/config.tcl flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_NETLIST)
 PDN_INPUTS       := flow/config.tcl flow/pdn.tcl $(FLOW_DIR)/1_floorplan.odb
-PLACE_INPUTS     := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl $(FLOW_DIR)/2_pdn.odb \
+PLACE_INPUTS     := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_DIR)/2_pdn.odb \
                     $(wildcard $(FLOW_SDC))
 
 define content_sum
