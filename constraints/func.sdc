@@ -5,13 +5,14 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # Output pin of the clock mux behind a divider flop: the nearest cell in the
-# flop's fanout that test_mode also reaches within three levels (its port buffer, an inverter, the mux). Before mapping,
+# flop's fanout that test_mode also reaches within five levels (its port buffer,
+# up to two repeaters that repair may add on its net, an inverter, the mux). Before mapping,
 # synthesis shows the mux as a stand-in gate whose pin is gone from its netlist,
 # so there the clock starts at the flop output instead.
 proc divided_clock_root {divider} {
   set registers [lmap cell [all_registers -cells] { get_full_name $cell }]
   set selected {}
-  foreach cell [get_fanout -from [get_ports test_mode] -only_cells -levels 3] {
+  foreach cell [get_fanout -from [get_ports test_mode] -only_cells -levels 5] {
     lappend selected [get_full_name $cell]
   }
   set outputs [get_pins -of_objects [get_cells $divider] -filter "direction == output"]

@@ -126,7 +126,8 @@ set place_density      0.62
 set place_util_limit   0.62
 # One small buffer at each signal port, which the repairs leave in place
 set port_buffer_cell   BUFx2_ASAP7_75t_L
-set port_buffer_reach_um 5.0
+set port_buffer_reach_um 10.0
+set port_buffer_far_patterns {^mac[0-9]_ ^ilkn_ ^s_axi_}
 
 # Placement: spare cells
 # Every group holds one of each tie cell and this mix: kind, cell, count, and

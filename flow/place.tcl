@@ -28,9 +28,6 @@ global_placement {*}$placement_options
 source flow/scan_stitch.tcl
 global_placement -incremental {*}$placement_options
 
-# Spare cell groups, after the chains are stitched
-source flow/spares.tcl
-
 # Port buffers
 # Every signal port meets one buffer of its own, placed at the pin, so that the
 # block's pins see a known cell. buffer_ports leaves out the clocks and the
@@ -39,13 +36,75 @@ source flow/spares.tcl
 # clock pins get their repeaters there.
 set port_buffer_skip [concat $west_clock_pin $north_clock_pins clk_half_out]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+proc port_meets_logic {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set unbuffered 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $port in $port_buffer_skip || ![port_meets_logic $bterm]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                     [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_ports $port] -location $location \
+      -buffer_name port_buffer -net_name port_net
+  } else {
+    insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] -location $location \
+      -buffer_name port_buffer -net_name port_net
+  }
+  if {[port_meets_logic $bterm]} {
+    incr unbuffered
+    puts "port buffers: $port still meets logic"
+  }
+}
+if {$unbuffered > 0} {
+  error "port buffers: $unbuffered ports still meet logic"
+}
 
+# Repair and legalize
+# The divider flops are clock sources, so repair must not clone or resize them.
+set divider_flops [get_cells {u_clock_reset.half_q* u_clock_reset.port_q*}]
+set_dont_touch $divider_flops
+estimate_parasitics -placement
+repair_design
+unset_dont_touch $divider_flops
+detailed_placement
+check_placement
+
+# Late cells around the legalized logic
+# The buffers at far pins and the spare groups go into free sites with every
+# other cell locked, so that the logic keeps its legal places: with them placed
+# ahead of repair and legalization, the clock tree and its ECO edits came out
+# differently and missed the core insertion and landing limits in trials.
+set legal_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend legal_cells $inst
+  }
+}
+
+# Buffers at far pins
 # buffer_ports passes over a port whose only cell is already a buffer, and
 # timing-driven placement puts repeaters on the long pin nets, up to 85 um from
 # the pin (152 of MAC2's receive pins in run15). Such a pin drove the wire
 # itself, where the hand-off models, timed without the input driver, lost up to
-# 20 ps of hold. A port whose cells are not all buffers within reach of the pin
-# gets one at the pin.
+# 20 ps of hold. A data port whose cells are not all buffers within reach of
+# the pin gets one at the pin. The clock, test and scan pins keep theirs: the
+# constraints find each clock mux within three cells of test_mode.
 proc port_needs_buffer {bterm location} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -70,7 +129,8 @@ set inserted 0
 set unbuffered 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || $port in $port_buffer_skip || [$bterm getNet] eq "NULL"} {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"
+      || ![regexp [join $port_buffer_far_patterns |] $port]} {
     continue
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -97,14 +157,13 @@ if {$unbuffered > 0} {
   error "port buffers: $unbuffered ports still without a buffer at their pins"
 }
 
-# Repair and legalize
-# The divider flops are clock sources, so repair must not clone or resize them.
-set divider_flops [get_cells {u_clock_reset.half_q* u_clock_reset.port_q*}]
-set_dont_touch $divider_flops
-estimate_parasitics -placement
-repair_design
-unset_dont_touch $divider_flops
+# Spare cell groups
+source flow/spares.tcl
+
 detailed_placement
+foreach inst $legal_cells {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 global_connect
 estimate_parasitics -placement
