@@ -148,6 +148,12 @@ set clock_eco_margin_ps   4
 set clock_trim_margin_ps  12
 set clock_eco_stage_ps    15
 set clock_eco_max_stages  3
+# The stages pair each crossing register with the registers at the other end of
+# its worst 32 paths. With the worst path alone, a register that fans out to a
+# whole bus (an egress valid bit into 256 MAC data bits) was paired with none
+# of it, became the worst startpoint of one bit after the later rounds'
+# repairs, and landed 100.2 ps early in a trial.
+set clock_eco_path_count  32
 set clock_eco_buffer      BUFx6f_ASAP7_75t_SL
 set clock_trim_cells      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
                            BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
@@ -231,15 +237,16 @@ proc divider_sync_cells {} {
 }
 
 # Crossing paths between clk_core and a divided clock
-# Each endpoint's worst path, first from clk_core to the divided clock, then
-# back, as a list of {launching clock, startpoint pin, endpoint clock pin}.
-# The clock report and the ECO round's clock edits pair registers from it.
-proc crossing_paths {clock_name} {
+# Each endpoint's worst path, or its count worst paths, first from clk_core to
+# the divided clock, then back, as a list of {launching clock, startpoint pin,
+# endpoint clock pin}. The clock report pairs registers by the worst path, and
+# the ECO round's clock edits by clock_eco_path_count paths.
+proc crossing_paths {clock_name {count 1}} {
   set found {}
   foreach {from to} [list clk_core $clock_name $clock_name clk_core] {
     set ends [find_timing_paths -path_delay max \
       -from [all_registers -clock $from -clock_pins] -to [all_registers -clock $to -data_pins] \
-      -group_path_count 1000000 -endpoint_path_count 1]
+      -group_path_count 100000000 -endpoint_path_count $count]
     foreach end $ends {
       lappend found [list $from [get_property $end startpoint] [get_property $end endpoint_clock_pin]]
     }

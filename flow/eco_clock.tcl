@@ -75,16 +75,23 @@ foreach name $late_stages {
 puts "clock edits: [llength $late_stages] delay stages taken out over $core_limit ps"
 
 # Crossing pairs
-# For each core sink, the latest divided-clock sink at the other end of a
-# crossing path (crossing_paths, as the clock report pairs them). Dividers and
-# their synchronizer are the divided clocks' sources, not sinks.
+# For each core sink, the latest divided-clock sink at the other end of one of
+# the worst crossing paths to or from it (clock_eco_path_count paths to each
+# endpoint, while the clock report takes the worst alone). Dividers and their
+# synchronizer are the divided clocks' sources, not sinks.
 set sources [concat [divider_cells] [divider_sync_cells]]
 set partner_of [dict create]
 set pairs 0
+set start_clock_pins [dict create]
+set divided_times [dict create]
 foreach clock_name {clk_half clk_port} {
-  foreach path [crossing_paths $clock_name] {
+  foreach path [crossing_paths $clock_name $clock_eco_path_count] {
     lassign $path from startpoint end_pin
-    set start_pin [clock_pin_of $startpoint]
+    set start_name [get_full_name $startpoint]
+    if {![dict exists $start_clock_pins $start_name]} {
+      dict set start_clock_pins $start_name [clock_pin_of $startpoint]
+    }
+    set start_pin [dict get $start_clock_pins $start_name]
     if {$from eq "clk_core"} {
       set core_pin $start_pin
       set divided_pin $end_pin
@@ -95,7 +102,11 @@ foreach clock_name {clk_half clk_port} {
     if {[get_full_name [get_cells -of_objects $core_pin]] in $sources} {
       continue
     }
-    set divided_time [sink_arrival $divided_pin $clock_name $scene]
+    set divided_name [get_full_name $divided_pin]
+    if {![dict exists $divided_times $divided_name]} {
+      dict set divided_times $divided_name [sink_arrival $divided_pin $clock_name $scene]
+    }
+    set divided_time [dict get $divided_times $divided_name]
     if {$divided_time eq ""} {
       continue
     }
