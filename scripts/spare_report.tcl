@@ -262,6 +262,28 @@ verdict reach [expr {$checked > 0 && [llength $centres] > 0 && $farthest_um <= $
   [format "%d core cells, the farthest %.1f um from a group centre (limit %.1f um): %s" \
     $checked $farthest_um $spare_reach_um $farthest_cell]
 
+# Nearest groups to each pin of a net, where SPARE_NET names one
+set net_name [env_or SPARE_NET ""]
+if {$net_name ne ""} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    verdict net 0 "no net $net_name in $::env(SPARE_DEF)"
+  } else {
+    set groups [dict keys $sums]
+    foreach iterm [$net getITerms] {
+      lassign [centre [$iterm getInst]] x y
+      set ranked {}
+      foreach group $groups {group_x group_y} $centres {
+        lappend ranked [list $group [expr {hypot($group_x - $x, $group_y - $y) / $dbu}]]
+      }
+      set nearest [lrange [lsort -real -index 1 $ranked] 0 2]
+      puts [format "NEAR  %s/%s at %.1f %.1f um: %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [expr {$x / $dbu}] [expr {$y / $dbu}] \
+        [join [lmap entry $nearest {format "%s%02d %.1f um" $spare_prefix {*}$entry}] {, }]]
+    }
+  }
+}
+
 if {$failures > 0} {
   puts "spare_report: $failures checks failed on $::env(SPARE_DEF)"
   exit 1
