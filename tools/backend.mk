@@ -29,7 +29,7 @@ GDS_EMPTY        := fakeram_256x128 fakeram7_256x256
 space            := $() $()
 
 .PHONY: cts route finish $(ECO_ROUNDS) hold-classes check-clocks check-clocks-selftest check-vt check-vt-selftest check-layout \
-        check-spares check-spares-selftest backend-sums
+        check-spares check-spares-selftest spare-near backend-sums
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
@@ -189,3 +189,9 @@ check-spares-selftest: $(SPARE_DEF) $(SPARE_LIST)
 	  > $(FLOW_DIR)/spares_bad.check 2>&1
 	grep -E '^FAIL +present:' $(FLOW_DIR)/spares_bad.check
 	grep -E '^FAIL +open_outputs:' $(FLOW_DIR)/spares_bad.check
+
+# Nearest spare groups to each pin of a net of the final layout (NET=name)
+spare-near: $(SPARE_DEF) $(SPARE_LIST)
+	@[ -n "$(NET)" ] || { echo "spare-near: give NET=name"; exit 1; }
+	@SPARE_DEF=$(SPARE_DEF) SPARE_LIST=$(SPARE_LIST) SPARE_NET='$(NET)' $(BACKEND_OPENROAD) scripts/spare_report.tcl \
+	  > $(FLOW_DIR)/spare_near.log 2>&1; grep -E '^(NEAR|FAIL) ' $(FLOW_DIR)/spare_near.log
