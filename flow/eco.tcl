@@ -149,10 +149,28 @@ proc eco_repairs {steps} {
     # read hold 2.1 to 4.4 ps lower than the repair's own estimate.
     set ports [get_cells [port_buffers]]
     set_dont_touch $ports
+    # A round without slew repair, the last one, keeps every free buffer as it
+    # is, so that hold repair pads by inserting cells. No round at SS follows it:
+    # in run16 it sized slew buffers on port 1's receive paths down to hold
+    # cells, which took nine pins up to 11% past the slew limit at SS.
+    set buffers {}
+    if {"design" ni $::steps} {
+      foreach inst [$::block getInsts] {
+        if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+          lappend buffers [$inst getName]
+        }
+      }
+    }
+    if {[llength $buffers] > 0} {
+      set_dont_touch [get_cells $buffers]
+    }
     unset_dont_use [get_lib_cells $::hold_cells]
     repair_timing -hold -hold_margin [expr {$::hold_margin_ps + $::hold_aim_extra_ps}] -hold_missed_only
     set_dont_use [get_lib_cells $::hold_cells]
     unset_dont_touch $ports
+    if {[llength $buffers] > 0} {
+      unset_dont_touch [get_cells $buffers]
+    }
     pad_port_hold
     protect_hold_cells
   }
