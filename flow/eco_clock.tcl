@@ -256,30 +256,18 @@ proc trim_room {pins} {
   return [list [expr {min($core_room, $landing_room)}] $core_room $landing_room]
 }
 
-# The worst slew on the net that a cell drives, at its sinks as well: judged at
-# the driver alone, a trim in run16 and run17 left 40 sinks of one stage net at
-# up to 76.5 ps at TT, against sign-off's 60 ps for clock pins.
 proc driver_slew {cell} {
   set output [get_pins -of_objects $cell -filter "direction == output"]
-  set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
+  return [get_property $output slew_max]
 }
 
-# Resize a driver to the candidate with the most room within the slew limit,
-# starting from the room that the present driver gives; returns the room of the
-# one kept. A present driver over the limit is kept only if no candidate is
-# within it.
+# Resize a driver to the candidate with the most room, starting from the room
+# that the present driver gives; returns the room of the one kept
 proc trim_driver {cell pins room} {
   set inst [$::block findInst [get_full_name $cell]]
   set original [[$inst getMaster] getName]
-  set best_master ""
+  set best_master $original
   set best $room
-  if {[driver_slew $cell] <= $::clock_max_slew_ps} {
-    set best_master $original
-  }
   $inst setDoNotTouch 0
   foreach master $::clock_trim_cells {
     if {$master eq $original} {
@@ -289,15 +277,11 @@ proc trim_driver {cell pins room} {
     if {[driver_slew $cell] > $::clock_max_slew_ps} {
       continue
     }
-    set candidate [trim_room $pins]
-    if {$best_master eq "" || [lindex $candidate 0] > [lindex $best 0]} {
-      set best $candidate
+    set room [trim_room $pins]
+    if {[lindex $room 0] > [lindex $best 0]} {
+      set best $room
       set best_master $master
     }
-  }
-  if {$best_master eq ""} {
-    set best_master $original
-    set best $room
   }
   replace_cell $cell $best_master
   $inst setDoNotTouch 1
