@@ -136,6 +136,9 @@ proc restore_port_buffers {} {
 
 proc eco_repairs {steps} {
   protect_hold_cells
+  if {"clock" in $steps} {
+    mend_clock_slew
+  }
   if {"design" in $steps} {
     repair_design -slew_margin $::eco_slew_margin_pct -cap_margin $::eco_slew_margin_pct
   }
@@ -173,6 +176,67 @@ proc eco_repairs {steps} {
     }
     pad_port_hold
     protect_hold_cells
+  }
+}
+
+# Clock pins over the clock tree's slew limit, by the driver of their net
+# The clock round's trims size a stage's driver before the stage's net has the
+# wires that it will get: in run16 a trim left one stage net, which had taken
+# the sinks of stages taken out, at up to 76.5 ps at TT against sign-off's
+# 60 ps. On the round's own extraction such a driver is sized up again, to the
+# slowest of the trim cells that keeps every pin of its net within the limit,
+# or to the one with the least slew where none does.
+proc clock_slew_drivers {} {
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::clock_max_slew_ps} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+proc net_slew {cell} {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc mend_clock_slew {} {
+  foreach name [clock_slew_drivers] {
+    set cell [get_cells $name]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      puts "eco: clock slew over the limit behind $name, which is no buffer"
+      continue
+    }
+    set inst [$::block findInst $name]
+    set original [[$inst getMaster] getName]
+    set kept ""
+    set least ""
+    $inst setDoNotTouch 0
+    foreach master $::clock_trim_cells {
+      replace_cell $cell $master
+      set slew [net_slew $cell]
+      if {$slew <= $::clock_max_slew_ps} {
+        set kept $master
+      }
+      if {$least eq "" || $slew < [lindex $least 1]} {
+        set least [list $master $slew]
+      }
+    }
+    if {$kept eq ""} {
+      set kept [lindex $least 0]
+    }
+    replace_cell $cell $kept
+    $inst setDoNotTouch 1
+    puts [format "eco: clock slew behind %s, %s to %s, %.1f ps" $name $original $kept [net_slew $cell]]
   }
 }
 
@@ -324,6 +388,9 @@ while {$passes < $eco_passes} {
   }
   if {"hold" in $steps && $hold < $hold_margin_ps + $hold_aim_extra_ps} {
     lappend repairs hold
+  }
+  if {[env_or ECO_CLOCK 0] && [llength [clock_slew_drivers]] > 0} {
+    lappend repairs clock
   }
   if {[llength $repairs] == 0} {
     break
