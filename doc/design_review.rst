@@ -160,9 +160,10 @@ name, and clock checks by the clock scripts.
        the divided domains, net by net up to the core limit. The first ECO round then gives each
        core register or SRAM that still lands early against its divided partner a stage on its
        own clock pin, and trims each leaf net of crossing registers into the window between the
-       landing and core insertion targets by resizing its driver. run15 lands at +67.4 ps at SS
-       and +41.8 ps at FF (run13: +78.5 ps at SS; run5, with stages at the SRAMs only, +106.3 ps),
-       with 12.6 ps in hand at SS, and its core insertion has 10.1 ps in hand (runs/run15.rst).
+       landing and core insertion targets by resizing its driver. run17 lands at +76.5 ps at SS
+       and +47.5 ps at FF (run15: +67.4 ps at SS; run13: +78.5 ps; run5, with stages at the SRAMs
+       only, +106.3 ps), with 3.5 ps in hand at SS, and its core insertion has 7.0 ps in hand
+       (runs/run17.rst, I-10).
      - clock scripts at SS and FF
    * - I-4
      - In shift the divided muxes pass scan_clk straight on, so the divided trees ran ahead of
@@ -178,13 +179,15 @@ name, and clock checks by the clock scripts.
        modes timed that is about 15,000 endpoints; the layout carries about 49,000 hold
        buffers, a third of its cells.
      - medium
-     - Fixed at the causes (runs/hold.rst, runs/run13.rst, runs/run15.rst): scan chains stitched again by
-       clock leaf after the tree, the kit's RVT hold cells, a 6 ps margin from the flow's and
+     - Fixed at the causes (runs/hold.rst, runs/run13.rst, runs/run15.rst, runs/run17.rst): scan
+       chains stitched again by clock leaf after the tree, the kit's RVT hold cells, a 6 ps margin from the flow's and
        sign-off's slack on the same 54,810 endpoints of run8, hold repair at FF alone, port
        buffers kept out of hold repair, and the ``clk_port_out`` pin held back on the extracted
-       wires. The signed-off layout of run15 has 9,917 hold cells in 114,434 cells (run9:
-       53,092 in 158,299; run13: 9,813 in 114,458); crossings, scan hops, SRAM pins and MAC
-       inputs carry most of what is left.
+       wires. The layout of run15 had 9,917 hold cells in 114,434 cells (run9: 53,092 in
+       158,299). run17 has 11,657 in 117,605, over the aim of 10,000: its clock tree stage took a
+       different course with the pin buffers in, and hold repair without the input driver pads
+       the MAC and Interlaken inputs further; crossings, SRAM pins, scan hops and MAC inputs carry
+       most of them.
      - sign-off timing
    * - I-6
      - The egress buffer counts a frame as whole up to four core cycles after the fill counts
@@ -209,3 +212,49 @@ name, and clock checks by the clock scripts.
      - Fixed in the specification (Floorplan): its table now gives the layout's edges, layers and
        pitches, and the integration notes list each group's span.
      - floorplan check, integration notes
+   * - I-8
+     - Timed without the input driver, as the timing models are written, 83 MAC2 receive inputs
+       and two AXI write data bits missed hold at FF, by up to 9.2 ps (run15's views). Timing-driven
+       placement had put repeaters up to 85 um from 152 of MAC2's receive pins, which the port
+       buffer step took for port buffers, so those pins drove long wires themselves, and the
+       driver of the constraints added up to 20 ps there. Hold repair, timed with the driver,
+       stopped at its aim.
+     - medium
+     - Fixed. Every MAC, Interlaken and AXI pin whose cells are not all buffers within 10 um gets
+       a buffer at the pin (262 in run17), and the FF hold rounds also time the functional mode
+       without the driver, so that hold repair pads what remains. The block's own sign-off keeps
+       the driver.
+     - views stage (worst hold without the driver at TT and FF), sign-off timing
+   * - I-9
+     - The layout held no spare cells, so a logic fix after the base layers are made would need
+       new masks for every layer.
+     - medium
+     - Fixed. 73 groups of 14 cells (1,022 in all) are placed after legalization, every core
+       cell within 27.3 um of a group ("Specification of ilkn_bridge", Spare cells; run17).
+     - spare check on the placed and final layouts and its broken copy, sign-off (structure,
+       equivalence, crossings)
+   * - I-10
+     - The clock round paired each crossing register only with the register at the other end of
+       its worst path. A register that fans out to a whole bus (an egress valid bit into 256 MAC
+       data bits) was the worst startpoint of no bit in the round, became that of one after the
+       later rounds' repairs, and landed 100.2 ps early in a trial on a changed placement. The
+       same trials put the spare cells and the pin buffers ahead of legalization, and the clock
+       tree and its edits then also missed the core insertion limit (350.2 ps).
+     - medium
+     - Fixed in part. The round pairs over the 32 worst paths to each endpoint, and the new
+       cells go into free sites around the legalized logic, which keeps run15's placement. run17
+       meets every clock target, with 7.0 ps in hand on the core insertion and 3.5 ps on the
+       clk_port landing at SS, under the 10 ps that run15 had.
+     - clock scripts at SS and FF
+   * - I-11
+     - The clock round's trims size a stage's driver before the stage's net has the wires that it
+       will get. Stage net ``clock_crossing16959`` had one sink on the routed database and 46
+       once the round had taken stages out; a trim gave it a BUFx10, which read within the
+       70 ps limit at SS on the unwired net, and sign-off read 38 of its clock pins at up to
+       76.5 ps at TT against 60 ps (run16).
+     - high
+     - Open. The first ECO round now sizes such drivers up on its own extraction; on run17's
+       routed database the worst pin went from 77.7 to 60.5 ps at TT by the flow's timer, still
+       over. Reading the slew over the whole net at trim time changed nothing, since the net has
+       no wires then (runs/run17.rst, Clock slew at TT).
+     - sign-off clocks check (slew at TT)

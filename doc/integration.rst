@@ -5,9 +5,11 @@ The block is one hardened level, ``ilkn_bridge``, placed twice on the chip. The 
 protocol core abuts it on the south and the four MACs of each copy on the north. Signal meaning
 and timing at the pins are given in "Interface of ilkn_bridge". The derivations behind the
 figures below are in "Specification of ilkn_bridge". Layout figures are from the final layout of
-run15, the clean build and sign-off run of release 1.1 (runs/run15.rst). Its floorplan and
-placement are those of run8 to run14 byte for byte, so pins, bands and supply straps are the same
-as in those runs.
+run17 (runs/run17.rst), the layout with spare cells, which is not signed off: its clock tree
+breaks sign-off's 60 ps clock slew at TT on one stage net, and its sign-off run was stopped. The
+signed-off hand-off is still release 1.1 (run15). run17's floorplan is that of run8 to run15 byte
+for byte, and every cell that run15 placed keeps its place, so pins, bands and supply straps are
+the same as in those runs.
 
 Pins and sides
 --------------
@@ -16,7 +18,7 @@ The outline is 401.760 x 200.880 um, with x measured from the west edge and y fr
 edge. Each signal pin is a stub 0.3 um deep at the edge, on every second track of its layer and
 clear of the supply straps and the M7 bands. A group is spread evenly over its span in name order,
 and bus bits rise from west to east on the north and south edges and from south to north on the
-west edge. The positions below are those of run15, and the abstract gives the
+west edge. The positions below are those of run17, and the abstract gives the
 layer and shape of each pin.
 
 ====== ============================================ ====== =============== ====================
@@ -57,24 +59,25 @@ keep running through a reset of any single domain.
 The clock report gives, at SS and FF, the arrival of each clock at its sinks and at the forwarded
 pins, counted from the edge at the ``clk_core`` pin and taken midway between early and late. The
 landing is the latest that a divided sink arrives after a core sink it exchanges data with, over
-2,716 clk_half and 10,377 clk_port crossing registers. The figures are from run15, whose reports
-are the latency reports of the hand-off views.
+2,716 clk_half and 10,377 clk_port crossing registers. The figures are from run17, whose reports
+are the latency reports of its views.
 
 ================================================ ===================== ===================== =====
 arrival after the ``clk_core`` pin edge (ps)     SS                    FF                    limit
 ================================================ ===================== ===================== =====
-clk_core earliest, mean, latest (18,880 sinks)   283.3, 315.3, 339.9   190.9, 214.8, 237.0   350
-clk_half earliest, mean, latest (87 sinks)       359.8, 364.4, 365.6   237.7, 241.7, 243.4   420
-clk_port earliest, mean, latest (5,608 sinks)    379.6, 392.6, 406.4   245.5, 256.4, 266.9   420
-skew of clk_core, clk_half, clk_port             56.6, 5.8, 26.8       46.1, 5.7, 21.4       80
-``clk_port_out`` pin                             406.2                 239.8                 420
-``clk_half_out`` pin                             371.5                 243.0                 420
-clk_half landing on the core sinks               +45.3                 +28.3                 80
-clk_port landing on the core sinks               +67.4                 +41.8                 80
+clk_core earliest, mean, latest (18,880 sinks)   278.4, 312.8, 343.0   185.7, 212.3, 235.2   350
+clk_half earliest, mean, latest (87 sinks)       363.8, 367.5, 369.2   240.2, 243.7, 244.9   420
+clk_port earliest, mean, latest (5,608 sinks)    387.2, 397.1, 412.1   251.6, 260.6, 273.4   420
+skew of clk_core, clk_half, clk_port             64.6, 5.5, 24.9       49.5, 4.7, 21.8       80
+``clk_port_out`` pin                             406.9                 240.2                 420
+``clk_half_out`` pin                             372.9                 243.6                 420
+clk_half landing on the core sinks               +48.6                 +27.5                 80
+clk_port landing on the core sinks               +76.5                 +47.5                 80
 ================================================ ===================== ===================== =====
 
-Every clock target is met at both corners. The timing models carry no arc from ``clk_core`` to
-the forwarded pins, so the chip takes these latencies from the latency reports.
+Every clock target is met at both corners, the clk_port landing at SS with 3.5 ps in hand. The
+timing models carry no arc from ``clk_core`` to the forwarded pins, so the chip takes these
+latencies from the latency reports.
 
 The port budgets of functional mode, from "Specification of ilkn_bridge" (Timing budgets at
 SS), are held by the constraints of the block as below. The outside share applies to inputs and outputs alike, and hold is
@@ -89,27 +92,29 @@ pins                       counted from                 outside (ps)  period (ps
 ``scan_in``, ``scan_out``  mean clk_core sink           470           941.176
 ========================== ============================ ============= ==============
 
-For the Interlaken buses the reference is the mean clk_core sink of the block, 315.3 ps at SS and
-214.8 ps at FF after the pin edge. The chip should therefore treat the ``clk_core`` pin of the
+For the Interlaken buses the reference is the mean clk_core sink of the block, 312.8 ps at SS and
+212.3 ps at FF after the pin edge. The chip should therefore treat the ``clk_core`` pin of the
 block as a clock sink with that insertion and balance it against the registers of the Interlaken
 core, which means the edge reaches the pin that much ahead of them. The spread of the sinks about
 the mean is covered by the timing of the block. The MAC budgets are counted from the edge at the
 ``clk_port_out`` pin, and the delay from that pin to the MAC registers comes out of the MACs'
-share. Buffers hold that pin back to 13.6 ps after the mean clk_port sink at SS and 16.6 ps
+share. Buffers hold that pin back to 9.8 ps after the mean clk_port sink at SS and 20.4 ps
 before it at FF, which lets the MAC inputs meet hold with little padding. The AXI budgets are
-counted from the mean clk_half sink, which the ``clk_half_out`` pin trails by 7.1 ps at SS and
-1.3 ps at FF, and the
-delay from that pin to the registers of the AXI master adds to this. Outputs are timed with a 5 fF
+counted from the mean clk_half sink, which the ``clk_half_out`` pin trails by 5.4 ps at SS and
+leads by 0.1 ps at FF, and the delay from that pin to the registers of the AXI master adds to
+this. Outputs are timed with a 5 fF
 load, the forwarded clock pins with 20 fF, and inputs from a ``BUFx2_ASAP7_75t_L`` driver. Each
 signal pin has one small buffer inside the block.
 
-The block meets hold at its inputs with the delay of that driver counted in. The timing models
-are written without it, since the chip's own drivers take its place, and timed that way in the
-views stage of run15 the worst hold slack is +6.6 ps at TT and -9.2 ps at FF. At FF 85
-endpoints fall under zero: 83 receive inputs of MAC2 (``mac2_rx_*``, down to -9.2 ps) and two AXI
-write data bits (down to -1.4 ps). A chip that drives these pins from a source faster than a ``BUFx2_ASAP7_75t_L``
-must add the difference to their minimum delay; its timer sees this from the hold arcs of the
-models.
+The block meets hold at its inputs with the delay of that driver counted in, and its FF hold
+repair also times the inputs without it, as the timing models are written. Timed that way in the
+views stage of run17, the worst hold slack is +15.1 ps at TT and +10.1 ps at FF, so no input
+misses hold in the models and the chip needs no added minimum delay behind fast drivers. In
+release 1.1 (run15) 83 MAC2 receive inputs and two AXI write data bits missed by up to 9.2 ps at
+FF, since many MAC2 pins drove long wires to repeaters far inside the block. run17 puts a buffer
+at such pins, but its clock tree stage's repair took 114 of the 262 out again, so 102 MAC2
+receive pins still drive a wire to a cell over 10 um away, and hold cells behind them cover the
+rest.
 
 Resets and test mode
 --------------------
@@ -146,7 +151,7 @@ reset synchronizers are kept out of the scan chains.
 
 **Scan chains.** Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The scan flops (SDFH) have
 only an inverted output, and a chain of odd length returns ``scan_in`` inverted. The final
-netlist of run15 holds 24,548 scan flops in 16 chains, ordered by clock domain and, within a
+netlist of run17 holds 24,548 scan flops in 16 chains, ordered by clock domain and, within a
 domain, by clock leaf along a serpentine of the die, after the clock tree was built.
 
 =============================== ======= ==================== ==============================
@@ -257,7 +262,7 @@ One third of the M7 tracks is left free for SerDes lanes crossing the block from
 routing blockages in evenly spaced vertical bands over the whole width and height. Each band is
 free of pins, straps and signal wires, and the abstract carries each band as an obstruction. The
 positions below are those of the reservation report of the floorplan, and the 30 M7 blockages of
-run15 match them. Band k spans x = 4.672 + 13.376 k to 9.120 + 13.376 k um.
+run17 match them. Band k spans x = 4.672 + 13.376 k to 9.120 + 13.376 k um.
 
 ============================= ===================================
 figure                        value
@@ -297,6 +302,39 @@ from the block's M7 supply pins to each cell. The drop of the chip's grid and pa
 pins is the chip's to budget. The sign-off run of run15 measured 1.02% on VDD and 0.945% on VSS,
 fed at the M7 pins.
 
+Spare cells
+-----------
+
+The block holds 73 groups of spare cells for metal-only fixes, 1,022 cells in all. The
+specification gives the mix and the spacing ("Specification of ilkn_bridge", Spare cells).
+
+======================== ====== ==================================================
+cell                     count  tied inputs
+======================== ====== ==================================================
+NAND2x1_ASAP7_75t_L      146    A and B high
+NOR2x1_ASAP7_75t_L       146    A and B low
+INVx1_ASAP7_75t_L        146    A low
+DFFASRHQNx1_ASAP7_75t_L  146    CLK, D and RESETN low, SETN high (held in reset)
+BUFx2_ASAP7_75t_L        73     A low
+AOI22x1_ASAP7_75t_L      73     all high
+AO22x1_ASAP7_75t_L       73     all low
+XOR2x1_ASAP7_75t_L       73     A and B high
+TIEHIx1_ASAP7_75t_L      73     none, drives the group's high tie net
+TIELOx1_ASAP7_75t_L      73     none, drives the group's low tie net
+======================== ====== ==================================================
+
+Every spare gate and flop is named ``spare_NN_KIND_I``, where NN is the group (00 to 72), KIND
+one of ``nand2``, ``nor2``, ``inv``, ``buf``, ``aoi22``, ``ao22``, ``xor2`` and ``flop``, and I
+the copy within the group. The tie cells are ``spare_NN_tiehi`` and ``spare_NN_tielo``, their
+nets ``spare_NN_high`` and ``spare_NN_low``, and each net reaches only its own group. Groups 40
+and 51 lie beside port 2's egress macro, and legalization put their cells on both sides of it,
+about 42 um apart; every other group spans 9 um or less (median 5.4 um). Outputs are open. To use a spare, cut its
+inputs from the tie net and wire it in on metal. A spare flop also needs its RESETN moved to the
+high tie or to a reset net, and its CLK to a clock leaf. The spares are in the routed netlist,
+the final DEF and the GDS of the views, and the abstract shows none. With the final layout in
+build/flow, ``make spare-near NET=name`` prints for each pin of a net the three nearest group
+centres and their distances, and ``make check-spares`` checks every group as delivered.
+
 What rests on estimates
 -----------------------
 
@@ -311,7 +349,8 @@ What rests on estimates
   folder) on 173 each; all three found no violation. By scripts/drc_windows.py, which compares
   the window files with their time stamps blanked, the three draws cover 355 different windows,
   41% of the die; the reports do not say where each window lies. The markers of the 15 rules that
-  stock blocks break too (85,434 to 88,642 a draw) are not judged.
+  stock blocks break too (85,434 to 88,642 a draw) are not judged. On the layout with spare cells,
+  run16's sign-off run and one draw on run17's layout found no violation on 173 windows each.
 * The three words of the frame term (F + 3) of the egress region rule rest on reasoning at the
   per-port limit, since the flow-control model checks that term at one word a port cycle
   ("Model checking of flow control and the merge pipeline", finding 11).
@@ -321,11 +360,13 @@ Hand-off views
 
 The views are built from the final layout with ``make views check-views``, into build/views/,
 one corner a session. They are not kept in the repository. The check holds the timing views to
-their corner order and the abstract to its M7 supply pins and bands. The views match run15: they
-were built and checked from its build folder, and the check passed. The flow is repeatable at its
-pinned thread count: run15's placed, clock tree and routed DEFs are run13's and run14's byte for
-byte, run14's ECO rounds and final DEF are those of a trial of the same flow from run13's routed
-database, and run9 rebuilt run8's layout and views byte for byte (runs/run9.rst).
+their corner order and the abstract to its M7 supply pins and bands. The views of release 1.1
+match run15: they were built and checked from its build folder, and the check passed. Views of
+run17 were built and checked the same way, and the check passed, but run17 is not signed off.
+The flow is repeatable at its pinned thread count: run16's placed, clock tree and routed DEFs are
+those of a trial of the same flow from another build folder, run17's first three ECO rounds are
+run16's byte for byte, and run9 rebuilt run8's layout and views byte for byte (runs/run9.rst).
+The netlist view carries the spare cells; the abstract does not show them.
 
 .. list-table::
    :header-rows: 1

@@ -574,23 +574,72 @@ departs from the plan of no matched delay. A leaf net can hold an early crossing
 a later one, so the stage alone leaves some registers early. The first ECO round therefore
 takes a stage off each leaf net that passed the core insertion limit, and then gives every core
 register or SRAM that still lands more than 76 ps before its divided partner a stage on its own
-clock pin, shared only with the other early registers of its leaf net. A stage moves a net by 15
-to 20 ps, more than the window between the two targets on many leaf nets, so the round then
-resizes the driver of each leaf net of crossing registers that lies outside its window, kept
-12 ps inside both targets, and takes a stage off one that stays late with the fastest driver. In
-run15 the core insertion is 339.9 ps and the clk_port landing +67.4 ps at SS (see "Integration
-of ilkn_bridge", "Clocks").
+clock pin, shared only with the other early registers of its leaf net. A register's partners are
+the registers at the other end of the 32 worst crossing paths to each endpoint, not of the worst
+path alone, since a register that fans out to a whole bus (an egress valid bit into 256 MAC data
+bits) is then paired with every bit. A stage moves a net by 15 to 20 ps, more than the window
+between the two targets on many leaf nets, so the round then resizes the driver of each leaf net
+of crossing registers that lies outside its window, kept 12 ps inside both targets, and takes a
+stage off one that stays late with the fastest driver. In run17 the core insertion is 343.0 ps
+and the clk_port landing +76.5 ps at SS (see "Integration of ilkn_bridge", "Clocks").
 
 Two more delays keep hold repair small. Buffers at the ``clk_port_out`` pin hold it back towards
 the mean clk_port sink, since the MAC inputs are timed from that pin and would otherwise each need
 a chain of hold buffers. Hold is timed at FF, where the pin's buffers are faster against the tree
 than at SS, so the clock tree stage and the first ECO round aim the pin 20 ps after the mean sink
-at SS, within the divided insertion limit less 10 ps (run15: 13.6 ps after the mean at SS and
-16.6 ps before it at FF on the routed layout). In shift, the half and port muxes pass scan_clk
+at SS, within the divided insertion limit less 10 ps (run17: 9.8 ps after the mean at SS and
+20.4 ps before it at FF on the routed layout). In shift, the half and port muxes pass scan_clk
 straight on, without the core mux, divider and inverter ahead of them in functional mode. Buffers
 on their scan_clk inputs make up that delay, so that the clk_port sinks land against the core
 sinks in shift as they do in functional mode (+83 ps against +82 ps at the clock tree stage of
 run4), and a crossing is padded for the same direction in both modes.
+
+Spare cells
+-----------
+
+A logic fix found after the base layers are made should need new metal masks only, so the
+placement stage puts groups of unused cells across the core. Each group holds the cells that the
+fixes we expect in this logic would take: a term added to a valid or enable, a mux leg, a counter
+or register bit, a compare.
+
+=============== ======= ===============================================================
+cell            count   use
+=============== ======= ===============================================================
+NAND2x1         2       a gate in a valid or enable term
+NOR2x1          2       a gate in a valid or enable term
+AOI22x1         1       a two-term enable, or a mux leg with an inverted output
+AO22x1          1       the 2:1 mux leg (the library has no mux cell), select from an
+                        inverter
+INVx1           2       polarity, and the mux select
+XOR2x1          1       a counter bit or a compare
+BUFx2           1       a new wire that is long
+DFFASRHQNx1     2       a counter or register bit
+TIEHIx1         1       ties of the group
+TIELOx1         1       ties of the group
+=============== ======= ===============================================================
+
+All are LVT cells that the flow may use. The flops are the library's only flops with an
+asynchronous reset, so a fix can take either kind of reset. Every input is tied to the group's
+TIEHI or TIELO cell, so that no input floats and a fix cuts only one short tie wire. The inputs
+are split over both tie cells (NAND2, AOI22 and XOR2 high, the rest low) so that neither drives
+all 29 pins. The spare flops have clock, data and RESETN tied low and SETN high, so each one is
+held in reset with a known state and shows no X in four-state simulation. A fix that uses a spare
+flop must move its RESETN to the high tie or to a reset net. Outputs are open. Spare flops are
+outside the scan chains, so logic fixed with them is not covered by scan.
+
+Every core point should lie within about 30 um of a group, so that a fix's new wires stay short
+against the core period. A grid of 11 x 5 points over the core, each moved to the nearest row
+position, gives at most 27.1 um. That leaves about 3 um for the legalizer, which moves a group's
+cells a little. Where a point falls on a macro or its halo, the nearest row point outside serves.
+The merge, the register block, egress and port transmit get 18 more groups where their registers
+are densest (6 for egress, 5 for the register block, 4 for port transmit and 3 for the merge),
+since most fixes will land there. That makes 73 groups of 14 cells, 1,022 cells in all, about 1%
+of the placed cells.
+
+Spare instances and their tie nets are named ``spare_NN_*``, with NN the group. The gates, the tie
+cells and the tie nets are held against repair, so that no repair step resizes or buffers them.
+The flops are left free, since the tree builder stops on a held flop, but nothing reaches them:
+their pins hang on held tie nets and their outputs are open.
 
 Timing budgets at SS
 --------------------
@@ -640,9 +689,9 @@ STAGE_DEPTH   synthesized cells       placed cells                    workload l
 
 The synthesized counts are of commit 928ab34, and the area cut was measured at depth 2 only
 (see the run records "Synthesis at each staging depth" and "First full synthesis and the area
-cut"). The frozen netlist of the area cut (93,618 cells) was placed at 104,184 cells with scan and
-port buffers, and routed at 114,434 cells in run15, 9,917 of them hold cells (runs/run15.rst
-gives what each step adds). The first route, on the older 122,264-cell netlist, grew to 152,600
+cut"). The frozen netlist of the area cut (93,618 cells) was placed at 105,322 cells with scan,
+port buffers and spare cells, and routed at 117,605 cells in run17, 11,657 of them hold cells
+and 1,022 spare cells (runs/run17.rst gives what each step adds). The first route, on the older 122,264-cell netlist, grew to 152,600
 cells.
 
 The planned size is corrected. The block is about 93,000 synthesized cells, against the 55,000

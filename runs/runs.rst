@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. Slack is at SS in functional mode with 5% OCV, in ps;
 hold is the worst hold slack at the corner named. Each run has its record beside this file.
 signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run15's
-sign-off run, against which its record check compares later runs.
+sign-off run, against which its record check compares later runs. run16 failed and run17 was
+stopped, so neither renewed it.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +235,25 @@ sign-off run, against which its record check compares later runs.
      - 0 (sign-off drc, three draws)
      - 114,434
      - 18,018 (sign-off)
+   * - run16 (run16)
+     - 217f04d
+     - clean ``make signoff`` with spare cells, pin buffers, hold repair without the input
+       driver and 32-path pairing: SIGNOFF FAIL (slew at SS, clock pin slew at TT)
+     - +17.3 (sign-off)
+     - 0
+     - +3.9 at FF (sign-off)
+     - 6 tracks (global)
+     - 0 (sign-off drc)
+     - 117,595
+     - 18,376 (sign-off)
+   * - run17 (run17)
+     - 4ee5bfa
+     - clean ``make signoff`` with the last ECO round padding by insertion: flow, own checks and 21
+       sign-off checks pass, electrical among them; stopped, since its clock tree is run16's
+     - not recorded
+     - 0
+     - not recorded
+     - 6 tracks (global)
+     - 0 (one draw)
+     - 117,605
+     - not recorded
