@@ -255,6 +255,7 @@ name, and clock checks by the clock scripts.
      - high
      - Open. The first ECO round now sizes such drivers up on its own extraction; on run17's
        routed database the worst pin went from 77.7 to 60.5 ps at TT by the flow's timer, still
-       over. Reading the slew over the whole net at trim time changed nothing, since the net has
-       no wires then (runs/run17.rst, Clock slew at TT).
+       over. A twin driver for half the sinks met the slew but took the clk_port landing to
+       80.2 ps. Reading the slew over the whole net at trim time changed nothing, since the net
+       has no wires then (runs/run17.rst, Clock slew at TT).
      - sign-off clocks check (slew at TT)

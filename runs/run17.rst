@@ -356,15 +356,21 @@ G     the trims read slew on the whole net                       BUFx10    77.7 
 H     the round sizes such drivers up on its own extraction,     BUFx16f   62.1       6
       to the slowest trim cell within 70 ps at SS
 I     as H, the cell with the least slew where none is within    BUFx24    60.5       4
+J     as I, and a twin driver from the same net for the east     2 BUFx24  50.6 (a    0
+      half of the sinks where even that cell is over                       core pin
+                                                                           elsewhere)
 ===== ========================================================== ========= ========== ========
 
 Trial G's first round wrote run17's round 1 DEF byte for byte, so its change was reverted.
-Trials H and I ran the first ECO round on run17's routed database (H all four rounds, with every
-clock target met at SS and FF: core insertion 343.1 ps, clk_port landing +76.6 ps at SS). Trial I's mend is
-in the flow (commit 454654c) but leaves the net 0.5 ps over by the flow's timer, which read it
-1.2 ps above sign-off on run16's layout; no trim cell alone can drive its 46 sinks within the
-limit with margin, so the net needs a second driver or fewer stages taken out above it. No clean
-run of the mend was made.
+Trials H to J ran the first ECO round on run17's routed database, and H, J and L (I's flow) all
+four rounds with the clock report. H met every clock target at SS and FF (core insertion
+343.1 ps, clk_port landing +76.6 ps at SS). In J the twin of ``clock_crossing16977`` takes 23 of
+the 46 sinks and every clock pin is within 60 ps at TT by the flow's timer, but the lighter
+halves land the port 0 egress staging registers earlier, and the clk_port landing came to
+80.2 ps at SS, 0.2 ps past its limit, so the twin was not kept. L, the flow that main holds, met every clock target at SS and FF (core insertion 343.1 ps,
+clk_port landing +76.5 ps at SS), with the stage net at 60.5 ps at TT by the flow's timer. The net needs both its
+delay and a sharp edge, which a stage ahead of a split driver would give; that was not tried.
+No clean run of I's flow, which main holds (commit 454654c), was made.
 
 DRC
 ---

@@ -100,8 +100,9 @@ checking of flow control and the merge pipeline", finding 11).
 - **Clock pin slew (sign-off).** One stage net of the clock round drives 46 clock pins at up to
   76.5 ps at TT against sign-off's 60 ps (run16; run17 has the same clock tree). The trims size
   the net's driver before the net has its new wires. The first ECO round now sizes it up on its
-  own extraction (60.5 ps by the flow's timer in a trial, runs/run17.rst); the net needs a second
-  driver or fewer stages taken out above it. Both rows stand in signoff/pending.
+  own extraction (60.5 ps by the flow's timer in a trial, runs/run17.rst). A twin driver for half
+  its sinks took every clock pin within 60 ps but the clk_port landing to 80.2 ps, so it was not
+  kept; the net needs both its delay and a sharp edge. Both rows stand in signoff/pending.
 - **Size.** The placed and routed counts are twice the requirements' estimate of about 50,000
   cells; the specification's corrected plan is about 93,000 synthesized cells (signoff/pending;
   runs/run17.rst gives the cells that each step adds).
