@@ -36,6 +36,24 @@ global_placement -incremental {*}$placement_options
 # clock pins get their repeaters there.
 set port_buffer_skip [concat $west_clock_pin $north_clock_pins clk_half_out]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
+# A port's pin centre, and a port buffer placed there
+proc pin_location {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] \
+               [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]]
+}
+
+proc buffer_at_pin {bterm location} {
+  set port [$bterm getName]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    insert_buffer -buffer_cell $::port_buffer_cell -load_pins [get_ports $port] -location $location \
+      -buffer_name port_buffer -net_name port_net
+  } else {
+    insert_buffer -buffer_cell $::port_buffer_cell -net [[$bterm getNet] getName] -location $location \
+      -buffer_name port_buffer -net_name port_net
+  }
+}
 proc port_meets_logic {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -55,16 +73,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || $port in $port_buffer_skip || ![port_meets_logic $bterm]} {
     continue
   }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
-                     [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_ports $port] -location $location \
-      -buffer_name port_buffer -net_name port_net
-  } else {
-    insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] -location $location \
-      -buffer_name port_buffer -net_name port_net
-  }
+  buffer_at_pin $bterm [pin_location $bterm]
   if {[port_meets_logic $bterm]} {
     incr unbuffered
     puts "port buffers: $port still meets logic"
@@ -104,7 +113,7 @@ foreach inst [$block getInsts] {
 # itself, where the hand-off models, timed without the input driver, lost up to
 # 20 ps of hold. A data port whose cells are not all buffers within reach of
 # the pin gets one at the pin. The clock, test and scan pins keep theirs: the
-# constraints find each clock mux within three cells of test_mode.
+# constraints look for each clock mux within five cells of test_mode.
 proc port_needs_buffer {bterm location} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -133,19 +142,11 @@ foreach bterm [$block getBTerms] {
       || ![regexp [join $port_buffer_far_patterns |] $port]} {
     continue
   }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
-                     [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+  set location [pin_location $bterm]
   if {![port_needs_buffer $bterm $location]} {
     continue
   }
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_ports $port] -location $location \
-      -buffer_name port_buffer -net_name port_net
-  } else {
-    insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] -location $location \
-      -buffer_name port_buffer -net_name port_net
-  }
+  buffer_at_pin $bterm $location
   incr inserted
   if {[port_needs_buffer $bterm $location]} {
     incr unbuffered
