@@ -7,7 +7,8 @@ at 4 threads and the sign-off command at 8 jobs with ``--record``. Its flow is t
 own checks passed (floorplan rules, clock report at SS and FF, Vt mix, spare cells, reset check),
 and the placed, clock tree, routed and final DEFs are those of trial E in runs/run17.rst byte for
 byte (MD5 29aecae5..., a416658e..., 5601b132... and 6b88c5a5...). The sign-off command (04:57 to
-06:26) ended in SIGNOFF FAIL on two checks:
+06:26) ended in SIGNOFF FAIL on two checks. Its routed picture is that of run17
+(runs/run17_final.png), which differs from it in the fourth ECO round's cells only.
 
 .. code-block:: text
 
