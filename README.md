@@ -145,9 +145,8 @@ The test command, which CI runs on a clean checkout, is
 It runs `make ci`: the sign-off command's function checks (lock, design, bench, coverage,
 mutants), synthesis, the flow through placement with its floorplan check, equivalence of the
 placed netlist with the RTL, the early sign-off run of the placed layout and the four-state
-reset check. A trial of it on a clean clone of commit 217f04d with an empty HOME passed in 14
-minutes on 15 cores, beside the first 14 minutes of run16's flow; the commits after it change
-the ECO rounds, which CI does not run, documents, run records and pictures.
+reset check. A trial of it on a clean clone of commit 728a054 with an empty HOME passed in 12
+minutes on 15 cores; the commits after it change run records only.
 
 To rebuild and sign off the release from a clean checkout:
 
