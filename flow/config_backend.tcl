@@ -148,12 +148,10 @@ set clock_eco_margin_ps   4
 set clock_trim_margin_ps  12
 set clock_eco_stage_ps    15
 set clock_eco_max_stages  3
-# The stages pair each crossing register with the registers at the other end of
-# its worst 32 paths. With the worst path alone, a register that fans out to a
+# The stages pair each crossing register with every register it exchanges data
+# with. With each register's worst path alone, a register that fans out to a
 # whole bus (an egress valid bit into 256 MAC data bits) was paired with none
-# of it, became the worst startpoint of one bit after the later rounds'
-# repairs, and landed 100.2 ps early in a trial.
-set clock_eco_path_count  32
+# of it and landed 100.2 ps early in a trial.
 set clock_eco_buffer      BUFx6f_ASAP7_75t_SL
 set clock_trim_cells      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
                            BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
@@ -236,19 +234,38 @@ proc divider_sync_cells {} {
   return $found
 }
 
-# Crossing paths between clk_core and a divided clock
-# Each endpoint's worst path, or its count worst paths, first from clk_core to
-# the divided clock, then back, as a list of {launching clock, startpoint pin,
-# endpoint clock pin}. The clock report pairs registers by the worst path, and
-# the ECO round's clock edits by clock_eco_path_count paths.
-proc crossing_paths {clock_name {count 1}} {
+# The one cell that drives a net, or "" for none or several
+proc net_driver {net_name} {
+  set drivers [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [get_cells -of_objects [lindex $drivers 0]]
+}
+
+# Registers that exchange data between clk_core and a divided clock
+# Every pair, in both directions, as a list of {launching clock, launching
+# clock pin, capturing clock pin}. The timer finds the capturing registers,
+# and each one's fan-in cone gives all its launching registers, since a
+# register's worst path names only one of them.
+proc crossing_pairs {clock_name} {
   set found {}
   foreach {from to} [list clk_core $clock_name $clock_name clk_core] {
+    set launching [dict create]
+    foreach pin [all_registers -clock $from -clock_pins] {
+      dict set launching [get_full_name $pin] $pin
+    }
     set ends [find_timing_paths -path_delay max \
       -from [all_registers -clock $from -clock_pins] -to [all_registers -clock $to -data_pins] \
-      -group_path_count 100000000 -endpoint_path_count $count]
+      -group_path_count 100000000 -endpoint_path_count 1]
     foreach end $ends {
-      lappend found [list $from [get_property $end startpoint] [get_property $end endpoint_clock_pin]]
+      set end_pin [get_property $end endpoint_clock_pin]
+      foreach start [get_fanin -to [get_property $end endpoint] -startpoints_only -flat -trace_arcs enabled] {
+        set name [get_full_name $start]
+        if {[dict exists $launching $name]} {
+          lappend found [list $from [dict get $launching $name] $end_pin]
+        }
+      }
     }
   }
   return $found

@@ -183,18 +183,24 @@ proc eco_repairs {steps} {
 # The clock round's trims size a stage's driver before the stage's net has the
 # wires that it will get: in run16 a trim left one stage net, which had taken
 # the sinks of stages taken out, at up to 76.5 ps at TT against sign-off's
-# 60 ps. On the round's own extraction such a driver is sized up again, to the
-# slowest of the trim cells that keeps every pin of its net within the limit,
-# or to the one with the least slew where none does.
+# 60 ps. On the round's own extraction such a driver is sized again among the
+# trim cells that keep every pin of its net within the limit, to the one that
+# leaves the trims' targets the most room, or the slowest of them after the
+# clock round. Where none does, half of the net's sinks move to a twin of the
+# driver, and the next pass sizes both on their own wires: the largest buffer
+# alone had left that net at 60.5 ps at TT.
 proc clock_slew_drivers {} {
   set drivers [dict create]
+  foreach name $::clock_split_pending {
+    dict set drivers $name 1
+  }
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] <= $::clock_max_slew_ps} {
       continue
     }
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] == 1} {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    set driver [net_driver [get_full_name [get_nets -of_objects $pin]]]
+    if {$driver ne ""} {
+      dict set drivers [get_full_name $driver] 1
     }
   }
   return [dict keys $drivers]
@@ -209,34 +215,177 @@ proc net_slew {cell} {
   return $worst
 }
 
+# The sinks beyond the median along the longer side of the net's extent, away
+# from the driver, go to a twin of the driver placed at their centre
+proc split_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  set net [$output getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set driver_at [lindex [$inst getLocation] [expr {$axis - 1}]]
+  if {$driver_at <= [lindex $sinks $half $axis]} {
+    set moved [lrange $sinks $half end]
+  } else {
+    set moved [lrange $sinks 0 [expr {$half - 1}]]
+  }
+
+  set name [$inst getName]
+  set twin [odb::dbInst_create $::block [$inst getMaster] ${name}_twin]
+  set twin_net [odb::dbNet_create $::block [$net getName]_twin]
+  $twin_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $twin_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$twin findITerm [[$output getMTerm] getName]] connect $twin_net
+  set x 0
+  set y 0
+  foreach sink $moved {
+    lassign $sink iterm sink_x sink_y
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr x $sink_x
+    incr y $sink_y
+  }
+  $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+
+  # A stage ahead of the pair gives back the delay of the slow edge
+  $inst setDoNotTouch 0
+  set driver_pins [get_pins [list $name/[[$input getMTerm] getName] ${name}_twin/[[$input getMTerm] getName]]]
+  lassign [$inst getLocation] driver_x driver_y
+  set stage [insert_buffer -buffer_cell $::clock_eco_buffer -load_pins $driver_pins \
+    -location [list [expr {($driver_x + $x / [llength $moved]) / 2.0 / $::dbu}] \
+                    [expr {($driver_y + $y / [llength $moved]) / 2.0 / $::dbu}]] \
+    -buffer_name clock_landing -net_name clock_landing]
+  set stage [get_full_name [get_cells $stage]]
+  set_dont_touch [get_cells $stage]
+  $inst setDoNotTouch 1
+  $twin setDoNotTouch 1
+  lappend ::clock_split_nets [$net getName] [$twin_net getName]
+  foreach iterm [[$::block findInst $stage] getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend ::clock_split_nets [[$iterm getNet] getName]
+    }
+  }
+  lappend ::clock_split_cells $name ${name}_twin $stage
+  dict set ::clock_split_stage $stage [list $name ${name}_twin]
+  return [list [llength $moved] $stage]
+}
+
+# Room that the trims' targets leave on each net, the least of them, or ""
+# where the clock round has no targets (after its own round)
+proc nets_room {net_names} {
+  if {![info exists ::partner_of]} {
+    return ""
+  }
+  set least ""
+  foreach net_name $net_names {
+    set pins [trim_pins $net_name]
+    if {[lindex $pins 0] eq ""} {
+      continue
+    }
+    set room [lindex [trim_room $pins] 0]
+    if {$least eq "" || $room < $least} {
+      set least $room
+    }
+  }
+  return $least
+}
+
+proc output_net {cell} {
+  return [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+}
+
+# Size a clock buffer among the trim cells that keep its own net within the
+# slew limit: the one with the most room on the given nets, else the slowest
+# of them. Returns {kept master, room, least slew as {master slew}}; the kept
+# master is "" where none keeps the limit, and the cell is then left as it was.
+proc size_clock_buffer {cell net_names} {
+  set inst [$::block findInst [get_full_name $cell]]
+  set original [[$inst getMaster] getName]
+  set kept ""
+  set kept_room ""
+  set least ""
+  $inst setDoNotTouch 0
+  foreach master $::clock_trim_cells {
+    replace_cell $cell $master
+    set slew [net_slew $cell]
+    if {$least eq "" || $slew < [lindex $least 1]} {
+      set least [list $master $slew]
+    }
+    if {$slew > $::clock_max_slew_ps} {
+      continue
+    }
+    set room [nets_room $net_names]
+    if {$kept eq "" || $room eq "" || $room > $kept_room} {
+      set kept $master
+      set kept_room $room
+    }
+  }
+  replace_cell $cell [expr {$kept eq "" ? $original : $kept}]
+  $inst setDoNotTouch 1
+  return [list $kept $kept_room $least]
+}
+
 proc mend_clock_slew {} {
-  foreach name [clock_slew_drivers] {
+  set drivers [clock_slew_drivers]
+  set ::clock_split_pending {}
+
+  # Stages ahead of split pairs first, on the room of both nets of the pair
+  foreach name $drivers {
+    if {![dict exists $::clock_split_stage $name]} {
+      continue
+    }
     set cell [get_cells $name]
-    if {![string match BUF* [get_property $cell ref_name]]} {
+    set nets [lmap driver [dict get $::clock_split_stage $name] { output_net [get_cells $driver] }]
+    lassign [size_clock_buffer $cell $nets] kept room
+    puts [format "eco: clock stage %s ahead of a split net, %s%s" $name [get_property $cell ref_name] \
+      [expr {$room eq "" ? "" : [format ", room %.1f ps" $room]}]]
+  }
+
+  foreach name $drivers {
+    if {[dict exists $::clock_split_stage $name]} {
+      continue
+    }
+    set cell [get_cells $name]
+    set original [get_property $cell ref_name]
+    if {![string match BUF* $original]} {
       puts "eco: clock slew over the limit behind $name, which is no buffer"
       continue
     }
-    set inst [$::block findInst $name]
-    set original [[$inst getMaster] getName]
-    set kept ""
-    set least ""
-    $inst setDoNotTouch 0
-    foreach master $::clock_trim_cells {
-      replace_cell $cell $master
-      set slew [net_slew $cell]
-      if {$slew <= $::clock_max_slew_ps} {
-        set kept $master
-      }
-      if {$least eq "" || $slew < [lindex $least 1]} {
-        set least [list $master $slew]
-      }
+    lassign [size_clock_buffer $cell [list [output_net $cell]]] kept room least
+    if {$kept eq "" && $name ni $::clock_split_cells} {
+      lassign [split_clock_net [$::block findInst $name]] moved stage
+      lappend ::clock_split_pending $stage $name ${name}_twin
+      puts [format "eco: clock slew behind %s, %.1f ps at best, %d of its sinks moved to a twin %s behind %s" \
+        $name [lindex $least 1] $moved $original $stage]
+      continue
     }
     if {$kept eq ""} {
-      set kept [lindex $least 0]
+      set inst [$::block findInst $name]
+      $inst setDoNotTouch 0
+      replace_cell $cell [lindex $least 0]
+      $inst setDoNotTouch 1
     }
-    replace_cell $cell $kept
-    $inst setDoNotTouch 1
-    puts [format "eco: clock slew behind %s, %s to %s, %.1f ps" $name $original $kept [net_slew $cell]]
+    puts [format "eco: clock slew behind %s, %s to %s, %.1f ps%s" $name $original [get_property $cell ref_name] \
+      [net_slew $cell] [expr {$room eq "" ? "" : [format ", room %.1f ps" $room]}]]
   }
 }
 
@@ -318,6 +467,10 @@ set before [cell_snapshot]
 global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 set eco_clock_nets {}
+set clock_split_nets {}
+set clock_split_cells {}
+set clock_split_pending {}
+set clock_split_stage [dict create]
 if {[env_or ECO_CLOCK 0]} {
   source flow/eco_clock.tcl
 }
@@ -375,8 +528,8 @@ set violations [route_and_extract]
 # reads lower on the routed wires than on the global routes too: run13's FF
 # round ended at +7.2 ps against the 10 ps it aimed at, and a further round at
 # FF padded the rest. A round mends the slew misses and the hold endpoints
-# under its aim that its own extraction shows, and routes again, up to
-# eco_passes times.
+# under its aim that its own extraction shows, and at SS the clock pins over
+# their aim, and routes again, up to eco_passes times.
 set passes 0
 set pass_log {}
 while {$passes < $eco_passes} {
@@ -389,7 +542,7 @@ while {$passes < $eco_passes} {
   if {"hold" in $steps && $hold < $hold_margin_ps + $hold_aim_extra_ps} {
     lappend repairs hold
   }
-  if {[env_or ECO_CLOCK 0] && [llength [clock_slew_drivers]] > 0} {
+  if {$corner eq "ss" && [llength [clock_slew_drivers]] > 0} {
     lappend repairs clock
   }
   if {[llength $repairs] == 0} {
@@ -402,7 +555,7 @@ while {$passes < $eco_passes} {
   set before [cell_snapshot]
   global_route -start_incremental
   eco_repairs $repairs
-  set touched [dict merge $touched [legalize_and_unwire $before]]
+  set touched [dict merge $touched [legalize_and_unwire $before $clock_split_nets]]
   global_route -end_incremental
   set violations [expr {$violations + [route_and_extract]}]
 }
@@ -421,6 +574,9 @@ if {[info exists landing_cells]} {
     [llength $late_stages] [llength $landing_cells] $worst_landing]
   puts $report [format "clock trims             %d drivers resized, %d stages taken out, %d leaf nets outside their window" \
     [llength $trimmed_cells] [llength $trim_removed] [llength $trim_misses]]
+}
+if {[dict size $clock_split_stage] > 0} {
+  puts $report [format "clock nets split        %d, for slew" [dict size $clock_split_stage]]
 }
 puts $report [format "worst setup slack       %.1f ps before, %.1f ps after" $setup_before [sta::worst_slack -max]]
 puts $report [format "worst hold slack        %.1f ps before, %.1f ps after" $hold_before [sta::worst_slack -min]]

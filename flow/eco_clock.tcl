@@ -13,27 +13,9 @@ proc clock_pin_net {pin} {
   return [get_full_name [get_nets -of_objects $pin]]
 }
 
-proc net_driver {net_name} {
-  set drivers [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
-  if {[llength $drivers] != 1} {
-    return ""
-  }
-  return [get_cells -of_objects [lindex $drivers 0]]
-}
-
 # Crossing and landing stages, which the clock tree stage and these edits add
 proc is_delay_stage {name} {
   return [regexp {^clock_(crossing|landing)[0-9]+$} $name]
-}
-
-# A path's startpoint is the launching register's output; its sink is the
-# register's clock pin.
-proc clock_pin_of {pin} {
-  set clock_pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock && direction == input"]
-  if {[llength $clock_pins] != 1} {
-    error "clock edits: [get_full_name [get_cells -of_objects $pin]] has [llength $clock_pins] clock inputs"
-  }
-  return [lindex $clock_pins 0]
 }
 
 proc keep_nets_of {inst} {
@@ -75,23 +57,16 @@ foreach name $late_stages {
 puts "clock edits: [llength $late_stages] delay stages taken out over $core_limit ps"
 
 # Crossing pairs
-# For each core sink, the latest divided-clock sink at the other end of one of
-# the worst crossing paths to or from it (clock_eco_path_count paths to each
-# endpoint, while the clock report takes the worst alone). Dividers and their
+# For each core sink, the latest divided-clock sink that it exchanges data
+# with, over the same pairs as the clock report. Dividers and their
 # synchronizer are the divided clocks' sources, not sinks.
 set sources [concat [divider_cells] [divider_sync_cells]]
 set partner_of [dict create]
 set pairs 0
-set start_clock_pins [dict create]
 set divided_times [dict create]
 foreach clock_name {clk_half clk_port} {
-  foreach path [crossing_paths $clock_name $clock_eco_path_count] {
-    lassign $path from startpoint end_pin
-    set start_name [get_full_name $startpoint]
-    if {![dict exists $start_clock_pins $start_name]} {
-      dict set start_clock_pins $start_name [clock_pin_of $startpoint]
-    }
-    set start_pin [dict get $start_clock_pins $start_name]
+  foreach pair [crossing_pairs $clock_name] {
+    lassign $pair from start_pin end_pin
     if {$from eq "clk_core"} {
       set core_pin $start_pin
       set divided_pin $end_pin

@@ -89,7 +89,6 @@ proc clock_arrival {pin clock_name} {
 # divider clear sits on the same root net as the dividers and is left out too.
 set dividers [concat [divider_cells] [divider_sync_cells]]
 set sinks [dict create]
-set clock_pin_of [dict create]
 foreach clock_name {clk_core clk_half clk_port} {
   set times [dict create]
   foreach pin [all_registers -clock $clock_name -rise_clock $clock_name -clock_pins] {
@@ -106,7 +105,6 @@ foreach clock_name {clk_core clk_half clk_port} {
     set time [arrival $pin $clock_name]
     if {$time ne ""} {
       dict set times [get_full_name $pin] $time
-      dict set clock_pin_of [get_full_name $cell] [get_full_name $pin]
     }
   }
   if {[dict size $times] == 0} {
@@ -128,20 +126,15 @@ foreach {port clock_name} {clk_half_out clk_half clk_port_out clk_port} {
 }
 
 # Landing of divided sinks on the core sinks they exchange data with
-# Each crossing register is paired with the register at the other end of its
-# worst path, in both directions.
+# Every pair of registers with a path between them, in both directions.
 set landings [dict create]
 foreach clock_name {clk_half clk_port} {
   set worst ""
   set worst_pair {}
   set pairs 0
-  foreach path [crossing_paths $clock_name] {
-    lassign $path from startpoint end_pin
-    set start_cell [get_full_name [get_cells -of_objects $startpoint]]
-    if {![dict exists $clock_pin_of $start_cell]} {
-      continue
-    }
-    set start_name [dict get $clock_pin_of $start_cell]
+  foreach pair [crossing_pairs $clock_name] {
+    lassign $pair from start_pin end_pin
+    set start_name [get_full_name $start_pin]
     set end_name   [get_full_name $end_pin]
     if {$from eq "clk_core"} {
       set core_name $start_name
@@ -241,7 +234,7 @@ if {[llength $gated_srams] > 0} {
 dict for {clock_name landing} $landings {
   lassign $landing worst pairs divided_name core_name
   judge "$clock_name landing on clk_core" $worst [dict get $limits landing] 1
-  lappend summary [format "%-9s worst landing %+.1f ps over %d crossing registers: %s against %s" \
+  lappend summary [format "%-9s worst landing %+.1f ps over %d register pairs: %s against %s" \
     $clock_name $worst $pairs $divided_name $core_name]
 }
 
