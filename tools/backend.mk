@@ -136,12 +136,13 @@ $(FLOW_DIR)/reports/clocks.ok: $(FLOW_DIR)/clocks.sum
 	done; [ $$failed -eq 0 ]
 	@touch $@
 
-# The report must fail on a skew target that no tree meets
+# The report must fail on skew and landing targets that no tree meets
 check-clocks-selftest: $(FLOW_DIR)/6_final.gds
 	! CLOCK_CORNER=ss CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final.spef \
-	  CLOCK_REPORT=$(FLOW_DIR)/reports/clock_selftest.rpt CLOCK_LIMITS="skew=1" \
+	  CLOCK_REPORT=$(FLOW_DIR)/reports/clock_selftest.rpt CLOCK_LIMITS="skew=1 landing=1" \
 	  $(BACKEND_OPENROAD) scripts/clock_report.tcl > $(FLOW_DIR)/clock_selftest.log 2>&1
 	grep -E '^FAIL +clk_core skew' $(FLOW_DIR)/clock_selftest.log
+	grep -E '^FAIL +clk_port landing' $(FLOW_DIR)/clock_selftest.log
 
 # Vt mix of the final layout
 check-vt: $(FLOW_DIR)/6_final.gds
