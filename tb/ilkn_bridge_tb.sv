@@ -18,6 +18,13 @@ module ilkn_bridge_tb;
   // Bench allowances, in core cycles, for reactions the specification leaves open
   localparam int RESET_GRACE_CORE = 3;
   localparam int RESET_GRACE_PORT = 12;
+  localparam int RESET_END_CORE = 16;
+
+  // The core domain leaves reset at the 4th clk_core edge after rst_core_n rises, which is
+  // CORE_RELEASE edges after core_rise. Measured with 40-cycle resets: a MAC sop at core_rise + 1
+  // or + 2 is dropped, one at core_rise + 3 is taken, and a write that waits through the reset
+  // is taken 2 cycles after the first clk_half edge from core_rise + 3 on.
+  localparam int CORE_RELEASE = 3;
   localparam int XOFF_REACTION = 12;
   localparam int FILL_DELAY = 10;
   localparam int STORED_DELAY = 40;
@@ -294,6 +301,8 @@ module ilkn_bridge_tb;
 
   function automatic int core_state(longint at_edge);
     if (core_low) return at_edge < core_fall + RESET_GRACE_CORE ? UNSURE : IGNORE;
+    // A pulse shorter than the grace may not have reached the domain yet
+    if (core_rise < core_fall + RESET_GRACE_CORE && at_edge >= core_fall && at_edge < core_fall + RESET_GRACE_CORE) return UNSURE;
     return at_edge < core_rise + 4 ? IGNORE : ACCEPT;
   endfunction
 
@@ -380,6 +389,7 @@ module ilkn_bridge_tb;
     end
     rx_last_word_edge = now_edge;
     rx_word_edge[port] = now_edge;
+    if (word == 0) item.sop_edge = now_edge;
     if (!item.stray) mac_rx_account(port, item, word, last && !cut, cut);
     rx_word[port]++;
     if (last || cut || item.stray) begin
@@ -396,6 +406,7 @@ module ilkn_bridge_tb;
     expected_frame frame;
     port_verdict = port_state(now_edge);
     state = core_state(now_edge) != ACCEPT ? IGNORE : port_verdict;
+    if (word == 0 && item.must_take) state = ACCEPT;
     if (word == 0) begin
       rx_expect[port] = null;
       if (state != IGNORE) begin
@@ -406,6 +417,7 @@ module ilkn_bridge_tb;
           frame.check_latency = item.check_latency;
           rx_expect[port] = frame;
           rx_expect_words[port] = 0;
+          item.expected = frame;
         end
         if (eop && !item.error && model.kind_of(item.data, item.data.size()) == KIND_PFC) begin
           model.mac_rx_pfc(port, item.data, now_edge);
@@ -912,6 +924,7 @@ module ilkn_bridge_tb;
   logic [4:0]    mtx_previous_empty [4];
   logic          mtx_previous_error [4];
   bit            mtx_previous_ready [4];
+  longint        mtx_held_edge [4];
   longint        mtx_out_edges [4][$];
   longint        chan_start_edge [32];
   longint        chan_start_edges [32][$];
@@ -929,6 +942,7 @@ module ilkn_bridge_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LINE = 2;
   localparam int READY_HELD = 3;
+  localparam int READY_TWO_WORDS = 4;
 
   function automatic void drive_mac_ready(int port);
     case (mtx_ready_mode[port])
@@ -939,6 +953,7 @@ module ilkn_bridge_tb;
         mac_tx_ready[port] = mtx_credit[port] >= 0;
       end
       READY_HELD: mac_tx_ready[port] = 0;
+      READY_TWO_WORDS: mac_tx_ready[port] = !(mtx_open[port] && mtx_words[port] >= 2);
       default: mac_tx_ready[port] = 1;
     endcase
   endfunction
@@ -1028,17 +1043,85 @@ module ilkn_bridge_tb;
     else if (!truncated) mtx_out_edges[port].push_back(now_edge);
   endfunction
 
+  // Frames open on the MAC transmit buses when rst_core_n falls. Each ends with the reset word
+  // without a gap, within RESET_END_CORE cycles of the fall, or at the edge after a word that the
+  // MAC held is taken, and nothing follows until the core domain has left reset.
+  localparam int END_NONE = 0;
+  localparam int END_DUE = 1;
+  localparam int END_DONE = 2;
+
+  bit     end_watch_on = 0;
+  int     end_state [4];
+  longint end_deadline [4];
+
+  function automatic void arm_end_watch();
+    for (int port = 0; port < 4; port++) begin
+      end_state[port] = mtx_open[port] ? END_DUE : END_NONE;
+      end_deadline[port] = core_fall + RESET_END_CORE;
+    end
+  endfunction
+
+  function automatic void watch_reset_end(int port);
+    bit ending;
+    if (!end_watch_on) return;
+    ending = mac_tx_eop[port] === 1'b1 && mac_tx_empty[port] === 5'd31 && mac_tx_error[port] === 1'b1;
+    case (end_state[port])
+      END_DUE: begin
+        if (mac_tx_valid[port] !== 1'b1) begin
+          fail($sformatf("mac%0d_tx_valid fell after word %0d of the frame open at the core reset (rst_core_n low at edge %0d): no end word with eop, empty 31 and tx_error",
+                         port, mtx_words[port], core_fall));
+          end_state[port] = END_NONE;
+          mtx_open[port] = 0;
+        end else if (!mac_tx_ready[port]) begin
+          if (end_deadline[port] < now_edge + 8) end_deadline[port] = now_edge + 8;
+        end else if (ending) begin
+          end_state[port] = END_DONE;
+        end else if (mac_tx_eop[port] === 1'b1) begin
+          fail($sformatf("mac%0d_tx ended the frame open at the core reset with its own eop after %0d words, not with the end word", port, mtx_words[port] + 1));
+          end_state[port] = END_NONE;
+        end else if (now_edge >= end_deadline[port]) begin
+          fail($sformatf("mac%0d_tx sent word %0d of the frame open at the core reset at edge %0d, where the end word was due (rst_core_n low at edge %0d)",
+                         port, mtx_words[port], now_edge, core_fall));
+          end_state[port] = END_NONE;
+        end
+      end
+      END_DONE: begin
+        if (!core_low && now_edge > core_rise + CORE_RELEASE) begin
+          end_state[port] = END_NONE;
+        end else if (mac_tx_valid[port] !== 1'b0) begin
+          fail($sformatf("mac%0d_tx_valid is %b at edge %0d after the core reset's end word, before the core domain left reset", port, mac_tx_valid[port], now_edge));
+          end_state[port] = END_NONE;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
   function automatic void sample_mac_tx(int port);
     bit moved;
-    bit quiet;
+    bit held;
+    bit kept;
+    bit port_quiet;
+    bit core_quiet;
     int empty;
     if (!checks_on) return;
-    quiet = (port_low && now_edge >= port_fall + RESET_GRACE_PORT) || (!port_low && now_edge < port_rise + 16) ||
-            (core_low && now_edge >= core_fall + 16) || (!core_low && now_edge < core_rise + 4);
+    watch_reset_end(port);
+    port_quiet = (port_low && now_edge >= port_fall + RESET_GRACE_PORT) || (!port_low && now_edge < port_rise + 16);
+    core_quiet = now_edge >= core_fall + RESET_END_CORE && (core_low || now_edge < core_rise + 4);
     if (port_state(now_edge) != ACCEPT) begin
       if (mtx_open[port]) mtx_cut[port] = 1;
     end
-    if (quiet) begin
+    moved = mac_tx_data[port] !== mtx_previous_data[port] || mac_tx_valid[port] !== mtx_previous_valid[port] ||
+            mac_tx_sop[port] !== mtx_previous_sop[port] || mac_tx_eop[port] !== mtx_previous_eop[port] ||
+            mac_tx_empty[port] !== mtx_previous_empty[port] || mac_tx_error[port] !== mtx_previous_error[port];
+    held = mtx_previous_valid[port] === 1'b1 && !mtx_previous_ready[port] && !moved;
+
+    // A word that the MAC holds with ready low stays through a core reset, and the end word
+    // follows it once taken
+    kept = !port_quiet && mac_tx_valid[port] === 1'b1 &&
+           (held || (mtx_open[port] && mtx_held_edge[port] == now_edge - 4 && mac_tx_eop[port] === 1'b1 &&
+                     mac_tx_empty[port] === 5'd31 && mac_tx_error[port] === 1'b1));
+    if ((port_quiet || core_quiet) && !kept) begin
       if (mac_tx_valid[port] !== 1'b0) fail($sformatf("mac%0d_tx_valid is %b during a reset", port, mac_tx_valid[port]));
       mtx_previous_ready[port] = 1;
       return;
@@ -1048,9 +1131,6 @@ module ilkn_bridge_tb;
       return;
     end
 
-    moved = mac_tx_data[port] !== mtx_previous_data[port] || mac_tx_valid[port] !== mtx_previous_valid[port] ||
-            mac_tx_sop[port] !== mtx_previous_sop[port] || mac_tx_eop[port] !== mtx_previous_eop[port] ||
-            mac_tx_empty[port] !== mtx_previous_empty[port] || mac_tx_error[port] !== mtx_previous_error[port];
     if (!mtx_previous_ready[port] && mtx_previous_valid[port] && moved) fail($sformatf("mac%0d_tx outputs changed while ready was low", port));
     mtx_previous_data[port] = mac_tx_data[port];
     mtx_previous_valid[port] = mac_tx_valid[port];
@@ -1066,6 +1146,7 @@ module ilkn_bridge_tb;
     if (!(mac_tx_valid[port] && mac_tx_ready[port])) return;
 
     // One word transferred
+    mtx_held_edge[port] = held ? now_edge : -1;
     if (mtx_ready_mode[port] == READY_LINE) begin
       mtx_credit[port] -= 17 * (mac_tx_eop[port] ? 52 - mac_tx_empty[port] : 32);
     end
@@ -1126,10 +1207,12 @@ module ilkn_bridge_tb;
     end
     if (write_current == null && write_queue.size() > 0) begin
       write_current = write_queue.pop_front();
+      write_current.presented = now_edge;
       write_address_phase = 1;
     end
     if (read_current == null && read_queue.size() > 0) begin
       read_current = read_queue.pop_front();
+      read_current.presented = now_edge;
       read_address_phase = 1;
     end
     s_axi_awvalid = write_current != null && write_address_phase;
@@ -1164,7 +1247,7 @@ module ilkn_bridge_tb;
     if (rvalid_waiting && s_axi_rvalid !== 1'b1) fail("s_axi_rvalid fell before s_axi_rready");
     bvalid_waiting = s_axi_bvalid === 1'b1 && !s_axi_bready;
     rvalid_waiting = s_axi_rvalid === 1'b1 && !s_axi_rready;
-    if (core_state(now_edge) != ACCEPT && !(core_low && now_edge < core_fall + 8)) begin
+    if (core_state(now_edge) != ACCEPT && !(now_edge >= core_fall && now_edge < core_fall + 8)) begin
       if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1) fail("AXI ready while the core domain is in reset");
     end
 
@@ -1204,11 +1287,13 @@ module ilkn_bridge_tb;
     end
     if (s_axi_awvalid && s_axi_wvalid && s_axi_awready !== s_axi_wready) fail("s_axi_awready and s_axi_wready differ");
     if (write_current != null && write_address_phase && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
-      if (core_state(now_edge) == IGNORE && !(core_low && now_edge < core_fall + 8)) fail("AXI write taken while the core domain is in reset");
+      if (core_state(now_edge) == IGNORE && !(now_edge >= core_fall && now_edge < core_fall + 8)) fail("AXI write taken while the core domain is in reset");
+      write_current.taken = now_edge;
       write_address_phase = 0;
     end
     if (read_current != null && read_address_phase && s_axi_arready === 1'b1) begin
-      if (core_state(now_edge) == IGNORE && !(core_low && now_edge < core_fall + 8)) fail("AXI read taken while the core domain is in reset");
+      if (core_state(now_edge) == IGNORE && !(now_edge >= core_fall && now_edge < core_fall + 8)) fail("AXI read taken while the core domain is in reset");
+      read_current.taken = now_edge;
       read_address_phase = 0;
     end
   endfunction
@@ -1226,7 +1311,8 @@ module ilkn_bridge_tb;
   // ------------------------------------------------------------------
 
   function automatic void reset_bookkeeping();
-    if (core_low && now_edge == core_fall + RESET_GRACE_CORE) begin
+    // A pulse shorter than the grace has ended by now, and resets the domain all the same
+    if (now_edge == core_fall + RESET_GRACE_CORE) begin
       model.core_reset();
       for (int port = 0; port < 4; port++) rx_expect[port] = null;
       clear_ilkn_sink();
@@ -3044,6 +3130,8 @@ module ilkn_bridge_tb;
       mtx_words[port] = 0;
       mtx_previous_ready[port] = 1;
       mtx_previous_valid[port] = 0;
+      mtx_held_edge[port] = -1;
+      end_state[port] = END_NONE;
       for (int class_index = 0; class_index < 8; class_index++) begin
         pause_seen_edge[port][class_index] = -1;
         pause_starts[port][class_index] = 0;

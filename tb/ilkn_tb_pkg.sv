@@ -19,6 +19,9 @@ package ilkn_tb_pkg;
     bit           may_drop;
     bit           check_latency;
     int           abort_words;
+    bit           must_take;
+    longint       sop_edge;
+    expected_frame expected;
 
     function new();
       error = 0;
@@ -30,6 +33,9 @@ package ilkn_tb_pkg;
       stray = 0;
       may_drop = 0;
       check_latency = 0;
+      must_take = 0;
+      sop_edge = -1;
+      expected = null;
     endfunction
 
     function int words();
@@ -81,6 +87,8 @@ package ilkn_tb_pkg;
     bit        answered;
     bit [1:0]  response;
     bit [31:0] read_data;
+    longint    presented;
+    longint    taken;
 
     function new(bit write, bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
       this.write = write;
@@ -91,6 +99,8 @@ package ilkn_tb_pkg;
       answered = 0;
       response = 0;
       read_data = 0;
+      presented = -1;
+      taken = -1;
     endfunction
   endclass
 
