@@ -73,7 +73,11 @@
       "+test=reset_half",
       "+test=reset_port",
       "+test=latency",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=reset_held",
+      "+test=reset_pulse",
+      "+test=half_cut",
+      "+test=drop_cut"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps"

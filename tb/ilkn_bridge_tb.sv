@@ -19,6 +19,7 @@ module ilkn_bridge_tb;
   localparam int RESET_GRACE_CORE = 3;
   localparam int RESET_GRACE_PORT = 12;
   localparam int RESET_END_CORE = 16;
+  localparam int DROP_END_LIMIT = 40;
 
   // The core domain leaves reset at the 4th clk_core edge after rst_core_n rises, which is
   // CORE_RELEASE edges after core_rise. Measured with 40-cycle resets: a MAC sop at core_rise + 1
@@ -3088,6 +3089,332 @@ module ilkn_bridge_tb;
     $finish;
   endtask
 
+  // ------------------------------------------------------------------
+  // Short resets, held words and dropped sops
+  // ------------------------------------------------------------------
+
+  mac_item first_items [4];
+
+  function automatic longint port_edge_from(longint at_edge);
+    longint found;
+    found = next_port_edge();
+    while (found < at_edge) found += 4;
+    return found;
+  endfunction
+
+  function automatic longint half_edge_from(longint at_edge);
+    longint found;
+    found = next_half_edge();
+    while (found < at_edge) found += 2;
+    return found;
+  endfunction
+
+  function automatic bit ingress_waiting(expected_frame frame);
+    if (frame == null) return 1;
+    foreach (model.ingress_queue[frame.chan][index]) begin
+      if (model.ingress_queue[frame.chan][index] == frame) return 1;
+    end
+    return 0;
+  endfunction
+
+  // rst_core_n falls 200 ps after the falling clock edge of a core cycle with the given core_phase
+  // (3 is the cycle that ends at a clk_port_out edge)
+  task automatic core_fall_in(int phase);
+    do begin
+      @(negedge clk_core);
+      #100ps;
+    end while (port_count != phase);
+    #100ps;
+    rst_core_n = 0;
+    core_low = 1;
+    core_fall = now_edge;
+    arm_end_watch();
+  endtask
+
+  // rst_core_n rises at the same point of the cycle that ends at the given edge; given the fall's
+  // own edge, it rises 200 ps after the fall
+  task automatic core_rise_at(longint at_edge);
+    if (at_edge > now_edge) begin
+      do begin
+        @(negedge clk_core);
+        #100ps;
+      end while (now_edge < at_edge);
+      #100ps;
+    end else begin
+      #200ps;
+    end
+    rst_core_n = 1;
+    core_low = 0;
+    core_rise = now_edge;
+  endtask
+
+  // A frame on every MAC receive bus whose sop is sampled at the given port edge, and which the
+  // bridge must take; the frames in progress stop there
+  task automatic sop_taken_at(longint at_edge);
+    wait_edge(at_edge - 1);
+    for (int port = 0; port < 4; port++) begin
+      rx_item[port] = null;
+      rx_queue[port].delete();
+      first_items[port] = mac_frame(port, 96, 1, rng.range(0, 7));
+      first_items[port].must_take = 1;
+      send_mac(port, first_items[port]);
+    end
+  endtask
+
+  function automatic bit first_words_waiting();
+    for (int port = 0; port < 4; port++) begin
+      if (!(mac_tx_valid[port] === 1'b1 && mac_tx_sop[port] === 1'b1 && !mtx_open[port])) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit third_words_held();
+    for (int port = 0; port < 4; port++) begin
+      if (!(mtx_open[port] && mtx_words[port] == 2 && mac_tx_valid[port] === 1'b1 && !mac_tx_ready[port])) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic all_ready(int mode);
+    for (int port = 0; port < 4; port++) mtx_ready_mode[port] = mode;
+  endtask
+
+  task automatic check_ends_settled();
+    for (int port = 0; port < 4; port++) begin
+      if (end_state[port] == END_DUE) fail($sformatf("mac%0d_tx: the frame open at the core reset (edge %0d) never got its end word", port, core_fall));
+      end_state[port] = END_NONE;
+    end
+  endtask
+
+  // (k) Core reset while every MAC holds the third word of a frame with ready low
+  task automatic run_reset_held();
+    int lengths [6];
+    int length;
+    bit part;
+    string back;
+    longint deadline;
+    lengths = '{3, 5, 9, 24, 24, 40};
+    end_watch_on = 1;
+    for (int trial = 0; trial < 24; trial++) begin
+      length = lengths[trial / 4];
+      part = trial >= 16;
+      all_ready(READY_TWO_WORDS);
+      for (int port = 0; port < 4; port++) send_ilkn(ilkn_frame(8 * port + (trial + port) % 8, 384));
+      deadline = now_edge + 2000;
+      while (!third_words_held() && now_edge < deadline) cycles(1);
+      if (!third_words_held()) begin
+        fail("the MACs do not hold the third word of their frames");
+        break;
+      end
+      cycles(8);
+
+      core_fall_in(trial % 4);
+      back = "after it rose";
+      if (part) back = "while rst_core_n is low";
+      $display("reset_held: %0d-cycle core reset from core_phase %0d at edge %0d, ready back %s", length, trial % 4, core_fall, back);
+      // Ready returns while the pin is low, or a port cycle after it rose
+      if (part) begin
+        wait_edge(core_fall + RESET_END_CORE - 1);
+        all_ready(READY_ALWAYS);
+      end
+      core_rise_at(core_fall + length);
+      if (!part) begin
+        wait_edge(core_rise + 3);
+        all_ready(READY_ALWAYS);
+      end
+      wait_edge(core_rise + 60);
+      check_ends_settled();
+    end
+    end_watch_on = 0;
+
+    // A frame ended by the reset word may count in TX_FRAMES once the counters run again
+    finish_run(1);
+  endtask
+
+  // (l) Core reset pulses of up to two core cycles in mid-traffic
+  task automatic run_reset_pulse();
+    axi_request request;
+    axi_request probe;
+    longint deadline;
+    longint first_port;
+    longint first_half;
+    longint expected;
+    int latency;
+    string widths [3];
+    bit [11:0] address;
+    bit [31:0] data;
+
+    // Handshake delay of a write on an idle slave, which the write held through each pulse must match
+    widths = '{"200 ps", "1-cycle", "2-cycle"};
+    probe = queue_write(port_register(2, 12'h0C), 32'h0102_0304);
+    wait_requests('{probe});
+    latency = int'(probe.taken - probe.presented);
+    end_watch_on = 1;
+
+    for (int trial = 0; trial < 12; trial++) begin
+      // Frames to all four MACs started together, and a long frame from each
+      all_ready(READY_HELD);
+      for (int port = 0; port < 4; port++) send_ilkn(ilkn_frame(8 * port + trial % 8, 384));
+      deadline = now_edge + 2000;
+      while (!first_words_waiting() && now_edge < deadline) cycles(1);
+      if (!first_words_waiting()) begin
+        fail("the frames to the MACs did not reach the pins");
+        break;
+      end
+      for (int port = 0; port < 4; port++) send_mac(port, mac_frame(port, 640, 1, (trial + 3) % 8));
+      cycles(4);
+      all_ready(READY_ALWAYS);
+      cycles(12);
+
+      core_fall_in((trial + 3) % 4);
+      core_rise_at(core_fall + trial / 4);
+      $display("reset_pulse: %s core reset from core_phase %0d at edge %0d", widths[trial / 4], (trial + 3) % 4, core_fall);
+      first_port = port_edge_from(core_rise + CORE_RELEASE);
+      first_half = half_edge_from(core_rise + CORE_RELEASE);
+      for (int port = 0; port < 4; port++) begin
+        if (end_state[port] != END_DUE) fail($sformatf("mac%0d_tx had no frame open when rst_core_n fell", port));
+      end
+
+      // A write waiting from the first clk_half edge at which the domain is surely in reset
+      address = port_register(trial % 4, 12'h0C);
+      data = 32'hC0DE_0000 + trial;
+      wait_edge(core_fall + 2);
+      request = queue_write(address, data);
+      sop_taken_at(first_port);
+      wait_requests('{request});
+      expected = (request.presented > first_half ? request.presented : first_half) + latency;
+      if (request.answered && request.taken != expected) begin
+        fail($sformatf("the write presented at edge %0d across the core reset pulse was taken at edge %0d, not at edge %0d (first clk_half edge after the core domain left reset, %0d, plus %0d cycles as on an idle slave)",
+                       request.presented, request.taken, expected, first_half, latency));
+      end
+
+      cycles(300);
+
+      // The first sops, the end words and the write
+      for (int port = 0; port < 4; port++) begin
+        if (ingress_waiting(first_items[port].expected)) begin
+          fail($sformatf("port %0d did not take the sop at edge %0d, the first clk_port edge after the core domain left reset (%s pulse on rst_core_n at edge %0d)",
+                         port, first_items[port].sop_edge, widths[trial / 4], core_fall));
+        end
+      end
+      check_ends_settled();
+      read_register(address, data);
+      if (data !== 32'hC0DE_0000 + trial) begin
+        fail($sformatf("register %03h reads %08h after the write across the core reset pulse was answered, %08h expected", address, data, 32'hC0DE_0000 + trial));
+      end
+    end
+    end_watch_on = 0;
+    finish_run(1);
+  endtask
+
+  // (m) Register domain reset in the core cycle after a request was presented with its ready low.
+  // The master is reset with rst_half_n, so it drops its valids before the next clk_half edge.
+  task automatic run_half_cut();
+    axi_request request;
+    bit [31:0] value;
+    bit [31:0] original;
+    bit write;
+    string kind;
+    bit answered;
+    longint watch_end;
+    for (int trial = 0; trial < 4; trial++) begin
+      write = trial < 2;
+      kind = "read";
+      if (write) kind = "write";
+      read_register(port_register(1, 12'h08), original);
+
+      // Writes, then reads, at a clk_half edge on a clk_port edge and between two
+      do begin
+        @(negedge clk_core);
+        #100ps;
+      end while (port_count != (trial % 2 == 0 ? 2 : 0));
+      if (write) request = queue_write(port_register(1, 12'h08), 32'h0000_99C4);
+      else request = queue_read(port_register(1, 12'h08));
+      @(negedge clk_core);
+      #100ps;
+      if (request.presented != now_edge || (write ? s_axi_awready === 1'b1 || s_axi_wready === 1'b1 : s_axi_arready === 1'b1)) begin
+        fail($sformatf("the %s of 148 was not presented with its ready low at edge %0d", kind, now_edge));
+      end
+      // Three core cycles of reset, and no response
+      answered = 0;
+      watch_end = now_edge + 64;
+      fork
+        begin
+          set_reset("half", 0);
+          repeat (2) @(negedge clk_core);
+          set_reset("half", 1);
+        end
+        while (now_edge < watch_end) begin
+          @(negedge clk_core);
+          #100ps;
+          if (!answered && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)) begin
+            fail($sformatf("s_axi_%s is 1 at edge %0d, after a %s of 148 whose valid fell with rst_half_n at edge %0d before any handshake",
+                           s_axi_bvalid === 1'b1 ? "bvalid" : "rvalid", now_edge, kind, half_fall));
+            answered = 1;
+          end
+        end
+      join
+      read_register(port_register(1, 12'h08), value);
+      if (value !== original) begin
+        fail($sformatf("REFRESH_TIME of port 1 reads %08h after a %s that had no handshake, %08h before", value, kind, original));
+        write_register(port_register(1, 12'h08), original);
+      end
+    end
+    finish_run();
+  endtask
+
+  // (n) Frame cut after its first word by the sop of a frame that port receive drops, on every
+  // port, with the MAC idle for 600 core cycles after it
+  task automatic run_drop_cut();
+    mac_item item;
+    mac_item dropped [4];
+    bit [15:0] times [8];
+    string kinds [3];
+    longint deadline;
+    longint last_sop;
+    bit driven;
+    kinds = '{"frame to a disabled channel", "pause frame", "PFC frame"};
+    times = '{default: 0};
+    for (int port = 0; port < 4; port++) configure(chan_register(8 * port + 6, 0), 0);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      // Channel 8N + 5 cut by a frame to channel 8N + 6, a pause frame or a PFC frame
+      for (int port = 0; port < 4; port++) begin
+        item = mac_frame(port, 384, 1, 5);
+        item.cut_words = 1;
+        send_mac(port, item);
+        dropped[port] = new();
+        if (kind == 0) dropped[port].data = make_frame(64, 1, 6, INGRESS_MARK, 8'(port), sequence_number++);
+        else dropped[port].data = make_control(kind == 2, 8'h20, times);
+        send_mac(port, dropped[port]);
+      end
+      deadline = now_edge + 200;
+      do begin
+        cycles(1);
+        driven = 1;
+        last_sop = 0;
+        for (int port = 0; port < 4; port++) begin
+          if (dropped[port].sop_edge < 0) driven = 0;
+          else if (dropped[port].sop_edge > last_sop) last_sop = dropped[port].sop_edge;
+        end
+      end while (!driven && now_edge < deadline);
+      if (!driven) begin
+        fail("the MAC drivers did not send the dropped frames");
+        break;
+      end
+
+      wait_edge(last_sop + DROP_END_LIMIT);
+      for (int port = 0; port < 4; port++) begin
+        if (model.ingress_queue[8 * port + 5].size() > 0) begin
+          fail($sformatf("channel %0d: no err end of the frame cut after its first word by the sop of a dropped %s at edge %0d, %0d cycles later",
+                         8 * port + 5, kinds[kind], dropped[port].sop_edge, now_edge - dropped[port].sop_edge));
+        end
+      end
+      wait_edge(last_sop + 600);
+    end
+    finish_run();
+  endtask
+
   initial begin
     int unsigned seed;
     seed = 1;
@@ -3204,6 +3531,10 @@ module ilkn_bridge_tb;
       "reset_port": run_reset_port();
       "latency": run_latency();
       "test_mode": run_test_mode();
+      "reset_held": run_reset_held();
+      "reset_pulse": run_reset_pulse();
+      "half_cut": run_half_cut();
+      "drop_cut": run_drop_cut();
       default: begin
         $display("BENCH FAIL unknown run %s", test_name);
         $finish;
