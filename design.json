@@ -73,11 +73,7 @@
       "+test=reset_half",
       "+test=reset_port",
       "+test=latency",
-      "+test=test_mode",
-      "+test=reset_held",
-      "+test=reset_pulse",
-      "+test=half_cut",
-      "+test=drop_cut"
+      "+test=test_mode"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps"

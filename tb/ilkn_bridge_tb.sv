@@ -2625,6 +2625,8 @@ module ilkn_bridge_tb;
     cycles(300);
     frame = ilkn_frame(26, 200);
     send_ilkn(frame);
+    drain();
+    dropped_sop_phase();
     finish_run();
   endtask
 
@@ -2867,7 +2869,14 @@ module ilkn_bridge_tb;
     background(30, 64, 600);
     wait_sent();
     $display("reset_core: %0d frames to the MACs ended by the reset word", reset_endings);
-    finish_run();
+    drain();
+    check_counters();
+
+    held_word_phase();
+    pulse_phase();
+
+    // A frame ended by the reset word may count in TX_FRAMES once the counters run again
+    finish_run(1);
   endtask
 
   // (h) Register domain reset alone in mid-traffic
@@ -2923,6 +2932,7 @@ module ilkn_bridge_tb;
     write_register(port_register(3, 12'h0C), 32'h0F0F_1234);
     expect_register(port_register(3, 12'h0C), 32'h0F0F_1234);
     wait_sent();
+    half_cut_phase();
     finish_run();
   endtask
 
@@ -3186,14 +3196,24 @@ module ilkn_bridge_tb;
     end
   endtask
 
-  // (k) Core reset while every MAC holds the third word of a frame with ready low
-  task automatic run_reset_held();
+  function automatic void unpaced();
+    for (int port = 0; port < 4; port++) begin
+      rx_paced[port] = 0;
+      rx_credit[port] = 0;
+      ilkn_rate[port] = 0;
+    end
+  endfunction
+
+  // Core reset while every MAC holds the third word of a frame with ready low
+  task automatic held_word_phase();
     int lengths [6];
     int length;
     bit part;
     string back;
     longint deadline;
     lengths = '{3, 5, 9, 24, 24, 40};
+    $display("%s: core resets while the MACs hold a word", test_name);
+    unpaced();
     end_watch_on = 1;
     for (int trial = 0; trial < 24; trial++) begin
       length = lengths[trial / 4];
@@ -3211,7 +3231,7 @@ module ilkn_bridge_tb;
       core_fall_in(trial % 4);
       back = "after it rose";
       if (part) back = "while rst_core_n is low";
-      $display("reset_held: %0d-cycle core reset from core_phase %0d at edge %0d, ready back %s", length, trial % 4, core_fall, back);
+      $display("%s: %0d-cycle core reset from core_phase %0d at edge %0d, ready back %s", test_name, length, trial % 4, core_fall, back);
       // Ready returns while the pin is low, or a port cycle after it rose
       if (part) begin
         wait_edge(core_fall + RESET_END_CORE - 1);
@@ -3226,13 +3246,10 @@ module ilkn_bridge_tb;
       check_ends_settled();
     end
     end_watch_on = 0;
-
-    // A frame ended by the reset word may count in TX_FRAMES once the counters run again
-    finish_run(1);
   endtask
 
-  // (l) Core reset pulses of up to two core cycles in mid-traffic
-  task automatic run_reset_pulse();
+  // Core reset pulses of up to two core cycles in mid-traffic
+  task automatic pulse_phase();
     axi_request request;
     axi_request probe;
     longint deadline;
@@ -3246,6 +3263,8 @@ module ilkn_bridge_tb;
 
     // Handshake delay of a write on an idle slave, which the write held through each pulse must match
     widths = '{"200 ps", "1-cycle", "2-cycle"};
+    $display("%s: core reset pulses", test_name);
+    unpaced();
     probe = queue_write(port_register(2, 12'h0C), 32'h0102_0304);
     wait_requests('{probe});
     latency = int'(probe.taken - probe.presented);
@@ -3268,7 +3287,7 @@ module ilkn_bridge_tb;
 
       core_fall_in((trial + 3) % 4);
       core_rise_at(core_fall + trial / 4);
-      $display("reset_pulse: %s core reset from core_phase %0d at edge %0d", widths[trial / 4], (trial + 3) % 4, core_fall);
+      $display("%s: %s core reset from core_phase %0d at edge %0d", test_name, widths[trial / 4], (trial + 3) % 4, core_fall);
       first_port = port_edge_from(core_rise + CORE_RELEASE);
       first_half = half_edge_from(core_rise + CORE_RELEASE);
       for (int port = 0; port < 4; port++) begin
@@ -3304,12 +3323,11 @@ module ilkn_bridge_tb;
       end
     end
     end_watch_on = 0;
-    finish_run(1);
   endtask
 
-  // (m) Register domain reset in the core cycle after a request was presented with its ready low.
+  // Register domain reset in the core cycle after a request was presented with its ready low.
   // The master is reset with rst_half_n, so it drops its valids before the next clk_half edge.
-  task automatic run_half_cut();
+  task automatic half_cut_phase();
     axi_request request;
     bit [31:0] value;
     bit [31:0] original;
@@ -3317,6 +3335,7 @@ module ilkn_bridge_tb;
     string kind;
     bit answered;
     longint watch_end;
+    $display("%s: register domain resets after a request with its ready low", test_name);
     for (int trial = 0; trial < 4; trial++) begin
       write = trial < 2;
       kind = "read";
@@ -3360,12 +3379,11 @@ module ilkn_bridge_tb;
         write_register(port_register(1, 12'h08), original);
       end
     end
-    finish_run();
   endtask
 
-  // (n) Frame cut after its first word by the sop of a frame that port receive drops, on every
+  // Frame cut after its first word by the sop of a frame that port receive drops, on every
   // port, with the MAC idle for 600 core cycles after it
-  task automatic run_drop_cut();
+  task automatic dropped_sop_phase();
     mac_item item;
     mac_item dropped [4];
     bit [15:0] times [8];
@@ -3375,6 +3393,8 @@ module ilkn_bridge_tb;
     bit driven;
     kinds = '{"frame to a disabled channel", "pause frame", "PFC frame"};
     times = '{default: 0};
+    $display("%s: frames cut by the sop of a dropped frame", test_name);
+    unpaced();
     for (int port = 0; port < 4; port++) configure(chan_register(8 * port + 6, 0), 0);
 
     for (int kind = 0; kind < 3; kind++) begin
@@ -3412,7 +3432,6 @@ module ilkn_bridge_tb;
       end
       wait_edge(last_sop + 600);
     end
-    finish_run();
   endtask
 
   initial begin
@@ -3531,10 +3550,6 @@ module ilkn_bridge_tb;
       "reset_port": run_reset_port();
       "latency": run_latency();
       "test_mode": run_test_mode();
-      "reset_held": run_reset_held();
-      "reset_pulse": run_reset_pulse();
-      "half_cut": run_half_cut();
-      "drop_cut": run_drop_cut();
       default: begin
         $display("BENCH FAIL unknown run %s", test_name);
         $finish;

@@ -3,8 +3,7 @@
 TB_DIR    := $(BUILD)/$(TOP)/bench
 TB_FILES  := tb/ilkn_ref_model.sv tb/ilkn_tb_pkg.sv tb/ilkn_bridge_tb.sv
 TB_MODELS := $(wildcard sim/*.sv)
-TB_RUNS   := workload mixed egress_run pfc calendar overflow config reset_core reset_half reset_port latency test_mode \
-             reset_held reset_pulse half_cut drop_cut
+TB_RUNS   := workload mixed egress_run pfc calendar overflow config reset_core reset_half reset_port latency test_mode
 TB_PERIOD := 0.941176
 TB_FLAGS  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
              -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(THREADS)
