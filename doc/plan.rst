@@ -724,12 +724,15 @@ calendar       received calendar XOFF held past the pause time, oversubscribed u
                ``macN_tx_ready`` held low, XOFF and XON levels with the partner model's round trip,
                XOFF released while a frame longer than the XOFF level is incomplete
 overflow       region overflow both ways, egress staging overflow, sop inside a frame, one-byte end
-               word after a cut-through read
+               word after a cut-through read, a frame cut by the sop of a frame to a disabled
+               channel, a pause frame or a PFC frame
 config         register access, strobes, SLVERR, region changes on a disabled empty channel
 reset_core     core reset alone in mid-traffic, forwarded clocks keep running, AXI ready low,
-               access in the first cycle after release
+               access in the first cycle after release, core resets of 3 to 40 cycles while every
+               MAC holds ready low, pulses of up to two core cycles from every core_phase with the
+               end words, the first sop and a waiting write checked
 reset_half     half reset alone in mid-traffic and mid-write, access in the first cycle after
-               release
+               release, a write or read whose valid falls with the reset before its handshake
 reset_port     port reset alone in mid-frame both ways, a frame handed to port transmit but not
                started, PFC state after release, access in the first cycle after release
 latency        uncontended first word within 14 cycles, with and without MAC idle cycles
