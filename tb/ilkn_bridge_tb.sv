@@ -3314,6 +3314,7 @@ module ilkn_bridge_tb;
         if (ingress_waiting(first_items[port].expected)) begin
           fail($sformatf("port %0d did not take the sop at edge %0d, the first clk_port edge after the core domain left reset (%s pulse on rst_core_n at edge %0d)",
                          port, first_items[port].sop_edge, widths[trial / 4], core_fall));
+          if (first_items[port].expected != null) first_items[port].expected.may_drop = 1;
         end
       end
       check_ends_settled();
@@ -3428,6 +3429,7 @@ module ilkn_bridge_tb;
         if (model.ingress_queue[8 * port + 5].size() > 0) begin
           fail($sformatf("channel %0d: no err end of the frame cut after its first word by the sop of a dropped %s at edge %0d, %0d cycles later",
                          8 * port + 5, kinds[kind], dropped[port].sop_edge, now_edge - dropped[port].sop_edge));
+          foreach (model.ingress_queue[8 * port + 5][index]) model.ingress_queue[8 * port + 5][index].may_drop = 1;
         end
       end
       wait_edge(last_sop + 600);
