@@ -18,6 +18,14 @@ module ilkn_bridge_tb;
   // Bench allowances, in core cycles, for reactions the specification leaves open
   localparam int RESET_GRACE_CORE = 3;
   localparam int RESET_GRACE_PORT = 12;
+  localparam int RESET_END_CORE = 16;
+  localparam int DROP_END_LIMIT = 40;
+
+  // The core domain leaves reset at the 4th clk_core edge after rst_core_n rises, which is
+  // CORE_RELEASE edges after core_rise. Measured with 40-cycle resets: a MAC sop at core_rise + 1
+  // or + 2 is dropped, one at core_rise + 3 is taken, and a write that waits through the reset
+  // is taken 2 cycles after the first clk_half edge from core_rise + 3 on.
+  localparam int CORE_RELEASE = 3;
   localparam int XOFF_REACTION = 12;
   localparam int FILL_DELAY = 10;
   localparam int STORED_DELAY = 40;
@@ -294,6 +302,8 @@ module ilkn_bridge_tb;
 
   function automatic int core_state(longint at_edge);
     if (core_low) return at_edge < core_fall + RESET_GRACE_CORE ? UNSURE : IGNORE;
+    // A pulse shorter than the grace may not have reached the domain yet
+    if (core_rise < core_fall + RESET_GRACE_CORE && at_edge >= core_fall && at_edge < core_fall + RESET_GRACE_CORE) return UNSURE;
     return at_edge < core_rise + 4 ? IGNORE : ACCEPT;
   endfunction
 
@@ -380,6 +390,7 @@ module ilkn_bridge_tb;
     end
     rx_last_word_edge = now_edge;
     rx_word_edge[port] = now_edge;
+    if (word == 0) item.sop_edge = now_edge;
     if (!item.stray) mac_rx_account(port, item, word, last && !cut, cut);
     rx_word[port]++;
     if (last || cut || item.stray) begin
@@ -396,6 +407,7 @@ module ilkn_bridge_tb;
     expected_frame frame;
     port_verdict = port_state(now_edge);
     state = core_state(now_edge) != ACCEPT ? IGNORE : port_verdict;
+    if (word == 0 && item.must_take) state = ACCEPT;
     if (word == 0) begin
       rx_expect[port] = null;
       if (state != IGNORE) begin
@@ -406,6 +418,7 @@ module ilkn_bridge_tb;
           frame.check_latency = item.check_latency;
           rx_expect[port] = frame;
           rx_expect_words[port] = 0;
+          item.expected = frame;
         end
         if (eop && !item.error && model.kind_of(item.data, item.data.size()) == KIND_PFC) begin
           model.mac_rx_pfc(port, item.data, now_edge);
@@ -912,6 +925,7 @@ module ilkn_bridge_tb;
   logic [4:0]    mtx_previous_empty [4];
   logic          mtx_previous_error [4];
   bit            mtx_previous_ready [4];
+  longint        mtx_held_edge [4];
   longint        mtx_out_edges [4][$];
   longint        chan_start_edge [32];
   longint        chan_start_edges [32][$];
@@ -929,6 +943,7 @@ module ilkn_bridge_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LINE = 2;
   localparam int READY_HELD = 3;
+  localparam int READY_TWO_WORDS = 4;
 
   function automatic void drive_mac_ready(int port);
     case (mtx_ready_mode[port])
@@ -939,6 +954,7 @@ module ilkn_bridge_tb;
         mac_tx_ready[port] = mtx_credit[port] >= 0;
       end
       READY_HELD: mac_tx_ready[port] = 0;
+      READY_TWO_WORDS: mac_tx_ready[port] = !(mtx_open[port] && mtx_words[port] >= 2);
       default: mac_tx_ready[port] = 1;
     endcase
   endfunction
@@ -1028,17 +1044,85 @@ module ilkn_bridge_tb;
     else if (!truncated) mtx_out_edges[port].push_back(now_edge);
   endfunction
 
+  // Frames open on the MAC transmit buses when rst_core_n falls. Each ends with the reset word
+  // without a gap, within RESET_END_CORE cycles of the fall, or at the edge after a word that the
+  // MAC held is taken, and nothing follows until the core domain has left reset.
+  localparam int END_NONE = 0;
+  localparam int END_DUE = 1;
+  localparam int END_DONE = 2;
+
+  bit     end_watch_on = 0;
+  int     end_state [4];
+  longint end_deadline [4];
+
+  function automatic void arm_end_watch();
+    for (int port = 0; port < 4; port++) begin
+      end_state[port] = mtx_open[port] ? END_DUE : END_NONE;
+      end_deadline[port] = core_fall + RESET_END_CORE;
+    end
+  endfunction
+
+  function automatic void watch_reset_end(int port);
+    bit ending;
+    if (!end_watch_on) return;
+    ending = mac_tx_eop[port] === 1'b1 && mac_tx_empty[port] === 5'd31 && mac_tx_error[port] === 1'b1;
+    case (end_state[port])
+      END_DUE: begin
+        if (mac_tx_valid[port] !== 1'b1) begin
+          fail($sformatf("mac%0d_tx_valid fell after word %0d of the frame open at the core reset (rst_core_n low at edge %0d): no end word with eop, empty 31 and tx_error",
+                         port, mtx_words[port], core_fall));
+          end_state[port] = END_NONE;
+          mtx_open[port] = 0;
+        end else if (!mac_tx_ready[port]) begin
+          if (end_deadline[port] < now_edge + 8) end_deadline[port] = now_edge + 8;
+        end else if (ending) begin
+          end_state[port] = END_DONE;
+        end else if (mac_tx_eop[port] === 1'b1) begin
+          fail($sformatf("mac%0d_tx ended the frame open at the core reset with its own eop after %0d words, not with the end word", port, mtx_words[port] + 1));
+          end_state[port] = END_NONE;
+        end else if (now_edge >= end_deadline[port]) begin
+          fail($sformatf("mac%0d_tx sent word %0d of the frame open at the core reset at edge %0d, where the end word was due (rst_core_n low at edge %0d)",
+                         port, mtx_words[port], now_edge, core_fall));
+          end_state[port] = END_NONE;
+        end
+      end
+      END_DONE: begin
+        if (!core_low && now_edge > core_rise + CORE_RELEASE) begin
+          end_state[port] = END_NONE;
+        end else if (mac_tx_valid[port] !== 1'b0) begin
+          fail($sformatf("mac%0d_tx_valid is %b at edge %0d after the core reset's end word, before the core domain left reset", port, mac_tx_valid[port], now_edge));
+          end_state[port] = END_NONE;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
   function automatic void sample_mac_tx(int port);
     bit moved;
-    bit quiet;
+    bit held;
+    bit kept;
+    bit port_quiet;
+    bit core_quiet;
     int empty;
     if (!checks_on) return;
-    quiet = (port_low && now_edge >= port_fall + RESET_GRACE_PORT) || (!port_low && now_edge < port_rise + 16) ||
-            (core_low && now_edge >= core_fall + 16) || (!core_low && now_edge < core_rise + 4);
+    watch_reset_end(port);
+    port_quiet = (port_low && now_edge >= port_fall + RESET_GRACE_PORT) || (!port_low && now_edge < port_rise + 16);
+    core_quiet = now_edge >= core_fall + RESET_END_CORE && (core_low || now_edge < core_rise + 4);
     if (port_state(now_edge) != ACCEPT) begin
       if (mtx_open[port]) mtx_cut[port] = 1;
     end
-    if (quiet) begin
+    moved = mac_tx_data[port] !== mtx_previous_data[port] || mac_tx_valid[port] !== mtx_previous_valid[port] ||
+            mac_tx_sop[port] !== mtx_previous_sop[port] || mac_tx_eop[port] !== mtx_previous_eop[port] ||
+            mac_tx_empty[port] !== mtx_previous_empty[port] || mac_tx_error[port] !== mtx_previous_error[port];
+    held = mtx_previous_valid[port] === 1'b1 && !mtx_previous_ready[port] && !moved;
+
+    // A word that the MAC holds with ready low stays through a core reset, and the end word
+    // follows it once taken
+    kept = !port_quiet && mac_tx_valid[port] === 1'b1 &&
+           (held || (mtx_open[port] && mtx_held_edge[port] == now_edge - 4 && mac_tx_eop[port] === 1'b1 &&
+                     mac_tx_empty[port] === 5'd31 && mac_tx_error[port] === 1'b1));
+    if ((port_quiet || core_quiet) && !kept) begin
       if (mac_tx_valid[port] !== 1'b0) fail($sformatf("mac%0d_tx_valid is %b during a reset", port, mac_tx_valid[port]));
       mtx_previous_ready[port] = 1;
       return;
@@ -1048,9 +1132,6 @@ module ilkn_bridge_tb;
       return;
     end
 
-    moved = mac_tx_data[port] !== mtx_previous_data[port] || mac_tx_valid[port] !== mtx_previous_valid[port] ||
-            mac_tx_sop[port] !== mtx_previous_sop[port] || mac_tx_eop[port] !== mtx_previous_eop[port] ||
-            mac_tx_empty[port] !== mtx_previous_empty[port] || mac_tx_error[port] !== mtx_previous_error[port];
     if (!mtx_previous_ready[port] && mtx_previous_valid[port] && moved) fail($sformatf("mac%0d_tx outputs changed while ready was low", port));
     mtx_previous_data[port] = mac_tx_data[port];
     mtx_previous_valid[port] = mac_tx_valid[port];
@@ -1066,6 +1147,7 @@ module ilkn_bridge_tb;
     if (!(mac_tx_valid[port] && mac_tx_ready[port])) return;
 
     // One word transferred
+    mtx_held_edge[port] = held ? now_edge : -1;
     if (mtx_ready_mode[port] == READY_LINE) begin
       mtx_credit[port] -= 17 * (mac_tx_eop[port] ? 52 - mac_tx_empty[port] : 32);
     end
@@ -1126,10 +1208,12 @@ module ilkn_bridge_tb;
     end
     if (write_current == null && write_queue.size() > 0) begin
       write_current = write_queue.pop_front();
+      write_current.presented = now_edge;
       write_address_phase = 1;
     end
     if (read_current == null && read_queue.size() > 0) begin
       read_current = read_queue.pop_front();
+      read_current.presented = now_edge;
       read_address_phase = 1;
     end
     s_axi_awvalid = write_current != null && write_address_phase;
@@ -1164,7 +1248,7 @@ module ilkn_bridge_tb;
     if (rvalid_waiting && s_axi_rvalid !== 1'b1) fail("s_axi_rvalid fell before s_axi_rready");
     bvalid_waiting = s_axi_bvalid === 1'b1 && !s_axi_bready;
     rvalid_waiting = s_axi_rvalid === 1'b1 && !s_axi_rready;
-    if (core_state(now_edge) != ACCEPT && !(core_low && now_edge < core_fall + 8)) begin
+    if (core_state(now_edge) != ACCEPT && !(now_edge >= core_fall && now_edge < core_fall + 8)) begin
       if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1) fail("AXI ready while the core domain is in reset");
     end
 
@@ -1204,11 +1288,13 @@ module ilkn_bridge_tb;
     end
     if (s_axi_awvalid && s_axi_wvalid && s_axi_awready !== s_axi_wready) fail("s_axi_awready and s_axi_wready differ");
     if (write_current != null && write_address_phase && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
-      if (core_state(now_edge) == IGNORE && !(core_low && now_edge < core_fall + 8)) fail("AXI write taken while the core domain is in reset");
+      if (core_state(now_edge) == IGNORE && !(now_edge >= core_fall && now_edge < core_fall + 8)) fail("AXI write taken while the core domain is in reset");
+      write_current.taken = now_edge;
       write_address_phase = 0;
     end
     if (read_current != null && read_address_phase && s_axi_arready === 1'b1) begin
-      if (core_state(now_edge) == IGNORE && !(core_low && now_edge < core_fall + 8)) fail("AXI read taken while the core domain is in reset");
+      if (core_state(now_edge) == IGNORE && !(now_edge >= core_fall && now_edge < core_fall + 8)) fail("AXI read taken while the core domain is in reset");
+      read_current.taken = now_edge;
       read_address_phase = 0;
     end
   endfunction
@@ -1226,7 +1312,8 @@ module ilkn_bridge_tb;
   // ------------------------------------------------------------------
 
   function automatic void reset_bookkeeping();
-    if (core_low && now_edge == core_fall + RESET_GRACE_CORE) begin
+    // A pulse shorter than the grace has ended by now, and resets the domain all the same
+    if (now_edge == core_fall + RESET_GRACE_CORE) begin
       model.core_reset();
       for (int port = 0; port < 4; port++) rx_expect[port] = null;
       clear_ilkn_sink();
@@ -2538,6 +2625,8 @@ module ilkn_bridge_tb;
     cycles(300);
     frame = ilkn_frame(26, 200);
     send_ilkn(frame);
+    drain();
+    dropped_sop_phase();
     finish_run();
   endtask
 
@@ -2780,7 +2869,14 @@ module ilkn_bridge_tb;
     background(30, 64, 600);
     wait_sent();
     $display("reset_core: %0d frames to the MACs ended by the reset word", reset_endings);
-    finish_run();
+    drain();
+    check_counters();
+
+    held_word_phase();
+    pulse_phase();
+
+    // A frame ended by the reset word may count in TX_FRAMES once the counters run again
+    finish_run(1);
   endtask
 
   // (h) Register domain reset alone in mid-traffic
@@ -2836,6 +2932,7 @@ module ilkn_bridge_tb;
     write_register(port_register(3, 12'h0C), 32'h0F0F_1234);
     expect_register(port_register(3, 12'h0C), 32'h0F0F_1234);
     wait_sent();
+    half_cut_phase();
     finish_run();
   endtask
 
@@ -3002,6 +3099,343 @@ module ilkn_bridge_tb;
     $finish;
   endtask
 
+  // ------------------------------------------------------------------
+  // Short resets, held words and dropped sops
+  // ------------------------------------------------------------------
+
+  mac_item first_items [4];
+
+  function automatic longint port_edge_from(longint at_edge);
+    longint found;
+    found = next_port_edge();
+    while (found < at_edge) found += 4;
+    return found;
+  endfunction
+
+  function automatic longint half_edge_from(longint at_edge);
+    longint found;
+    found = next_half_edge();
+    while (found < at_edge) found += 2;
+    return found;
+  endfunction
+
+  function automatic bit ingress_waiting(expected_frame frame);
+    if (frame == null) return 1;
+    foreach (model.ingress_queue[frame.chan][index]) begin
+      if (model.ingress_queue[frame.chan][index] == frame) return 1;
+    end
+    return 0;
+  endfunction
+
+  // rst_core_n falls 200 ps after the falling clock edge of a core cycle with the given core_phase
+  // (3 is the cycle that ends at a clk_port_out edge)
+  task automatic core_fall_in(int phase);
+    do begin
+      @(negedge clk_core);
+      #100ps;
+    end while (port_count != phase);
+    #100ps;
+    rst_core_n = 0;
+    core_low = 1;
+    core_fall = now_edge;
+    arm_end_watch();
+  endtask
+
+  // rst_core_n rises at the same point of the cycle that ends at the given edge; given the fall's
+  // own edge, it rises 200 ps after the fall
+  task automatic core_rise_at(longint at_edge);
+    if (at_edge > now_edge) begin
+      do begin
+        @(negedge clk_core);
+        #100ps;
+      end while (now_edge < at_edge);
+      #100ps;
+    end else begin
+      #200ps;
+    end
+    rst_core_n = 1;
+    core_low = 0;
+    core_rise = now_edge;
+  endtask
+
+  // A frame on every MAC receive bus whose sop is sampled at the given port edge, and which the
+  // bridge must take; the frames in progress stop there
+  task automatic sop_taken_at(longint at_edge);
+    wait_edge(at_edge - 1);
+    for (int port = 0; port < 4; port++) begin
+      rx_item[port] = null;
+      rx_queue[port].delete();
+      first_items[port] = mac_frame(port, 96, 1, rng.range(0, 7));
+      first_items[port].must_take = 1;
+      send_mac(port, first_items[port]);
+    end
+  endtask
+
+  function automatic bit first_words_waiting();
+    for (int port = 0; port < 4; port++) begin
+      if (!(mac_tx_valid[port] === 1'b1 && mac_tx_sop[port] === 1'b1 && !mtx_open[port])) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit third_words_held();
+    for (int port = 0; port < 4; port++) begin
+      if (!(mtx_open[port] && mtx_words[port] == 2 && mac_tx_valid[port] === 1'b1 && !mac_tx_ready[port])) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic all_ready(int mode);
+    for (int port = 0; port < 4; port++) mtx_ready_mode[port] = mode;
+  endtask
+
+  task automatic check_ends_settled();
+    for (int port = 0; port < 4; port++) begin
+      if (end_state[port] == END_DUE) fail($sformatf("mac%0d_tx: the frame open at the core reset (edge %0d) never got its end word", port, core_fall));
+      end_state[port] = END_NONE;
+    end
+  endtask
+
+  function automatic void unpaced();
+    for (int port = 0; port < 4; port++) begin
+      rx_paced[port] = 0;
+      rx_credit[port] = 0;
+      ilkn_rate[port] = 0;
+    end
+  endfunction
+
+  // Core reset while every MAC holds the third word of a frame with ready low
+  task automatic held_word_phase();
+    int lengths [6];
+    int length;
+    bit part;
+    string back;
+    longint deadline;
+    lengths = '{3, 5, 9, 24, 24, 40};
+    $display("%s: core resets while the MACs hold a word", test_name);
+    unpaced();
+    end_watch_on = 1;
+    for (int trial = 0; trial < 24; trial++) begin
+      length = lengths[trial / 4];
+      part = trial >= 16;
+      all_ready(READY_TWO_WORDS);
+      for (int port = 0; port < 4; port++) send_ilkn(ilkn_frame(8 * port + (trial + port) % 8, 384));
+      deadline = now_edge + 2000;
+      while (!third_words_held() && now_edge < deadline) cycles(1);
+      if (!third_words_held()) begin
+        fail("the MACs do not hold the third word of their frames");
+        break;
+      end
+      cycles(8);
+
+      core_fall_in(trial % 4);
+      back = "after it rose";
+      if (part) back = "while rst_core_n is low";
+      $display("%s: %0d-cycle core reset from core_phase %0d at edge %0d, ready back %s", test_name, length, trial % 4, core_fall, back);
+      // Ready returns while the pin is low, or a port cycle after it rose
+      if (part) begin
+        wait_edge(core_fall + RESET_END_CORE - 1);
+        all_ready(READY_ALWAYS);
+      end
+      core_rise_at(core_fall + length);
+      if (!part) begin
+        wait_edge(core_rise + 3);
+        all_ready(READY_ALWAYS);
+      end
+      wait_edge(core_rise + 60);
+      check_ends_settled();
+    end
+    end_watch_on = 0;
+  endtask
+
+  // Core reset pulses of up to two core cycles in mid-traffic
+  task automatic pulse_phase();
+    axi_request request;
+    axi_request probe;
+    longint deadline;
+    longint first_port;
+    longint first_half;
+    longint expected;
+    int latency;
+    string widths [3];
+    bit [11:0] address;
+    bit [31:0] data;
+
+    // Handshake delay of a write on an idle slave, which the write held through each pulse must match
+    widths = '{"200 ps", "1-cycle", "2-cycle"};
+    $display("%s: core reset pulses", test_name);
+    unpaced();
+    probe = queue_write(port_register(2, 12'h0C), 32'h0102_0304);
+    wait_requests('{probe});
+    latency = int'(probe.taken - probe.presented);
+    end_watch_on = 1;
+
+    for (int trial = 0; trial < 12; trial++) begin
+      // Frames to all four MACs started together, and a long frame from each
+      all_ready(READY_HELD);
+      for (int port = 0; port < 4; port++) send_ilkn(ilkn_frame(8 * port + trial % 8, 384));
+      deadline = now_edge + 2000;
+      while (!first_words_waiting() && now_edge < deadline) cycles(1);
+      if (!first_words_waiting()) begin
+        fail("the frames to the MACs did not reach the pins");
+        break;
+      end
+      for (int port = 0; port < 4; port++) send_mac(port, mac_frame(port, 640, 1, (trial + 3) % 8));
+      cycles(4);
+      all_ready(READY_ALWAYS);
+      cycles(12);
+
+      core_fall_in((trial + 3) % 4);
+      core_rise_at(core_fall + trial / 4);
+      $display("%s: %s core reset from core_phase %0d at edge %0d", test_name, widths[trial / 4], (trial + 3) % 4, core_fall);
+      first_port = port_edge_from(core_rise + CORE_RELEASE);
+      first_half = half_edge_from(core_rise + CORE_RELEASE);
+      for (int port = 0; port < 4; port++) begin
+        if (end_state[port] != END_DUE) fail($sformatf("mac%0d_tx had no frame open when rst_core_n fell", port));
+      end
+
+      // A write waiting from the first clk_half edge at which the domain is surely in reset
+      address = port_register(trial % 4, 12'h0C);
+      data = 32'hC0DE_0000 + trial;
+      wait_edge(core_fall + 2);
+      request = queue_write(address, data);
+      sop_taken_at(first_port);
+      wait_requests('{request});
+      expected = (request.presented > first_half ? request.presented : first_half) + latency;
+      if (request.answered && request.taken != expected) begin
+        fail($sformatf("the write presented at edge %0d across the core reset pulse was taken at edge %0d, not at edge %0d (first clk_half edge after the core domain left reset, %0d, plus %0d cycles as on an idle slave)",
+                       request.presented, request.taken, expected, first_half, latency));
+      end
+
+      cycles(300);
+
+      // The first sops, the end words and the write
+      for (int port = 0; port < 4; port++) begin
+        if (ingress_waiting(first_items[port].expected)) begin
+          fail($sformatf("port %0d did not take the sop at edge %0d, the first clk_port edge after the core domain left reset (%s pulse on rst_core_n at edge %0d)",
+                         port, first_items[port].sop_edge, widths[trial / 4], core_fall));
+          if (first_items[port].expected != null) first_items[port].expected.may_drop = 1;
+        end
+      end
+      check_ends_settled();
+      read_register(address, data);
+      if (data !== 32'hC0DE_0000 + trial) begin
+        fail($sformatf("register %03h reads %08h after the write across the core reset pulse was answered, %08h expected", address, data, 32'hC0DE_0000 + trial));
+      end
+    end
+    end_watch_on = 0;
+  endtask
+
+  // Register domain reset in the core cycle after a request was presented with its ready low.
+  // The master is reset with rst_half_n, so it drops its valids before the next clk_half edge.
+  task automatic half_cut_phase();
+    axi_request request;
+    bit [31:0] value;
+    bit [31:0] original;
+    bit write;
+    string kind;
+    bit answered;
+    longint watch_end;
+    $display("%s: register domain resets after a request with its ready low", test_name);
+    for (int trial = 0; trial < 4; trial++) begin
+      write = trial < 2;
+      kind = "read";
+      if (write) kind = "write";
+      read_register(port_register(1, 12'h08), original);
+
+      // Writes, then reads, at a clk_half edge on a clk_port edge and between two
+      do begin
+        @(negedge clk_core);
+        #100ps;
+      end while (port_count != (trial % 2 == 0 ? 2 : 0));
+      if (write) request = queue_write(port_register(1, 12'h08), 32'h0000_99C4);
+      else request = queue_read(port_register(1, 12'h08));
+      @(negedge clk_core);
+      #100ps;
+      if (request.presented != now_edge || (write ? s_axi_awready === 1'b1 || s_axi_wready === 1'b1 : s_axi_arready === 1'b1)) begin
+        fail($sformatf("the %s of 148 was not presented with its ready low at edge %0d", kind, now_edge));
+      end
+      // Three core cycles of reset, and no response
+      answered = 0;
+      watch_end = now_edge + 64;
+      fork
+        begin
+          set_reset("half", 0);
+          repeat (2) @(negedge clk_core);
+          set_reset("half", 1);
+        end
+        while (now_edge < watch_end) begin
+          @(negedge clk_core);
+          #100ps;
+          if (!answered && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)) begin
+            fail($sformatf("s_axi_%s is 1 at edge %0d, after a %s of 148 whose valid fell with rst_half_n at edge %0d before any handshake",
+                           s_axi_bvalid === 1'b1 ? "bvalid" : "rvalid", now_edge, kind, half_fall));
+            answered = 1;
+          end
+        end
+      join
+      read_register(port_register(1, 12'h08), value);
+      if (value !== original) begin
+        fail($sformatf("REFRESH_TIME of port 1 reads %08h after a %s that had no handshake, %08h before", value, kind, original));
+        write_register(port_register(1, 12'h08), original);
+      end
+    end
+  endtask
+
+  // Frame cut after its first word by the sop of a frame that port receive drops, on every
+  // port, with the MAC idle for 600 core cycles after it
+  task automatic dropped_sop_phase();
+    mac_item item;
+    mac_item dropped [4];
+    bit [15:0] times [8];
+    string kinds [3];
+    longint deadline;
+    longint last_sop;
+    bit driven;
+    kinds = '{"frame to a disabled channel", "pause frame", "PFC frame"};
+    times = '{default: 0};
+    $display("%s: frames cut by the sop of a dropped frame", test_name);
+    unpaced();
+    for (int port = 0; port < 4; port++) configure(chan_register(8 * port + 6, 0), 0);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      // Channel 8N + 5 cut by a frame to channel 8N + 6, a pause frame or a PFC frame
+      for (int port = 0; port < 4; port++) begin
+        item = mac_frame(port, 384, 1, 5);
+        item.cut_words = 1;
+        send_mac(port, item);
+        dropped[port] = new();
+        if (kind == 0) dropped[port].data = make_frame(64, 1, 6, INGRESS_MARK, 8'(port), sequence_number++);
+        else dropped[port].data = make_control(kind == 2, 8'h20, times);
+        send_mac(port, dropped[port]);
+      end
+      deadline = now_edge + 200;
+      do begin
+        cycles(1);
+        driven = 1;
+        last_sop = 0;
+        for (int port = 0; port < 4; port++) begin
+          if (dropped[port].sop_edge < 0) driven = 0;
+          else if (dropped[port].sop_edge > last_sop) last_sop = dropped[port].sop_edge;
+        end
+      end while (!driven && now_edge < deadline);
+      if (!driven) begin
+        fail("the MAC drivers did not send the dropped frames");
+        break;
+      end
+
+      wait_edge(last_sop + DROP_END_LIMIT);
+      for (int port = 0; port < 4; port++) begin
+        if (model.ingress_queue[8 * port + 5].size() > 0) begin
+          fail($sformatf("channel %0d: no err end of the frame cut after its first word by the sop of a dropped %s at edge %0d, %0d cycles later",
+                         8 * port + 5, kinds[kind], dropped[port].sop_edge, now_edge - dropped[port].sop_edge));
+          foreach (model.ingress_queue[8 * port + 5][index]) model.ingress_queue[8 * port + 5][index].may_drop = 1;
+        end
+      end
+      wait_edge(last_sop + 600);
+    end
+  endtask
+
   initial begin
     int unsigned seed;
     seed = 1;
@@ -3044,6 +3478,8 @@ module ilkn_bridge_tb;
       mtx_words[port] = 0;
       mtx_previous_ready[port] = 1;
       mtx_previous_valid[port] = 0;
+      mtx_held_edge[port] = -1;
+      end_state[port] = END_NONE;
       for (int class_index = 0; class_index < 8; class_index++) begin
         pause_seen_edge[port][class_index] = -1;
         pause_starts[port][class_index] = 0;
