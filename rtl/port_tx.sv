@@ -79,6 +79,7 @@ module port_tx #(
   logic        pfc_second;
   logic        mac_pfc;
   logic        data_frame;
+  logic        abort_due;
 
   assign pfc_due = request != advertised || (advertised != 8'd0 && refresh_quanta == 16'd0);
 
@@ -134,7 +135,7 @@ module port_tx #(
     if (mac_free) begin
       if (pfc_second) begin
         load = LOAD_PFC_LAST;
-      end else if (core_reset) begin
+      end else if (core_reset || abort_due) begin
         if (data_frame) begin
           load = LOAD_ABORT;
         end
@@ -218,6 +219,18 @@ module port_tx #(
         LOAD_ABORT: data_frame <= 1'b0;
         default:    data_frame <= data_frame;
       endcase
+    end
+  end
+
+  // A core reset that comes while the MAC holds ready low can end before the abort word is
+  // loaded, so we remember that the open frame still needs it
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      abort_due <= 1'b0;
+    end else if (load == LOAD_ABORT) begin
+      abort_due <= 1'b0;
+    end else if (core_reset && data_frame) begin
+      abort_due <= 1'b1;
     end
   end
 
