@@ -59,8 +59,9 @@ power-on all three reset pins must be low together for at least 32 cycles of ``c
 released in any order.
 
 Each reset pin is synchronized in its own domain, and the domain leaves reset 4 cycles of its own
-clock after the pin rises. During that time, and while the pin is low, the domain accepts no
-transfer. The effect of each reset alone is described under "Resets" below.
+clock after the pin rises. The core domain stays in reset for at least 4 cycles of ``clk_core``
+however short the pulse on ``rst_core_n``. During that time, and while the pin is low, the domain
+accepts no transfer. The effect of each reset alone is described under "Resets" below.
 
 MAC receive buses
 -----------------

@@ -81,8 +81,8 @@ offer ``out_*`` (egress)        clk_core     clk_port     updated only at the ed
 ``pfc_request``                 clk_core     clk_port     level, sampled at every port edge
 register strobe (csr)           clk_half     clk_core     one core cycle, qualified by core_phase
 register read-back (csr)        clk_core     clk_half     steady while the read is pending
-``core_reset_port``,            clk_core     clk_port,    re-registered in the receiving domain
-``core_reset_half``                          clk_half
+``core_reset_port``,            clk_core     clk_port,    first core release register, set for 4
+``core_reset_half``                          clk_half     core cycles or more
 ``port_reset_core``             clk_port     clk_core     captured when core_phase is 0
 =============================== ============ ============ ========================================
 
@@ -445,7 +445,10 @@ pin falls, and the domain leaves reset 4 of its own cycles after the pin rises.
 
 The core reset is copied into clk_port (``core_reset_port``, to port_rx and port_tx) and into
 clk_half (``core_reset_half``, to the csr), and the port reset into clk_core
-(``port_reset_core``, to both buffers). Each copy is one more register in the receiving domain.
+(``port_reset_core``, to both buffers). The core copies are the first of the two core release
+registers, one core cycle ahead of ``core_reset``, and the core domain stays in reset for at least
+4 core cycles, so that every clk_port and clk_half register sees even the shortest pulse on
+``rst_core_n`` at an edge. ``port_reset_core`` is a core register loaded when core_phase is 0.
 
 =============== ========================================= =============================================
 reset alone     frames in flight                          other domains

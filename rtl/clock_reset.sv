@@ -33,6 +33,7 @@ module clock_reset (
   logic half_sync_n;
   logic port_sync_n;
   logic core_reset_stage;
+  logic [2:0] core_reset_age;
   logic half_reset_stage;
   logic port_reset_stage;
 
@@ -98,8 +99,12 @@ module clock_reset (
     .reset_out_n (core_sync_n)
   );
 
+  // A short pulse on the pin is stretched to one whole clk_port period, so that every port
+  // and half register sees it at an edge. The age bits count how long the stage has been set,
+  // and saturate, so a long reset is released as before.
   always_ff @(posedge clk_core_root) begin
-    core_reset_stage <= ~core_sync_n;
+    core_reset_age <= core_reset_stage ? {core_reset_age[1:0], 1'b1} : 3'b000;
+    core_reset_stage <= ~core_sync_n | (core_reset_stage & ~core_reset_age[2]);
     core_reset <= core_reset_stage;
   end
 
