@@ -1,8 +1,9 @@
 // Register block: AXI4-Lite slave on clk_half, registers and counters on clk_core
 //
-// The slave takes one transaction at a time and holds it for one clk_half cycle, the
-// request cycle. A write reaches the core domain as a strobe in the first core cycle of that
-// cycle (core_phase 0 or 2), and the read-back of the core registers is sampled at its end.
+// The slave takes one transaction at a time and raises its ready for one clk_half cycle. A
+// write whose handshake completes at the end of that cycle holds its request for the next one,
+// the request cycle, and reaches the core domain as a strobe in its first core cycle
+// (core_phase 0 or 2). A read samples the read-back of the core registers at its handshake.
 // So the configuration and the counters live and reset with the core domain only.
 module csr #(
   parameter int STAGE_DEPTH = 2

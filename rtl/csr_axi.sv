@@ -1,8 +1,9 @@
 // AXI4-Lite slave of the register block, one transaction at a time
 //
-// A write (address and data together) or a read is accepted with a one-cycle ready, and the
-// ready cycle is also the request cycle in which the core side acts on it. The response is
-// registered at the end of that cycle, from the read-back of the core-domain registers.
+// A write (address and data together) or a read is offered a one-cycle ready once its valids
+// are seen, and it takes place only if the valids are still set at the end of that cycle. A
+// write then gives the core side one request cycle, and the response is registered at the
+// handshake, from the read-back of the core-domain registers.
 module csr_axi (
   input  logic        clk,
   input  logic        reset,
@@ -32,34 +33,44 @@ module csr_axi (
   input  logic        read_hit
 );
 
-  logic request_read;
+  logic write_ready;
+  logic read_ready;
   logic idle;
   logic take_write;
   logic take_read;
+  logic write_done;
+  logic read_done;
   logic response_error;
 
   // Accept
-  assign idle = ~request_write & ~request_read & ~s_axi_bvalid & ~s_axi_rvalid;
+  assign idle = ~write_ready & ~read_ready & ~s_axi_bvalid & ~s_axi_rvalid;
   assign take_write = idle & ~core_reset & s_axi_awvalid & s_axi_wvalid;
   assign take_read = idle & ~core_reset & s_axi_arvalid & ~(s_axi_awvalid & s_axi_wvalid);
 
+  // Handshakes. A master that is reset drops its valids before the ready cycle ends, and
+  // nothing is written or answered then.
+  assign write_done = write_ready & s_axi_awvalid & s_axi_wvalid;
+  assign read_done = read_ready & s_axi_arvalid;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
       request_write <= 1'b0;
-      request_read <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin
-      request_write <= take_write;
-      request_read <= take_read;
+      write_ready <= take_write;
+      read_ready <= take_read;
+      request_write <= write_done;
 
-      if (request_write) begin
+      if (write_done) begin
         s_axi_bvalid <= 1'b1;
       end else if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
       end
 
-      if (request_read) begin
+      if (read_done) begin
         s_axi_rvalid <= 1'b1;
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
@@ -67,9 +78,9 @@ module csr_axi (
     end
   end
 
-  assign s_axi_awready = request_write;
-  assign s_axi_wready = request_write;
-  assign s_axi_arready = request_read;
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready = write_ready;
+  assign s_axi_arready = read_ready;
 
   // Request
   always_ff @(posedge clk) begin
@@ -84,10 +95,10 @@ module csr_axi (
 
   // Response
   always_ff @(posedge clk) begin
-    if (request_write | request_read) begin
+    if (write_done | read_done) begin
       response_error <= ~read_hit;
     end
-    if (request_read) begin
+    if (read_done) begin
       s_axi_rdata <= read_data;
     end
   end
