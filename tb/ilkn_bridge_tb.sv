@@ -26,6 +26,10 @@ module ilkn_bridge_tb;
   // or + 2 is dropped, one at core_rise + 3 is taken, and a write that waits through the reset
   // is taken 2 cycles after the first clk_half edge from core_rise + 3 on.
   localparam int CORE_RELEASE = 3;
+  // A pulse on rst_core_n keeps the core domain in reset for at least 4 core cycles ("Interface
+  // of ilkn_bridge", Clocks and resets), so after a short pulse the release comes CORE_PULSE_RELEASE
+  // edges after core_fall at the earliest
+  localparam int CORE_PULSE_RELEASE = 5;
   localparam int XOFF_REACTION = 12;
   localparam int FILL_DELAY = 10;
   localparam int STORED_DELAY = 40;
@@ -300,11 +304,15 @@ module ilkn_bridge_tb;
     return now_edge + (half_next ? 0 : 1);
   endfunction
 
+  function automatic longint core_release();
+    return core_rise + CORE_RELEASE > core_fall + CORE_PULSE_RELEASE ? core_rise + CORE_RELEASE : core_fall + CORE_PULSE_RELEASE;
+  endfunction
+
   function automatic int core_state(longint at_edge);
     if (core_low) return at_edge < core_fall + RESET_GRACE_CORE ? UNSURE : IGNORE;
     // A pulse shorter than the grace may not have reached the domain yet
     if (core_rise < core_fall + RESET_GRACE_CORE && at_edge >= core_fall && at_edge < core_fall + RESET_GRACE_CORE) return UNSURE;
-    return at_edge < core_rise + 4 ? IGNORE : ACCEPT;
+    return at_edge < core_release() + 1 ? IGNORE : ACCEPT;
   endfunction
 
   function automatic int port_state(longint at_edge);
@@ -557,7 +565,7 @@ module ilkn_bridge_tb;
     ilkn_segment[burst_port]++;
     burst_segments++;
     if (last) begin
-      if (core_state(ilkn_sop_edge[burst_port]) == ACCEPT && core_state(now_edge) == ACCEPT && ilkn_sop_edge[burst_port] >= core_rise + 4) begin
+      if (core_state(ilkn_sop_edge[burst_port]) == ACCEPT && core_state(now_edge) == ACCEPT && ilkn_sop_edge[burst_port] >= core_release() + 1) begin
         if (item.must_drop) begin
           model.counters[item.chan / 8].eg_drops++;
         end else begin
@@ -1087,7 +1095,7 @@ module ilkn_bridge_tb;
         end
       end
       END_DONE: begin
-        if (!core_low && now_edge > core_rise + CORE_RELEASE) begin
+        if (!core_low && now_edge > core_release()) begin
           end_state[port] = END_NONE;
         end else if (mac_tx_valid[port] !== 1'b0) begin
           fail($sformatf("mac%0d_tx_valid is %b at edge %0d after the core reset's end word, before the core domain left reset", port, mac_tx_valid[port], now_edge));
@@ -1108,7 +1116,7 @@ module ilkn_bridge_tb;
     if (!checks_on) return;
     watch_reset_end(port);
     port_quiet = (port_low && now_edge >= port_fall + RESET_GRACE_PORT) || (!port_low && now_edge < port_rise + 16);
-    core_quiet = now_edge >= core_fall + RESET_END_CORE && (core_low || now_edge < core_rise + 4);
+    core_quiet = now_edge >= core_fall + RESET_END_CORE && (core_low || now_edge < core_release() + 1);
     if (port_state(now_edge) != ACCEPT) begin
       if (mtx_open[port]) mtx_cut[port] = 1;
     end
@@ -3288,8 +3296,8 @@ module ilkn_bridge_tb;
       core_fall_in((trial + 3) % 4);
       core_rise_at(core_fall + trial / 4);
       $display("%s: %s core reset from core_phase %0d at edge %0d", test_name, widths[trial / 4], (trial + 3) % 4, core_fall);
-      first_port = port_edge_from(core_rise + CORE_RELEASE);
-      first_half = half_edge_from(core_rise + CORE_RELEASE);
+      first_port = port_edge_from(core_release());
+      first_half = half_edge_from(core_release());
       for (int port = 0; port < 4; port++) begin
         if (end_state[port] != END_DUE) fail($sformatf("mac%0d_tx had no frame open when rst_core_n fell", port));
       end
