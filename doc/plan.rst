@@ -417,7 +417,9 @@ Aborted frames
 --------------
 
 **Ingress.** A frame is aborted on a region overflow, a reset of the port domain (``writer_reset``),
-or a sop while the frame is open. The last stored word that is still unread is retagged
+or a sop while the frame is open. Port receive passes on the sop of a frame that it drops as well,
+marked as a cut, so that it ends the open frame in the same way, and the ingress buffer then
+discards it without a count. The last stored word that is still unread is retagged
 ``TAG_END_ERROR``. If that word was already read in cut-through, a one-byte end word is written
 instead (``TAG_END_PARTIAL``, error 1, empty 31). A slot for it always exists, because the frame's
 newest word can only have been read when the queue is empty, and it is written ahead of the waiting

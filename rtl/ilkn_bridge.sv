@@ -217,6 +217,7 @@ module ilkn_bridge #(
 
   // Port receive to ingress buffer
   logic [3:0]        rx_word_valid;
+  logic [3:0]        rx_word_cut;
   logic [3:0][255:0] rx_word_data;
   logic [3:0]        rx_word_sop;
   logic [3:0]        rx_word_eop;
@@ -286,6 +287,7 @@ module ilkn_bridge #(
       .default_prio    (default_prio[port]),
       .chan_enable     (chan_enable[port*8 +: 8]),
       .word_valid      (rx_word_valid[port]),
+      .word_cut        (rx_word_cut[port]),
       .word_data       (rx_word_data[port]),
       .word_sop        (rx_word_sop[port]),
       .word_eop        (rx_word_eop[port]),
@@ -310,6 +312,7 @@ module ilkn_bridge #(
       .writer_reset    (port_reset_core),
       .core_phase      (core_phase),
       .word_valid      (rx_word_valid[port]),
+      .word_cut        (rx_word_cut[port]),
       .word_data       (rx_word_data[port]),
       .word_sop        (rx_word_sop[port]),
       .word_eop        (rx_word_eop[port]),

@@ -18,6 +18,7 @@ module ingress_buffer
   input  logic            writer_reset,
   input  logic [1:0]      core_phase,
   input  logic            word_valid,
+  input  logic            word_cut,
   input  logic [255:0]    word_data,
   input  logic            word_sop,
   input  logic            word_eop,
@@ -44,7 +45,7 @@ module ingress_buffer
   output logic            ev_drop
 );
 
-  localparam int ENTRY_BITS = 3 + 1 + 5 + 1 + 1 + WORD_BITS;
+  localparam int ENTRY_BITS = 1 + 3 + 1 + 5 + 1 + 1 + WORD_BITS;
 
   // Write staging
   localparam int MARK_BITS = ENTRY_BITS - WORD_BITS;
@@ -60,6 +61,7 @@ module ingress_buffer
   logic                  stage_pop;
   logic                  stage_valid;
   logic [ENTRY_BITS-1:0] stage_entry;
+  logic                  stage_cut;
   logic [2:0]            stage_prio;
   logic                  stage_error;
   logic [4:0]            stage_empty;
@@ -71,7 +73,7 @@ module ingress_buffer
   // the end of phase 0 and the word is written straight from word_data in phases 1 to 3,
   // or moves into the spare FIFO at the end of phase 3.
   always_ff @(posedge clk) begin
-    arrival_mark <= {word_prio, word_error, word_empty, word_eop, word_sop};
+    arrival_mark <= {word_cut, word_prio, word_error, word_empty, word_eop, word_sop};
   end
 
   assign arrival_taken = stage_pop && !spare_valid;
@@ -112,7 +114,8 @@ module ingress_buffer
   assign stage_valid = spare_valid || arrival_pending;
   assign stage_entry = spare_valid ? spare_entry : {arrival_mark, word_data};
 
-  assign {stage_prio, stage_error, stage_empty, stage_eop, stage_sop, stage_data} = stage_entry;
+  assign {stage_cut, stage_prio, stage_error, stage_empty, stage_eop, stage_sop, stage_data}
+    = stage_entry;
 
   // Queue state
   logic [7:0][7:0] head;
@@ -190,6 +193,7 @@ module ingress_buffer
   logic       patch;
   logic       drop_stray;
   logic       drop_sop;
+  logic       drop_cut;
   logic       store;
   logic       store_now;
   logic       write_wanted;
@@ -217,12 +221,16 @@ module ingress_buffer
               && !(open_count == 9'd1 && read_ready && burst_prio == open_prio);
   assign patch = abort_want && open_count == '0 && !reading;
 
+  // The sop of a frame that port receive dropped (a cut) only ends the open frame, and is
+  // counted there, not here
   assign drop_stray = stage_valid && !open && !stage_sop;
-  assign drop_sop = stage_valid && !open && stage_sop && !stage_allowed;
-  assign store = stage_valid && !abort_want && !drop_stray && !drop_sop;
+  assign drop_cut = stage_valid && !open && stage_cut;
+  assign drop_sop = stage_valid && !open && stage_sop && !stage_cut && !stage_allowed;
+  assign store = stage_valid && !abort_want && !drop_stray && !drop_cut && !drop_sop;
   assign store_now = store && !reading;
 
-  assign stage_pop = store_now || drop_stray || drop_sop || (abort_partial && (retag || patch));
+  assign stage_pop = store_now || drop_stray || drop_cut || drop_sop
+                  || (abort_partial && (retag || patch));
   assign write_wanted = store || (abort_want && open_count == '0);
   assign memory_write = write_wanted && !reading;
   assign write_prio = abort_want ? open_prio : stage_prio;

@@ -4,7 +4,8 @@
 // register already holds the forwarding decision and the frame's priority. The word_*
 // outputs are that register, which keeps the path into the ingress buffer's staging free
 // of logic. Pause, PFC and disabled-channel frames are dropped and counted, and a PFC
-// frame's class-enable vector and times are kept for port transmit.
+// frame's class-enable vector and times are kept for port transmit. The sop of a dropped
+// frame still goes to the ingress buffer, marked as a cut, so that it ends an open frame.
 module port_rx #(
   parameter int PORT = 0
 ) (
@@ -20,6 +21,7 @@ module port_rx #(
   input  logic [2:0]      default_prio,
   input  logic [7:0]      chan_enable,
   output logic            word_valid,
+  output logic            word_cut,
   output logic [255:0]    word_data,
   output logic            word_sop,
   output logic            word_eop,
@@ -76,6 +78,7 @@ module port_rx #(
     word_eop <= mac_eop;
     word_empty <= mac_empty;
     word_error <= mac_error;
+    word_cut <= mac_sop & ~first_forward;
     if (mac_valid & mac_sop) begin
       word_prio <= first_prio;
     end
@@ -90,7 +93,7 @@ module port_rx #(
       second_word <= 1'b0;
     end else begin
       if (take_sop) begin
-        word_valid <= first_forward;
+        word_valid <= 1'b1;
       end else begin
         word_valid <= mac_valid & ~mac_sop & frame_forward & ~core_reset;
       end
