@@ -187,8 +187,10 @@ Obligations of the Interlaken side
   ====================== ================= ======================
   read side depleted     8 words           1 frame
   long frame being sent  12 words          3 frames
-  port idle              68 words          5 frames
+  port idle              44 words          4 frames
   ====================== ================= ======================
+
+  The port-idle figures hold for any mix of frames of 2 words (60 bytes) or more.
 
 * **Calendar reaction.** After a channel's XOFF bit appears on ``ilkn_tx_cal`` the partner must
   start no new burst of that channel, and its last segment must arrive within R ``clk_core``

@@ -271,16 +271,40 @@ STAGE_DEPTH B     read side depleted     long frame being sent  port idle
 ----------- ----- ---------------------- ---------------------- ----------------------
 (entries)   words word-aligned 65-byte   word-aligned 65-byte   word-aligned 65-byte
 =========== ===== ============ ========= ============ ========= ============ =========
-1           1     4 words      1 frame   8 words      1 frame   36 words     3 frames
-2           2     8 words      1 frame   12 words     3 frames  68 words     5 frames
-3           3     12 words     3 frames  16 words     3 frames  72 words     7 frames
+1           1     4 words      1 frame   8 words      1 frame   36 words     2 frames
+2           2     8 words      1 frame   12 words     3 frames  44 words     4 frames
+3           3     12 words     3 frames  16 words     3 frames  48 words     6 frames
 =========== ===== ============ ========= ============ ========= ============ =========
 
-Runs into an idle port are limited by the region size and by the start of a frame at the MAC,
-which is forced after 8 port cycles. A run of back-to-back 65-byte frames stores 3 words every 2.5
-cycles (1.2 words a cycle), since each frame starts on a word. A frame that starts in segment 1
-and has an odd number of segments completes two words in its last cycle, and the staging must
-take both.
+Into an idle port the reader sets the limit, as long as the regions hold the run. We count cycles
+from the one in which the run's first word is on the receive pins. The first frame to arrive can
+be picked 5 cycles after its end word, which is cycle 6 for the shortest frame (2 words, since an
+Ethernet frame has at least 60 bytes). A frame start waits while writes are pending and is forced
+after 8 port cycles, so the first read comes in cycle 34 in the worst phase. The reader takes the
+channels in turn, so the frame it starts can be a longer one of another channel. Its second word
+is read one port cycle later. The offer and the prefetch then hold two words until the MAC starts
+the frame, and from cycle 46 the reader takes a word in every port cycle if the MAC is always
+ready. A word reaches the staging 2 cycles after the pins, and each read made while the run still
+arrives leaves one word there until the run ends. The run is absorbed if its last word reaches the
+staging before the reader's (B + 1)th read.
+
+At depth 1 that is the second read, in cycle 38, which allows 36 words. From depth 2 the (B + 1)th
+read comes in cycle 4B + 38 if the frame read first has at least B + 1 words, which allows
+4B + 36 words (44 at depth 2 and 48 at depth 3). A shorter frame read first is no worse, as the
+reader waits another 8 port cycles after it. Runs of a single frame size go further, because a
+frame of B + 1 words or more then also delays the first read. At depth 2, for example, 3-word
+frames fit up to 45 words and 2-word frames up to 68.
+
+A run of back-to-back 65-byte frames stores 3 words every 2.5 cycles (1.2 words a cycle), since
+each frame starts on a word. Every second frame then starts in segment 1 and completes two words in
+its last cycle, and each such cycle leaves one more word in the staging. Into an idle port the
+first read comes only after 13 frames, so the staging alone takes B such frames. That is 2B frames
+for a run that starts in segment 1, and 2B + 1 for one that starts in segment 0.
+
+Simulation sweeps confirmed the idle-port figures at each depth, in each start phase and start
+segment, with runs of every frame length from 2 to 16 words and of 20, 24, 32, 48 and 64 words,
+up to 120 words, runs whose first frame (2 to 8 words) differs from the rest (2 to 5 words), and
+runs of 1 to 12 65-byte frames.
 
 Two results follow. A BurstMax burst of 8 words at full bus rate meets the limit only from depth 2
 (8 words in 8 cycles needs B of 2 or more). At depth 1 the partner must spread a burst to one port
