@@ -58,9 +58,13 @@ power-on all three reset pins must be low together for at least 32 cycles of ``c
 ``clk_core`` runs. The divided clocks stand still during that time, and the pins may then be
 released in any order.
 
-Each reset pin is synchronized in its own domain, and the domain leaves reset 4 cycles of its own
-clock after the pin rises. During that time, and while the pin is low, the domain accepts no
-transfer. The effect of each reset alone is described under "Resets" below.
+Each reset pin is synchronized in its own domain. The domain enters reset at the third rising edge
+of its own clock after the pin falls, 2 to 3 cycles later, and takes transfers as usual at the two
+edges before it. A word taken then is lost if the reset clears the frame or buffer that it went
+into, and an AXI write whose handshake has completed is applied, even where the reset cuts off its
+response. From the edge at which the domain enters reset it accepts no transfer until it leaves
+reset, 4 cycles of its own clock after the pin rises. The effect of each reset alone is described
+under "Resets" below.
 
 MAC receive buses
 -----------------
