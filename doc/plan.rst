@@ -226,9 +226,10 @@ burst never waits for a lookup.
 
 **Egress writes.** The word assembly pairs consecutive segments of one channel into words. A
 segment k of a frame is the low half of a word when k is even, and one pending half-word register
-per port is enough because the partner sends whole words except at an eop. Writes win the memory
-while port transmit's prefetch holds a word. When it is empty a read goes ahead and the arriving
-word waits in the staging. If the staging would overflow, the frame is dropped whole and counted.
+per port is enough because the partner sends whole words except at an eop. Inside a frame, writes
+win the memory while the offer register and port transmit's prefetch hold 2 words between them.
+With fewer a read goes ahead, and the arriving word waits in the staging. If the staging would
+overflow, the frame is dropped whole and counted.
 
 **Store-and-forward on egress.** A queue is readable only when it holds a stored end. Port
 transmit then sends the frame without a gap at the MAC. With cut-through, a port whose regions
@@ -311,10 +312,10 @@ it) + 13 ns (the PFC frame) + the MAC's reaction + the link round trip is less t
 with room.
 
 **Pause reaction.** A PFC frame received without error loads each enabled class's pause timer
-with its time x 3 port cycles. While a timer runs, the egress buffer starts no frame of that
-class. A frame that was already chosen (first word in the offer or the prefetch) is sent whole,
-so at most one frame of a paused class starts after the PFC frame is received. The cycle count
-from the PFC frame's last word to ``paused`` is to be confirmed by the port_tx implementation.
+with its time x 3 port cycles. ``paused`` rises at the clk_port edge after the one that samples the
+PFC frame's last word and falls time x 3 port cycles later. While it is set, the egress buffer
+starts no frame of that class. A frame that was already chosen (first word in the offer or the
+prefetch) is sent whole, so at most one frame of a paused class starts after ``paused`` rises.
 
 PFC headroom
 ~~~~~~~~~~~~
@@ -677,7 +678,11 @@ parameter from 1 to 3. It stays at 2. Depth 1 comes nearest to the size of about
 the requirements, but gives B = 1, so a single BurstMax burst (8 words) at full bus rate to a port
 whose read side is depleted overflows. Depth 2 is the smallest depth that absorbs one BurstMax
 burst from any state (see "Full-rate runs on the egress memory"). The depth does not cost line
-rate.
+rate. Both directions carry the line rate of all four ports at every depth. With all four MACs
+presenting a word in every port cycle of long frames, which is more than line rate, the Interlaken
+transmit bus still carries one word a core cycle at depths 2 and 3, but about 0.8 at depth 1. There
+the writes of arriving words leave bubbles in the bursts, and lossy regions may then abort frames.
+Idle cycles between frames on a MAC transmit bus are free.
 
 ============= ======================= =============================== ==================
 STAGE_DEPTH   synthesized cells       placed cells                    workload line rate
