@@ -124,6 +124,12 @@ Resets and test mode
 released in any order. The AXI master must be reset together with ``rst_half_n``, since a
 transaction in progress during that reset gets no response.
 
+Whenever all three pins are low together, at power-on or later, the dividers stop at once, so the
+last high phase of each forwarded clock can be cut short. The clk_port and clk_half domains then
+hold their outputs and set them to reset values only at the first edge of ``clk_port_out`` and
+``clk_half_out`` after the clocks start again. The MACs and the AXI master must therefore be in
+reset whenever all three pins are low, and must not act on that first edge.
+
 =============== ========== =================================================
 pin             domain     resets
 =============== ========== =================================================

@@ -28,13 +28,14 @@ clk_port   divide by 4 in clock_reset   3,764.706     MAC buses, port_rx, port_t
 scan_clk   pin, west edge               5,000         every flop during scan shift
 ========== ============================ ============= ===========================================
 
-**Dividers.** Two flops on the ``clk_core`` root, ``half_q`` and ``port_q``, form a 2-bit
-counter. ``half_q`` toggles every core cycle and ``port_q`` toggles when ``half_q`` is 0, so the
-pair steps through (1,1), (0,1), (1,0), (0,0). The divided clocks are the flop outputs
-themselves, which makes every rising edge of clk_port coincide with a rising edge of clk_half and
-of clk_core. The flops have an asynchronous clear that is active only while all three reset pins
-are low, which happens only at power-on. After the clear the first core edge gives (1,1), a
-rising edge of both divided clocks. A reset of one domain alone never stops a divided clock.
+**Dividers.** Two flops on the ``clk_core`` root, ``half_q`` and ``port_q``, form a 2-bit counter.
+``half_q`` toggles every core cycle and ``port_q`` toggles when ``half_q`` is 0, so the pair steps
+through (1,1), (0,1), (1,0), (0,0). The divided clocks are the flop outputs themselves, which makes
+every rising edge of clk_port coincide with a rising edge of clk_half and of clk_core. The flops
+have an asynchronous clear that is active while all three reset pins are low together, as at
+power-on, and it stops both divided clocks at once ("Integration of ilkn_bridge", Power-on). After
+the clear the first core edge gives (1,1), a rising edge of both divided clocks. A reset of one
+domain alone never stops a divided clock.
 
 **Phase decode.** Core logic that exchanges data with a divided domain uses
 ``core_phase = {~port_q, ~half_q}``, the number of core cycles since the last clk_port edge.
