@@ -177,7 +177,8 @@ start in segment 1 of the same cycle. The order in which channels are served is 
 An uncontended frame's first word, with its channel enabled and ``ilkn_tx_ready`` high, appears
 on the bus at most 14 cycles of ``clk_core`` after the ``clk_core`` edge that coincides with the
 ``clk_port_out`` edge at which the word was sampled, however long the MAC waits before its second
-word.
+word. For a first word that starts in segment 1, the count ends at the cycle that carries its
+second half.
 
 Interlaken receive bus
 ----------------------
@@ -237,7 +238,10 @@ zeros to byte 59. The second word has empty = 4. It is counted in ``TX_PFC``, an
 Flow control
 ------------
 
-The fill of a region is the number of words stored in it and not yet read out.
+The fill of a region is the number of words stored in it and not yet read out. On the way out,
+the words of a frame stay in the fill until its first word is presented on ``macN_tx``. Port
+transmit holds up to 4 words of a port outside the fill (the offer register, the two-word prefetch
+and the MAC register).
 
 **Calendar to the link partner.** For each channel c, the egress fill of its region sets XOFF when
 it reaches ``EG_LEVELS.xoff`` and clears it when it falls below ``EG_LEVELS.xon``, whatever the
@@ -250,31 +254,46 @@ channel 16 + k. 1 means stop.
 **Calendar from the link partner.** In a cycle with ``ilkn_rx_cal_valid`` = 1, ``ilkn_rx_cal``
 gives the XOFF bits of channels 0 to 15 (page 0) or 16 to 31 (page 1). They hold until the next
 valid update of that page, and are 0 after a core reset. While a channel's bit is 1, no new burst
-of that channel starts on the transmit bus; a burst already started is completed.
+of that channel starts on the transmit bus, and a burst already started is completed. The merge
+grants bursts early and holds the grants, so at ``STAGE_DEPTH`` 2 a burst of the channel can still
+appear on the bus up to 21 cycles of ``clk_core`` after the edge that samples the bit. Each cycle
+with ``ilkn_tx_ready`` low in that time adds up to 3 cycles.
 
 **PFC to the MACs.** For each channel with ``CHAN_CTRL.lossless`` = 1, the ingress fill of its
 region sets XOFF when it reaches ``IN_LEVELS.high`` and clears it when it falls below
-``IN_LEVELS.low``. When a class enters XOFF, the port sends a PFC frame ahead of its next data
-frame with that class enabled and its time ``PAUSE_TIME``. While it stays in XOFF the frame is
-sent again every ``REFRESH_TIME`` quanta. When it leaves XOFF, a PFC frame with that class enabled
-and time 0 follows. One PFC frame carries every class that needs one at the time it is built.
+``IN_LEVELS.low``. When a class enters XOFF, the port sends a PFC frame with that class enabled and
+its time ``PAUSE_TIME``. Port transmit registers the request first, so a data frame can still start
+before the PFC frame, but none from the third ``clk_port_out`` edge after the ``clk_core`` edge at
+which the fill reaches ``IN_LEVELS.high``. A PFC frame carries the classes as they stand when its
+first word is presented on ``macN_tx``, even if the MAC then holds ready low. While a class stays in
+XOFF the frame is sent again every ``REFRESH_TIME`` quanta. When it leaves XOFF, a PFC frame with
+that class enabled and time 0 follows. Every PFC frame names each class in XOFF with ``PAUSE_TIME``
+and each class that has left XOFF since the last frame with time 0, and restarts the refresh
+interval of all of them. Clearing ``CHAN_CTRL.lossless`` while its class is in XOFF releases the
+class at once, with a PFC frame with time 0.
 
-**Pause from the MACs.** See "MAC receive buses". While a class of port N is paused, no frame of
-channel 8N + class starts on ``macN_tx``.
+**Pause from the MACs.** See "MAC receive buses". A class of port N is paused from the
+``clk_port_out`` edge after the one that samples the PFC frame's last word, for its time x 3 cycles
+of ``clk_port_out``. At most one frame of the class that the block had already chosen to send starts
+after that, and no other frame of channel 8N + class starts on ``macN_tx`` while the class is
+paused.
 
-**Region full.** A frame that does not fit into its region is dropped (egress: whole; ingress: as
-an aborted frame) and counted in ``RX_DROPS`` or ``EG_DROPS``.
+**Region full.** On the way out, a frame that does not fit into its region is dropped whole and
+counted in ``EG_DROPS``. On the way in, a word that finds its region full ends its frame. A first
+word is dropped with the rest of its frame, a later word aborts the frame (see "Aborted frames"),
+and either is counted in ``RX_DROPS``. A frame longer than its region therefore passes only if the
+merge reads it out in time.
 
 Aborted frames
 --------------
 
 A frame that was partly written into the ingress buffer and cannot be completed is aborted: on a
-region overflow, a reset of the clk_port domain, or a sop inside an open frame. It then
-leaves on the Interlaken bus with ``err`` = 1 on its eop segment. If the frame's last stored word
-has not yet been sent, that word becomes the eop word (a full word, mty 0 on segment 1). If it has
-already been sent, a one-byte word follows as the eop (segment 0, mty 15, the byte's value is
-free). The rest of the frame is discarded up to the next sop, and the abort is counted in
-``RX_DROPS``.
+region overflow, a reset of the clk_port domain, a sop inside an open frame, or its channel being
+disabled. It then leaves on the Interlaken bus with ``err`` = 1 on its eop segment. If the frame's
+last stored word has not yet been sent, that word becomes the eop word (a full word, mty 0 on
+segment 1). If it has already been sent, a one-byte word follows as the eop (segment 0, mty 15, the
+byte's value is free). The rest of the frame is discarded up to the next sop, and the abort is
+counted in ``RX_DROPS``.
 
 An aborted frame in the egress buffer is never sent: it is discarded whole.
 
@@ -286,13 +305,14 @@ The register interface is an AXI4-Lite slave with a 12-bit address and 32-bit da
 ignored.
 
 The slave serves one transaction at a time. It takes a write when both ``s_axi_awvalid`` and
-``s_axi_wvalid`` are 1, and asserts ``s_axi_awready`` and ``s_axi_wready`` together. When a write
-and a read are both waiting, the write is served first, so a read of the same register returns
-the value written. Bytes whose ``s_axi_wstrb`` bit is 0 keep their value. The response is OKAY for
-every address in the map; a write to a read-only register is ignored. Any other address answers
-SLVERR, reads returning 0. While the core domain is in reset, ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` stay 0. Counters are 32 bits, wrap, and are cleared by the
-core reset only.
+``s_axi_wvalid`` are 1, and asserts ``s_axi_awready`` and ``s_axi_wready`` together. It picks its
+next transaction at the ``clk_half_out`` edge before it raises its readies. When a write and a read
+are both waiting at that edge, the write is served first, so a read of the same register returns the
+value written. A write that first appears while ``s_axi_arready`` is already 1 is served after that
+read. Bytes whose ``s_axi_wstrb`` bit is 0 keep their value. The response is OKAY for every address
+in the map; a write to a read-only register is ignored. Any other address answers SLVERR, reads
+returning 0. While the core domain is in reset, ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` stay 0. Counters are 32 bits, wrap, and are cleared by the core reset only.
 
 Global registers:
 
@@ -339,7 +359,8 @@ Port registers, at 0x100 + 0x40 N for port N:
      - ``REFRESH_TIME``
      - RW
      - 0x7FFF
-     - [15:0] interval between repeated XOFF PFC frames, in quanta
+     - [15:0] interval between repeated XOFF PFC frames, in quanta. A write applies from the next
+       interval.
    * - 0x0C
      - ``MAC_ADDR_LO``
      - RW
@@ -374,7 +395,7 @@ Port registers, at 0x100 + 0x40 N for port N:
      - ``TX_FRAMES``
      - RO
      - 0
-     - data frames sent to the MAC
+     - data frames whose first word the MAC took
    * - 0x34
      - ``TX_PFC``
      - RO
@@ -410,7 +431,7 @@ Channel registers, at 0x400 + 0x20 c for channel c (port c / 8, priority p = c m
      - ``IN_LEVELS``
      - RW
      - high 24, low 16
-     - [8:0] high, [24:16] low, in words
+     - [8:0] high, [24:16] low, in words. Low must not exceed high.
    * - 0x0C
      - ``EG_REGION``
      - RW
@@ -427,7 +448,10 @@ Other bits read 0. A region wraps from base + size - 1 to base, and must lie ins
 size may be changed only while its channel is disabled and both its regions are empty (for
 example, after the channel has been disabled and the traffic on it has drained). The levels and
 ``CHAN_CTRL`` may be changed at any time, and take effect within 8 ``clk_core`` cycles after the
-write response.
+write response. A frame open on the way in when its channel is disabled is aborted (see "Aborted
+frames") and counted in ``RX_DROPS``. On the way out the channel is checked at each sop, so a frame
+that started before the change is stored and sent, and later frames of the channel are dropped and
+counted in ``EG_DROPS``.
 
 Resets
 ------
@@ -440,14 +464,14 @@ reset. A frame that a port was sending to its MAC is ended at once by one word w
 and ``tx_error`` = 1, and the port sends nothing more until the core domain leaves reset. The AXI
 slave accepts no transaction until then. The forwarded clocks keep running.
 
-**Port reset alone** (``rst_port_n``). Every port's receive and transmit logic is reset, and the
-PFC pause state of every class ends. A frame being received is aborted (see "Aborted frames"). A
-frame being sent to a MAC stops without eop; the MAC must take the next sop as the end of it. The
-remaining words of that frame are discarded from the egress buffer. A frame counts as being sent
-from the cycle in which its first word is presented on ``macN_tx`` with valid, even while the
-MAC holds ready low, so a port reset in that window drops it whole. All other stored frames stay,
-and are sent after the reset. During the reset ``macN_tx_valid`` is 0 and the receive buses are
-ignored.
+**Port reset alone** (``rst_port_n``). Every port's receive and transmit logic is reset, and the PFC
+pause state of every class ends. A frame being received is aborted (see "Aborted frames"). A frame
+being sent to a MAC stops without eop; the MAC must take the next sop as the end of it. The
+remaining words of that frame are discarded from the egress buffer. A frame counts as started from
+the cycle in which its first word is presented on ``macN_tx`` with valid, even while the MAC holds
+ready low, so a port reset in that window drops it whole, and ``TX_FRAMES`` does not count it. All
+other stored frames stay, and are sent after the reset. During the reset ``macN_tx_valid`` is 0 and
+the receive buses are ignored.
 
 **Register domain reset alone** (``rst_half_n``). The AXI slave returns to idle, and a
 transaction in progress gets no response. The configuration, the counters and the traffic are not
