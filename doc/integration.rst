@@ -141,7 +141,8 @@ pin             domain     resets
 What each reset alone does to traffic is given in "Interface of ilkn_bridge" (Resets). Each pin
 is active low and asserts asynchronously. It is synchronized by two flops in its own domain and
 registered twice more there. The domain enters reset 2 to 3 of its cycles after the pin falls and
-leaves it 4 cycles after the pin rises ("Specification of ilkn_bridge", Resets). The constraints
+leaves it 4 cycles after the pin rises, the core domain after at least 4 cycles in reset however
+short the pulse ("Interface of ilkn_bridge", Clocks and resets). The constraints
 bound each reset pin to one core period (941.176 ps) with no hold check, and the chip may drive
 the pins asynchronously.
 

@@ -750,8 +750,10 @@ workload       all four ports at 50 Gb/s with 64-byte frames both ways, line rat
 mixed          mixed sizes including 60, 64, 65 and 1,518 bytes, errored frames ending on full and
                partial words, both ways, 1,518-byte frames interleaved on eight channels of one
                port, and a gap inside a frame on a MAC transmit bus is an error
-egress_run     full-rate runs to one port at the limit of the table above and one word beyond
-               (counted drop), runs separated by single words, 65-byte frames, MAC always ready
+egress_run     full-rate runs to one port, MAC always ready: at the read-side-depleted limit of
+               the table above and one 64-byte frame beyond (counted drop), shorter runs into an idle port
+               (16 words at depth 2, not the idle-port limit), runs separated by single words,
+               65-byte frames
 pfc            lossless configuration above, worst frame alignment (1,518-byte frame leaving as the
                watermark is crossed, partner frame just started), 65-byte streams, refresh and XON,
                no loss, and counted drops with an undersized region
