@@ -241,10 +241,9 @@ name, and clock checks by the clock scripts.
        same trials put the spare cells and the pin buffers ahead of legalization, and the clock
        tree and its edits then also missed the core insertion limit (350.2 ps).
      - medium
-     - Fixed in part. The round pairs over the 32 worst paths to each endpoint, and the new
-       cells go into free sites around the legalized logic, which keeps run15's placement. run17
-       meets every clock target, with 7.0 ps in hand on the core insertion and 3.5 ps on the
-       clk_port landing at SS, under the 10 ps that run15 had.
+     - Fixed. The round pairs every register that exchanges data across the boundary (I-12),
+       and the new cells go into free sites around the legalized logic. The margins on the core
+       insertion and the landing stay under the 10 ps that run15 had (run18, README).
      - clock scripts at SS and FF
    * - I-11
      - The clock round's trims size a stage's driver before the stage's net has the wires that it
@@ -253,9 +252,52 @@ name, and clock checks by the clock scripts.
        70 ps limit at SS on the unwired net, and sign-off read 38 of its clock pins at up to
        76.5 ps at TT against 60 ps (run16).
      - high
-     - Open. The first ECO round now sizes such drivers up on its own extraction; on run17's
-       routed database the worst pin went from 77.7 to 60.5 ps at TT by the flow's timer, still
-       over. A twin driver for half the sinks met the slew but took the clk_port landing to
-       80.2 ps. Reading the slew over the whole net at trim time changed nothing, since the net
-       has no wires then (runs/run17.rst, Clock slew at TT).
+     - Fixed. On its own extraction the first ECO round sizes such a driver to the trim cell that
+       leaves the clock targets the most room within the slew limit. Where none keeps the limit,
+       half of the net's sinks move to a twin of the driver, a delay stage goes ahead of the pair,
+       and the next pass sizes all three on their wires (run18).
      - sign-off clocks check (slew at TT)
+   * - I-12
+     - The clock report paired each crossing endpoint only with the startpoint of its worst setup
+       path, so its landing figure bounded a subset of the register pairs that exchange data.
+       Judged over every pair, main's layout of run17's flow landed clk_half sinks 81.1 ps and
+       clk_port sinks 85.2 ps after core sinks at SS, where the report had read 48.7 and 76.5 ps.
+     - high
+     - Fixed. The clock report and the clock round both take every pair: the timer finds the
+       capturing registers across each boundary and each one's fan-in cone gives all its
+       launching registers (37,848 clk_half and 23,369 clk_port pairs).
+     - clock scripts at SS and FF, and their self-test with a landing limit of 1 ps
+   * - I-13
+     - A core reset that began and ended while a MAC held ready low left the frame that its port
+       was sending without its end word: the abort word was chosen only in a port cycle with the
+       core reset set and the MAC register free.
+     - high
+     - Fixed in port transmit: a flag set while the core reset and an open frame meet selects
+       the abort word until it is loaded.
+     - reset_core (held-word phase)
+   * - I-14
+     - A pulse on ``rst_core_n`` of up to about two core cycles reset the core domain, but its
+       copy for the port and half domains could lie wholly between two clk_port edges, so the
+       ports sent no end word and port receive missed the reset.
+     - high
+     - Fixed in the clock hub: the core reset's first release register stays set for at least 4
+       core cycles, which spans a clk_port and a clk_half edge, and the copies stay one core
+       cycle ahead of ``core_reset``, so the first sop after the release is taken.
+     - reset_core (pulse phase)
+   * - I-15
+     - The AXI slave decided a transaction on the valids at one clk_half edge and raised its
+       readies in the next cycle, which was also the cycle in which the write reached the core
+       and the response was set. A master reset with ``rst_half_n`` dropped its valids in that
+       cycle, and the write was applied and answered with no handshake. Reads had the same fault.
+     - high
+     - Fixed in the register slave: the readies are registers of their own, and the write
+       strobe, the response and the read data load only at a handshake.
+     - reset_half (cut-request phase)
+   * - I-16
+     - Port receive passed the ingress buffer only the words of forwarded frames, so the sop of a
+       frame that it dropped (disabled channel, pause or PFC frame) did not end the open frame,
+       whose err end came only with the next forwarded frame.
+     - medium
+     - Fixed: every sop reaches the ingress buffer, a dropped frame's marked as a cut, which ends
+       the open frame as a forwarded sop does and is then discarded uncounted.
+     - overflow (dropped-sop phase)
