@@ -3310,7 +3310,10 @@ module ilkn_bridge_tb;
       sop_taken_at(first_port);
       wait_requests('{request});
       expected = (request.presented > first_half ? request.presented : first_half) + latency;
-      if (request.answered && request.taken != expected) begin
+      // Without the dividers' blocking order (a netlist without delays, or the RTL as the mutant
+      // runs read it) the slave samples the release at the shared edge itself, one clk_half cycle
+      // earlier
+      if (request.answered && (request.taken > expected || request.taken < expected - 2)) begin
         fail($sformatf("the write presented at edge %0d across the core reset pulse was taken at edge %0d, not at edge %0d (first clk_half edge after the core domain left reset, %0d, plus %0d cycles as on an idle slave)",
                        request.presented, request.taken, expected, first_half, latency));
       end
