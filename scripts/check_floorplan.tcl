@@ -359,14 +359,14 @@ if {$stage ne "floorplan"} {
 }
 
 # Scan chains
-# Repair may buffer scan nets, also with pairs of inverters, so loads are
-# followed through buffers and inverters with their polarity.
+# Repair may buffer scan nets, also with pairs of inverters and with clock
+# buffers and inverters, so loads are followed through them with their polarity.
 proc repeater_kind {inst} {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(BUF|HB)} $master]} {
+  if {[regexp {^(BUF|HB|CKBUF)} $master]} {
     return buffer
   }
-  if {[regexp {^INV} $master]} {
+  if {[regexp {^(INV|CKINV)} $master]} {
     return inverter
   }
   return none
