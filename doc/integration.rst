@@ -5,11 +5,10 @@ The block is one hardened level, ``ilkn_bridge``, placed twice on the chip. The 
 protocol core abuts it on the south and the four MACs of each copy on the north. Signal meaning
 and timing at the pins are given in "Interface of ilkn_bridge". The derivations behind the
 figures below are in "Specification of ilkn_bridge". Layout figures are from the final layout of
-run17 (runs/run17.rst), the layout with spare cells, which is not signed off: its clock tree
-breaks sign-off's 60 ps clock slew at TT on one stage net, and its sign-off run was stopped. The
-signed-off hand-off is still release 1.1 (run15). run17's floorplan is that of run8 to run15 byte
-for byte, and every cell that run15 placed keeps its place, so pins, bands and supply straps are
-the same as in those runs.
+run17 (runs/run17.rst), the layout with spare cells, and the clock figures from run18
+(runs/run18.rst), main's layout with the RTL mends. Neither is signed off. The signed-off
+hand-off is still release 1.1 (run15). run17 and run18 keep the outline, pins, M7 bands and
+supply straps of run8 to run15.
 
 Pins and sides
 --------------
@@ -59,25 +58,28 @@ keep running through a reset of any single domain.
 The clock report gives, at SS and FF, the arrival of each clock at its sinks and at the forwarded
 pins, counted from the edge at the ``clk_core`` pin and taken midway between early and late. The
 landing is the latest that a divided sink arrives after a core sink it exchanges data with, over
-2,716 clk_half and 10,377 clk_port crossing registers. The figures are from run17, whose reports
-are the latency reports of its views.
+every pair of registers with a path between them across the boundary (37,848 clk_half and 23,381
+clk_port pairs). The figures are from run18, which is not signed off; its reports are what the
+latency reports of its views would carry, and the views were not built.
 
 ================================================ ===================== ===================== =====
 arrival after the ``clk_core`` pin edge (ps)     SS                    FF                    limit
 ================================================ ===================== ===================== =====
-clk_core earliest, mean, latest (18,880 sinks)   278.4, 312.8, 343.0   185.7, 212.3, 235.2   350
-clk_half earliest, mean, latest (87 sinks)       363.8, 367.5, 369.2   240.2, 243.7, 244.9   420
-clk_port earliest, mean, latest (5,608 sinks)    387.2, 397.1, 412.1   251.6, 260.6, 273.4   420
-skew of clk_core, clk_half, clk_port             64.6, 5.5, 24.9       49.5, 4.7, 21.8       80
-``clk_port_out`` pin                             406.9                 240.2                 420
-``clk_half_out`` pin                             372.9                 243.6                 420
-clk_half landing on the core sinks               +48.6                 +27.5                 80
-clk_port landing on the core sinks               +76.5                 +47.5                 80
+clk_core earliest, mean, latest (18,891 sinks)   283.7, 317.0, 341.7   191.9, 214.0, 236.6   350
+clk_half earliest, mean, latest (88 sinks)       370.2, 374.3, 376.9   239.9, 244.0, 246.8   420
+clk_port earliest, mean, latest (5,616 sinks)    392.8, 403.4, 414.9   254.8, 263.9, 271.0   420
+skew of clk_core, clk_half, clk_port             58.0, 6.6, 22.1       44.7, 7.0, 16.2       80
+``clk_port_out`` pin                             394.0                 232.6                 420
+``clk_half_out`` pin                             396.4                 254.6                 420
+clk_half landing on the core sinks               +79.1                 +43.1                 80
+clk_port landing on the core sinks               **+88.6**             +53.9                 80
 ================================================ ===================== ===================== =====
 
-Every clock target is met at both corners, the clk_port landing at SS with 3.5 ps in hand. The
-timing models carry no arc from ``clk_core`` to the forwarded pins, so the chip takes these
-latencies from the latency reports.
+The clk_port landing misses its target at SS on 1,021 pairs, which lie on the egress leaves of
+ports 0 and 2 (signoff/pending). A pair that lands late has less hold margin at the shared edge
+than the target allows for, and the block's own timing carries that margin. The timing models
+carry no arc from ``clk_core`` to the forwarded pins, so the chip takes these latencies from the
+latency reports.
 
 The port budgets of functional mode, from "Specification of ilkn_bridge" (Timing budgets at
 SS), are held by the constraints of the block as below. The outside share applies to inputs and outputs alike, and hold is
@@ -92,8 +94,8 @@ pins                       counted from                 outside (ps)  period (ps
 ``scan_in``, ``scan_out``  mean clk_core sink           470           941.176
 ========================== ============================ ============= ==============
 
-For the Interlaken buses the reference is the mean clk_core sink of the block, 312.8 ps at SS and
-212.3 ps at FF after the pin edge. The chip should therefore treat the ``clk_core`` pin of the
+For the Interlaken buses the reference is the mean clk_core sink of the block, 317.0 ps at SS and
+214.0 ps at FF after the pin edge (run18). The chip should therefore treat the ``clk_core`` pin of the
 block as a clock sink with that insertion and balance it against the registers of the Interlaken
 core, which means the edge reaches the pin that much ahead of them. The spread of the sinks about
 the mean is covered by the timing of the block. The MAC budgets are counted from the edge at the

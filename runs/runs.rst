@@ -4,8 +4,8 @@ Runs
 One row per run that decided something. Slack is at SS in functional mode with 5% OCV, in ps;
 hold is the worst hold slack at the corner named. Each run has its record beside this file.
 signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run15's
-sign-off run, against which its record check compares later runs. run16 failed and run17 was
-stopped, so neither renewed it.
+sign-off run, against which its record check compares later runs. run16 and run18 failed and run17
+was stopped, so none of them renewed it.
 
 .. list-table::
    :header-rows: 1
@@ -256,4 +256,16 @@ stopped, so neither renewed it.
      - 6 tracks (global)
      - 0 (one draw)
      - 117,605
+     - not recorded
+   * - run18 (run18)
+     - 318f026
+     - clean ``make signoff`` with the four RTL mends, landing over every pair and split clock
+       nets: flow passes; own clock check misses the clk_port landing (88.6 ps at SS); sign-off
+       fails electrical and slack among the 17 checks that ended before the stop
+     - -11.8 (sign-off)
+     - -11.8
+     - +10.1 at FF (flow)
+     - 0 tracks (global)
+     - not judged
+     - 116,191
      - not recorded

@@ -18,74 +18,75 @@ names on flops and macros only, so each gate takes the unit of most of its neigh
 borders between units are approximate. Repair and hold cells are grey. The routed picture is in
 runs/run17.rst.
 
-**Status: release 1.1 is signed off (run15); the layout with spare cells is not.** The full RTL
-passes every testbench run, and the RTL is frozen at commit 1769c6e: its scan netlist holds
-16,265.2 um2 of cells, which with the 22,407.8 um2 of macros at 48% utilization gives the fixed
-outline of 401.760 x 200.880 um (80,705.5 um2).
+**Status: release 1.1 is signed off (run15); main is not.** Main mends four RTL defects that
+release 1.1 carries, and its clean run (run18, commit 318f026, runs/run18.rst) is not signed off.
+The outline of 401.760 x 200.880 um (80,705.5 um2) was fixed at the RTL freeze, commit 1769c6e;
+main's RTL, after the mends, synthesizes to 93,245 cells and fills it to 47.99%.
 
-The main branch adds spare cells (73 groups, 1,022 cells), a buffer at each MAC, Interlaken and
-AXI pin whose cells lay more than 10 um away, hold repair at FF also timed without the input
-driver, and a clock round that pairs each crossing register over its 32 worst paths. Every cell
-of release 1.1's placement keeps its place: the new cells go into free sites around it. Two clean
-`make signoff` runs of this flow were made. run16 (commit 217f04d, runs/run16.rst) ended in
-SIGNOFF FAIL on two checks: nine pins over the slew limit at SS, which the last ECO round had
-made by sizing slew buffers down to hold cells, and 38 clock pins of one stage net over 60 ps at
-TT. run17 (commit 4ee5bfa, runs/run17.rst) mends the first and passed its own checks and 21
-sign-off checks, electrical among them, but was stopped: its clock tree is run16's, so its check
-clocks could not pass. The second cause lies in the clock round's trims, which size a stage's
-driver before the stage's net has its new wires. Commit 454654c sizes such drivers up on the
-first ECO round's own extraction; on run17's routed database that took the worst clock pin from
-77.7 to 60.5 ps at TT by the flow's timer, still 0.5 ps over, and no clean run of it was made.
+The four mends, each with a testbench phase that fails without it ("Design review of
+ilkn_bridge", I-13 to I-16):
 
-Timed without the input driver, as the hand-off timing models are written, run17's views show
-no input hold miss: +15.1 ps at TT and +10.1 ps at FF, where release 1.1 missed by up to 9.2 ps
-at FF on 85 inputs. Every target of run17's clock report is met at SS and FF, but the clk_port
-landing keeps only 3.5 ps in hand and the core insertion 7.0 ps, and the layout carries 11,657
-hold cells, over the aim of 10,000. [signoff/pending](signoff/pending) lists the placed size,
-twice the requirements' estimate, and the clock pin slew at TT in both modes. IR drop is held to
-the block's own limit of 3% at its M7 pins.
+- a core reset while a MAC holds ready low now ends the open frame with its end word once the
+  held word is taken;
+- a pulse of any width on ``rst_core_n`` now resets the port and half domains too, since the core
+  reset is held for at least 4 core cycles;
+- the AXI slave applies and answers a write or read only at a handshake, so a request whose
+  valids fall with ``rst_half_n`` is neither applied nor answered;
+- the sop of a frame that port receive drops now ends an open frame, whose err end follows
+  within 11 core cycles.
+
+The clock report now judges the divided-clock landing over every pair of registers that exchange
+data across the boundary (37,848 clk_half and 23,381 clk_port pairs), where it had taken each
+crossing endpoint's worst path alone, and the clock round works on the same pairs. Over every
+pair, run18 lands clk_port sinks up to 88.6 ps after their core partners at SS, against 80 ps;
+the earlier layouts miss too (85.2 ps on main's layout of run17's flow, where the old report read
+76.5). The clock pin slew at TT that failed run16 is mended: a clock net that no buffer brings
+within the slew limit is split, with a delay stage ahead of the pair. Of the sign-off checks that
+ended before the session stopped, electrical (three ports without a buffer) and slack (one scan
+input path at -11.8 ps at SS in functional mode) failed. [signoff/pending](signoff/pending) lists
+all four misses and the placed size.
 
 ## Releases
 
 Version 1.1 is commit e100847 (tag `v1.1`), signed off in run15 (runs/run15.rst), with its
 hand-off views built by `make views check-views` from that run's database. Version 1.0 is commit
 b1b85ea (tag `v1.0`), signed off in run13 (runs/run13.rst). Each stays buildable from its tag.
-No later version is released: the flow with spare cells has no SIGNOFF PASS yet, and the next
-step is a clean `make signoff` of main's head. [doc/integration.rst](doc/integration.rst)
-describes the layout with spare cells (run17's figures) and marks what is not signed off.
+No later version is released: the flow with spare cells and main's RTL have no SIGNOFF PASS
+yet. [doc/integration.rst](doc/integration.rst) describes main's layout (run18's figures where it
+has them) and marks what is not signed off.
 
 ## Targets against results
 
 Figures name the run that made them; the records are in [runs/](runs/runs.rst). run15 is the
-signed-off release 1.1; run16 and run17 are the clean runs of the layout with spare cells, which
-is not signed off.
+signed-off release 1.1; run18 is the clean run of main, which is not signed off, and run16 and
+run17 the clean runs of the layout with spare cells before the RTL mends.
 
 | target | limit | result | run |
 |---|---|---|---|
-| setup, both modes | 0 ps or more at SS and FF, 5% OCV, 3% uncertainty | +17.3 ps func at SS (+208.1 at FF); shift +785.3 ps at SS (run15: +29.1 and +1,614.3 ps); run17's slack check passed, figures not recorded | run16 |
-| hold, both modes | 0 ps or more at SS, TT and FF | +3.9 ps func at FF (+14.9 at TT, +25.2 at SS); shift +3.9 ps at FF (run15: +6.3 ps at FF) | run16 |
-| input hold in the timing models | no miss at TT or FF without the input driver | +15.1 ps at TT, +10.1 ps at FF (run15: -9.2 ps at FF on 85 inputs) | run17 views |
-| skew | 80 ps per clock | 64.6 / 5.5 / 24.9 ps (core, half, port, SS) | run17 |
-| insertion | clk_core 350 ps, divided and forwarded pins 420 ps | 343.0 / 369.2 / 412.1 ps, pins 372.9 and 406.9 ps (SS) | run17 |
-| divided-clock landing | within 80 ps of the core sinks | clk_half +48.6 ps, clk_port +76.5 ps (SS); +27.5 and +47.5 ps (FF) | run17 |
-| clock pin slew | 60 ps at TT (sign-off) | **76.5 ps on 38 pins of one stage net (not met)** | run16 |
-| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | pass in run17's sign-off (run16: nine pins up to 356.6 ps against 320 ps at SS) | run17 |
-| LVS, equivalence, RTL match, crossings, grid, macros, power, routing, gate simulation | pass | pass (sign-off) | run17 |
-| clocks, constrained, exceptions, port budgets (sdc) | pass; budgets counted from the mean clock arrival | constrained, exceptions and sdc pass, clocks fails on the clock pin slew | run16 |
-| IR drop | 3% per rail | 1.15% worst rail, fed at the M7 pins (run15: 1.02% on VDD, 0.945% on VSS); run17's IR check passed | run16 |
-| DRC | no rule beyond a stock block's | 0 violations on 173 of 861 windows in run16's sign-off run and on a draw of 173 on run17's layout; 88,115 and 85,948 markers in the 15 rules that stock blocks break too, not judged; no further draws, since the layout is to change | run16, run17 |
-| Vt mix | SLVT 32% of cells or less | 3.6% (RVT hold cells 9.9%) | run17 |
-| utilization | 48% at the outline | 48.05% at floorplan, 50.66% routed | run17 |
-| M7 reservation | a third of the tracks | 33.5% in 30 bands | run17 |
-| scan | 16 chains within 10% | 16 chains of 1,421 to 1,572 flops, spread 9.8%; shift simulation passes on run15 | run17, run15 |
-| spare cells | about 1% of placed cells, every core cell within about 30 um of a group | 1,022 cells in 73 groups; farthest cell 27.3 um from a group centre | run17 |
-| size | about 50,000 placed cells | **105,322 placed, 117,605 routed (not met)** | run17 |
-| hold cells | fewer than 10,000 (aim of the closure) | **11,657 (not met)** | run17 |
+| setup, both modes | 0 ps or more at SS and FF, 5% OCV, 3% uncertainty | **-11.8 ps func at SS on one scan input path (not met)**; run16: +17.3 ps func at SS, shift +785.3 ps | run18, run16 |
+| hold, both modes | 0 ps or more at SS, TT and FF | +10.1 ps at FF by the flow's timer; sign-off's hold not recorded, its slack check failing on setup alone (run16: +3.9 ps at FF) | run18, run16 |
+| input hold in the timing models | no miss at TT or FF without the input driver | +15.1 ps at TT, +10.1 ps at FF (run15: -9.2 ps at FF on 85 inputs); views not built on run18 | run17 views |
+| skew | 80 ps per clock | 58.0 / 6.6 / 22.1 ps (core, half, port, SS) | run18 |
+| insertion | clk_core 350 ps, divided and forwarded pins 420 ps | 341.7 / 376.9 / 414.9 ps, pins 396.4 and 394.0 ps (SS) | run18 |
+| divided-clock landing | within 80 ps of the core sinks they exchange data with, every pair | clk_half +79.1 ps, **clk_port +88.6 ps (not met)** at SS; +43.1 and +53.9 ps at FF | run18 |
+| clock pin slew | 60 ps at TT (sign-off) | 50.6 ps by the flow's timer on a trial of the split (run17's netlist), whose sign-off clocks check found no pin over; run18's clocks check had not ended (run16: 76.5 ps) | trial C, run16 |
+| slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | **three ports without a buffer (not met)**; slew, capacitance and fanout pass | run18 |
+| LVS, equivalence, RTL match, crossings, grid, macros | pass | pass (sign-off); power, routing and gate simulation had not ended (pass in run17) | run18 |
+| clocks, constrained, exceptions, port budgets (sdc) | pass; budgets counted from the mean clock arrival | not ended in run18; constrained, exceptions and sdc pass on its placed layout in the CI trial | run18 |
+| IR drop | 3% per rail | 1.15% worst rail, fed at the M7 pins; run18's IR check had not ended | run16 |
+| DRC | no rule beyond a stock block's | 0 violations on 173 of 861 windows in run16's sign-off run and on a draw of 173 on run17's layout; not judged on run18 | run16, run17 |
+| Vt mix | SLVT 32% of cells or less | 3.4% (RVT hold cells 10.1%) | run18 |
+| utilization | 48% at the outline | 47.99% at floorplan, 49.27% placed | run18 |
+| M7 reservation | a third of the tracks | 33.5% in 30 bands | run18 |
+| scan | 16 chains within 10% | 16 chains of 1,424 to 1,573 flops, spread 9.7%; shift simulation passes on run15 | run18, run15 |
+| spare cells | about 1% of placed cells, every core cell within about 30 um of a group | 1,022 cells in 73 groups; farthest cell 27.8 um from a group centre | run18 |
+| size | about 50,000 placed cells | **104,317 placed, 116,191 routed (not met)** | run18 |
+| hold cells | fewer than 10,000 (aim of the closure) | **11,775 (not met)** | run18 |
 | throughput | 99.9% of line rate, 64-byte frames | 100.00% | bench workload |
 | first-word latency | 14 core cycles | 9 (worst seen 10) | bench latency |
-| mutants | 26 of 30, 14 of 20 | 100% and 95%: 30 of 30, 19 of 20 (one survivor, below) | run16 |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | run17 |
-| sign-off | SIGNOFF PASS in both modes at SS and FF | **SIGNOFF PASS** for release 1.1; the layout with spare cells is not signed off (run16 FAIL, run17 stopped) | run15, run16, run17 |
+| mutants | 26 of 30, 14 of 20 | 100% and 95%: 30 of 30, 19 of 20 (one survivor, below) | CI trial of 318f026 |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | CI trial of 318f026, run18 |
+| sign-off | SIGNOFF PASS in both modes at SS and FF | **SIGNOFF PASS** for release 1.1; main is not signed off (run18: electrical and slack fail, the run did not end) | run15, run18 |
 
 The surviving control mutant loads tag word 110 of port 1 without its write enable. It can only
 show with overlapping regions, which the register interface forbids, so no bench run reaches it.
@@ -97,26 +98,22 @@ checking of flow control and the merge pipeline", finding 11).
 
 ## What stays open
 
-- **Clock pin slew (sign-off).** One stage net of the clock round drives 46 clock pins at up to
-  76.5 ps at TT against sign-off's 60 ps (run16; run17 has the same clock tree). The trims size
-  the net's driver before the net has its new wires. The first ECO round now sizes it up on its
-  own extraction (60.5 ps by the flow's timer in a trial, runs/run17.rst). A twin driver for half
-  its sinks took every clock pin within 60 ps but the clk_port landing to 80.2 ps, so it was not
-  kept; the net needs both its delay and a sharp edge. Both rows stand in signoff/pending.
+- **Divided-clock landing (own clock check).** 1,021 of 23,381 clk_port pairs land more than
+  80 ps after their core partners at SS in run18, worst 88.6 ps. The core sinks behind the egress
+  offer and stage gates of ports 0 and 2 arrive near 326 ps, the port transmit registers that they
+  feed up to 414.9 ps, and the core insertion limit leaves too narrow a window for those leaf nets.
+  The clock round delays core sinks only; it needs to bring the late clk_port sinks earlier.
+- **Setup and port buffers (sign-off, run18).** One path from ``scan_in[2]`` misses setup by
+  11.8 ps at SS in functional mode, and ``mac1_rx_data[118]``, ``rst_half_n`` and ``rst_port_n``
+  meet logic with no buffer. Both want an ECO on run18's routed database and a new sign-off run.
+- **Sign-off of run18.** The checks clocks, mutants, gatesim, routing, antenna, power, ir, drc,
+  sdc, constrained, exceptions and record had not ended when the session stopped.
 - **Size.** The placed and routed counts are twice the requirements' estimate of about 50,000
-  cells; the specification's corrected plan is about 93,000 synthesized cells (signoff/pending;
-  runs/run17.rst gives the cells that each step adds).
-- **Hold cells.** 11,657, over the aim of fewer than 10,000 by 1,657 and 1,740 more than in
-  run15. The clock tree stage took a different course with the pin buffers in (970 more hold
-  cells there, most of them same-domain and SRAM pin paths), and hold repair without the input
-  driver padded 385 more on MAC and Interlaken inputs. Which change of the clock tree stage
-  caused the same-domain growth was not traced (runs/run17.rst, Hold cells by class).
-- **Clock margins.** Every clock target is met at SS and FF, but at SS the clk_port landing has
-  3.5 ps in hand, the core insertion 7.0 ps and the clk_port insertion 7.9 ps, under the 10 ps
-  of release 1.1. The trims leave 92 leaf nets outside the window that they aim at, against 9
-  in run15; an ECO that moves those nets can take a target past its limit. The clk_core skew of
-  64.6 ps, against the tree builder's 50 ps, comes from the landing stages and trims, which delay
-  the crossing registers' leaves on purpose.
+  cells; the specification's corrected plan is about 93,000 synthesized cells (signoff/pending).
+- **Hold cells.** 11,775 in run18, over the aim of fewer than 10,000. Which change of the clock
+  tree stage caused the same-domain growth since run15 was not traced.
+- **Clock margins.** The core insertion keeps 8.3 ps and the clk_port insertion 5.1 ps at SS in
+  run18, under the 10 ps of release 1.1.
 - **Pin buffers.** The clock tree stage's setup repair took 114 of the 262 buffers at far pins
   out again, so 102 MAC2 receive pins and 19 others still drive a wire to a cell more than
   10 um away; the FF hold rounds pad them in the timing without the driver instead.
@@ -129,9 +126,8 @@ checking of flow control and the merge pipeline", finding 11).
   them are estimates, and LVS and DRC take them as their LEF pins; the kit has no LVS deck, so
   sign-off traced metal and vias to the cells' pins and extracted no device. DRC runs on sampled
   windows. On the layout with spare cells, run16's sign-off run and a draw on run17's layout
-  each checked 173 of the die's 861 windows without a violation. Further draws towards 80% of the
-  windows were not made, since the layout is to change with the clock slew mend. Release 1.1's
-  three draws covered 355 windows (41%).
+  each checked 173 of the die's 861 windows without a violation; run18's DRC check had not ended.
+  Release 1.1's three draws covered 355 windows (41%).
 - The flow is repeatable at a pinned thread count (4); placement differs between thread counts.
 - `merge_depth1` of `make model` ends close to its five-minute limit and has timed out under
   load before.
@@ -145,8 +141,9 @@ The test command, which CI runs on a clean checkout, is
 It runs `make ci`: the sign-off command's function checks (lock, design, bench, coverage,
 mutants), synthesis, the flow through placement with its floorplan check, equivalence of the
 placed netlist with the RTL, the early sign-off run of the placed layout and the four-state
-reset check. A trial of it on a clean clone of commit 728a054 with an empty HOME passed in 12
-minutes on 15 cores; the commits after it change run records only.
+reset check. A trial of it on a clean clone of commit 318f026 with an empty HOME passed in 13
+minutes on 15 cores, beside the flow of run18; the commits after it change documents, run records
+and signoff/pending only.
 
 To rebuild and sign off the release from a clean checkout:
 
