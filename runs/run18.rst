@@ -120,8 +120,11 @@ By the stop of the session the sign-off command had ended 17 checks. Two of them
             fail setup/func/SS: -0.011821 ns (at least 0), scan_in[2] to g_port[0].u_port_rx.word_data[22]$_DFF_P_/SI; 1 of 53433 endpoints miss, by 0.01182 ns in all
 
 The setup miss is the path on which the third ECO round ended at -30.0 ps by the flow's timer,
-which its setup repair did not mend. Why three ports lost their buffers, which run17 had, was not
-traced. Passed: lock, size, placement, structure, design, grid, crossings, rtl, equiv, lvs,
+which its setup repair did not mend. The three ports had a buffer in the placed DEF, repair
+buffers that the port buffer step took as theirs (``rebuffer9275``, ``rebuffer9276`` and
+``rebuffer9242``); the clock tree stage's repair took them out, as it took out pin buffers in
+run17, and the routed DEF has the pins on logic directly. The ECO rounds restore only the port
+buffers that carry their own names. Passed: lock, size, placement, structure, design, grid, crossings, rtl, equiv, lvs,
 bench, parasitics, corners, coverage and macros. Not ended at the stop, and not judged: clocks,
 mutants, gatesim, routing, antenna, power, ir, drc, sdc, constrained, exceptions, frozen,
 rebuilt, levels, goals, faults and record. All four misses stand in signoff/pending.

@@ -105,7 +105,9 @@ checking of flow control and the merge pipeline", finding 11).
   The clock round delays core sinks only; it needs to bring the late clk_port sinks earlier.
 - **Setup and port buffers (sign-off, run18).** One path from ``scan_in[2]`` misses setup by
   11.8 ps at SS in functional mode, and ``mac1_rx_data[118]``, ``rst_half_n`` and ``rst_port_n``
-  meet logic with no buffer. Both want an ECO on run18's routed database and a new sign-off run.
+  meet logic with no buffer, since the clock tree stage's repair took out the repair buffers that
+  stood at them after placement. Both want an ECO on run18's routed database and a new sign-off
+  run.
 - **Sign-off of run18.** The checks clocks, mutants, gatesim, routing, antenna, power, ir, drc,
   sdc, constrained, exceptions and record had not ended when the session stopped.
 - **Size.** The placed and routed counts are twice the requirements' estimate of about 50,000
