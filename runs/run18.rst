@@ -112,7 +112,7 @@ not yet edit, or a core tree that reaches the egress leaves later without passin
 Sign-off
 --------
 
-By the stop of the session the sign-off command had ended 17 checks. Two of them failed::
+By the stop of the session the sign-off command had ended 23 checks. Two of them failed::
 
     FAIL  electrical   12 of 13 items passed, 624 s
             fail port_buffers: 3 ports meet logic with no buffer or pad between: mac1_rx_data[118], rst_half_n, rst_port_n
@@ -125,13 +125,16 @@ buffers that the port buffer step took as theirs (``rebuffer9275``, ``rebuffer92
 ``rebuffer9242``); the clock tree stage's repair took them out, as it took out pin buffers in
 run17, and the routed DEF has the pins on logic directly. The ECO rounds restore only the port
 buffers that carry their own names. Passed: lock, size, placement, structure, design, grid, crossings, rtl, equiv, lvs,
-bench, parasitics, corners, coverage and macros. Not ended at the stop, and not judged: clocks,
-mutants, gatesim, routing, antenna, power, ir, drc, sdc, constrained, exceptions, frozen,
-rebuilt, levels, goals, faults and record. All four misses stand in signoff/pending.
+bench, parasitics, corners, coverage, macros, power, gatesim (the bench on the synthesized and
+the final netlist, the new phases included), ir, routing, drc (0 violations on 173 of 861
+windows; 89,857 markers in the 15 rules that stock blocks break too, not judged) and mutants
+(one survivor, the known one in the ingress tags). Not ended at the stop, and not judged:
+clocks, antenna, sdc, constrained, exceptions, frozen, rebuilt, levels, goals, faults and
+record. All four misses stand in signoff/pending.
 
 Not run
 -------
 
 ``make views check-views``, the hold classes, further DRC draws and the placement picture were
-not run on run18's layout. Since run18 changes the RTL, its testbench phases ran on the RTL in
-sign-off's bench check; the gate-level runs of the bench did not end.
+not run on run18's layout. The clock pin slew at TT of run18's own layout was not read, since
+sign-off's clocks check had not ended.

@@ -261,7 +261,7 @@ was stopped, so none of them renewed it.
      - 318f026
      - clean ``make signoff`` with the four RTL mends, landing over every pair and split clock
        nets: flow passes; own clock check misses the clk_port landing (88.6 ps at SS); sign-off
-       fails electrical and slack among the 17 checks that ended before the stop
+       fails electrical and slack among the 23 checks that ended before the stop
      - -11.8 (sign-off)
      - -11.8
      - +10.1 at FF (flow)

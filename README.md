@@ -71,10 +71,10 @@ run17 the clean runs of the layout with spare cells before the RTL mends.
 | divided-clock landing | within 80 ps of the core sinks they exchange data with, every pair | clk_half +79.1 ps, **clk_port +88.6 ps (not met)** at SS; +43.1 and +53.9 ps at FF | run18 |
 | clock pin slew | 60 ps at TT (sign-off) | 50.6 ps by the flow's timer on a trial of the split (run17's netlist), whose sign-off clocks check found no pin over; run18's clocks check had not ended (run16: 76.5 ps) | trial C, run16 |
 | slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each port | **three ports without a buffer (not met)**; slew, capacitance and fanout pass | run18 |
-| LVS, equivalence, RTL match, crossings, grid, macros | pass | pass (sign-off); power, routing and gate simulation had not ended (pass in run17) | run18 |
+| LVS, equivalence, RTL match, crossings, grid, macros | pass | pass (sign-off), with power, routing and gate simulation of the bench on both netlists | run18 |
 | clocks, constrained, exceptions, port budgets (sdc) | pass; budgets counted from the mean clock arrival | not ended in run18; constrained, exceptions and sdc pass on its placed layout in the CI trial | run18 |
-| IR drop | 3% per rail | 1.15% worst rail, fed at the M7 pins; run18's IR check had not ended | run16 |
-| DRC | no rule beyond a stock block's | 0 violations on 173 of 861 windows in run16's sign-off run and on a draw of 173 on run17's layout; not judged on run18 | run16, run17 |
+| IR drop | 3% per rail | run18's IR check passed, figures not recorded (run16: 1.15% worst rail, fed at the M7 pins) | run18, run16 |
+| DRC | no rule beyond a stock block's | 0 violations on 173 of 861 windows in run18's sign-off run; 89,857 markers in the 15 rules that stock blocks break too, not judged | run18 |
 | Vt mix | SLVT 32% of cells or less | 3.4% (RVT hold cells 10.1%) | run18 |
 | utilization | 48% at the outline | 47.99% at floorplan, 49.27% placed | run18 |
 | M7 reservation | a third of the tracks | 33.5% in 30 bands | run18 |
@@ -84,7 +84,7 @@ run17 the clean runs of the layout with spare cells before the RTL mends.
 | hold cells | fewer than 10,000 (aim of the closure) | **11,775 (not met)** | run18 |
 | throughput | 99.9% of line rate, 64-byte frames | 100.00% | bench workload |
 | first-word latency | 14 core cycles | 9 (worst seen 10) | bench latency |
-| mutants | 26 of 30, 14 of 20 | 100% and 95%: 30 of 30, 19 of 20 (one survivor, below) | CI trial of 318f026 |
+| mutants | 26 of 30, 14 of 20 | 100% and 95%: 30 of 30, 19 of 20 (one survivor, below) | run18, CI trial of 318f026 |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | CI trial of 318f026, run18 |
 | sign-off | SIGNOFF PASS in both modes at SS and FF | **SIGNOFF PASS** for release 1.1; main is not signed off (run18: electrical and slack fail, the run did not end) | run15, run18 |
 
@@ -108,8 +108,8 @@ checking of flow control and the merge pipeline", finding 11).
   meet logic with no buffer, since the clock tree stage's repair took out the repair buffers that
   stood at them after placement. Both want an ECO on run18's routed database and a new sign-off
   run.
-- **Sign-off of run18.** The checks clocks, mutants, gatesim, routing, antenna, power, ir, drc,
-  sdc, constrained, exceptions and record had not ended when the session stopped.
+- **Sign-off of run18.** The checks clocks, antenna, sdc, constrained, exceptions and record had
+  not ended when the session stopped; the other 23 had, and only electrical and slack failed.
 - **Size.** The placed and routed counts are twice the requirements' estimate of about 50,000
   cells; the specification's corrected plan is about 93,000 synthesized cells (signoff/pending).
 - **Hold cells.** 11,775 in run18, over the aim of fewer than 10,000. Which change of the clock
@@ -128,7 +128,7 @@ checking of flow control and the merge pipeline", finding 11).
   them are estimates, and LVS and DRC take them as their LEF pins; the kit has no LVS deck, so
   sign-off traced metal and vias to the cells' pins and extracted no device. DRC runs on sampled
   windows. On the layout with spare cells, run16's sign-off run and a draw on run17's layout
-  each checked 173 of the die's 861 windows without a violation; run18's DRC check had not ended.
+  each checked 173 of the die's 861 windows without a violation, and so did run18's sign-off run.
   Release 1.1's three draws covered 355 windows (41%).
 - The flow is repeatable at a pinned thread count (4); placement differs between thread counts.
 - `merge_depth1` of `make model` ends close to its five-minute limit and has timed out under
