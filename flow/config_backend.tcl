@@ -251,12 +251,13 @@ proc net_driver {net_name} {
 proc crossing_pairs {clock_name} {
   set found {}
   foreach {from to} [list clk_core $clock_name $clock_name clk_core] {
+    set launching_pins [all_registers -clock $from -clock_pins]
     set launching [dict create]
-    foreach pin [all_registers -clock $from -clock_pins] {
+    foreach pin $launching_pins {
       dict set launching [get_full_name $pin] $pin
     }
     set ends [find_timing_paths -path_delay max \
-      -from [all_registers -clock $from -clock_pins] -to [all_registers -clock $to -data_pins] \
+      -from $launching_pins -to [all_registers -clock $to -data_pins] \
       -group_path_count 100000000 -endpoint_path_count 1]
     foreach end $ends {
       set end_pin [get_property $end endpoint_clock_pin]
