@@ -144,8 +144,9 @@ It runs `make ci`: the sign-off command's function checks (lock, design, bench, 
 mutants), synthesis, the flow through placement with its floorplan check, equivalence of the
 placed netlist with the RTL, the early sign-off run of the placed layout and the four-state
 reset check. A trial of it on a clean clone of commit 318f026 with an empty HOME passed in 13
-minutes on 15 cores, beside the flow of run18; the commits after it change documents, run records
-and signoff/pending only.
+minutes on 15 cores, beside the flow of run18; the commits after it change documents, run records,
+signoff/pending and one helper of the clock scripts (5692a55, which CI's flow does not read; the
+clock report gives run18's figures with it).
 
 To rebuild and sign off the release from a clean checkout:
 
