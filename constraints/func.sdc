@@ -136,10 +136,47 @@ set_false_path -hold -from $reset_inputs
 
 # Scan ports
 # With scan_en at 0 the chains carry no data, but the stitched ports still reach
-# flops, so they get half a core period on each side to stay constrained.
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core_outside -max 470 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 470 $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
+# flops, so they get half a core period on each side to stay constrained. Each
+# port counts from the clock of the flop at its end of the chain: the chains
+# begin in the divided domains, and a scan input timed against clk_core reached
+# its first clk_port flop as a crossing under clk_port's setup uncertainty,
+# whose hold padding at FF then left no room for setup at SS (run18). Before
+# the layout flow stitches the chains the ports reach no flop, and count from
+# clk_core.
+set divided_registers [dict create]
+foreach clock_name {clk_port clk_half} {
+  foreach cell [all_registers -clock $clock_name -cells] {
+    dict set divided_registers [get_full_name $cell] $clock_name
+  }
+}
+proc scan_port_clock {port} {
+  if {[get_property $port direction] eq "input"} {
+    set ends [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set ends [get_fanin -to $port -startpoints_only -flat]
+  }
+  foreach pin $ends {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [dict exists $::divided_registers [get_full_name $cell]]} {
+      return [dict get $::divided_registers [get_full_name $cell]]
+    }
+  }
+  return clk_core
+}
+set scan_ports [dict create]
+foreach port [get_ports {scan_in* scan_out*}] {
+  dict lappend scan_ports [scan_port_clock $port] [get_full_name $port]
+}
+dict for {clock_name names} $scan_ports {
+  set outside [at_mean_arrival $clock_name]
+  set scan_inputs [get_ports $names -filter "direction == input"]
+  set scan_outputs [get_ports $names -filter "direction == output"]
+  if {[llength $scan_inputs] > 0} {
+    set_input_delay {*}$outside -max 470 $scan_inputs
+    set_input_delay {*}$outside -min 0 $scan_inputs
+  }
+  if {[llength $scan_outputs] > 0} {
+    set_output_delay {*}$outside -max 470 $scan_outputs
+    set_output_delay {*}$outside -min 0 $scan_outputs
+  }
+}
