@@ -129,6 +129,66 @@ set port_buffer_cell   BUFx2_ASAP7_75t_L
 set port_buffer_reach_um 10.0
 set port_buffer_far_patterns {^mac[0-9]_ ^ilkn_ ^s_axi_}
 
+# A signal port meets logic where a cell on its net is neither a buffer nor a
+# hold cell
+proc port_meets_logic {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Signal ports that meet logic, by name
+proc ports_meeting_logic {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [port_meets_logic $bterm]} {
+      lappend ports [$bterm getName]
+    }
+  }
+  return $ports
+}
+
+# A port's pin centre, and a port buffer placed there
+proc pin_location {bterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+               [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+}
+
+proc buffer_at_pin {bterm location} {
+  set port [$bterm getName]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    insert_buffer -buffer_cell $::port_buffer_cell -load_pins [get_ports $port] -location $location \
+      -buffer_name port_buffer -net_name port_net
+  } else {
+    insert_buffer -buffer_cell $::port_buffer_cell -net [[$bterm getNet] getName] -location $location \
+      -buffer_name port_buffer -net_name port_net
+  }
+}
+
+# A repair may take a port buffer out, as the clock tree stage's setup repair
+# did on three ports in run18: each port that meets logic gets a buffer at its
+# pin again, ahead of legalization
+proc buffer_bare_ports {} {
+  set ports [ports_meeting_logic]
+  foreach port $ports {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    buffer_at_pin $bterm [pin_location $bterm]
+  }
+  if {[llength [ports_meeting_logic]] > 0} {
+    error "port buffers: [ports_meeting_logic] still meet logic"
+  }
+  return $ports
+}
+
 # Placement: spare cells
 # Every group holds one of each tie cell and this mix: kind, cell, count, and
 # the tie that its inputs take. The mix covers the fixes this logic tends to

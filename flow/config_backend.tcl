@@ -422,3 +422,51 @@ proc backend_timing {corners {handoff 0}} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+
+# Port buffers: the buffer cells that stand first on each signal port's net,
+# the clock pins' buffers aside, which the clock tree stage places. A hold cell
+# that hold repair put between a pin and its port buffer is no port buffer: it
+# is passed over, to the port buffer behind it. Taken for one, it went back to
+# the port buffer cell in the next ECO round, whose hold padding was then lost
+# (67 cells in run13's third round, padded again in its fourth).
+proc port_buffers {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [regexp {^(clk_|scan_clk)} [$bterm getName]]} {
+      continue
+    }
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        if {![is_hold_repair_cell $inst]} {
+          lappend names [$inst getName]
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# A cell that hold repair inserted, by the name that the repair gives it
+proc is_hold_repair_cell {inst} {
+  return [regexp {^hold(_port)?[0-9]+$} [$inst getName]]
+}
+

@@ -641,6 +641,10 @@ tee -quiet -append -file $reports_dir/cts_tree.rpt {report_clock_skew}
 # Timing repair
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_hold $hold_margin_ps
+set bare [buffer_bare_ports]
+if {[llength $bare] > 0} {
+  puts "port buffers: inserted again at [join $bare {, }]"
+}
 detailed_placement
 check_placement
 global_connect

@@ -74,52 +74,8 @@ set setup_options -skip_last_gasp
 # round), and a weak cell at a pin then drives the wire into the block: the slew
 # repair at SS buffered those wires and took back the MAC inputs' hold padding.
 # Port buffers return to the port buffer cell and stay out of hold repair. The
-# clock pins keep the buffers of the clock tree stage.
-# A hold cell that hold repair put between a pin and its port buffer is no port
-# buffer: it is passed over, to the port buffer behind it. Taken for one, it
-# went back to the port buffer cell in the next round, whose hold padding was
-# then lost (67 cells in run13's third round, padded again in its fourth).
-proc port_buffers {} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [regexp {^(clk_|scan_clk)} [$bterm getName]]} {
-      continue
-    }
-    set nets [list $net]
-    set seen [dict create]
-    while {[llength $nets] > 0} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      if {[dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-          continue
-        }
-        if {![is_hold_repair_cell $inst]} {
-          lappend names [$inst getName]
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
-            lappend nets [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return [lsort -unique $names]
-}
-
-# A cell that hold repair inserted, by the name that the repair gives it
-proc is_hold_repair_cell {inst} {
-  return [regexp {^hold(_port)?[0-9]+$} [$inst getName]]
-}
-
+# clock pins keep the buffers of the clock tree stage. After each repair a port
+# that meets logic gets a buffer at its pin again (buffer_bare_ports).
 proc restore_port_buffers {} {
   set master [[ord::get_db] findMaster $::port_buffer_cell]
   set restored 0
@@ -176,6 +132,10 @@ proc eco_repairs {steps} {
     }
     pad_port_hold
     protect_hold_cells
+  }
+  set bare [buffer_bare_ports]
+  if {[llength $bare] > 0} {
+    puts "eco: port buffers inserted again at [join $bare {, }]"
   }
 }
 

@@ -37,36 +37,6 @@ global_placement -incremental {*}$placement_options
 set port_buffer_skip [concat $west_clock_pin $north_clock_pins clk_half_out]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
-# A port's pin centre, and a port buffer placed there
-proc pin_location {bterm} {
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] \
-               [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]]
-}
-
-proc buffer_at_pin {bterm location} {
-  set port [$bterm getName]
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    insert_buffer -buffer_cell $::port_buffer_cell -load_pins [get_ports $port] -location $location \
-      -buffer_name port_buffer -net_name port_net
-  } else {
-    insert_buffer -buffer_cell $::port_buffer_cell -net [[$bterm getNet] getName] -location $location \
-      -buffer_name port_buffer -net_name port_net
-  }
-}
-proc port_meets_logic {bterm} {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![string match BUF* [$master getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
 set unbuffered 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
