@@ -9,7 +9,13 @@
 
 set reorder_block [ord::get_db_block]
 
-# The flop whose SI a net reaches, through port and repair buffers and inverters
+# Port and repair buffers, hold cells, clock buffers and inverters that may
+# stand on a scan net
+proc is_repeater {inst} {
+  return [regexp {^(BUF|HB|CKBUF|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+# The flop whose SI a net reaches, through repeaters
 proc si_load {net} {
   set front [list $net]
   for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
@@ -23,7 +29,7 @@ proc si_load {net} {
           return [$iterm getInst]
         }
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB|CKBUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        if {[is_repeater $inst]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -58,7 +64,7 @@ proc drop_dead_buffers {net} {
   while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     set driver [lindex [$net getITerms] 0]
     set inst [$driver getInst]
-    if {![$driver isOutputSignal] || ![regexp {^(BUF|HB|CKBUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+    if {![$driver isOutputSignal] || ![is_repeater $inst]} {
       return
     }
     set input [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
