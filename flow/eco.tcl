@@ -223,7 +223,9 @@ proc split_clock_net {inst} {
     incr x $sink_x
     incr y $sink_y
   }
-  $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  set centre_x [expr {$x / [llength $moved]}]
+  set centre_y [expr {$y / [llength $moved]}]
+  $twin setLocation $centre_x $centre_y
   $twin setPlacementStatus PLACED
 
   # A stage ahead of the pair gives back the delay of the slow edge
@@ -231,8 +233,7 @@ proc split_clock_net {inst} {
   set driver_pins [get_pins [list $name/[[$input getMTerm] getName] ${name}_twin/[[$input getMTerm] getName]]]
   lassign [$inst getLocation] driver_x driver_y
   set stage [insert_buffer -buffer_cell $::clock_eco_buffer -load_pins $driver_pins \
-    -location [list [expr {($driver_x + $x / [llength $moved]) / 2.0 / $::dbu}] \
-                    [expr {($driver_y + $y / [llength $moved]) / 2.0 / $::dbu}]] \
+    -location [list [expr {($driver_x + $centre_x) / 2.0 / $::dbu}] [expr {($driver_y + $centre_y) / 2.0 / $::dbu}]] \
     -buffer_name clock_landing -net_name clock_landing]
   set stage [get_full_name [get_cells $stage]]
   set_dont_touch [get_cells $stage]
@@ -276,8 +277,9 @@ proc output_net {cell} {
 # Size a clock buffer among the trim cells that keep its own net within the
 # slew limit: the one with the most room on the given nets, else the slowest
 # of them. Returns {kept master, room, least slew as {master slew}}; the kept
-# master is "" where none keeps the limit, and the cell is then left as it was.
-proc size_clock_buffer {cell net_names} {
+# master is "" where none keeps the limit, and the cell is then left as it was,
+# or with the fallback "least", as the cell of least slew.
+proc size_clock_buffer {cell net_names {fallback original}} {
   set inst [$::block findInst [get_full_name $cell]]
   set original [[$inst getMaster] getName]
   set kept ""
@@ -299,7 +301,13 @@ proc size_clock_buffer {cell net_names} {
       set kept_room $room
     }
   }
-  replace_cell $cell [expr {$kept eq "" ? $original : $kept}]
+  if {$kept ne ""} {
+    replace_cell $cell $kept
+  } elseif {$fallback eq "least"} {
+    replace_cell $cell [lindex $least 0]
+  } else {
+    replace_cell $cell $original
+  }
   $inst setDoNotTouch 1
   return [list $kept $kept_room $least]
 }
@@ -330,19 +338,14 @@ proc mend_clock_slew {} {
       puts "eco: clock slew over the limit behind $name, which is no buffer"
       continue
     }
-    lassign [size_clock_buffer $cell [list [output_net $cell]]] kept room least
+    set fallback [expr {$name in $::clock_split_cells ? "least" : "original"}]
+    lassign [size_clock_buffer $cell [list [output_net $cell]] $fallback] kept room least
     if {$kept eq "" && $name ni $::clock_split_cells} {
       lassign [split_clock_net [$::block findInst $name]] moved stage
       lappend ::clock_split_pending $stage $name ${name}_twin
       puts [format "eco: clock slew behind %s, %.1f ps at best, %d of its sinks moved to a twin %s behind %s" \
         $name [lindex $least 1] $moved $original $stage]
       continue
-    }
-    if {$kept eq ""} {
-      set inst [$::block findInst $name]
-      $inst setDoNotTouch 0
-      replace_cell $cell [lindex $least 0]
-      $inst setDoNotTouch 1
     }
     puts [format "eco: clock slew behind %s, %s to %s, %.1f ps%s" $name $original [get_property $cell ref_name] \
       [net_slew $cell] [expr {$room eq "" ? "" : [format ", room %.1f ps" $room]}]]
