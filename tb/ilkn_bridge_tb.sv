@@ -3113,17 +3113,12 @@ module ilkn_bridge_tb;
 
   mac_item first_items [4];
 
-  function automatic longint port_edge_from(longint at_edge);
+  // The first edge at or after at_edge of a divided clock whose next edge is
+  // next_edge, with period core cycles between its edges
+  function automatic longint edge_from(longint next_edge, int period, longint at_edge);
     longint found;
-    found = next_port_edge();
-    while (found < at_edge) found += 4;
-    return found;
-  endfunction
-
-  function automatic longint half_edge_from(longint at_edge);
-    longint found;
-    found = next_half_edge();
-    while (found < at_edge) found += 2;
+    found = next_edge;
+    while (found < at_edge) found += period;
     return found;
   endfunction
 
@@ -3296,8 +3291,8 @@ module ilkn_bridge_tb;
       core_fall_in((trial + 3) % 4);
       core_rise_at(core_fall + trial / 4);
       $display("%s: %s core reset from core_phase %0d at edge %0d", test_name, widths[trial / 4], (trial + 3) % 4, core_fall);
-      first_port = port_edge_from(core_release());
-      first_half = half_edge_from(core_release());
+      first_port = edge_from(next_port_edge(), 4, core_release());
+      first_half = edge_from(next_half_edge(), 2, core_release());
       for (int port = 0; port < 4; port++) begin
         if (end_state[port] != END_DUE) fail($sformatf("mac%0d_tx had no frame open when rst_core_n fell", port));
       end
