@@ -49,6 +49,10 @@ class Netlist:
         for name, master in self.masters.items():
             pins = self.pins[name]
             if REPEATER.match(master):
+                # A repeater whose output is open, such as a spare buffer or
+                # inverter, drives nothing and carries no chain
+                if set(pins) == {"A"}:
+                    continue
                 if set(pins) != {"A", "Y"}:
                     fail(f"repeater {name} ({master}) has pins {sorted(pins)}")
                 self.loads[pins["A"]].append((name, "A"))
