@@ -3,9 +3,8 @@ Runs
 
 One row per run that decided something. Slack is at SS in functional mode with 5% OCV, in ps;
 hold is the worst hold slack at the corner named. Each run has its record beside this file.
-signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run15's
-sign-off run, against which its record check compares later runs. run16 and run18 failed and run17
-was stopped, so none of them renewed it.
+signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run19's
+sign-off run, against which its record check compares later runs.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +268,15 @@ was stopped, so none of them renewed it.
      - not judged
      - 116,191
      - not recorded
+   * - run19 (run19)
+     - efe08e3
+     - clean ``make signoff`` with port buffers put back after each repair and scan ports timed
+       in their own domain: flow passes; own clock check misses the clk_port landing (90.3 ps at
+       SS); **SIGNOFF PASS**; release 1.2
+     - +18.7 (sign-off)
+     - 0
+     - +6.8 at FF (sign-off)
+     - 3 tracks (global)
+     - 0 on 173 windows
+     - 116,537
+     - 18,224
