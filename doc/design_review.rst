@@ -301,3 +301,37 @@ name, and clock checks by the clock scripts.
      - Fixed: every sop reaches the ingress buffer, a dropped frame's marked as a cut, which ends
        the open frame as a forwarded sop does and is then discarded uncounted.
      - overflow (dropped-sop phase)
+   * - I-17
+     - The clock tree stage's setup repair removed buffers that stood on port nets, the repair
+       buffers that the port buffer step had taken for port buffers among them, so
+       ``mac1_rx_data[118]``, ``rst_half_n`` and ``rst_port_n`` met logic with no buffer, which
+       sign-off's electrical check failed (run18).
+     - medium
+     - Fixed in the flow: after the clock tree stage's repair and after every repair of an ECO
+       round, each port that meets logic gets a buffer at its pin again, ahead of legalization,
+       and the stage stops if a port still meets logic (run19: the three ports, at the clock tree
+       stage).
+     - sign-off electrical (port buffers)
+   * - I-18
+     - In functional mode the scan inputs counted from the mean clk_core sink, while chains 0 to
+       3 begin on clk_port flops. The first hop of each was a core-to-port crossing under
+       clk_port's 113 ps setup uncertainty, and the five hold cells that hold repair put on it at
+       FF added 357 ps to the path at SS: ``scan_in[2]`` missed setup by 11.8 ps at sign-off (run18).
+     - medium
+     - Fixed in the constraints: each scan port counts from the mean sink of the clock of the
+       flop that it feeds or that drives it, with the same 470 ps budgets (run19: setup and hold
+       met in both modes at SS, TT and FF).
+     - sign-off slack and sdc
+   * - I-19
+     - The clk_port sinks land up to 90.3 ps after the core sinks that they exchange data with at
+       SS, against 80 ps (run19, over every pair). The mean clk_port sink arrives 86.3 ps after
+       the mean core sink: the divider, its inverter and the clock mux take about 120 ps ahead of
+       the clk_port tree's root, which the shallower divided tree does not win back, and the core
+       insertion limit leaves the core leaves feeding the port transmit registers too little room
+       to move later.
+     - medium
+     - Open (signoff/pending). The clock round delays core sinks within the core limit; a trial
+       that lifted the latest clk_port clock gates one level up their tree left 88.7 ps, with the
+       worst pair moved to port receive (runs/run19.rst). Bringing the whole clk_port tree
+       earlier needs a shallower divided path at the clock tree stage.
+     - clock scripts at SS and FF
