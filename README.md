@@ -46,7 +46,7 @@ hold in both modes at SS, TT and FF.
 
 ## Releases
 
-Version 1.2 is tag `v1.2`, signed off in run19 (runs/run19.rst): `make signoff` on a fresh
+Version 1.2 is commit 3f44325 (tag `v1.2`), signed off in run19 (runs/run19.rst): `make signoff` on a fresh
 clone of commit efe08e3, into an empty build folder, gave SIGNOFF PASS. The commits from there to
 the tag change the scan chain trace of the project's own shift check (e706060), which passed on
 run19's build folder at that commit, and documents and run records only. Its hand-off views were
