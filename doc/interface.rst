@@ -257,9 +257,13 @@ channel 16 + k. 1 means stop.
 gives the XOFF bits of channels 0 to 15 (page 0) or 16 to 31 (page 1). They hold until the next
 valid update of that page, and are 0 after a core reset. While a channel's bit is 1, no new burst
 of that channel starts on the transmit bus, and a burst already started is completed. The merge
-grants bursts early and holds the grants, so at ``STAGE_DEPTH`` 2 a burst of the channel can still
-appear on the bus up to 21 cycles of ``clk_core`` after the edge that samples the bit. Each cycle
-with ``ilkn_tx_ready`` low in that time adds up to 3 cycles.
+grants bursts early and holds the grants, so a burst of the channel can still appear on the bus up
+to 24, 21 and 19 cycles of ``clk_core`` after the edge that samples the bit at ``STAGE_DEPTH`` 1, 2
+and 3. It can appear one cycle later where its first word is the end of its frame and holds at most
+16 bytes. At ``STAGE_DEPTH`` 1 and 2, up to 3 cycles more apply where a sop inside an open frame, or
+the first sop after a port reset, aborts a frame whose stored words have all been sent (the one-byte
+end word of "Aborted frames"). Each cycle with ``ilkn_tx_ready`` low in that time adds up to 3
+cycles, at every depth.
 
 **PFC to the MACs.** For each channel with ``CHAN_CTRL.lossless`` = 1, the ingress fill of its
 region sets XOFF when it reaches ``IN_LEVELS.high`` and clears it when it falls below
@@ -462,8 +466,8 @@ Resets
 lost, and the registers and counters return to their reset values. The Interlaken transmit bus
 drives no valid segment and the receive bus is ignored. A frame that a MAC is sending is dropped
 from that word on, and the port accepts again from the next sop after the core domain leaves
-reset: a sop sampled at a ``clk_port_out`` edge from the third ``clk_core`` edge after the pin rises
-on, and after a short pulse also no earlier than the fifth after it fell, is taken, and one sampled
+reset: a sop sampled at a ``clk_port_out`` edge from the fourth ``clk_core`` edge after the pin rises
+on, and after a short pulse also no earlier than the sixth after it fell, is taken, and one sampled
 earlier is dropped. A frame that a port was sending to its MAC is ended at once by one word with
 eop, empty 31 and ``tx_error`` = 1, or, where the MAC holds ready low, by that word right after the
 held word is taken. The port then sends nothing more until the core domain leaves reset. The AXI
