@@ -43,6 +43,7 @@ set clock_hub_unit     u_clock_reset
 set divider_patterns   {u_clock_reset.half_q* u_clock_reset.port_q*}
 set divider_sync_pattern u_clock_reset.u_divider_sync.*
 set hub_spread_um      3.0
+set clock_mux_cell     AO22x2_ASAP7_75t_SL
 set trunk_ndr          clock_trunk
 set trunk_ndr_layers   M4:M7
 

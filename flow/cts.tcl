@@ -13,13 +13,6 @@ read_db $results_dir/3_place.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set ::clock_tree_built 0
-read_sdc $sdc_file
-source $rc_script
-set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
 proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
@@ -53,6 +46,70 @@ foreach pin [get_pins -of_objects $scan_clock_net -filter "direction == input"] 
 if {[llength $muxes] != 3} {
   error "expected three clock muxes on scan_clk, found $muxes"
 }
+
+# Clock muxes as AO22
+# Synthesis forms each mux as a hazard-free OA222, (select_n | scan)
+# (select | clock) (scan | clock), in which the clock passes two series stacks.
+# The select is static, so an AO22 of the same function, clock and select_n or
+# scan and select, serves. It takes the OA222's name and nets, before the
+# constraints name its output as a clock root.
+proc mux_as_ao22 {name scan_net} {
+  set old [$::block findInst $name]
+  if {![string match OA222* [[$old getMaster] getName]]} {
+    error "clock mux $name is a [[$old getMaster] getName], not an OA222"
+  }
+  set groups {}
+  set uses [dict create]
+  foreach group {A B C} {
+    set pair [list [[$old findITerm ${group}1] getNet] [[$old findITerm ${group}2] getNet]]
+    lappend groups $pair
+    foreach net $pair {
+      dict incr uses $net
+    }
+  }
+  set clock_net ""
+  dict for {net count} $uses {
+    if {$count == 2 && $net ne $scan_net} {
+      set clock_net $net
+    }
+  }
+  foreach pair $groups {
+    lassign $pair first second
+    set other [expr {$first eq $scan_net || $first eq $clock_net ? $second : $first}]
+    if {$scan_net in $pair && $clock_net ni $pair} {
+      set select_n $other
+    } elseif {$clock_net in $pair && $scan_net ni $pair} {
+      set select $other
+    }
+  }
+  if {$clock_net eq "" || ![info exists select] || ![info exists select_n]} {
+    error "clock mux $name does not have the OA222 mux form"
+  }
+
+  set location [$old getLocation]
+  set output [[$old findITerm Y] getNet]
+  odb::dbInst_destroy $old
+  set new [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_mux_cell] $name]
+  $new setLocation {*}$location
+  $new setPlacementStatus PLACED
+  foreach {pin net} [list A1 $clock_net A2 $select_n B1 $scan_net B2 $select Y $output] {
+    [$new findITerm $pin] connect $net
+  }
+}
+
+set scan_mux_input [$block findNet [get_full_name $scan_clock_net]]
+foreach name $muxes {
+  mux_as_ao22 $name $scan_mux_input
+}
+
+# Constraints
+set ::clock_tree_built 0
+read_sdc $sdc_file
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
 set dividers [divider_cells]
 if {[llength $dividers] != 2} {
   error "expected two divider flops, found $dividers"
