@@ -330,8 +330,9 @@ name, and clock checks by the clock scripts.
        insertion limit leaves the core leaves feeding the port transmit registers too little room
        to move later.
      - medium
-     - Open (signoff/pending). The clock round delays core sinks within the core limit; a trial
-       that lifted the latest clk_port clock gates one level up their tree left 88.7 ps, with the
-       worst pair moved to port receive (runs/run19.rst). Bringing the whole clk_port tree
-       earlier needs a shallower divided path at the clock tree stage.
+     - Fixed in the flow: synthesis forms each clock mux as a hazard-free OA222, whose clock
+       input passes two series stacks, and the clock tree stage now replaces the three with AO22
+       cells of the same function (core mux 44 ps against 60 ps, port mux 33 ps against 42 ps at
+       SS). run20 lands clk_port sinks up to +67.4 ps and clk_half sinks up to +64.9 ps after
+       their core partners at SS, with clk_port insertion at 388.1 ps against 415.7 ps.
      - clock scripts at SS and FF

@@ -596,10 +596,14 @@ divided sinks against the core sinks they        80 ps     0 to 40 ps later
 exchange data with
 ================================================ ========= ===================================
 
-The clk_port tree cannot be made shallow enough. The divider flop, its inverter and the clock mux
-cost about 120 ps at SS before its first buffer, and the tree spans the whole width of the die,
-so it is only about 30 ps shallower than the core tree (run19). The flow therefore adds a small delay at the core root and one stage on the leaf nets
-of the core registers that exchange data with the divided domains, within the insertion limit.
+The library has no mux cell, and synthesis forms each clock mux as a hazard-free OA222, in which
+the clock passes two series stacks (60 ps on the core mux and 42 ps on the port mux at SS in
+run19). The select is static, so the clock tree stage puts an AO22 of the same function in each
+one's place (44 and 33 ps in run20). Even so, the divider flop, its inverter and the port mux
+cost about 100 ps at SS before the first buffer of the clk_port tree, and that tree spans the
+whole width of the die, so it cannot be made shallow enough. The flow therefore adds a small
+delay at the core root and one stage on the leaf nets of the core registers that exchange data
+with the divided domains, within the insertion limit.
 The leaf stages are added net by net, so that leaves that start early climb furthest. This
 departs from the plan of no matched delay. A leaf net can hold an early crossing register beside
 a later one, so the stage alone leaves some registers early. The first ECO round therefore
@@ -611,17 +615,18 @@ whole fan-in cone, not the other end of its worst path alone, since a register t
 whole bus (an egress valid bit into 256 MAC data bits) is then paired with every bit. A stage moves a net by 15 to 20 ps, more than the window
 between the two targets on many leaf nets, so the round then resizes the driver of each leaf net
 of crossing registers that lies outside its window, kept 12 ps inside both targets, and takes a
-stage off one that stays late with the fastest driver. In run19 the core insertion is 345.0 ps
-and the clk_port landing +90.3 ps at SS over every pair, which misses the 80 ps target on the
-leaf nets that no stage or driver brings into their window (signoff/pending; "Integration of
+stage off one that stays late with the fastest driver. In run20 the core insertion is 343.5 ps
+and the clk_port landing +67.4 ps at SS over every pair. With the OA222 muxes, run19 landed
+clk_port sinks up to +90.3 ps after their core partners, past the 80 ps target ("Integration of
 ilkn_bridge", "Clocks").
 
 Two more delays keep hold repair small. Buffers at the ``clk_port_out`` pin hold it back towards
 the mean clk_port sink, since the MAC inputs are timed from that pin and would otherwise each need
 a chain of hold buffers. Hold is timed at FF, where the pin's buffers are faster against the tree
 than at SS, so the clock tree stage and the first ECO round aim the pin 20 ps after the mean sink
-at SS, within the divided insertion limit less 10 ps (run19: 11.5 ps before the mean at SS and
-32.8 ps before it at FF on the routed layout, where the insertion limit binds). In shift, the half and port muxes pass scan_clk
+at SS, within the divided insertion limit less 10 ps, which binds. The clock tree stage sets the
+pin on placement parasitics, which read the clk_port sinks later than the routed extraction, so
+in run20 the pin arrives 31.4 ps after the mean sink at SS and 6.8 ps before it at FF. In shift, the half and port muxes pass scan_clk
 straight on, without the core mux, divider and inverter ahead of them in functional mode. Buffers
 on their scan_clk inputs make up that delay, so that the clk_port sinks land against the core
 sinks in shift as they do in functional mode (+83 ps against +82 ps at the clock tree stage of
@@ -727,8 +732,8 @@ STAGE_DEPTH   synthesized cells       placed cells                    workload l
 The synthesized counts are of commit 928ab34, and the area cut was measured at depth 2 only
 (see the run records "Synthesis at each staging depth" and "First full synthesis and the area
 cut"). The netlist of the area cut with the RTL mends (93,245 cells) was placed at 104,317 cells
-with scan, port buffers and spare cells, and routed at 116,537 cells in run19, 11,974 of them
-hold cells and 1,022 spare cells (runs/run19.rst gives what each step adds). The first route, on the older 122,264-cell netlist, grew to 152,600
+with scan, port buffers and spare cells, and routed at 113,369 cells in run20, 9,053 of them
+hold cells and 1,022 spare cells (runs/run20.rst gives what each step adds). The first route, on the older 122,264-cell netlist, grew to 152,600
 cells.
 
 The planned size is corrected. The block is about 93,000 synthesized cells, against the 55,000

@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slack is at SS in functional mode with 5% OCV, in ps;
 hold is the worst hold slack at the corner named. Each run has its record beside this file.
-signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run19's
+signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run20's
 sign-off run, against which its record check compares later runs.
 
 .. list-table::
@@ -280,3 +280,14 @@ sign-off run, against which its record check compares later runs.
      - 0 on 173 windows
      - 116,537
      - 18,224
+   * - run20 (run20)
+     - da96438
+     - clean ``make signoff`` with the three clock muxes as AO22 cells: flow and every own check
+       pass, clk_port landing +67.4 ps at SS; **SIGNOFF PASS**; release 1.3
+     - +27.8 (sign-off)
+     - 0
+     - +5.8 at FF (sign-off)
+     - 1 track (global)
+     - 0 on 173 windows
+     - 113,369
+     - 18,044
