@@ -42,7 +42,7 @@ at its end of the chain (I-18).
 
 ## Releases
 
-Version 1.3 is commit RELEASE_COMMIT (tag `v1.3`), signed off in run20 (runs/run20.rst): `make signoff`
+Version 1.3 is commit 43ee614 (tag `v1.3`), signed off in run20 (runs/run20.rst): `make signoff`
 on a fresh clone of commit da96438, into an empty build folder, gave SIGNOFF PASS, and every own
 check passed. The commits from there to the tag change documents and run records only. Its
 hand-off views were built by `make views check-views` from a build folder whose DEFs are run20's
