@@ -183,8 +183,9 @@ proc buffer_bare_ports {} {
     set bterm [[ord::get_db_block] findBTerm $port]
     buffer_at_pin $bterm [pin_location $bterm]
   }
-  if {[llength [ports_meeting_logic]] > 0} {
-    error "port buffers: [ports_meeting_logic] still meet logic"
+  set bare [ports_meeting_logic]
+  if {[llength $bare] > 0} {
+    error "port buffers: $bare still meet logic"
   }
   return $ports
 }
