@@ -119,6 +119,19 @@ proc scan_excluded_inst {name} {
   return 0
 }
 
+# Cells that repair may put on a scan net: port and repair buffers, hold cells,
+# clock buffers and inverters
+proc repeater_kind {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB|CKBUF)} $master]} {
+    return buffer
+  }
+  if {[regexp {^(INV|CKINV)} $master]} {
+    return inverter
+  }
+  return none
+}
+
 # Placement
 set signal_layers      M2-M7
 set clock_layers       M4-M7
@@ -129,6 +142,11 @@ set port_buffer_cell   BUFx2_ASAP7_75t_L
 set port_buffer_reach_um 10.0
 set port_buffer_far_patterns {^mac[0-9]_ ^ilkn_ ^s_axi_}
 
+# Buffers and hold cells, which may stand between a pin and its logic
+proc is_port_buffer_cell {master_name} {
+  return [regexp {^(BUF|HB)} $master_name]
+}
+
 # A signal port meets logic where a cell on its net is neither a buffer nor a
 # hold cell
 proc port_meets_logic {bterm} {
@@ -137,7 +155,7 @@ proc port_meets_logic {bterm} {
     return 0
   }
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+    if {![is_port_buffer_cell [[[$iterm getInst] getMaster] getName]]} {
       return 1
     }
   }

@@ -447,7 +447,7 @@ proc port_buffers {} {
       dict set seen [$net getName] 1
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        if {![is_port_buffer_cell [[$inst getMaster] getName]]} {
           continue
         }
         if {![is_hold_repair_cell $inst]} {

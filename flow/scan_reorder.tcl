@@ -9,12 +9,6 @@
 
 set reorder_block [ord::get_db_block]
 
-# Port and repair buffers, hold cells, clock buffers and inverters that may
-# stand on a scan net
-proc is_repeater {inst} {
-  return [regexp {^(BUF|HB|CKBUF|INV|CKINV)} [[$inst getMaster] getName]]
-}
-
 # The flop whose SI a net reaches, through repeaters
 proc si_load {net} {
   set front [list $net]
@@ -29,7 +23,7 @@ proc si_load {net} {
           return [$iterm getInst]
         }
         set inst [$iterm getInst]
-        if {[is_repeater $inst]} {
+        if {[repeater_kind $inst] ne "none"} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -64,7 +58,7 @@ proc drop_dead_buffers {net} {
   while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     set driver [lindex [$net getITerms] 0]
     set inst [$driver getInst]
-    if {![$driver isOutputSignal] || ![is_repeater $inst]} {
+    if {![$driver isOutputSignal] || [repeater_kind $inst] eq "none"} {
       return
     }
     set input [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]

@@ -361,17 +361,6 @@ if {$stage ne "floorplan"} {
 # Scan chains
 # Repair may buffer scan nets, also with pairs of inverters and with clock
 # buffers and inverters, so loads are followed through them with their polarity.
-proc repeater_kind {inst} {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(BUF|HB|CKBUF)} $master]} {
-    return buffer
-  }
-  if {[regexp {^(INV|CKINV)} $master]} {
-    return inverter
-  }
-  return none
-}
-
 proc sinks_through_repeaters {net {inverted 0}} {
   set sinks {}
   foreach iterm [$net getITerms] {
