@@ -162,11 +162,11 @@ proc port_meets_logic {bterm} {
   return 0
 }
 
-# Signal ports that meet logic, by name
-proc ports_meeting_logic {} {
+# Signal ports that meet logic, by name, less those in skip
+proc ports_meeting_logic {{skip {}}} {
   set ports {}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && [port_meets_logic $bterm]} {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $skip && [port_meets_logic $bterm]} {
       lappend ports [$bterm getName]
     }
   }
@@ -194,14 +194,15 @@ proc buffer_at_pin {bterm location} {
 
 # A repair may take a port buffer out, as the clock tree stage's setup repair
 # did on three ports in run18: each port that meets logic gets a buffer at its
-# pin again, ahead of legalization
-proc buffer_bare_ports {} {
-  set ports [ports_meeting_logic]
+# pin again, ahead of legalization. Placement also gives the first port buffers
+# this way, with the clock pins skipped.
+proc buffer_bare_ports {{skip {}}} {
+  set ports [ports_meeting_logic $skip]
   foreach port $ports {
     set bterm [[ord::get_db_block] findBTerm $port]
     buffer_at_pin $bterm [pin_location $bterm]
   }
-  set bare [ports_meeting_logic]
+  set bare [ports_meeting_logic $skip]
   if {[llength $bare] > 0} {
     error "port buffers: $bare still meet logic"
   }

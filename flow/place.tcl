@@ -31,27 +31,11 @@ global_placement -incremental {*}$placement_options
 # Port buffers
 # Every signal port meets one buffer of its own, placed at the pin, so that the
 # block's pins see a known cell. buffer_ports leaves out the clocks and the
-# inputs held by case analysis; those get one by insert_buffer. The west clock
-# pin gets the trunk's first buffer at the clock tree stage, and the forwarded
-# clock pins get their repeaters there.
-set port_buffer_skip [concat $west_clock_pin $north_clock_pins clk_half_out]
+# inputs held by case analysis; those get one from buffer_bare_ports. The west
+# clock pin gets the trunk's first buffer at the clock tree stage, and the
+# forwarded clock pins get their repeaters there.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
-
-set unbuffered 0
-foreach bterm [$block getBTerms] {
-  set port [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || $port in $port_buffer_skip || ![port_meets_logic $bterm]} {
-    continue
-  }
-  buffer_at_pin $bterm [pin_location $bterm]
-  if {[port_meets_logic $bterm]} {
-    incr unbuffered
-    puts "port buffers: $port still meets logic"
-  }
-}
-if {$unbuffered > 0} {
-  error "port buffers: $unbuffered ports still meet logic"
-}
+buffer_bare_ports [concat $west_clock_pin $north_clock_pins clk_half_out]
 
 # Repair and legalize
 # The divider flops are clock sources, so repair must not clone or resize them.
