@@ -143,12 +143,10 @@ set_false_path -hold -from $reset_inputs
 # whose hold padding at FF then left no room for setup at SS (run18). Before
 # the layout flow stitches the chains the ports reach no flop, and count from
 # clk_core.
-set divided_registers [dict create]
-foreach clock_name {clk_port clk_half} {
-  foreach cell [all_registers -clock $clock_name -cells] {
-    dict set divided_registers [get_full_name $cell] $clock_name
-  }
-}
+
+# The end flop is looked up among the registers of each divided clock. Asking
+# its clock pin for its clocks instead makes the timer propagate every clock
+# arrival first, which took 10 to 22 s more at SS on the final layout.
 proc scan_port_clock {port} {
   if {[get_property $port direction] eq "input"} {
     set ends [get_fanout -from $port -endpoints_only -flat]
@@ -157,8 +155,13 @@ proc scan_port_clock {port} {
   }
   foreach pin $ends {
     set cell [get_cells -quiet -of_objects $pin]
-    if {$cell ne "" && [dict exists $::divided_registers [get_full_name $cell]]} {
-      return [dict get $::divided_registers [get_full_name $cell]]
+    if {$cell eq ""} {
+      continue
+    }
+    foreach clock_name {clk_half clk_port} {
+      if {$cell in [all_registers -clock $clock_name -cells]} {
+        return $clock_name
+      }
     }
   }
   return clk_core
