@@ -95,7 +95,14 @@ set_load 5 [all_outputs]
 set_load 20 [get_ports {clk_half_out clk_port_out}]
 
 # Port budgets
+# Every clock's mean arrival is measured here, ahead of the port delays and the
+# reset exceptions. A measurement taken after such a change times the whole
+# layout again, which took about 25 s at SS on the final layout.
 source /opt/signoff/sdc.tcl
+set clock_outside [dict create]
+foreach clock_name {clk_core clk_half clk_port} {
+  dict set clock_outside $clock_name [at_mean_arrival $clock_name]
+}
 
 # MAC buses, timed at the forwarded clock pin
 set mac_inputs [get_ports -filter "direction == input" mac*]
@@ -108,7 +115,7 @@ set_output_delay -clock clk_port_out -min 0 $mac_outputs
 # Interlaken buses
 set ilkn_inputs [get_ports -filter "direction == input" ilkn_*]
 set ilkn_outputs [get_ports -filter "direction == output" ilkn_*]
-set core_outside [at_mean_arrival clk_core]
+set core_outside [dict get $clock_outside clk_core]
 set_input_delay {*}$core_outside -max 380 $ilkn_inputs
 set_input_delay {*}$core_outside -min 0 $ilkn_inputs
 set_output_delay {*}$core_outside -max 380 $ilkn_outputs
@@ -117,7 +124,7 @@ set_output_delay {*}$core_outside -min 0 $ilkn_outputs
 # AXI4-Lite slave
 set axi_inputs [get_ports -filter "direction == input" s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set half_outside [at_mean_arrival clk_half]
+set half_outside [dict get $clock_outside clk_half]
 set_input_delay {*}$half_outside -max 1030 $axi_inputs
 set_input_delay {*}$half_outside -min 0 $axi_inputs
 set_output_delay {*}$half_outside -max 1030 $axi_outputs
@@ -171,7 +178,7 @@ foreach port [get_ports {scan_in* scan_out*}] {
   dict lappend scan_ports [scan_port_clock $port] [get_full_name $port]
 }
 dict for {clock_name names} $scan_ports {
-  set outside [at_mean_arrival $clock_name]
+  set outside [dict get $clock_outside $clock_name]
   set scan_inputs [get_ports $names -filter "direction == input"]
   set scan_outputs [get_ports $names -filter "direction == output"]
   if {[llength $scan_inputs] > 0} {
