@@ -95,7 +95,14 @@ set_load 5 [all_outputs]
 set_load 20 [get_ports {clk_half_out clk_port_out}]
 
 # Port budgets
+# Every clock's mean arrival is measured here, ahead of the port delays and the
+# reset exceptions. A measurement taken after such a change times the whole
+# layout again, which took about 25 s at SS on the final layout.
 source /opt/signoff/sdc.tcl
+set clock_outside [dict create]
+foreach clock_name {clk_core clk_half clk_port} {
+  dict set clock_outside $clock_name [at_mean_arrival $clock_name]
+}
 
 # MAC buses, timed at the forwarded clock pin
 set mac_inputs [get_ports -filter "direction == input" mac*]
@@ -108,7 +115,7 @@ set_output_delay -clock clk_port_out -min 0 $mac_outputs
 # Interlaken buses
 set ilkn_inputs [get_ports -filter "direction == input" ilkn_*]
 set ilkn_outputs [get_ports -filter "direction == output" ilkn_*]
-set core_outside [at_mean_arrival clk_core]
+set core_outside [dict get $clock_outside clk_core]
 set_input_delay {*}$core_outside -max 380 $ilkn_inputs
 set_input_delay {*}$core_outside -min 0 $ilkn_inputs
 set_output_delay {*}$core_outside -max 380 $ilkn_outputs
@@ -117,7 +124,7 @@ set_output_delay {*}$core_outside -min 0 $ilkn_outputs
 # AXI4-Lite slave
 set axi_inputs [get_ports -filter "direction == input" s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set half_outside [at_mean_arrival clk_half]
+set half_outside [dict get $clock_outside clk_half]
 set_input_delay {*}$half_outside -max 1030 $axi_inputs
 set_input_delay {*}$half_outside -min 0 $axi_inputs
 set_output_delay {*}$half_outside -max 1030 $axi_outputs
@@ -143,12 +150,10 @@ set_false_path -hold -from $reset_inputs
 # whose hold padding at FF then left no room for setup at SS (run18). Before
 # the layout flow stitches the chains the ports reach no flop, and count from
 # clk_core.
-set divided_registers [dict create]
-foreach clock_name {clk_port clk_half} {
-  foreach cell [all_registers -clock $clock_name -cells] {
-    dict set divided_registers [get_full_name $cell] $clock_name
-  }
-}
+
+# The end flop is looked up among the registers of each divided clock. Asking
+# its clock pin for its clocks instead makes the timer propagate every clock
+# arrival first, which took 10 to 22 s more at SS on the final layout.
 proc scan_port_clock {port} {
   if {[get_property $port direction] eq "input"} {
     set ends [get_fanout -from $port -endpoints_only -flat]
@@ -157,8 +162,13 @@ proc scan_port_clock {port} {
   }
   foreach pin $ends {
     set cell [get_cells -quiet -of_objects $pin]
-    if {$cell ne "" && [dict exists $::divided_registers [get_full_name $cell]]} {
-      return [dict get $::divided_registers [get_full_name $cell]]
+    if {$cell eq ""} {
+      continue
+    }
+    foreach clock_name {clk_half clk_port} {
+      if {$cell in [all_registers -clock $clock_name -cells]} {
+        return $clock_name
+      }
     }
   }
   return clk_core
@@ -168,7 +178,7 @@ foreach port [get_ports {scan_in* scan_out*}] {
   dict lappend scan_ports [scan_port_clock $port] [get_full_name $port]
 }
 dict for {clock_name names} $scan_ports {
-  set outside [at_mean_arrival $clock_name]
+  set outside [dict get $clock_outside $clock_name]
   set scan_inputs [get_ports $names -filter "direction == input"]
   set scan_outputs [get_ports $names -filter "direction == output"]
   if {[llength $scan_inputs] > 0} {

@@ -119,6 +119,19 @@ proc scan_excluded_inst {name} {
   return 0
 }
 
+# Cells that repair may put on a scan net: port and repair buffers, hold cells,
+# clock buffers and inverters
+proc repeater_kind {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB|CKBUF)} $master]} {
+    return buffer
+  }
+  if {[regexp {^(INV|CKINV)} $master]} {
+    return inverter
+  }
+  return none
+}
+
 # Placement
 set signal_layers      M2-M7
 set clock_layers       M4-M7
@@ -129,6 +142,11 @@ set port_buffer_cell   BUFx2_ASAP7_75t_L
 set port_buffer_reach_um 10.0
 set port_buffer_far_patterns {^mac[0-9]_ ^ilkn_ ^s_axi_}
 
+# Buffers and hold cells, which may stand between a pin and its logic
+proc is_port_buffer_cell {master_name} {
+  return [regexp {^(BUF|HB)} $master_name]
+}
+
 # A signal port meets logic where a cell on its net is neither a buffer nor a
 # hold cell
 proc port_meets_logic {bterm} {
@@ -137,18 +155,18 @@ proc port_meets_logic {bterm} {
     return 0
   }
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+    if {![is_port_buffer_cell [[[$iterm getInst] getMaster] getName]]} {
       return 1
     }
   }
   return 0
 }
 
-# Signal ports that meet logic, by name
-proc ports_meeting_logic {} {
+# Signal ports that meet logic, by name, less those in skip
+proc ports_meeting_logic {{skip {}}} {
   set ports {}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && [port_meets_logic $bterm]} {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $skip && [port_meets_logic $bterm]} {
       lappend ports [$bterm getName]
     }
   }
@@ -176,15 +194,17 @@ proc buffer_at_pin {bterm location} {
 
 # A repair may take a port buffer out, as the clock tree stage's setup repair
 # did on three ports in run18: each port that meets logic gets a buffer at its
-# pin again, ahead of legalization
-proc buffer_bare_ports {} {
-  set ports [ports_meeting_logic]
+# pin again, ahead of legalization. Placement also gives the first port buffers
+# this way, with the clock pins skipped.
+proc buffer_bare_ports {{skip {}}} {
+  set ports [ports_meeting_logic $skip]
   foreach port $ports {
     set bterm [[ord::get_db_block] findBTerm $port]
     buffer_at_pin $bterm [pin_location $bterm]
   }
-  if {[llength [ports_meeting_logic]] > 0} {
-    error "port buffers: [ports_meeting_logic] still meet logic"
+  set bare [ports_meeting_logic $skip]
+  if {[llength $bare] > 0} {
+    error "port buffers: $bare still meet logic"
   }
   return $ports
 }
