@@ -46,7 +46,9 @@ Version 1.3 is commit 43ee614 (tag `v1.3`), signed off in run20 (runs/run20.rst)
 on a fresh clone of commit da96438, into an empty build folder, gave SIGNOFF PASS, and every own
 check passed. The commits from there to the tag change documents and run records only. Its
 hand-off views were built by `make views check-views` from a build folder whose DEFs are run20's
-byte for byte, and the check passed. Version 1.2 is commit 3f44325 (tag `v1.2`, run19), version
+byte for byte, and the check passed. After the tag, main also holds clean-ups of the flow and
+constraints (commit 0689f07): a flow of that commit from a fresh clone gave run20's placed, clock
+tree, routed, ECO and final DEFs byte for byte. Version 1.2 is commit 3f44325 (tag `v1.2`, run19), version
 1.1 commit e100847 (tag `v1.1`, run15) and version 1.0 commit b1b85ea (tag `v1.0`, run13). Each
 stays buildable from its tag. [doc/integration.rst](doc/integration.rst) describes release 1.3.
 
