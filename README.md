@@ -133,9 +133,8 @@ The test command, which CI runs on a clean checkout, is
 It runs `make ci`: the sign-off command's function checks (lock, design, bench, coverage,
 mutants), synthesis, the flow through placement with its floorplan check, equivalence of the
 placed netlist with the RTL, the early sign-off run of the placed layout and the four-state
-reset check. A trial of it on a clean clone of commit e706060 with an empty HOME passed in 13
-minutes (758 s) on 15 cores, after run19's sign-off run; the commits after it change documents
-and run records only.
+reset check. A trial of it on a clean clone of commit 953cfd1 with an empty HOME passed in 12 minutes
+(731 s) on 15 cores; the commits after it change documents only.
 
 To rebuild and sign off the release from a clean checkout:
 
