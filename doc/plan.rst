@@ -717,8 +717,9 @@ whose read side is depleted overflows. Depth 2 is the smallest depth that absorb
 burst from any state (see "Full-rate runs on the egress memory"). The depth does not cost line
 rate. Both directions carry the line rate of all four ports at every depth. With all four MACs
 presenting a word in every port cycle of long frames, which is more than line rate, the Interlaken
-transmit bus still carries one word a core cycle at depths 2 and 3, but about 0.8 at depth 1. There
-the writes of arriving words leave bubbles in the bursts, and lossy regions may then abort frames.
+transmit bus still carries one word a core cycle at depth 3, but about 0.95 at depth 2 and about 0.8
+at depth 1. There the writes of arriving words leave bubbles in the bursts, and lossy regions may
+then abort frames.
 Idle cycles between frames on a MAC transmit bus are free.
 
 ============= ======================= =============================== ==================
