@@ -209,6 +209,64 @@ proc buffer_bare_ports {{skip {}}} {
   return $ports
 }
 
+# A data port whose cells are not all buffers within reach of its pin gets one
+# at the pin. A pin that drives the long wire itself loses hold in the hand-off
+# models, which are timed without the input driver (up to 20 ps in run15). The
+# clock, test and scan pins keep their cells, since the constraints look for
+# each clock mux within five cells of test_mode.
+proc port_needs_buffer {bterm location {reach_um ""}} {
+  if {$reach_um eq ""} {
+    set reach_um $::port_buffer_reach_um
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $location pin_x pin_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![is_port_buffer_cell [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set box [$inst getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach_um} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A stage that legalizes after the insertion passes a shorter reach, so that
+# the move of a buffer just within reach cannot take it beyond
+proc buffer_far_ports {{reach_um ""}} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"
+        || ![regexp [join $::port_buffer_far_patterns |] $port]} {
+      continue
+    }
+    set location [pin_location $bterm]
+    if {[port_needs_buffer $bterm $location $reach_um]} {
+      buffer_at_pin $bterm $location
+      lappend ports $port
+    }
+  }
+  set far [lmap port $ports {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {![port_needs_buffer $bterm [pin_location $bterm] $reach_um]} continue
+    set port
+  }]
+  puts "port buffers: [llength $ports] inserted at far pins"
+  if {[llength $far] > 0} {
+    error "port buffers: $far still without a buffer at their pins"
+  }
+  return $ports
+}
+
 # Placement: spare cells
 # Every group holds one of each tie cell and this mix: kind, cell, count, and
 # the tie that its inputs take. The mix covers the fixes this logic tends to

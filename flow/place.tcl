@@ -63,54 +63,8 @@ foreach inst [$block getInsts] {
 # Buffers at far pins
 # buffer_ports passes over a port whose only cell is already a buffer, and
 # timing-driven placement puts repeaters on the long pin nets, up to 85 um from
-# the pin (152 of MAC2's receive pins in run15). Such a pin drove the wire
-# itself, where the hand-off models, timed without the input driver, lost up to
-# 20 ps of hold. A data port whose cells are not all buffers within reach of
-# the pin gets one at the pin. The clock, test and scan pins keep theirs: the
-# constraints look for each clock mux within five cells of test_mode.
-proc port_needs_buffer {bterm location} {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  lassign $location pin_x pin_y
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return 1
-    }
-    set box [$inst getBBox]
-    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}]
-    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]
-    if {abs($x - $pin_x) + abs($y - $pin_y) > $::port_buffer_reach_um} {
-      return 1
-    }
-  }
-  return 0
-}
-set inserted 0
-set unbuffered 0
-foreach bterm [$block getBTerms] {
-  set port [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"
-      || ![regexp [join $port_buffer_far_patterns |] $port]} {
-    continue
-  }
-  set location [pin_location $bterm]
-  if {![port_needs_buffer $bterm $location]} {
-    continue
-  }
-  buffer_at_pin $bterm $location
-  incr inserted
-  if {[port_needs_buffer $bterm $location]} {
-    incr unbuffered
-    puts "port buffers: $port still without a buffer at its pin"
-  }
-}
-puts "port buffers: $inserted inserted at their pins"
-if {$unbuffered > 0} {
-  error "port buffers: $unbuffered ports still without a buffer at their pins"
-}
+# the pin (152 of MAC2's receive pins in run15).
+buffer_far_ports
 
 # Spare cell groups
 source flow/spares.tcl
