@@ -702,6 +702,11 @@ set bare [buffer_bare_ports]
 if {[llength $bare] > 0} {
   puts "port buffers: inserted again at [join $bare {, }]"
 }
+
+# The setup repair takes port buffers out and buffers the pin nets anew, with
+# the new buffer up to 46 um from the pin (256 pins in run20). Legalization
+# then moves cells by up to 3 um.
+buffer_far_ports [expr {$port_buffer_reach_um - 3.0}]
 detailed_placement
 check_placement
 global_connect
