@@ -358,6 +358,24 @@ if {$stage ne "floorplan"} {
     "[llength $far] of $checked cells farther than $tap_limit_um um from a tap in their row [lrange $far 0 2]"
 }
 
+# Port buffers within reach of the data pins
+if {$stage ne "floorplan"} {
+  set far_pins {}
+  set data_pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"
+        || ![regexp [join $port_buffer_far_patterns |] [$bterm getName]]} {
+      continue
+    }
+    incr data_pins
+    if {[port_needs_buffer $bterm [pin_location $bterm]]} {
+      lappend far_pins [$bterm getName]
+    }
+  }
+  verdict port_buffers [expr {[llength $far_pins] == 0 && $data_pins > 0}] \
+    "[llength $far_pins] of $data_pins data pins meet logic or a cell beyond $port_buffer_reach_um um [lrange $far_pins 0 2]"
+}
+
 # Scan chains
 # Repair may buffer scan nets, also with pairs of inverters and with clock
 # buffers and inverters, so loads are followed through them with their polarity.
