@@ -154,7 +154,7 @@ set_false_path -hold -from $reset_inputs
 # The end flop is looked up among the registers of each divided clock. Asking
 # its clock pin for its clocks instead makes the timer propagate every clock
 # arrival first, which took 10 to 22 s more at SS on the final layout.
-proc scan_port_clock {port} {
+proc scan_port_clock {port divided_registers} {
   if {[get_property $port direction] eq "input"} {
     set ends [get_fanout -from $port -endpoints_only -flat]
   } else {
@@ -165,17 +165,21 @@ proc scan_port_clock {port} {
     if {$cell eq ""} {
       continue
     }
-    foreach clock_name {clk_half clk_port} {
-      if {$cell in [all_registers -clock $clock_name -cells]} {
+    dict for {clock_name registers} $divided_registers {
+      if {$cell in $registers} {
         return $clock_name
       }
     }
   }
   return clk_core
 }
+set divided_registers [dict create]
+foreach clock_name {clk_half clk_port} {
+  dict set divided_registers $clock_name [all_registers -clock $clock_name -cells]
+}
 set scan_ports [dict create]
 foreach port [get_ports {scan_in* scan_out*}] {
-  dict lappend scan_ports [scan_port_clock $port] [get_full_name $port]
+  dict lappend scan_ports [scan_port_clock $port $divided_registers] [get_full_name $port]
 }
 dict for {clock_name names} $scan_ports {
   set outside [dict get $clock_outside $clock_name]
