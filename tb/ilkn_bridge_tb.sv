@@ -15,6 +15,12 @@ module ilkn_bridge_tb;
   localparam int LATENCY_LIMIT = 14;
   localparam int BURST_SEGMENTS = 16;
 
+  // Calendar hold-off by STAGE_DEPTH, and what the interface adds to it
+  localparam int XOFF_HOLDOFF [3] = '{24, 21, 19};
+  localparam int XOFF_SHORT_END = 1;
+  localparam int XOFF_ABORT = 3;
+  localparam int XOFF_READY_LOW = 3;
+
   // Bench allowances, in core cycles, for reactions the specification leaves open
   localparam int RESET_GRACE_CORE = 3;
   localparam int RESET_GRACE_PORT = 12;
@@ -30,7 +36,10 @@ module ilkn_bridge_tb;
   // of ilkn_bridge", Clocks and resets), so after a short pulse the release comes CORE_PULSE_RELEASE
   // edges after core_fall at the earliest
   localparam int CORE_PULSE_RELEASE = 5;
-  localparam int XOFF_REACTION = 12;
+  // An abort's end word is written when its sop leaves the staging, up to STAGE_DEPTH port
+  // cycles after the sop was sampled, so the calendar check looks back over the deepest
+  // staging and a port cycle more
+  localparam int ABORT_LEAD = 16;
   localparam int FILL_DELAY = 10;
   localparam int STORED_DELAY = 40;
   localparam int PAUSE_LAG = 32;
@@ -341,6 +350,9 @@ module ilkn_bridge_tb;
   longint        rx_last_word_edge = 0;
   longint        rx_word_edge [4];
   int            rx_unsure [4];
+  bit            mac_open [4];
+  bit            sop_after_reset [4];
+  longint        abort_sop_edges [$];
 
   function automatic bit mac_rx_idle();
     for (int port = 0; port < 4; port++) begin
@@ -399,6 +411,8 @@ module ilkn_bridge_tb;
     rx_last_word_edge = now_edge;
     rx_word_edge[port] = now_edge;
     if (word == 0) item.sop_edge = now_edge;
+    if (word == 0 && !item.stray) note_sop(port);
+    if (!item.stray) mac_open[port] = !mac_rx_eop[port];
     if (!item.stray) mac_rx_account(port, item, word, last && !cut, cut);
     rx_word[port]++;
     if (last || cut || item.stray) begin
@@ -406,6 +420,13 @@ module ilkn_bridge_tb;
     end else begin
       rx_gap[port] = (word == 0 && item.first_gap >= 0) ? item.first_gap : item.word_gap;
     end
+  endfunction
+
+  // Sops that end an open frame, or come first after a port reset, for the calendar check
+  function automatic void note_sop(int port);
+    if (mac_open[port] || sop_after_reset[port]) abort_sop_edges.push_back(now_edge);
+    if (port_state(now_edge) == ACCEPT) sop_after_reset[port] = 0;
+    while (abort_sop_edges.size() > 0 && abort_sop_edges[0] < now_edge - 512) void'(abort_sop_edges.pop_front());
   endfunction
 
   // Model side of one MAC word
@@ -479,13 +500,16 @@ module ilkn_bridge_tb;
   bit       partner_obeys_xoff = 1;
   bit       partner_word_limit = 1;
   int       partner_allowance = 1;
+  int       stage_depth = 1;
   int       ilkn_tokens [4];
   longint   eg_offer_edges [4][$];
   raw_segment raw_queue [$];
 
   bit [31:0] partner_xoff = '0;
   bit [31:0] cal_effective = '0;
-  int        cal_ready_count [32];
+  longint    cal_edge [32];
+  longint    cal_low_base [32];
+  longint    ready_low_edges = 0;
   bit        cal_page = 0;
   int        cal_valid_percent = 100;
   bit [31:0] dut_xoff = '0;
@@ -650,7 +674,10 @@ module ilkn_bridge_tb;
       for (int bit_index = 0; bit_index < 16; bit_index++) begin
         int chan;
         chan = 16 * cal_page + bit_index;
-        if (partner_xoff[chan] && !cal_effective[chan]) cal_ready_count[chan] = 0;
+        if (partner_xoff[chan] && !cal_effective[chan]) begin
+          cal_edge[chan] = now_edge;
+          cal_low_base[chan] = ready_low_edges;
+        end
         cal_effective[chan] = partner_xoff[chan];
       end
     end
@@ -683,7 +710,9 @@ module ilkn_bridge_tb;
   longint        ilkn_out_edges [4][$];
   int            latency_checked = 0;
   int            latency_worst = 0;
-  int            xoff_reaction_worst = 0;
+  int            xoff_starts = 0;
+  int            xoff_worst_start = 0;
+  int            xoff_worst_bound = 0;
   longint        ilkn_busy_edge = 0;
   longint        full_beat_edge = 0;
   longint        ready_low_edge = 0;
@@ -748,6 +777,38 @@ module ilkn_bridge_tb;
                    short_beats, frame == null ? -1 : frame.tag(), chan, tx_segments[chan], chan / 8));
   endfunction
 
+  // Burst start after partner XOFF, against the hold-off. cal_edge is the edge that sampled the
+  // bit and present_since the edge that loaded the first segment; the ready-low edges between
+  // them are the running count less the held edges after that load, which all had ready low.
+  // The abort allowance is granted for any aborting sop near the window, whether or not its
+  // frame's stored words had all left, because the bench cannot see the ingress fill.
+  function automatic void check_xoff_start(int chan, bit short_end);
+    longint start;
+    longint low;
+    int bound;
+    bit abort;
+    start = present_since - cal_edge[chan];
+    if (start <= 0) return;
+    low = ready_low_edges - cal_low_base[chan] - (now_edge - 1 - present_since);
+    abort = 0;
+    foreach (abort_sop_edges[index]) begin
+      if (abort_sop_edges[index] >= cal_edge[chan] - ABORT_LEAD && abort_sop_edges[index] <= present_since) abort = 1;
+    end
+    bound = XOFF_HOLDOFF[stage_depth - 1] + XOFF_READY_LOW * int'(low);
+    if (short_end) bound += XOFF_SHORT_END;
+    if (abort && stage_depth < 3) bound += XOFF_ABORT;
+    if (start > bound) begin
+      fail($sformatf("ilkn_tx started a burst of channel %0d %0d cycles after the edge that sampled its calendar XOFF, bound %0d at STAGE_DEPTH %0d (%0d ready-low cycles%s%s)",
+                     chan, start, bound, stage_depth, low, short_end ? ", short end word" : "", abort && stage_depth < 3 ? ", abort" : ""));
+    end
+    xoff_starts++;
+    if (xoff_starts == 1 || bound - start < xoff_worst_bound - xoff_worst_start
+        || (bound - start == xoff_worst_bound - xoff_worst_start && start > xoff_worst_start)) begin
+      xoff_worst_start = int'(start);
+      xoff_worst_bound = bound;
+    end
+  endfunction
+
   function automatic void take_segment(int slot);
     int chan;
     bit sop;
@@ -771,10 +832,7 @@ module ilkn_bridge_tb;
     end
     if (last_chan >= 0 && last_chan != chan && tx_open[last_chan] && run_segments < BURST_SEGMENTS) check_burst_end(last_chan);
     if (last_chan != chan || last_eop) begin
-      if (cal_effective[chan] && cal_ready_count[chan] > XOFF_REACTION) begin
-        fail($sformatf("ilkn_tx started a burst of channel %0d %0d cycles after its calendar XOFF", chan, cal_ready_count[chan]));
-      end
-      if (cal_effective[chan] && cal_ready_count[chan] > xoff_reaction_worst) xoff_reaction_worst = cal_ready_count[chan];
+      if (cal_effective[chan]) check_xoff_start(chan, eop);
       run_segments = 0;
     end
     run_segments++;
@@ -830,9 +888,7 @@ module ilkn_bridge_tb;
     bit moved;
     int state;
     state = core_state(now_edge);
-    for (int chan = 0; chan < 32; chan++) begin
-      if (cal_effective[chan] && ilkn_tx_ready) cal_ready_count[chan]++;
-    end
+    if (!ilkn_tx_ready) ready_low_edges++;
     if (!checks_on) return;
     if (state == IGNORE) begin
       if (ilkn_tx_valid !== 2'b00) fail($sformatf("ilkn_tx_valid is %b while the core domain is in reset", ilkn_tx_valid));
@@ -1435,7 +1491,10 @@ module ilkn_bridge_tb;
         rst_port_n = level;
         port_low = !level;
         if (level) port_rise = next_port_edge();
-        else port_fall = now_edge;
+        else begin
+          port_fall = now_edge;
+          for (int port = 0; port < 4; port++) sop_after_reset[port] = 1;
+        end
       end
     endcase
   endtask
@@ -1627,7 +1686,9 @@ module ilkn_bridge_tb;
     if (model.vanished_egress > 0) $display("%s: %0d frames waiting on the MAC pins at a port reset were not sent again", test_name, model.vanished_egress);
     if (latency_checked > 0) $display("%s: %0d first-word latencies checked, worst %0d cycles", test_name, latency_checked, latency_worst);
     if (bubbles_checked > 0) $display("%s: %0d words inside frames checked for bubbles", test_name, bubbles_checked);
-    if (xoff_reaction_worst > 0) $display("%s: worst burst start after calendar XOFF %0d cycles", test_name, xoff_reaction_worst);
+    if (xoff_starts > 0) begin
+      $display("%s: worst burst start after calendar XOFF %0d cycles, bound %0d, of %0d starts", test_name, xoff_worst_start, xoff_worst_bound, xoff_starts);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -3467,6 +3528,8 @@ module ilkn_bridge_tb;
       rx_expect_words[port] = 0;
       rx_unsure[port] = 0;
       rx_word_edge[port] = 0;
+      mac_open[port] = 0;
+      sop_after_reset[port] = 0;
       ilkn_open[port] = null;
       ilkn_segment[port] = 0;
       ilkn_sop_edge[port] = 0;
@@ -3492,7 +3555,8 @@ module ilkn_bridge_tb;
       end
     end
     for (int chan = 0; chan < 32; chan++) begin
-      cal_ready_count[chan] = 0;
+      cal_edge[chan] = 0;
+      cal_low_base[chan] = 0;
       dut_xoff_rises[chan] = 0;
       eg_in_words[chan] = 0;
       eg_out_words[chan] = 0;
@@ -3540,7 +3604,8 @@ module ilkn_bridge_tb;
     begin
       bit [31:0] depth;
       read_register(12'h004, depth);
-      partner_allowance = depth >= 1 && depth <= 3 ? int'(depth) : 1;
+      stage_depth = depth >= 1 && depth <= 3 ? int'(depth) : 1;
+      partner_allowance = stage_depth;
     end
     start_edge = now_edge;
     $display("run %s, seed %0d, clk_core period %0.6f ns", test_name, seed, period_ns);
