@@ -2500,6 +2500,63 @@ module ilkn_bridge_tb;
     finish_run();
   endtask
 
+  // Partner XOFF of a channel whose burst is granted or queued behind other ports' bursts. The
+  // partner holds one channel of every port until a frame is stored on each, then releases them
+  // together at one of the four clk_port phases, and the merge queues the four bursts while the
+  // next frames arrive and take yields. The XOFF of one of the channels is raised a set number
+  // of cycles after the release, and ilkn_tx_ready can drop for single cycles after that.
+  localparam int LOAD_PRIO [4] = '{3, 6, 1, 4};
+
+  task automatic xoff_event(int port, int phase, int offset, int length, int ready_low_at = 0, int ready_lows = 0);
+    bit [31:0] loaded;
+    int chan;
+    int eops;
+    longint release_edge;
+    mac_item item;
+    loaded = '0;
+    for (int index = 0; index < 4; index++) loaded[8 * index + LOAD_PRIO[index]] = 1;
+    chan = 8 * port + LOAD_PRIO[port];
+    partner_xoff = loaded;
+    eops = rx_offer_edges[0].size();
+    for (int index = 0; index < 4; index++) begin
+      send_mac(index, mac_frame(index, length, 1, LOAD_PRIO[index]));
+      item = mac_frame(index, length, 1, LOAD_PRIO[index]);
+      item.gap_before = 3;
+      send_mac(index, item);
+    end
+    while (rx_offer_edges[0].size() == eops) cycles(1);
+    wait_edge(rx_offer_edges[0][eops] + 6 + phase);
+    release_edge = now_edge;
+    partner_xoff = '0;
+    wait_edge(release_edge + offset);
+    partner_xoff[chan] = 1;
+
+    // Single low cycles cost the most, since the skid queue absorbs a longer stall
+    if (ready_lows > 0) begin
+      cycles(ready_low_at);
+      repeat (ready_lows) begin
+        ilkn_ready_hold = 1;
+        cycles(1);
+        ilkn_ready_hold = 0;
+        cycles(4);
+      end
+    end
+    cycles(XOFF_HOLDOFF[stage_depth - 1] + XOFF_READY_LOW * ready_lows + 12);
+    partner_xoff[chan] = 0;
+    while (!mac_rx_idle() || pending_required() > 0) cycles(4);
+  endtask
+
+  // Each channel at each release phase, first with its XOFF sampled two edges ahead of the last
+  // grant of a round (offsets 12 and 13 cover both calendar pages), then at offsets that step
+  // through the next round with frames that end in a short word
+  task automatic xoff_under_load();
+    for (int port = 0; port < 4; port++) rx_paced[port] = 0;
+    for (int index = 0; index < 16; index++) xoff_event(index % 4, index / 4, 12 + index % 2, 256);
+    for (int index = 16; index < 32; index++) xoff_event(index % 4, index / 4 % 4, 5 * index % 32, 264);
+    xoff_event(3, 0, 12, 256, 2, 3);
+    for (int port = 0; port < 4; port++) rx_paced[port] = 1;
+  endtask
+
   // (e) Calendar XOFF from egress fill, and calendar XOFF from the partner
   task automatic run_calendar();
     int delivered;
@@ -2543,6 +2600,7 @@ module ilkn_bridge_tb;
     wait_sent();
     if (dut_xoff_rises[25] == 0) fail("channel 25 never reached XOFF at 60 Gb/s into a 50 Gb/s MAC");
     cal_valid_percent = 100;
+    xoff_under_load();
     finish_run();
   endtask
 
