@@ -336,3 +336,26 @@ name, and clock checks by the clock scripts.
        SS). run20 lands clk_port sinks up to +67.4 ps and clk_half sinks up to +64.9 ps after
        their core partners at SS, with clk_port insertion at 388.1 ps against 415.7 ps.
      - clock scripts at SS and FF
+   * - I-20
+     - The clock tree stage's setup repair took port buffers out and buffered the pin nets
+       anew, with the new buffer up to 46 um inside. In run20's final layout 254 of the 2,836
+       MAC, Interlaken and AXI pins (180 MAC2 receive pins) drove such a wire, where placement
+       had left none, so the timing models lost the hold that I-8 had won back.
+     - low
+     - Fixed in the flow: after its repair the clock tree stage gives every far data pin a
+       buffer at the pin again, with a reach 3 um short of the 10 um so that legalization cannot
+       move it beyond (290 pins in run21). The layout check fails a data pin whose net reaches
+       logic or a cell beyond 10 um (254 on run20's final layout, none on run21's).
+     - layout check (port_buffers) on the placed and final layouts, views stage
+   * - I-21
+     - The testbench failed a burst that started more than 12 ready cycles after the partner's
+       calendar XOFF, while the interface allows 21 core cycles at depth 2, and no bench run
+       started a burst after a driven XOFF at all, so the check could fail a correct design and
+       was never exercised.
+     - low
+     - Fixed in the testbench: the check takes the interface's bound for the depth read from the
+       design, with its allowances for a short end word, an abort and each cycle with
+       ``ilkn_tx_ready`` low, and a calendar phase raises the XOFF of a channel whose bursts are
+       granted behind other ports' bursts, at every release phase. The worst start at depth 2 is
+       21 cycles, at the bound.
+     - calendar

@@ -5,8 +5,8 @@ The block is one hardened level, ``ilkn_bridge``, placed twice on the chip. The 
 protocol core abuts it on the south and the four MACs of each copy on the north. Signal meaning
 and timing at the pins are given in "Interface of ilkn_bridge". The derivations behind the
 figures below are in "Specification of ilkn_bridge". Figures are from the final layout of
-run20 (runs/run20.rst), release 1.3, unless a row names another run. run20 keeps the outline,
-pins, M7 bands and supply straps of run8 to run19.
+run21 (runs/run21.rst), release 1.4, unless a row names another run. run21 keeps the outline,
+pins, M7 bands and supply straps of run8 to run20.
 
 Pins and sides
 --------------
@@ -15,7 +15,7 @@ The outline is 401.760 x 200.880 um, with x measured from the west edge and y fr
 edge. Each signal pin is a stub 0.3 um deep at the edge, on every second track of its layer and
 clear of the supply straps and the M7 bands. A group is spread evenly over its span in name order,
 and bus bits rise from west to east on the north and south edges and from south to north on the
-west edge. The positions below are those of run20, and the abstract gives the
+west edge. The positions below are those of run21, and the abstract gives the
 layer and shape of each pin.
 
 ====== ============================================ ====== =============== ====================
@@ -57,19 +57,19 @@ The clock report gives, at SS and FF, the arrival of each clock at its sinks and
 pins, counted from the edge at the ``clk_core`` pin and taken midway between early and late. The
 landing is the latest that a divided sink arrives after a core sink it exchanges data with, over
 every pair of registers with a path between them across the boundary (37,848 clk_half and 23,381
-clk_port pairs). The figures are run20's, as its views' latency reports carry them.
+clk_port pairs). The figures are run21's, as its views' latency reports carry them.
 
 ================================================ ===================== ===================== =====
 arrival after the ``clk_core`` pin edge (ps)     SS                    FF                    limit
 ================================================ ===================== ===================== =====
-clk_core earliest, mean, latest (18,891 sinks)   283.3, 314.4, 343.5   184.9, 207.5, 226.4   350
-clk_half earliest, mean, latest (88 sinks)       360.2, 364.3, 367.4   235.0, 239.3, 242.4   420
-clk_port earliest, mean, latest (5,616 sinks)    373.1, 380.4, 388.1   236.7, 244.7, 253.7   420
-skew of clk_core, clk_half, clk_port             60.2, 7.1, 15.0       41.4, 7.5, 17.0       80
-``clk_port_out`` pin                             411.8                 237.9                 420
-``clk_half_out`` pin                             372.1                 237.1                 420
-clk_half landing on the core sinks               +64.9                 +44.0                 80
-clk_port landing on the core sinks               +67.4                 +42.4                 80
+clk_core earliest, mean, latest (18,891 sinks)   282.7, 314.6, 340.4   185.4, 207.5, 226.4   350
+clk_half earliest, mean, latest (88 sinks)       357.6, 361.2, 363.9   232.2, 236.4, 239.3   420
+clk_port earliest, mean, latest (5,616 sinks)    370.4, 379.3, 387.3   236.5, 244.0, 253.2   420
+skew of clk_core, clk_half, clk_port             57.7, 6.3, 17.0       41.0, 7.1, 16.7       80
+``clk_port_out`` pin                             410.8                 237.4                 420
+``clk_half_out`` pin                             372.4                 237.3                 420
+clk_half landing on the core sinks               +67.7                 +43.3                 80
+clk_port landing on the core sinks               +69.2                 +45.5                 80
 ================================================ ===================== ===================== =====
 
 Every landing target is met at both corners. The timing models carry no arc from ``clk_core``
@@ -90,33 +90,31 @@ pins                       counted from                 outside (ps)  period (ps
                            of its chain
 ========================== ============================ ============= ==============
 
-In run20 the scan ports of chains 0 to 3 count from the mean clk_port sink, ``scan_out[3]``
+In run21 the scan ports of chains 0 to 3 count from the mean clk_port sink, ``scan_out[3]``
 from the mean clk_half sink, and the rest from the mean clk_core sink. The scan ports carry no
 data in functional mode; their shift timing is below (Test mode).
 
-For the Interlaken buses the reference is the mean clk_core sink of the block, 314.4 ps at SS and
+For the Interlaken buses the reference is the mean clk_core sink of the block, 314.6 ps at SS and
 207.5 ps at FF after the pin edge. The chip should therefore treat the ``clk_core`` pin of the
 block as a clock sink with that insertion and balance it against the registers of the Interlaken
 core, which means the edge reaches the pin that much ahead of them. The spread of the sinks about
 the mean is covered by the timing of the block. The MAC budgets are counted from the edge at the
 ``clk_port_out`` pin, and the delay from that pin to the MAC registers comes out of the MACs'
-share. Buffers hold that pin back to 31.4 ps after the mean clk_port sink at SS and 6.8 ps
+share. Buffers hold that pin back to 31.5 ps after the mean clk_port sink at SS and 6.6 ps
 before it at FF, which lets the MAC inputs meet hold with little padding. The AXI budgets are
-counted from the mean clk_half sink, which the ``clk_half_out`` pin trails by 7.8 ps at SS and
-leads by 2.2 ps at FF, and the delay from that pin to the registers of the AXI master adds to this. Outputs are timed with a 5 fF
+counted from the mean clk_half sink, which the ``clk_half_out`` pin trails by 11.2 ps at SS and
+by 0.9 ps at FF, and the delay from that pin to the registers of the AXI master adds to this. Outputs are timed with a 5 fF
 load, the forwarded clock pins with 20 fF, and inputs from a ``BUFx2_ASAP7_75t_L`` driver. Each
 signal pin has one small buffer inside the block.
 
 The block meets hold at its inputs with the delay of that driver counted in, and its FF hold
 repair also times the inputs without it, as the timing models are written. Timed that way in the
-views stage of run20, the worst hold slack is +14.5 ps at TT and +10.0 ps at FF, so no input
+views stage of run21, the worst hold slack is +14.5 ps at TT and +10.0 ps at FF, so no input
 misses hold in the models and the chip needs no added minimum delay behind fast drivers. In
 release 1.1 (run15) 83 MAC2 receive inputs and two AXI write data bits missed by up to 9.2 ps at
-FF, since many MAC2 pins drove long wires to repeaters far inside the block. Placement puts a
-buffer at such pins, but the clock tree stage's repair takes some of them out again: in run20's
-final layout 254 of the 2,836 MAC, Interlaken and AXI pins (180 of them MAC2 receive pins) drive
-a wire to a buffer more than 10 um away, and hold cells behind them cover the rest. Every pin
-meets a buffer before any logic.
+FF, since many MAC2 pins drove long wires to repeaters far inside the block. Placement and the
+clock tree stage put a buffer at such pins, and in run21's final layout every one of the 2,836
+MAC, Interlaken and AXI pins meets a buffer within 10 um before any logic.
 
 Resets and test mode
 --------------------
@@ -160,7 +158,7 @@ reset synchronizers are kept out of the scan chains.
 
 **Scan chains.** Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The scan flops (SDFH) have
 only an inverted output, and a chain of odd length returns ``scan_in`` inverted. The final
-netlist of run20 holds 24,565 scan flops in 16 chains, ordered by clock domain and, within a
+netlist of run21 holds 24,565 scan flops in 16 chains, ordered by clock domain and, within a
 domain, by clock leaf along a serpentine of the die, after the clock tree was built.
 
 =============================== ======= ==================== ==============================
@@ -172,8 +170,8 @@ chains                          flops   functional clock     ``scan_out[k]`` ret
 6, 8, 11, 13, 15                1,573   clk_core             ``scan_in[k]`` inverted
 =============================== ======= ==================== ==============================
 
-The four-state shift simulation of run20 passed on all 16 chains over 3,274 shift cycles, and the
-sign-off run of run20 met shift timing with +788.1 ps of setup at SS and +5.8 ps of hold at FF.
+The four-state shift simulation of run21 passed on all 16 chains over 3,274 shift cycles, and the
+sign-off run of run21 met shift timing with +787.2 ps of setup at SS and +4.3 ps of hold at FF.
 
 Obligations of the Interlaken side
 ----------------------------------
@@ -272,7 +270,7 @@ One third of the M7 tracks is left free for SerDes lanes crossing the block from
 routing blockages in evenly spaced vertical bands over the whole width and height. Each band is
 free of pins, straps and signal wires, and the abstract carries each band as an obstruction. The
 positions below are those of the reservation report of the floorplan, and the 30 M7 blockages of
-run20's abstract match them. Band k spans x = 4.672 + 13.376 k to 9.120 + 13.376 k um.
+run21's abstract match them. Band k spans x = 4.672 + 13.376 k to 9.120 + 13.376 k um.
 
 ============================= ===================================
 figure                        value
@@ -305,11 +303,11 @@ VDD    29      0.544      13.512 to 14.056        388.040 to 388.584      13.376
 
 The macros are counted at 4 mW for each of the eight 256x128 and 6 mW for each of the four
 256x256 (56 mW), on top of the logic power from the workload's activity. The sign-off run of
-run20 reported 134.5 mW for the block at TT.
+run21 reported 134.6 mW for the block at TT.
 
 The static IR-drop limit of 3% per rail is the block's own limit for this hand-over, measured
 from the block's M7 supply pins to each cell. The drop of the chip's grid and package above those
-pins is the chip's to budget. The sign-off run of run20 measured 0.89% on VDD and 1.18% on VSS,
+pins is the chip's to budget. The sign-off run of run21 measured 0.88% on VDD and 1.15% on VSS,
 fed at the M7 pins.
 
 Spare cells
@@ -360,7 +358,7 @@ What rests on estimates
   the window files with their time stamps blanked, the three draws cover 355 different windows,
   41% of the die; the reports do not say where each window lies. The markers of the 15 rules that
   stock blocks break too (85,434 to 88,642 a draw) are not judged. On the layout with spare cells,
-  run16's sign-off run, one draw on run17's layout and the sign-off runs of run18 to run20
+  run16's sign-off run, one draw on run17's layout and the sign-off runs of run18 to run21
   found no violation on 173 windows each.
 * The three words of the frame term (F + 3) of the egress region rule rest on reasoning at the
   per-port limit, since the flow-control model checks that term at one word a port cycle
@@ -371,11 +369,11 @@ Hand-off views
 
 The views are built from the final layout with ``make views check-views``, into build/views/,
 one corner a session. They are not kept in the repository. The check holds the timing views to
-their corner order and the abstract to its M7 supply pins and bands. The views of release 1.3
-were built and checked from the build folder of run20's trial, whose DEFs are run20's byte for
-byte, and the check passed (runs/run20.rst); those of release 1.2 match run19, and those of
-release 1.1 run15. The flow is repeatable at its pinned thread count: run20 rebuilt the DEFs of
-its trial byte for byte from a fresh clone, and run9 rebuilt run8's layout and views byte for
+their corner order and the abstract to its M7 supply pins and bands. The views of release 1.4
+were built and checked from a copy of run21's build folder, and the check passed
+(runs/run21.rst); those of release 1.3 match run20, those of release 1.2 run19, and those of
+release 1.1 run15. The flow is repeatable at its pinned thread count: run20 and run21 each
+rebuilt the DEFs of their trial byte for byte from a fresh clone, and run9 rebuilt run8's layout and views byte for
 byte (runs/run9.rst).
 The netlist view carries the spare cells; the abstract does not show them.
 

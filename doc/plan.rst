@@ -615,8 +615,8 @@ whole fan-in cone, not the other end of its worst path alone, since a register t
 whole bus (an egress valid bit into 256 MAC data bits) is then paired with every bit. A stage moves a net by 15 to 20 ps, more than the window
 between the two targets on many leaf nets, so the round then resizes the driver of each leaf net
 of crossing registers that lies outside its window, kept 12 ps inside both targets, and takes a
-stage off one that stays late with the fastest driver. In run20 the core insertion is 343.5 ps
-and the clk_port landing +67.4 ps at SS over every pair. With the OA222 muxes, run19 landed
+stage off one that stays late with the fastest driver. In run21 the core insertion is 340.4 ps
+and the clk_port landing +69.2 ps at SS over every pair. With the OA222 muxes, run19 landed
 clk_port sinks up to +90.3 ps after their core partners, past the 80 ps target ("Integration of
 ilkn_bridge", "Clocks").
 
@@ -626,7 +626,7 @@ a chain of hold buffers. Hold is timed at FF, where the pin's buffers are faster
 than at SS, so the clock tree stage and the first ECO round aim the pin 20 ps after the mean sink
 at SS, within the divided insertion limit less 10 ps, which binds. The clock tree stage sets the
 pin on placement parasitics, which read the clk_port sinks later than the routed extraction, so
-in run20 the pin arrives 31.4 ps after the mean sink at SS and 6.8 ps before it at FF. In shift, the half and port muxes pass scan_clk
+in run21 the pin arrives 31.5 ps after the mean sink at SS and 6.6 ps before it at FF. In shift, the half and port muxes pass scan_clk
 straight on, without the core mux, divider and inverter ahead of them in functional mode. Buffers
 on their scan_clk inputs make up that delay, so that the clk_port sinks land against the core
 sinks in shift as they do in functional mode (+83 ps against +82 ps at the clock tree stage of
@@ -732,10 +732,10 @@ STAGE_DEPTH   synthesized cells       placed cells                    workload l
 
 The synthesized counts are of commit 928ab34, and the area cut was measured at depth 2 only
 (see the run records "Synthesis at each staging depth" and "First full synthesis and the area
-cut"). The netlist of the area cut with the RTL mends (93,245 cells) was placed at 104,317 cells
-with scan, port buffers and spare cells, and routed at 113,369 cells in run20, 9,053 of them
-hold cells and 1,022 spare cells (runs/run20.rst gives what each step adds). The first route, on the older 122,264-cell netlist, grew to 152,600
-cells.
+cut"). The netlist of the area cut with the RTL mends (93,245 cells) was placed at 104,475 cells
+with scan, port buffers, spare cells and tie cells (104,317 without the 146 tie cells), and routed
+at 113,125 cells in run21, 8,549 of them hold cells and 1,022 spare cells (runs/run21.rst gives
+what each step adds). The first route, on the older 122,264-cell netlist, grew to 152,600 cells.
 
 The planned size is corrected. The block is about 93,000 synthesized cells, against the 55,000
 planned, and the requirements' figure of about 50,000 is not met. The library has only
@@ -767,7 +767,10 @@ pfc            lossless configuration above, worst frame alignment (1,518-byte f
                no loss, and counted drops with an undersized region
 calendar       received calendar XOFF held past the pause time, oversubscribed unpaused channel,
                ``macN_tx_ready`` held low, XOFF and XON levels with the partner model's round trip,
-               XOFF released while a frame longer than the XOFF level is incomplete
+               XOFF released while a frame longer than the XOFF level is incomplete, partner XOFF
+               of a channel whose bursts are granted behind other ports' bursts at every release
+               phase, with and without ``ilkn_tx_ready`` low, every burst start held to the
+               interface's hold-off bound
 overflow       region overflow both ways, egress staging overflow, sop inside a frame, one-byte end
                word after a cut-through read, a frame cut by the sop of a frame to a disabled
                channel, a pause frame or a PFC frame

@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slack is at SS in functional mode with 5% OCV, in ps;
 hold is the worst hold slack at the corner named. Each run has its record beside this file.
-signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run20's
+signoff.csv holds the main figures that the sign-off command wrote with ``--record`` in run21's
 sign-off run, against which its record check compares later runs.
 
 .. list-table::
@@ -291,3 +291,14 @@ sign-off run, against which its record check compares later runs.
      - 0 on 173 windows
      - 113,369
      - 18,044
+   * - run21 (run21)
+     - 6cc904b
+     - clean ``make signoff`` with the clock tree stage buffering far data pins again: flow and
+       every own check pass, no data pin beyond 10 um of a buffer; **SIGNOFF PASS**; release 1.4
+     - +28.2 (sign-off)
+     - 0
+     - +4.3 at FF (sign-off)
+     - 4 tracks (global)
+     - 0 on 173 windows
+     - 113,125
+     - 18,027
