@@ -46,7 +46,7 @@ at its end of the chain (I-18).
 
 ## Releases
 
-Version 1.4 is tagged `v1.4`, signed off in run21 (runs/run21.rst): `make signoff` on a fresh
+Version 1.4 is commit 382f90f (tag `v1.4`), signed off in run21 (runs/run21.rst): `make signoff` on a fresh
 clone of commit 6cc904b, into an empty build folder, gave SIGNOFF PASS, and every own check
 passed. The commits from there to the tag change documents and run records only. Its hand-off
 views were built by `make views check-views` from a copy of run21's build folder, and the check
