@@ -787,6 +787,7 @@ module ilkn_bridge_tb;
     longint low;
     int bound;
     bit abort;
+    string notes;
     start = present_since - cal_edge[chan];
     if (start <= 0) return;
     low = ready_low_edges - cal_low_base[chan] - (now_edge - 1 - present_since);
@@ -795,11 +796,18 @@ module ilkn_bridge_tb;
       if (abort_sop_edges[index] >= cal_edge[chan] - ABORT_LEAD && abort_sop_edges[index] <= present_since) abort = 1;
     end
     bound = XOFF_HOLDOFF[stage_depth - 1] + XOFF_READY_LOW * int'(low);
-    if (short_end) bound += XOFF_SHORT_END;
-    if (abort && stage_depth < 3) bound += XOFF_ABORT;
+    notes = $sformatf("%0d ready-low cycles", low);
+    if (short_end) begin
+      bound += XOFF_SHORT_END;
+      notes = {notes, ", short end word"};
+    end
+    if (abort && stage_depth < 3) begin
+      bound += XOFF_ABORT;
+      notes = {notes, ", abort"};
+    end
     if (start > bound) begin
-      fail($sformatf("ilkn_tx started a burst of channel %0d %0d cycles after the edge that sampled its calendar XOFF, bound %0d at STAGE_DEPTH %0d (%0d ready-low cycles%s%s)",
-                     chan, start, bound, stage_depth, low, short_end ? ", short end word" : "", abort && stage_depth < 3 ? ", abort" : ""));
+      fail($sformatf("ilkn_tx started a burst of channel %0d %0d cycles after the edge that sampled its calendar XOFF, bound %0d at STAGE_DEPTH %0d (%s)",
+                     chan, start, bound, stage_depth, notes));
     end
     xoff_starts++;
     if (xoff_starts == 1 || bound - start < xoff_worst_bound - xoff_worst_start
