@@ -50,7 +50,10 @@ Version 1.4 is commit 382f90f (tag `v1.4`), signed off in run21 (runs/run21.rst)
 clone of commit 6cc904b, into an empty build folder, gave SIGNOFF PASS, and every own check
 passed. The commits from there to the tag change documents and run records only. Its hand-off
 views were built by `make views check-views` from a copy of run21's build folder, and the check
-passed. Version 1.3 is commit 43ee614 (tag `v1.3`, run20), version 1.2 commit 3f44325 (tag
+passed. After the tag, main also holds a testbench commit (dd80e70) that only builds the
+calendar check's failure message as one string; the sign-off command's design, bench, coverage
+and mutant checks passed on a clone of it with the same figures (its lock check found nothing to
+compare in that folder). Version 1.3 is commit 43ee614 (tag `v1.3`, run20), version 1.2 commit 3f44325 (tag
 `v1.2`, run19), version 1.1 commit e100847 (tag `v1.1`, run15) and version 1.0 commit b1b85ea
 (tag `v1.0`, run13). Each stays buildable from its tag. [doc/integration.rst](doc/integration.rst)
 describes release 1.4.
