@@ -359,7 +359,8 @@ What rests on estimates
   41% of the die; the reports do not say where each window lies. The markers of the 15 rules that
   stock blocks break too (85,434 to 88,642 a draw) are not judged. On the layout with spare cells,
   run16's sign-off run, one draw on run17's layout and the sign-off runs of run18 to run21
-  found no violation on 173 windows each.
+  found no violation on 173 windows each. A second draw on run21's layout (seed 2) found none
+  either, and the two draws of run21 cover 282 different windows (33%).
 * The three words of the frame term (F + 3) of the egress region rule rest on reasoning at the
   per-port limit, since the flow-control model checks that term at one word a port cycle
   ("Model checking of flow control and the merge pipeline", finding 11).

@@ -164,7 +164,15 @@ Weaknesses seen
   both under the 10 ps of release 1.1.
 * FF hold at sign-off is +4.3 ps, against +5.8 ps in run20.
 
-Not run
--------
+Further DRC draw
+----------------
 
-Further DRC draws were not run on run21's layout.
+After the sign-off run, ``signoff run --only drc --seed 2`` into a folder of its own ran the deck
+on 173 other sampled windows of run21's layout::
+
+    PASS  drc          3 of 3 items passed, 767 s
+            note: the deck ran on 173 of the die's 861 windows; --seed draws others
+            note: 90492 markers lie in 14 rules that stock blocks break too, and are not judged
+
+By scripts/drc_windows.py the two draws cover 282 different windows (33% of the die), without a
+violation.

@@ -126,7 +126,7 @@ checking of flow control and the merge pipeline", finding 11).
   sign-off traced metal and vias to the cells' pins and extracted no device. DRC runs on sampled
   windows: the sign-off runs of run16 and run18 to run21 and a draw on run17's layout each checked
   173 of the die's 861 windows without a violation. Release 1.1's three draws covered 355
-  windows (41%).
+  windows (41%), and release 1.4's two draws 282 (33%).
 - The flow is repeatable at a pinned thread count (4); placement differs between thread counts.
 - `merge_depth1` of `make model` ends close to its five-minute limit and has timed out under
   load before.
