@@ -140,8 +140,8 @@ The test command, which CI runs on a clean checkout, is
 It runs `make ci`: the sign-off command's function checks (lock, design, bench, coverage,
 mutants), synthesis, the flow through placement with its floorplan check, equivalence of the
 placed netlist with the RTL, the early sign-off run of the placed layout and the four-state
-reset check. A trial of it on a clean clone of commit 6cc904b with an empty HOME passed in 11
-minutes (678 s) on 15 cores, beside run21's flow.
+reset check. A trial of it on a clean clone of commit caa8271 with an empty HOME passed in 12
+minutes (701 s) on 15 cores, beside a DRC draw; the commits after it change documents only.
 
 To rebuild and sign off the release from a clean checkout:
 
