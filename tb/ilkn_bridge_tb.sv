@@ -499,7 +499,6 @@ module ilkn_bridge_tb;
   int       ilkn_turn = 0;
   bit       partner_obeys_xoff = 1;
   bit       partner_word_limit = 1;
-  int       partner_allowance = 1;
   int       stage_depth = 1;
   int       ilkn_tokens [4];
   longint   eg_offer_edges [4][$];
@@ -616,9 +615,10 @@ module ilkn_bridge_tb;
     ilkn_rx_chan = 10'(rng.next());
     ilkn_rx_data = random_word();
     for (int port = 0; port < 4; port++) begin
-      // Per-port word limit of the partner: 3 words per 4 cycles plus the burst allowance
+      // Per-port word limit of the partner: 3 words per 4 cycles plus the burst allowance of
+      // STAGE_DEPTH words
       ilkn_tokens[port] += 3;
-      if (ilkn_tokens[port] > 4 * partner_allowance) ilkn_tokens[port] = 4 * partner_allowance;
+      if (ilkn_tokens[port] > 4 * stage_depth) ilkn_tokens[port] = 4 * stage_depth;
       if (!partner_word_limit) ilkn_tokens[port] = 4;
       if (ilkn_rate[port] > 0) begin
         ilkn_credit[port] += ilkn_rate[port];
@@ -3671,7 +3671,6 @@ module ilkn_bridge_tb;
       bit [31:0] depth;
       read_register(12'h004, depth);
       stage_depth = depth >= 1 && depth <= 3 ? int'(depth) : 1;
-      partner_allowance = stage_depth;
     end
     start_edge = now_edge;
     $display("run %s, seed %0d, clk_core period %0.6f ns", test_name, seed, period_ns);
