@@ -141,7 +141,8 @@ It runs `make ci`: the sign-off command's function checks (lock, design, bench, 
 mutants), synthesis, the flow through placement with its floorplan check, equivalence of the
 placed netlist with the RTL, the early sign-off run of the placed layout and the four-state
 reset check. A trial of it on a clean clone of commit caa8271 with an empty HOME passed in 12
-minutes (701 s) on 15 cores, beside a DRC draw; the commits after it change documents only.
+minutes (701 s) on 15 cores, beside a DRC draw. After it come documents and one testbench
+clean-up (c8ccde1), after which `make bench` passed every run with the same figures.
 
 To rebuild and sign off the release from a clean checkout:
 
